@@ -1,0 +1,293 @@
+Hornpipe-FDE interface
+======================
+
+Hornpipe-FDE exchanges spectra with the transform engine over four valid/ready links in each direction, takes front-end block-timing reports on its own clock, and is configured in band. This document specifies what is seen at every port of ``fde_top`` and of the channel partition ``fde_chan``, fully enough to verify the block from it. The arithmetic behind the equalized values is in the specification's section on the function.
+
+Conventions
+-----------
+
+A transfer happens on a rising edge of ``clk`` at which both ``valid`` and ``ready`` are 1. A sender never withdraws ``valid`` or changes the item until it is transferred. A receiver may raise and lower ``ready`` at will. Complex values are packed with I in bits [31:16] and Q in bits [15:0], each a 16-bit two's complement number. ``c`` is a channel number from 0 to 3.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 120 MHz in ``func``, 25 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assert
+   * - ``fe_clk``
+     - in
+     - 1
+     -
+     - front-end clock, 20 MHz in ``func``, 25 MHz in ``shift``, asynchronous to ``clk``
+   * - ``fe_rst_n``
+     - in
+     - 1
+     -
+     - front-end reset, active low, asynchronous assert
+   * - ``spec<c>_valid``, ``spec<c>_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - spectrum link from the transform engine
+   * - ``spec<c>_data``
+     - in
+     - 32
+     - ``clk``
+     - bin value, or a configuration word
+   * - ``spec<c>_kind``
+     - in
+     - 2
+     - ``clk``
+     - 0 data, 1 pilot, 2 configuration, 3 reserved
+   * - ``spec<c>_last``
+     - in
+     - 1
+     - ``clk``
+     - last item of a block or packet
+   * - ``eq<c>_valid``, ``eq<c>_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - equalized link to the transform engine
+   * - ``eq<c>_data``
+     - out
+     - 32
+     - ``clk``
+     - equalized bin value
+   * - ``eq<c>_bin``
+     - out
+     - 9
+     - ``clk``
+     - bin index of the value
+   * - ``eq<c>_sel``
+     - out
+     - 1
+     - ``clk``
+     - 0 for a first-symbol bin X1(i), 1 for a second-symbol bin X2(j)
+   * - ``eq<c>_last``
+     - out
+     - 1
+     - ``clk``
+     - last bin of the pair, on the X2 output of the bin that ended the second block
+   * - ``eq<c>_err``
+     - out
+     - 1
+     - ``clk``
+     - the bin comes from a malformed block, a dropped frame or without a good response
+   * - ``fe_rpt_valid``
+     - in
+     - 1
+     - ``fe_clk``
+     - one report in this cycle
+   * - ``fe_rpt_data``
+     - in
+     - 16
+     - ``fe_clk``
+     - channel, event and frame number
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - both 0 in ``func``, both 1 in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 11, 11
+     - see below
+     - scan chains
+
+Scan chains 0 to 7 are the partitions' (chain ``2c + k`` is chain ``k`` of partition ``c``), chains 8 and 9 hold the top's ``clk`` registers and chain 10 the top's ``fe_clk`` registers. A chain never mixes clocks.
+
+Link items
+----------
+
+The transform engine sends a frame on each link as a pilot block followed by four data blocks, labelled A1, B1, A2 and B2. A block is 512 items of one kind, with ``last`` on the 512th. A configuration packet may stand between blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Kind
+     - Name
+     - Handling
+   * - 0
+     - data
+     - stored (first block A) or equalized (second block B), at most one item every ``CYCLES_PER_BIN`` cycles
+   * - 1
+     - pilot
+     - forwarded to the shared estimator, up to one item a cycle
+   * - 2
+     - configuration
+     - forwarded to the configuration decoder, up to one item a cycle
+   * - 3
+     - reserved
+     - accepted and discarded
+
+The link labels data blocks in the order A1, B1, A2, B2 and then A1 again, and returns to A1 at every pilot. After reset the first data block is an A1. A data block ends at the item with ``last`` or at its 512th item, whichever comes first. It is malformed if ``last`` comes early or not on its 512th item. Reserved items do not count in blocks.
+
+Pilots
+~~~~~~
+
+A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (``last`` before bin 511, or a data, configuration or reserved item before 512 pilot bins) is padded with zero bins. A pilot whose 512th bin lacks ``last`` is cut there, and later pilot items up to and including the next ``last`` are accepted and discarded. In both cases the pilot is bad, and the estimate made from it is never swapped in. Each pilot starts a new frame. Frames are numbered from 0 after reset, and the partition counts them modulo 16.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is one header word followed by payload words, all of kind 2, with ``last`` on its final word. The link forwards it whole. If an item of another kind arrives before ``last``, the link closes the forwarded packet with an abort item (forward kind 3, data 0, ``last`` 1), and the packet is cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Packet
+     - Header [31:24]
+     - Meaning
+   * - table load
+     - ``0x01``
+     - 512 payload words follow: word ``k`` is 1/P(k) of pilot bin ``k``, I and Q in signed Q2.14
+   * - noise loading
+     - ``0x02``
+     - header [15:0] is the channel's noise loading s2 as an unsigned count of 2^-15; 0 is stored as 1
+   * - enable
+     - ``0x03``
+     - header [0] enables the channel's equalized output
+   * - other
+     - any other
+     - ignored
+
+Noise loading and enable apply to the channel whose link carried the packet, and take effect when the packet's final word is accepted by the decoder. Payload words beyond what a packet needs are ignored. A cut noise-loading or enable packet has no effect. A table load completes at its 512th payload word. The pilot table is invalid from the moment a table-load header is accepted until a load completes, so a table load that is cut, or ends with ``last`` before 512 payload words, leaves the table invalid. After reset the table is invalid, the noise loading of every channel is 1 and every channel is enabled.
+
+Every packet is acknowledged to its channel once it has taken effect (for a table load, once its last word is written; for any packet that is cut or ignored, once its end is accepted). After forwarding a packet's final item, the link accepts nothing until that acknowledge arrives, so a configuration always applies from the next data item on.
+
+Equalized output
+----------------
+
+For every bin ``j`` of a B block, the partition sends two items on ``eq<c>``: first X1(i) with ``eq_sel`` 0 and ``eq_bin`` = i = (512 - j) mod 512, then X2(j) with ``eq_sel`` 1 and ``eq_bin`` = j. Here ``j`` is the bin's position in its block. Items leave in the order the bins arrived. While the channel is disabled, data bins are accepted and dropped, and nothing is sent for them. A blocks produce no output.
+
+``eq_err`` is 1 on both items of a bin when any of these hold:
+
+* the A block before this B block was malformed;
+* this bin ends its B block early (``last`` before bin 511), or is the 512th bin without ``last``;
+* the bin's frame has been reported dropped (below);
+* no response bank had been completed since reset when the B block started, or at the start of the B block the newest completed estimate was bad.
+
+``eq_data`` is unspecified when no response bank had been completed since reset. Otherwise it is the equalized value of the specification's function, with the active response bank's contents, also when ``eq_err`` is 1.
+
+Response banks
+~~~~~~~~~~~~~~
+
+Each partition holds two response banks. The equalizer reads the active one, and the estimator writes the other, the free bank. The first write of an estimate marks the free bank incomplete, which cancels a pending swap. The write with ``rsp_last`` marks it complete, and bad if its pilot was bad. At the first bin of each B block, the banks swap if the free bank is complete and not bad. A swap decided by a B bin accepted in the same cycle as a response write is made first, and that write goes to the bank that is free after the swap. An estimate is written only while the pilot table is valid. A pilot that arrives while the table is invalid is consumed with no write, and the banks keep their state.
+
+Front-end reports
+-----------------
+
+A report is one ``fe_clk`` cycle with ``fe_rpt_valid`` at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``fe_rpt_data`` bits
+     - Meaning
+   * - [15:14]
+     - channel
+   * - [13:12]
+     - event: 0 frame start, 1 lock lost, 2 and 3 ignored
+   * - [11:0]
+     - frame number; the partitions use bits [3:0]
+
+Reports cross to ``clk`` through an eight-entry FIFO. A report that finds the FIFO full is lost. Each partition keeps a dropped flag for each of the 16 frame numbers. Lock lost for frame ``f`` sets flag ``f``, and frame start for frame ``f`` clears it. Bins of frame ``f`` are flagged in ``eq_err`` while flag ``f`` is set. A report takes effect within 64 ``clk`` cycles after its ``fe_clk`` edge when both domains are out of reset. The outcome for bins accepted in that window is unspecified.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - table load against estimate
+     - whichever starts first (header accepted by the decoder, or first pilot bin accepted by the estimator) finishes, and the other waits
+   * - pilots of several channels
+     - round robin over channels, each pilot granted whole; the order between channels is otherwise free
+   * - configuration packets of several channels
+     - round robin over channels, each packet granted whole
+   * - pilot and configuration packet at once
+     - independent: a pilot goes to the estimator while a packet goes to the decoder, except for a table load as above
+   * - bank swap against response write
+     - the swap is made first (see Response banks)
+   * - configuration acknowledge against data
+     - the data item is accepted no earlier than the cycle after the acknowledge
+   * - lock lost and frame start for one frame number
+     - applied in the order the front end sent them
+
+Resets
+------
+
+``rst_n`` resets the whole ``clk`` domain: the partitions, the estimator, the decoder with the pilot table's valid flag, and the read side of the report FIFO. It also clears the FIFO's write pointer, through a synchronized copy in the ``fe_clk`` domain. ``fe_rst_n`` resets the ``fe_clk`` domain, and clears the FIFO's read pointer through a synchronized copy in the ``clk`` domain. Reports held in the FIFO are lost in either case, and reports that arrive while either reset is in effect in the write domain are lost.
+
+While ``rst_n`` is 0, every ``spec<c>_ready``, ``eq<c>_valid`` and forward, response and acknowledge signal is 0. After ``rst_n`` rises, ``spec<c>_ready`` stays 0 at least until the second ``clk`` edge and is 1 by the fourth edge on an idle link. A sender may hold ``valid`` at 1 from the first cycle after the release, and the item is taken once ``ready`` rises.
+
+Reports at the first two ``fe_clk`` edges after ``fe_rst_n`` rises are lost, the third is unspecified, and from the fourth edge on they are kept. After ``rst_n`` rises, reports are kept from the fourth ``fe_clk`` edge that follows the fourth ``clk`` edge. A reset of one domain alone leaves the other domain's ports working, and the FIFO comes out of it empty.
+
+In ``shift`` mode ``test_mode`` passes both resets straight to the registers, so that scan can load them.
+
+Channel partition ports
+-----------------------
+
+``fde_chan`` has ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]`` and ``scan_out[1:0]``, the link as ``spec_*`` and ``eq_*`` with the widths above, and these ports toward the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fwd_valid``, ``fwd_ready``
+     - out, in
+     - 1, 1
+     - forwarded pilot and configuration items
+   * - ``fwd_data``, ``fwd_kind``, ``fwd_last``
+     - out
+     - 32, 2, 1
+     - item, kind (1 pilot, 2 configuration, 3 abort) and last item
+   * - ``rsp_valid``
+     - in
+     - 1
+     - response write, always accepted
+   * - ``rsp_addr``, ``rsp_data``, ``rsp_last``
+     - in
+     - 9, 64, 1
+     - bin, H1 in [63:32] and H2 in [31:0], last write of an estimate
+   * - ``cfg_noise``, ``cfg_enable``
+     - in
+     - 16, 1
+     - the channel's noise loading and enable, as levels
+   * - ``cfg_ack``
+     - in
+     - 1
+     - one-cycle acknowledge of a configuration packet
+   * - ``frm_valid``, ``frm_drop``, ``frm_number``
+     - in
+     - 1, 1, 4
+     - one-cycle frame event: lock lost when ``frm_drop`` is 1, else frame start, for frame ``frm_number``
+
+Every partition input is registered within 1.5 ns of its pin, and every output comes straight from a register.

@@ -1,0 +1,302 @@
+Hornpipe-FDE specification
+==========================
+
+Hornpipe-FDE is the frequency-domain equalizer of a four-channel SOQPSK-TG telemetry receiver. Each channel receives one aircraft whose two antennas send an Alamouti-type coded pair of 512-sample blocks. The transform engine delivers every block as a 512-bin spectrum, and Hornpipe-FDE returns the equalized bins of both transmitted symbols. It runs at 120 MHz on IHP SG13G2 and is built as a top level, ``fde_top``, that holds four copies of one hardened channel partition, ``fde_chan``.
+
+The ports, the configuration packets and every ordering rule are in the interface document. This document gives the function with its fixed-point formats, the units and their pipelines, the memories, the floorplan and the clocking, and derives the main sizes and margins.
+
+Function
+--------
+
+Code structure
+~~~~~~~~~~~~~~
+
+The pair of blocks follows the two-antenna code of *A Low Power VLSI Implementation of 2X2 MIMO OFDM Transceiver with ICI-SC Scheme* (section 3, Table 1), applied across two consecutive blocks. Block A carries (x1, -conj(x2)) and block B carries (x2, conj(x1)) from antennas 1 and 2. Because the conjugate of a time-domain block is the conjugate of its spectrum with the bins reversed, bin ``j`` of block B pairs with bin ``i = (512 - j) mod 512`` of block A:
+
+.. code-block:: text
+
+   [R_A(i); conj(R_B(j))] = M [X1(i); conj(X2(j))]
+   M = [[H1(i), -H2(i)], [conj(H2(j)), conj(H1(j))]]
+
+H1 and H2 are the responses of antennas 1 and 2, estimated from the pilot block. The equalizer solves the 2x2 MMSE problem with noise loading s2:
+
+.. code-block:: text
+
+   G = M^H M + s2 I,   z = M^H y,   x = G^-1 z = adj(G) z / det(G)
+
+and emits X1(i) = x1 and X2(j) = conj(x2).
+
+Number formats
+~~~~~~~~~~~~~~
+
+Bin values, responses and outputs are signed Q1.15 (an integer ``v`` stands for ``v / 2^15``). Pilot-table entries are signed Q2.14. The noise loading s2 is an unsigned count of 2^-15, at least 1. Every sum below is formed exactly from exact products and then rounded once. These operators are used:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Operator
+     - Value
+   * - ``rnd(v, k)``
+     - ``floor((v + 2^(k-1)) / 2^k)``, round half up
+   * - ``sat16(v)``
+     - ``v`` limited to [-32768, 32767]
+   * - ``sat22(v)``
+     - ``v`` limited to [-2^21, 2^21 - 1]
+   * - ``avg(a, b)``
+     - ``floor((a + b + 1) / 2)``
+
+For complex ``p`` and ``q``: ``p q`` has real part ``pr qr - pi qi`` and imaginary part ``pr qi + pi qr``; ``conj(p) q`` has ``pr qr + pi qi`` and ``pr qi - pi qr``.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+For pilot bin ``k`` with received value ``R(k)`` and table entry ``T(k)`` (1/P(k)):
+
+.. code-block:: text
+
+   Q(k) = (sat16(rnd(Rr Tr - Ri Ti, 14)), sat16(rnd(Rr Ti + Ri Tr, 14)))
+
+Antenna 1 sends its pilot on even bins and antenna 2 on odd bins. With indices taken modulo 512:
+
+.. code-block:: text
+
+   even k:  H1(k) = Q(k)                       H2(k) = avg(Q(k-1), Q(k+1))
+   odd k:   H1(k) = avg(Q(k-1), Q(k+1))        H2(k) = Q(k)
+
+``avg`` is applied to the real and imaginary parts separately. Word ``k`` of the response bank holds H1(k) in bits [63:32] and H2(k) in bits [31:0].
+
+Equalizer
+~~~~~~~~~
+
+For a bin pair, let ``a = H1(i)``, ``b = H2(i)``, ``c = H1(j)``, ``e = H2(j)``, ``y1 = R_A(i)`` and ``y2 = conj(R_B(j))``, all integers of the formats above (``y2`` has a 17-bit imaginary part). S is the noise loading. Step 1 forms the Gram terms, the determinant of M and the matched filter, each real or imaginary part rounded with ``rnd(., 15)``:
+
+.. code-block:: text
+
+   A11 = |a|^2 + |e|^2          A22 = |b|^2 + |c|^2
+   G12 = -conj(a) b + e conj(c)
+   DET = a conj(c) + b conj(e)
+   Z1  = conj(a) y1 + e y2
+   Z2  = -conj(b) y1 + c y2
+
+Step 2 forms the determinant of G and the adjugate product, exactly:
+
+.. code-block:: text
+
+   G11 = A11 + S                G22 = A22 + S
+   D   = DETr^2 + DETi^2 + S (A11 + A22) + S^2
+   U1  = G22 Z1 - G12 Z2
+   U2  = -conj(G12) Z1 + G11 Z2
+
+Every term of D is non-negative, so ``D >= S^2 >= 1`` for every input, and the division below is always defined (R7).
+
+The reciprocal of D comes from normalization, a seed table and two Newton steps. Let ``p`` be the position of the leading one of D. The mantissa ``N`` is D with its leading one moved to bit 17: ``N = floor(D / 2^(p-17))`` for ``p >= 17``, else ``N = D * 2^(17-p)``, so ``2^17 <= N < 2^18``. With ``t = N[16:11]``:
+
+.. code-block:: text
+
+   R0   = floor((2^25 + 129 + 2t) / (2 (129 + 2t)))       seed, 2^24 / (129 + 2t) rounded
+   E    = 2^17 - rnd(N R, 18)                             for each Newton step
+   R    = rnd(R E, 16)                                    R1 from R0, then R2 from R1
+
+``R2`` stands for 2^34 / N. The outputs are
+
+.. code-block:: text
+
+   V  = sat22(floor(U 2^(14-p)))                          for U1r, U1i, U2r, U2i
+   W  = rnd(V R2, 16)
+   X1(i) = (sat16(W1r), sat16(W1i))
+   X2(j) = (sat16(W2r), sat16(-W2i))
+
+so that ``W`` is ``U / D`` in Q1.15. The limit on V only acts where the output saturates anyway.
+
+The bit-exact model in ``model/fde_model.py`` follows this section line by line, and the test vectors in ``tests/cases`` are written by it.
+
+Value ranges
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Value
+     - Bits
+     - Bound
+   * - A11, A22
+     - 18 unsigned
+     - at most 2^17
+   * - G12, DET, Z1, Z2 parts
+     - 19 signed
+     - magnitude at most 2^17 + 1
+   * - G11, G22
+     - 18 unsigned
+     - below 2^17 + 2^16
+   * - D
+     - 37 unsigned
+     - below 2^36 + 2^34 + 2^32
+   * - U parts
+     - 39 signed
+     - magnitude below 2^37
+   * - N, R0, R1, R2
+     - 18 unsigned
+     - R within 2^16 - 2 to 2^17 + 2
+   * - V
+     - 22 signed
+     -
+   * - W
+     - 24 signed
+     - before saturation
+
+Partition
+---------
+
+Each partition takes the link of one channel and returns its equalized bins. ``fde_chan_link`` sorts the items by kind, forwards pilots and configuration packets to the top, labels the data blocks and checks their length. ``fde_chan_store`` writes block A into the 512x32 store. For a B bin ``j``, ``fde_chan_eq`` reads word ``i`` of the store and words ``i`` and ``j`` of the active response bank, and computes the function above. ``fde_chan_resp`` keeps the two response banks and decides the swaps, and ``fde_chan_out`` is the output skid buffer with the tags.
+
+Pipeline
+~~~~~~~~
+
+The equalizer is a chain of steps that all advance together once a bin period of ``CYCLES_PER_BIN`` cycles (C below). Within a period every step works on its own bin, so the chain holds up to eight bins. A step with more multiplies than C shares a pool of multipliers, one product per multiplier and cycle, selected by a slot counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Step
+     - Real multiplies
+     - Work
+   * - read
+     - 0
+     - store word ``i`` and bank words ``i`` and ``j`` read and captured
+   * - Gram
+     - 40
+     - A11, A22, G12, DET, Z1, Z2
+   * - adjugate
+     - 16
+     - D, U1, U2
+   * - normalize
+     - 0
+     - leading one, N and the seed
+   * - Newton 1, Newton 2
+     - 2 each
+     - R1, R2
+   * - scale
+     - 4
+     - V and W, saturation, X1 and X2 into the output buffer
+
+The pool of a step with ``K`` multiplies has ``ceil(K / C)`` multipliers. A period is started only when the output buffer can take the two items that the last step will produce, so backpressure stops the chain between periods and never inside one. The output buffer holds four items.
+
+Latency
+~~~~~~~
+
+A B bin accepted at ``spec_data`` reaches the input register in one cycle, and its X2 item leaves from the output buffer at most eight periods and a few cycles later. At C = 6 that is about 54 cycles against the bound of 64. The testbench measures it and prints ``FIGURE eq_latency_cycles``.
+
+Top level
+---------
+
+``fde_fwd_arb`` registers the four forward ports and grants a pilot to the estimator and a configuration packet to the decoder, round robin over channels. ``fde_est`` multiplies each pilot bin by its table entry, one bin a cycle, and writes one response word a cycle into the channel's free bank. ``fde_pilot_table`` wraps the pilot-table SRAM. ``fde_cfg_dec`` parses configuration packets and holds the configuration registers. ``fde_fe_rpt`` carries the front-end reports across to ``clk``.
+
+Estimator latency
+~~~~~~~~~~~~~~~~~
+
+Word ``k`` of the response needs Q(k+1), so the estimator writes words 1 to 510 as bins 2 to 511 arrive, then words 511 and 0 from the stored Q(0) and Q(1). From the first pilot bin accepted at the partition to the last word written, the bound is 530 cycles. The last pilot bin is accepted at cycle 511 at the earliest, which leaves 19 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15
+
+   * - Step after the last pilot bin is accepted
+     - Cycles
+   * - partition forward register, then the top's input register
+     - 2
+   * - arbiter and estimator, input register to output register
+     - at most 9
+   * - partition response register
+     - 1
+   * - words 511 and 0 after word 510
+     - 2
+   * - SRAM write edge
+     - 1
+   * - total
+     - 15
+
+``scripts/est_latency.py`` measures the figure on every channel.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - Instance
+     - Macro
+     - Level
+     - Job
+   * - ``u_pilot_table``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - top
+     - pilot reciprocals
+   * - ``u_store``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - partition
+     - block A of a pair
+   * - ``u_bank0``, ``u_bank1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - partition
+     - ping-pong responses
+
+Every macro sits behind a wrapper that ties the BIST pins inactive, the bit mask to all ones and ``A_DLY`` to 1. Clock to ``A_DOUT`` is 6.4 to 6.7 ns at the slow corner, and ``A_DOUT`` may carry only 64 fF, so every ``A_DOUT`` bit goes straight into a capture register next to the macro's pin row. ``A_DIN`` needs about 1.05 ns of hold and ``A_ADDR`` about 0.75 ns at the slow corner, so each macro's clock pin is fed at least 0.7 ns ahead of the registers that drive it, and address, data and enables come from registers through at most a select mux.
+
+Floorplan
+---------
+
+The die is an L of 3,900 by 2,740 um whose upper-right quarter is the transform engine's notch. Coordinates are in um from the lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Region
+     - Extent
+     - Contents
+   * - corner
+     - 0 to 1,280 by 0 to 500
+     - estimator, pilot table, decoder, report crossing, clock and reset roots
+   * - P0, P1
+     - 1,310 to 2,590 and 2,620 to 3,900, by 80 to 1,160
+     - partitions, MY
+   * - P2, P3
+     - 0 to 1,280, by 530 to 1,610 and 1,640 to 2,720
+     - partitions, R0
+   * - bottom strip
+     - 1,280 to 3,900 by 0 to 80
+     - response bus, configuration levels and the forward links of P0 and P1
+   * - notch-edge strips
+     - 20 um along both notch edges
+     - port buffers of the links
+   * - channels
+     - 30 um between neighbours
+     - top-level wires and repeaters
+
+Each partition is 1,280 by 1,080 um. Bank 0 and the store sit along its north edge in R0, so their pins face south into the logic, and bank 1 sits at the south-west corner in MX, facing north. The datapath fills the band between them. All signal pins lie on the south edge east of bank 1. Macros keep 20 um halos and 30 um between neighbours.
+
+Top-level wires cross the partitions only vertically on TopMetal1, between the partitions' TopMetal1 straps. Horizontal top wiring runs in the strips and channels.
+
+Clocking and power
+------------------
+
+``clk`` enters on the corner's bottom edge. Each partition builds its own tree from its ``clk`` pin, and the top's tree drives the corner's registers and the four partition pins, allowing for the insertion delay in the partition's timing views. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. Registers that load once per bin are gated. Scan uses ``sg13g2_sdfrbpq_1``.
+
+The partition's grid has Metal1 rails, TopMetal1 straps and Metal5 straps over the macros, whose ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run on Metal4. The top uses TopMetal2 for power only. The 3% static drop is split as 2.0% in a partition and 1.0% at the top.
+
+Sizes and margins
+-----------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition input goes to a register within 1.5 ns of its pin at the slow corner, and every output leaves from a register. With the 8.333 ns period and 0.25 ns of setup uncertainty, a partition input therefore carries an input delay of 8.333 - 0.25 - 1.5 = 6.58 ns, and an output an output delay of 8.333 - 0.25 - 1.5 = 6.58 ns, which leaves the top wire between two registers about 5 ns at the slow corner including the partition's clock-to-output.
+
+Area
+~~~~
+
+The three macros of a partition cover 2 x 784.48 x 191.34 + 416.64 x 191.34 = 379,900 um2. At 53% utilization of the standard-cell area, a partition of 1,280 by 1,080 um (1,382,400 um2) leaves about 1,000,000 um2 for cells and halos, which holds 320,000 to 370,000 um2 of placed cells. The figures are re-derived from each placement in ``runs/``.
