@@ -186,12 +186,14 @@ For every bin ``j`` of a B block, the partition sends two items on ``eq<c>``: fi
 * the bin's frame has been reported dropped (below);
 * no response bank had been completed since reset when the B block started, or at the start of the B block the newest completed estimate was bad.
 
-``eq_data`` is unspecified when no response bank had been completed since reset. Otherwise it is the equalized value of the specification's function, with the active response bank's contents, also when ``eq_err`` is 1.
+``eq_data`` is unspecified when no response bank had been completed since reset, and when store word ``i`` was not written by the A block before this B block (a short A block). Otherwise it is the equalized value of the specification's function, with the active response bank's contents, also when ``eq_err`` is 1.
+
+The noise loading, the enable and the dropped flags in force in the cycle a B bin is accepted apply to that bin, whatever changes while it is in the pipeline.
 
 Response banks
 ~~~~~~~~~~~~~~
 
-Each partition holds two response banks. The equalizer reads the active one, and the estimator writes the other, the free bank. The first write of an estimate marks the free bank incomplete, which cancels a pending swap. The write with ``rsp_last`` marks it complete, and bad if its pilot was bad. At the first bin of each B block, the banks swap if the free bank is complete and not bad. A swap decided by a B bin accepted in the same cycle as a response write is made first, and that write goes to the bank that is free after the swap. An estimate is written only while the pilot table is valid. A pilot that arrives while the table is invalid is consumed with no write, and the banks keep their state.
+Each partition holds two response banks. The equalizer reads the active one, and the estimator writes the other, the free bank. The first write of an estimate marks the free bank incomplete, which cancels a pending swap. The write with ``rsp_last`` marks it complete, and bad if its pilot was bad. At the first bin of each B block, the banks swap if the free bank is complete and not bad, and the bank that becomes free is marked incomplete. Banks swap in the same way while the channel is disabled. A swap decided by a B bin accepted in the same cycle as a response write is made first, and that write goes to the bank that is free after the swap. An estimate is written only while the pilot table is valid. A pilot that arrives while the table is invalid is consumed with no write, and the banks keep their state.
 
 Front-end reports
 -----------------

@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by readings that each hunted one kind of failure: ordinary operation, limits with errors and mode changes, and the area, timing and power budgets. Every finding came with a failing case, and the plan was changed for each. The table keeps the result and names what covers each finding in this project. A run named in the last column is a run of the testbench (``+test=NAME``) or a script or flow run recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Seven boundary registers around a 12-stage estimator, plus the two wrap writes that wait for pilot bin 511, put the last response word at cycle 532 against the bound of 530.
+     - The 19 cycles after the last pilot bin are budgeted (specification, Estimator latency) and the pilot-table read is issued ahead of the bin.
+     - ``scripts/est_latency.py`` on every channel
+   * - R2
+     - high
+     - North macros placed MX face the partition boundary, and a middle ``A_DOUT`` bit routed round the macro needs about 640 um (111 fF against 64 fF).
+     - North macros R0, south macro MX; the floorplan check tests which side the pins face.
+     - ``scripts/check_floorplan.py`` in CI; SRAM read paths in the placed timing report
+   * - R3
+     - high
+     - A core reset alone clears only the read pointer and replays three reports. A front-end reset alone moves the write pointer from 3 to 0, and the read side sees 13 entries in an 8-entry FIFO.
+     - Either reset clears both pointers through a synchronized copy in the other domain, and the read side shows empty until both are released.
+     - bench runs ``rst_core`` and ``rst_fe``
+   * - R4
+     - high
+     - A pilot whose ``last`` comes on bin 399 holds the estimator for 15,360 cycles while three links stall. A table load that loses its ``last`` blocks every estimate.
+     - The link forwards exactly 512 pilot bins with a bad flag, and a bad estimate is never swapped in. A table load ends at its word count or at an item of another kind, and the table is invalid until a complete load.
+     - bench run ``malformed``
+   * - R5
+     - high
+     - After a lost frame a new estimate is still writing when A1 starts, the banks swap at A1, and B1 is equalized with an old response.
+     - The first write of an estimate cancels a pending swap. Banks swap only at the start of a B block, and only to a complete bank that is not bad.
+     - bench run ``swap``
+   * - R6
+     - medium
+     - A frame report reaches the partition about 3,000 cycles before its frame's pilot, while the previous frame's B2 is still arriving, so a bare pulse hits the wrong frame.
+     - Events carry the low four bits of the frame number, and the partition keeps a dropped flag for each number.
+     - bench run ``lock``
+   * - R7
+     - medium
+     - With s2 = 0 and H1(i) = H2(i) = H1(j) = 2^14, H2(j) = -2^14, g11 g22 - abs(g12)^2 is exactly 0 and can go negative with rounding.
+     - D is the sum of non-negative terms, s2 is at least one LSB including its reset value, and results saturate.
+     - model self-test; bench run ``det``
+   * - R8
+     - medium
+     - A noise packet followed at once by A1 reaches the decoder five cycles late, and two links starting packets together interleave at the decoder.
+     - Packets are granted whole, the decoder acknowledges each one, and the link holds the next item until the acknowledge.
+     - bench run ``config``
+   * - R9
+     - medium
+     - With 63.5 um2 scan flops, no full-adder cell and about 2,300 flops, a 1,280 x 1,000 um partition sits at 55 to 59%.
+     - The partition is 1,280 x 1,080 um, re-derived from the first placement at 53%.
+     - utilization in ``scripts/check_floorplan.py`` on the placed partition
+   * - R10
+     - medium
+     - The pilot table and about 250,000 um2 of top cells fill a 1,280 x 360 um corner to 59 to 72%.
+     - The corner is 1,280 x 500 um and the partitions above it move up.
+     - top placement and its global-route congestion
+   * - R11
+     - medium
+     - ``A_DIN`` needs about 1.05 ns of hold against a 0.4 ns clock-to-output, so hold fails by about 0.67 ns on 160 pins per partition.
+     - Each macro's clock pin is fed at least 0.7 ns ahead of its registers by an explicit branch, and hold at the macro inputs is checked at both corners.
+     - hold at the slow and fast corners in the partition's timing report (after the clock tree)
