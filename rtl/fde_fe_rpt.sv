@@ -1,0 +1,153 @@
+// Front-end report crossing. Reports are captured on fe_clk and written into an
+// eight-entry FIFO whose Gray pointers cross through two-flop synchronizers,
+// and the clk side turns each entry into a frame event for its channel. Both raw
+// resets are combined and synchronized into each domain, so either reset clears
+// both pointers and the read side shows empty until both sides are released.
+module fde_fe_rpt
+  import fde_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     fe_clk,
+  input  logic                     fe_rst_n,
+  input  logic                     test_mode,
+
+  input  logic                     fe_rpt_valid,
+  input  logic [15:0]              fe_rpt_data,
+
+  output logic [CHANNELS-1:0]      frm_valid,
+  output logic [CHANNELS-1:0]      frm_drop,
+  output logic [CHANNELS-1:0][3:0] frm_number
+);
+
+  typedef struct packed {
+    logic [1:0] channel;
+    logic       drop;
+    logic [3:0] number;
+  } entry_t;
+
+  function automatic logic [3:0] gray(input logic [3:0] value);
+    gray = value ^ (value >> 1);
+  endfunction
+
+  // Resets of both sides
+  logic both_rst_n;
+  logic write_rst_n;
+  logic read_rst_n;
+
+  assign both_rst_n = rst_n & fe_rst_n;
+
+  fde_rst_sync u_write_reset (
+    .clk       (fe_clk),
+    .rst_n     (both_rst_n),
+    .test_mode (test_mode),
+    .sync_rst_n(write_rst_n)
+  );
+
+  fde_rst_sync u_read_reset (
+    .clk       (clk),
+    .rst_n     (both_rst_n),
+    .test_mode (test_mode),
+    .sync_rst_n(read_rst_n)
+  );
+
+  // Report capture
+  logic       capture_valid_q;
+  logic [1:0] capture_channel_q;
+  logic [1:0] capture_event_q;
+  logic [3:0] capture_number_q;
+
+  always_ff @(posedge fe_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      capture_valid_q <= 1'b0;
+      capture_channel_q <= '0;
+      capture_event_q <= '0;
+      capture_number_q <= '0;
+    end else begin
+      capture_valid_q <= fe_rpt_valid;
+      capture_channel_q <= fe_rpt_data[15:14];
+      capture_event_q <= fe_rpt_data[13:12];
+      capture_number_q <= fe_rpt_data[3:0];
+    end
+  end
+
+  // FIFO
+  entry_t     entry_q [8];
+  logic [3:0] write_count_q;
+  logic [3:0] write_gray_q;
+  logic [3:0] read_count_q;
+  logic [3:0] read_gray_q;
+  logic [3:0] read_gray_fe;
+  logic [3:0] write_gray_clk;
+  logic       full;
+  logic       write;
+  logic       read;
+  entry_t     head;
+
+  // Write side; events 2 and 3 are dropped here and take no entry
+  fde_sync #(.WIDTH(4)) u_read_pointer_sync (
+    .clk     (fe_clk),
+    .rst_n   (write_rst_n),
+    .async_in(read_gray_q),
+    .sync_out(read_gray_fe)
+  );
+
+  assign full = write_gray_q == {~read_gray_fe[3:2], read_gray_fe[1:0]};
+  assign write = capture_valid_q & ~capture_event_q[1] & ~full;
+
+  always_ff @(posedge fe_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_count_q <= '0;
+      write_gray_q <= '0;
+    end else if (write) begin
+      write_count_q <= write_count_q + 1'b1;
+      write_gray_q <= gray(write_count_q + 1'b1);
+    end
+  end
+
+  always_ff @(posedge fe_clk) begin
+    if (write) begin
+      entry_q[write_count_q[2:0]] <= {capture_channel_q, (capture_event_q == EVENT_LOCK_LOST), capture_number_q};
+    end
+  end
+
+  // Read side
+  fde_sync #(.WIDTH(4)) u_write_pointer_sync (
+    .clk     (clk),
+    .rst_n   (read_rst_n),
+    .async_in(write_gray_q),
+    .sync_out(write_gray_clk)
+  );
+
+  assign read = read_gray_q != write_gray_clk;
+  assign head = entry_q[read_count_q[2:0]];
+
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_count_q <= '0;
+      read_gray_q <= '0;
+    end else if (read) begin
+      read_count_q <= read_count_q + 1'b1;
+      read_gray_q <= gray(read_count_q + 1'b1);
+    end
+  end
+
+  // Frame events, one register set per channel. They share the read-side reset
+  // so that an entry being read when either reset arrives is cleared, not sampled.
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      frm_valid <= '0;
+      frm_drop <= '0;
+      frm_number <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        frm_valid[c] <= read & (head.channel == 2'(c));
+        if (read & (head.channel == 2'(c))) begin
+          frm_drop[c] <= head.drop;
+          frm_number[c] <= head.number;
+        end
+      end
+    end
+  end
+
+endmodule
