@@ -1,0 +1,131 @@
+# Hornpipe-FDE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+include flow/common/common.mk
+-include flow/fde_top/top.mk
+
+.PHONY: help setup chan-synth chan-floorplan chan-place chan-dplace chan-abstract clean-chan FORCE
+
+help:
+	@echo "make setup            kit set-up in build/setup"
+	@echo "make chan-synth       synthesis of fde_chan"
+	@echo "make chan-floorplan   floorplan, pins, macros and power grid of fde_chan"
+	@echo "make chan-place       fde_chan through global placement, with its checks"
+	@echo "make chan-dplace      fde_chan through detailed placement, with its report"
+	@echo "make chan-abstract    placed LEF and Liberty of fde_chan"
+
+# Kit set-up
+
+SETUP_INPUTS := $(STDCELL_LIB_SLOW) $(KIT_PLATFORM_DIR)/config.mk $(TECH_LEF_FILE) $(RCX_RULES_FILE) \
+  flow/setup/cells.tcl flow/setup/wires.py
+
+$(SETUP_DIR)/inputs.sha: FORCE
+	$(call checksum,$(SETUP_INPUTS))
+
+$(SETUP_OUTPUTS) &: $(SETUP_DIR)/inputs.sha
+	SETUP_LIBERTY=$(STDCELL_LIB_SLOW) SETUP_PLATFORM_CONFIG=$(KIT_PLATFORM_DIR)/config.mk \
+	  SETUP_OUT=$(SETUP_DIR)/cells.mk openroad -no_init -exit flow/setup/cells.tcl
+	python3 flow/setup/wires.py --tech-lef $(TECH_LEF_FILE) --rules $(RCX_RULES_FILE) --out $(SETUP_DIR)
+	touch $(SETUP_OUTPUTS)
+
+setup: $(SETUP_OUTPUTS)
+
+# Channel partition
+
+CHAN_WORK ?= build/fde_chan
+CHAN_VARIANT ?= base
+CHAN_RESULTS := $(CHAN_WORK)/results/$(PLATFORM)/fde_chan/$(CHAN_VARIANT)
+CHAN_LOGS := $(CHAN_WORK)/logs/$(PLATFORM)/fde_chan/$(CHAN_VARIANT)
+CHAN_STAMPS := $(CHAN_WORK)/stamps/$(CHAN_VARIANT)
+CHAN_SDC := constraints/fde_chan.func.sdc
+
+# Sources as the design file lists them
+CHAN_VERILOG_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fde_chan.json)
+
+CHAN_ORFS = $(call orfs,$(CHAN_WORK),flow/fde_chan/config.mk) ROOT=$(ROOT) \
+  FLOW_VARIANT=$(CHAN_VARIANT) CHAN_VERILOG_FILES="$(CHAN_VERILOG_FILES)"
+CHAN_SYNTH_SETTINGS := flow/common/common.mk flow/fde_chan/synth.mk $(SETUP_DIR)/cells.mk
+CHAN_SETTINGS := $(CHAN_SYNTH_SETTINGS) flow/fde_chan/config.mk $(SETUP_OUTPUTS)
+CHAN_SLOW_LIBS := $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_SLOW))
+
+chan_check = CHECK_STAGE=$(1) CHECK_ASYNC_PORTS=rst_n CHECK_ODB=$(CHAN_RESULTS)/$(2) CHECK_SDC=$(CHAN_SDC) \
+  CHECK_LIBERTY="$(CHAN_SLOW_LIBS)" openroad -no_init -exit flow/common/check_stage.tcl \
+  2>&1 | tee $(CHAN_LOGS)/check_$(1).log
+
+$(CHAN_STAMPS)/synth.sha: $(SETUP_OUTPUTS) FORCE
+	@test -n "$(CHAN_VERILOG_FILES)" || { echo "no sources for fde_chan"; exit 1; }
+	$(call checksum,$(CHAN_VERILOG_FILES) $(CHAN_SYNTH_SETTINGS),$(shell grep -- -period $(CHAN_SDC)))
+
+$(CHAN_STAMPS)/synth.done: $(CHAN_STAMPS)/synth.sha
+	$(CHAN_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	grep -A3 "Chip area\|Number of cells" $(CHAN_WORK)/reports/$(PLATFORM)/fde_chan/$(CHAN_VARIANT)/synth_stat.txt | tail -8
+	touch $@
+
+$(CHAN_STAMPS)/floorplan.sha: $(CHAN_STAMPS)/synth.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/1_2_yosys.v $(CHAN_SDC) $(CHAN_SETTINGS) flow/fde_chan/floorplan.tcl \
+	  flow/fde_chan/macros.tcl flow/fde_chan/rows.tcl flow/fde_chan/pdn.tcl \
+	  flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/check_stage.tcl)
+
+# Synthesis only needs the clock period, so later stages take the constraints afresh
+$(CHAN_STAMPS)/floorplan.done: $(CHAN_STAMPS)/floorplan.sha
+	cp $(CHAN_SDC) $(CHAN_RESULTS)/1_synth.sdc
+	$(CHAN_ORFS) do-floorplan
+	$(call chan_check,floorplan,2_floorplan.odb)
+	touch $@
+
+$(CHAN_STAMPS)/place.sha: $(CHAN_STAMPS)/floorplan.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/2_floorplan.odb $(CHAN_SETTINGS) flow/common/supply.tcl)
+
+$(CHAN_STAMPS)/place.done: $(CHAN_STAMPS)/place.sha
+	$(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call chan_check,place,3_3_place_gp.odb)
+	touch $@
+
+$(CHAN_STAMPS)/dplace.sha: $(CHAN_STAMPS)/place.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/3_3_place_gp.odb $(CHAN_SETTINGS) flow/common/supply.tcl \
+	  flow/fde_chan/report_place.tcl)
+
+$(CHAN_STAMPS)/dplace.done: $(CHAN_STAMPS)/dplace.sha
+	$(CHAN_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call chan_check,dplace,3_place.odb)
+	REPORT_ODB=$(CHAN_RESULTS)/3_place.odb REPORT_SDC=$(CHAN_SDC) REPORT_LIBERTY="$(CHAN_SLOW_LIBS)" \
+	  REPORT_RC=$(SETUP_DIR)/layer_rc_chan.tcl REPORT_MARGINS=$(SETUP_DIR)/margins.mk \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/fde_chan/report_place.tcl 2>&1 | tee $(CHAN_LOGS)/report_place.log
+	touch $@
+
+chan-synth: $(CHAN_STAMPS)/synth.done
+chan-floorplan: $(CHAN_STAMPS)/floorplan.done
+chan-place: $(CHAN_STAMPS)/place.done
+chan-dplace: $(CHAN_STAMPS)/dplace.done
+
+# Placed abstract for the top level, one session for each corner
+CHAN_ABSTRACT := $(CHAN_WORK)/abstract
+ABSTRACT_CORNERS := slow typ fast
+
+$(CHAN_STAMPS)/abstract.sha: $(CHAN_STAMPS)/dplace.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/3_place.odb $(CHAN_SDC) $(SETUP_DIR)/layer_rc_chan.tcl flow/fde_chan/abstract.tcl)
+
+$(CHAN_STAMPS)/abstract.done: $(CHAN_STAMPS)/abstract.sha
+	mkdir -p $(CHAN_ABSTRACT)
+	for corner in $(ABSTRACT_CORNERS); do \
+	  case $$corner in \
+	    slow) libs="$(CHAN_SLOW_LIBS)" ;; \
+	    typ) libs="$(STDCELL_LIB_TYP) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_TYP))" ;; \
+	    fast) libs="$(STDCELL_LIB_FAST) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_FAST))" ;; \
+	  esac; \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_LIBERTY="$$libs" ABSTRACT_ODB=$(CHAN_RESULTS)/3_place.odb \
+	    ABSTRACT_SDC=$(CHAN_SDC) ABSTRACT_RC=$(SETUP_DIR)/layer_rc_chan.tcl ABSTRACT_OUT=$(CHAN_ABSTRACT) \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/fde_chan/abstract.tcl \
+	    2>&1 | tee $(CHAN_LOGS)/abstract_$$corner.log; \
+	done
+	touch $@
+
+chan-abstract: $(CHAN_STAMPS)/abstract.done
+
+clean-chan:
+	rm -rf $(CHAN_WORK)
+
+FORCE:

@@ -1,0 +1,35 @@
+# ORFS configuration of the channel partition
+
+include $(dir $(DESIGN_CONFIG))../common/common.mk
+include $(SETUP_DIR)/cells.mk $(SETUP_DIR)/layers.mk $(SETUP_DIR)/margins.mk
+
+CHAN_FLOW := $(ROOT)/flow/fde_chan
+
+include $(CHAN_FLOW)/synth.mk
+
+# Floorplan
+export DIE_AREA = 0 0 1280 1080
+export CORE_AREA = 5.28 3.78 1274.40 1073.52
+export MAKE_TRACKS = $(ROOT)/flow/common/make_tracks.tcl
+export FASTROUTE_TCL = $(ROOT)/flow/common/fastroute.tcl
+export MIN_ROUTING_LAYER = $(SETUP_CHAN_MIN_LAYER)
+export MAX_ROUTING_LAYER = $(SETUP_CHAN_MAX_LAYER)
+export POST_FLOORPLAN_TCL = $(CHAN_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(CHAN_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(CHAN_FLOW)/rows.tcl
+export PDN_TCL = $(CHAN_FLOW)/pdn.tcl
+export SUPPLY_LAYER = $(SETUP_CHAN_SUPPLY_LAYER)
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
+export POST_RESIZE_TCL = $(ROOT)/flow/common/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
+
+# Repair margins of the stages that repair setup
+ifneq ($(filter do-4_1_cts,$(MAKECMDGOALS)),)
+  export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_CTS)
+endif
+ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
+  export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_GRT)
+endif

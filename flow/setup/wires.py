@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+"""Layer limits, per-layer RC for estimation and the stage margins of the set-up."""
+
+import argparse
+import hashlib
+import re
+from pathlib import Path
+
+# Signal and supply layers of each level
+LEVELS = {
+    "chan": {"signal": ("Metal2", "Metal5"), "supply": "TopMetal1"},
+    "top": {"signal": ("Metal2", "TopMetal1"), "supply": "TopMetal2"},
+}
+
+# Setup slack each stage must keep so that sign-off still passes. Global route
+# gets the specification's 150 ps correlation bound. The earlier stages add what
+# global routing is expected to lose against them.
+MARGINS_NS = {
+    "floorplan": 1.00,
+    "place": 0.85,
+    "cts": 0.75,
+    "grt": 0.15,
+}
+
+
+def digest(path):
+    return hashlib.sha256(path.read_bytes()).hexdigest()[:16]
+
+
+def read_tech_lef(path):
+    """Routing layers in order with direction, pitch and width, and the cut resistances."""
+    layers = []
+    cuts = {}
+    current = None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2:
+            current = {"name": words[1]}
+        elif current is None:
+            continue
+        elif words[0] == "TYPE":
+            current["type"] = words[1]
+            if words[1] == "ROUTING":
+                layers.append(current)
+        elif words[0] in ("DIRECTION", "PITCH", "WIDTH") and len(words) == 3:
+            current[words[0].lower()] = words[1]
+        elif words[0] == "RESISTANCE" and current.get("type") == "CUT" and len(words) == 3:
+            cuts[current["name"]] = float(words[1])
+        elif words[0] == "END" and len(words) == 2 and words[1] == current["name"]:
+            current = None
+    return layers, cuts
+
+
+def read_rules(path):
+    """OpenRCX tables: {(metal, kind, context): [(dist, coupling, fringe, res)]}."""
+    tables = {}
+    key = None
+    for line in path.read_text().splitlines():
+        head = re.match(r"Metal (\d+) (RESOVER|OVER|UNDER|DIAGUNDER)(.*)$", line)
+        if head:
+            key = (int(head.group(1)), head.group(2), head.group(3).strip())
+            continue
+        if line.startswith("DIST count"):
+            tables[key] = []
+        elif line.startswith("END DIST"):
+            key = None
+        elif key is not None and key in tables:
+            tables[key].append(tuple(float(word) for word in line.split()))
+    return tables
+
+
+def at_distance(rows, distance):
+    """Coupling plus fringe per side, interpolated at a spacing."""
+    rows = sorted(rows)
+    if distance <= rows[0][0]:
+        return rows[0][1] + rows[0][2]
+    for low, high in zip(rows, rows[1:]):
+        if low[0] <= distance <= high[0]:
+            share = (distance - low[0]) / (high[0] - low[0])
+            below = low[1] + low[2]
+            above = high[1] + high[2]
+            return below + share * (above - below)
+    return rows[-1][1] + rows[-1][2]
+
+
+def layer_rc(layers, tables, tracks):
+    """Resistance (kOhm/um) and capacitance (pF/um) of a minimum-width wire with every second track used."""
+    count = len(layers)
+    values = {}
+    for index, layer in enumerate(layers, start=1):
+        width = float(layer["width"])
+        pitch = tracks.get(layer["name"], float(layer["pitch"]))
+        spacing = 2 * pitch - width
+        below, above = index - 1, index + 1
+        contexts = []
+        if below > 0 and above <= count:
+            contexts.append(("OVER", f"{below} UNDER {above}"))
+        if below == 0:
+            contexts.append(("UNDER", f"{above}"))
+        contexts.append(("OVER", f"{below}"))
+        for kind, context in contexts:
+            rows = tables.get((index, kind, context))
+            if rows:
+                break
+        else:
+            raise SystemExit(f"no capacitance table for {layer['name']}")
+        resistance = tables[(index, "RESOVER", "0")][0][3]
+        values[layer["name"]] = (resistance, 2 * at_distance(rows, spacing), f"{kind} {context}", spacing)
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tech-lef", type=Path, required=True)
+    parser.add_argument("--rules", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+
+    layers, cuts = read_tech_lef(args.tech_lef)
+    tables = read_rules(args.rules)
+    if len(tables) == 0 or len(layers) == 0:
+        raise SystemExit("empty technology LEF or extraction rules")
+
+    # Track pitches of the flow's own tracks on Metal1 to Metal5 (0.48 across rows, 0.42 along them)
+    tracks = {}
+    for layer in layers:
+        if layer["name"].startswith("Metal"):
+            tracks[layer["name"]] = 0.48 if layer["direction"] == "VERTICAL" else 0.42
+
+    rc = layer_rc(layers, tables, tracks)
+    names = [layer["name"] for layer in layers]
+    source = (f"{args.rules.name} (sha256 {digest(args.rules)}) and "
+              f"{args.tech_lef.name} (sha256 {digest(args.tech_lef)})")
+    banner = f"# Generated by flow/setup/wires.py from {source}; do not edit"
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    # Layer limits
+    lines = [banner]
+    for level, limits in LEVELS.items():
+        low, high = limits["signal"]
+        for name in (low, high, limits["supply"]):
+            if name not in names:
+                raise SystemExit(f"{name} is not a routing layer of the kit")
+        if names.index(high) >= names.index(limits["supply"]):
+            raise SystemExit(f"{level}: signals must stay below the supply layer")
+        key = level.upper()
+        lines += [f"SETUP_{key}_MIN_LAYER := {low}",
+                  f"SETUP_{key}_MAX_LAYER := {high}",
+                  f"SETUP_{key}_SUPPLY_LAYER := {limits['supply']}"]
+    (args.out / "layers.mk").write_text("\n".join(lines) + "\n")
+
+    # Per-layer RC, one file for each level
+    for level, limits in LEVELS.items():
+        low, high = limits["signal"]
+        used = names[names.index(low):names.index(high) + 1]
+        lines = [banner,
+                 "# Minimum-width wire with every second track used, between the layers next to it.",
+                 "# Resistance in kOhm/um, capacitance in pF/um, via resistance in kOhm per cut."]
+        for name in names:
+            resistance, capacitance, context, spacing = rc[name]
+            lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5e} "
+                         f"-capacitance {capacitance:.5e}    ;# {context}, spacing {spacing:.2f}")
+        for via, ohms in cuts.items():
+            if via != "Cont":
+                lines.append(f"set_layer_rc -via {via} -resistance {ohms / 1000:.5e}")
+        mean_r = sum(rc[name][0] for name in used) / len(used)
+        mean_c = sum(rc[name][1] for name in used) / len(used)
+        lines.append(f"# Mean of {low} to {high}, for nets not yet assigned to a layer")
+        lines.append(f"set_wire_rc -signal -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
+        lines.append(f"set_wire_rc -clock -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
+        (args.out / f"layer_rc_{level}.tcl").write_text("\n".join(lines) + "\n")
+
+    # Stage margins
+    lines = ["# Generated by flow/setup/wires.py; do not edit",
+             "# Setup slack in ns that each stage must keep for sign-off to pass"]
+    lines += [f"SETUP_MARGIN_{stage.upper()} := {value:.2f}" for stage, value in MARGINS_NS.items()]
+    (args.out / "margins.mk").write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,59 @@
+# Channel partition sign-off configuration
+include = "signoff/fde_chan.limits.toml"
+design = "designs/fde_chan.json"
+
+[files]
+synth = "build/fde_chan/results/ihp-sg13g2/fde_chan/base/1_2_yosys.v"
+odb = "build/fde_chan/results/ihp-sg13g2/fde_chan/base/6_final.odb"
+gds = "build/fde_chan/results/ihp-sg13g2/fde_chan/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_chan.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_chan.shift.sdc"]
+
+# Port budgets: every input reaches a register within 1.5 ns of its pin, and every
+# output leaves a register, so each side keeps the period less 1.5 ns and the setup
+# uncertainty.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 6.58]
+output_ns = [0.0, 6.58]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 38.25]
+output_ns = [0.0, 38.25]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional ones and the chains are stitched in the layout; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the partition's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes rst_n straight to every register so that scan can load them"
