@@ -1,0 +1,46 @@
+{
+  "top": "fde_chan",
+  "files": [
+    "rtl/fde_pkg.sv",
+    "rtl/fde_sram_512x32.sv",
+    "rtl/fde_sram_512x64.sv",
+    "rtl/fde_clock_gate.sv",
+    "rtl/fde_rst_sync.sv",
+    "rtl/fde_chan_link.sv",
+    "rtl/fde_chan_store.sv",
+    "rtl/fde_chan_resp.sv",
+    "rtl/fde_chan_eq.sv",
+    "rtl/fde_chan_out.sv",
+    "rtl/fde_chan.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "fde_top_tb",
+    "files": [
+      "rtl/fde_sync.sv",
+      "rtl/fde_fwd_arb.sv",
+      "rtl/fde_est.sv",
+      "rtl/fde_pilot_table.sv",
+      "rtl/fde_cfg_dec.sv",
+      "rtl/fde_fe_rpt.sv",
+      "rtl/fde_top.sv",
+      "tb/fde_top_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_chan0",
+    "seconds": 2,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fde_model.py",
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/fde_chan/config.mk", "sdc": ["constraints/fde_chan.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Builds the top-level testbench once with Verilator and plays the runs of the named tests (default: all)
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/bench
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+mkdir -p "$out"
+
+# Runs and sources as design.json lists them
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ $# -gt 0 ]; then
+  selected=()
+  for test in "$@"; do
+    for run in "${runs[@]}"; do
+      if [[ " $run " == *" +test=$test "* ]]; then
+        selected+=("$run")
+      fi
+    done
+  done
+  runs=("${selected[@]}")
+fi
+
+# Build
+if ! verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module fde_top_tb \
+    -Mdir "$out/obj" -o fde_top_tb \
+    "${rtl[@]}" \
+    "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$cells/sg13g2_stdcell.v" \
+    "$cells/sg13g2_udp.v" \
+    tb/fde_top_tb.sv > "$out/build.log" 2>&1; then
+  grep -E '%Error' "$out/build.log" | head -20
+  echo "build failed, see $out/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+# Runs
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+test=//; s/ +/,/g')
+  log=$out/$name.log
+  read -r -a plusargs <<< "$run"
+  start=$(date +%s%N)
+  status=0
+  "$out/obj/fde_top_tb" "${plusargs[@]}" +period_ns=8.333 > "$log" 2>&1 || status=$?
+  milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+
+  # Verilator's closing report lines start with "- " and are not the bench's own
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  grep '^FIGURE' "$log" | sed "s/^/$name: /" || true
+  printf '%-28s %4d.%02d s  %s\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000 / 10)) "$last"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
