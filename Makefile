@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include flow/common/common.mk
 -include flow/fde_top/top.mk
 
-.PHONY: help setup chan-synth chan-floorplan chan-place chan-dplace chan-abstract clean-chan FORCE
+.PHONY: help setup chan-synth chan-floorplan chan-place chan-dplace chan-abstract chan-trials clean-chan FORCE
 
 help:
 	@echo "make setup            kit set-up in build/setup"
@@ -47,7 +47,7 @@ CHAN_VERILOG_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.
 
 CHAN_ORFS = $(call orfs,$(CHAN_WORK),flow/fde_chan/config.mk) ROOT=$(ROOT) \
   FLOW_VARIANT=$(CHAN_VARIANT) CHAN_VERILOG_FILES="$(CHAN_VERILOG_FILES)"
-CHAN_SYNTH_SETTINGS := flow/common/common.mk flow/fde_chan/synth.mk $(SETUP_DIR)/cells.mk
+CHAN_SYNTH_SETTINGS := flow/common/common.mk flow/fde_chan/synth.mk $(SETUP_DIR)/cells.mk $(SETUP_DIR)/margins.mk
 CHAN_SETTINGS := $(CHAN_SYNTH_SETTINGS) flow/fde_chan/config.mk $(SETUP_OUTPUTS)
 CHAN_SLOW_LIBS := $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_SLOW))
 
@@ -124,6 +124,26 @@ $(CHAN_STAMPS)/abstract.done: $(CHAN_STAMPS)/abstract.sha
 	touch $@
 
 chan-abstract: $(CHAN_STAMPS)/abstract.done
+
+# Size trials of CYCLES_PER_BIN: the package is copied with the value changed,
+# and each value is synthesized as its own variant
+CHAN_TRIAL_VALUES := 4 5 6
+CHAN_TRIAL_DIR := build/trials
+
+chan-trials: setup
+	for value in $(CHAN_TRIAL_VALUES); do \
+	  mkdir -p $(CHAN_TRIAL_DIR)/c$$value; \
+	  sed -E "s/(CYCLES_PER_BIN = )[0-9]+/\1$$value/" rtl/fde_pkg.sv > $(CHAN_TRIAL_DIR)/c$$value/fde_pkg.sv; \
+	  $(MAKE) --no-print-directory chan-synth CHAN_VARIANT=trial_c$$value \
+	    CHAN_VERILOG_FILES="$(subst rtl/fde_pkg.sv,$(CHAN_TRIAL_DIR)/c$$value/fde_pkg.sv,$(CHAN_VERILOG_FILES))" \
+	    > $(CHAN_TRIAL_DIR)/c$$value/synth.log 2>&1 & \
+	done; \
+	wait
+	for value in $(CHAN_TRIAL_VALUES); do \
+	  echo "CYCLES_PER_BIN $$value"; \
+	  grep -E "^ +[0-9]+ .* cells$$|sg13g2_buf_|Chip area" \
+	    $(CHAN_WORK)/reports/$(PLATFORM)/fde_chan/trial_c$$value/synth_stat.txt; \
+	done
 
 clean-chan:
 	rm -rf $(CHAN_WORK)

@@ -426,34 +426,46 @@ module fde_chan_eq
     end
   end
 
-  // rnd(., 15) comes from starting each sum at 2^14 and dropping 15 bits
+  // rnd(., 15) comes from starting each sum at 2^14 and dropping 15 bits.
+  // At most one term of a sum arrives in a cycle, so each sum has one adder whose
+  // operand is the arriving product, inverted with a carry in for a subtraction.
   logic signed [33:0] gram_sum [10];
   logic signed [33:0] gram_sum_next [10];
 
   for (genvar sum = 0; sum < 10; sum++) begin : g_gram_sum
     logic [3:0]         term_now;
-    logic signed [33:0] term_base [4];
-    logic signed [33:0] term_value [4];
+    logic [3:0]         term_first;
+    logic [3:0]         term_negative;
+    logic signed [33:0] term_product [4];
+    logic signed [33:0] operand;
+    logic signed [33:0] base;
+    logic               negative;
 
     for (genvar q = 0; q < 4; q++) begin : g_term
       localparam int TERM = 4 * sum + q;
 
-      logic signed [33:0] product;
-
-      assign product = 34'(gram_product[TERM / C]);
       assign term_now[q] = gram_arrive[TERM % C];
-      assign term_base[q] = (TERM % C == gram_first(sum)) ? 34'sd16384 : gram_sum[sum];
-      assign term_value[q] = gram_negative(TERM) ? term_base[q] - product : term_base[q] + product;
+      assign term_first[q] = (TERM % C == gram_first(sum));
+      assign term_negative[q] = gram_negative(TERM);
+      assign term_product[q] = 34'(gram_product[TERM / C]);
     end
 
     always_comb begin
-      gram_sum_next[sum] = gram_sum[sum];
+      operand = '0;
+      negative = 1'b0;
+      base = gram_sum[sum];
       for (int q = 0; q < 4; q++) begin
         if (term_now[q]) begin
-          gram_sum_next[sum] = term_value[q];
+          operand = term_negative[q] ? ~term_product[q] : term_product[q];
+          negative = term_negative[q];
+          if (term_first[q]) begin
+            base = 34'sd16384;
+          end
         end
       end
     end
+
+    assign gram_sum_next[sum] = (|term_now) ? base + operand + 34'(negative) : gram_sum[sum];
 
     always_ff @(posedge gram_clk) begin
       gram_sum[sum] <= gram_sum_next[sum];
@@ -579,28 +591,38 @@ module fde_chan_eq
 
   for (genvar part = 0; part < 4; part++) begin : g_u_sum
     logic [2:0]         term_now;
-    logic signed [38:0] term_base [3];
-    logic signed [38:0] term_value [3];
+    logic [2:0]         term_first;
+    logic [2:0]         term_negative;
+    logic signed [38:0] term_product [3];
+    logic signed [38:0] operand;
+    logic signed [38:0] base;
+    logic               negative;
 
     for (genvar q = 0; q < 3; q++) begin : g_term
       localparam int PLACE = u_place(3 * part + q);
 
-      logic signed [38:0] product;
-
-      assign product = adjugate_product[PLACE / C];
       assign term_now[q] = adjugate_arrive[PLACE % C];
-      assign term_base[q] = (PLACE % C == u_first(part)) ? 39'sd0 : u_sum[part];
-      assign term_value[q] = u_negative(3 * part + q) ? term_base[q] - product : term_base[q] + product;
+      assign term_first[q] = (PLACE % C == u_first(part));
+      assign term_negative[q] = u_negative(3 * part + q);
+      assign term_product[q] = adjugate_product[PLACE / C];
     end
 
     always_comb begin
-      u_sum_next[part] = u_sum[part];
+      operand = '0;
+      negative = 1'b0;
+      base = u_sum[part];
       for (int q = 0; q < 3; q++) begin
         if (term_now[q]) begin
-          u_sum_next[part] = term_value[q];
+          operand = term_negative[q] ? ~term_product[q] : term_product[q];
+          negative = term_negative[q];
+          if (term_first[q]) begin
+            base = '0;
+          end
         end
       end
     end
+
+    assign u_sum_next[part] = (|term_now) ? base + operand + 39'(negative) : u_sum[part];
 
     always_ff @(posedge adjugate_clk) begin
       u_sum[part] <= u_sum_next[part];

@@ -16,6 +16,7 @@ LEVELS = {
 # gets the specification's 150 ps correlation bound. The earlier stages add what
 # global routing is expected to lose against them.
 MARGINS_NS = {
+    "synth": 2.00,
     "floorplan": 1.00,
     "place": 0.85,
     "cts": 0.75,
