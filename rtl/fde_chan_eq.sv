@@ -406,17 +406,30 @@ module fde_chan_eq
 
   logic signed [31:0] gram_product [GRAM_MULTS];
 
+  // Operand choices are fixed when the design is built, so only the slot selects
   for (genvar mult = 0; mult < GRAM_MULTS; mult++) begin : g_gram_mult
+    logic signed [15:0] x_term [C];
+    logic signed [15:0] y_term [C];
     logic signed [15:0] x;
     logic signed [15:0] y;
+
+    for (genvar phase = 0; phase < C; phase++) begin : g_term
+      if (mult * C + phase < GRAM_TERMS) begin : g_used
+        assign x_term[phase] = gram_x_value[gram_x(mult * C + phase)];
+        assign y_term[phase] = gram_y_value[gram_y(mult * C + phase)];
+      end else begin : g_idle
+        assign x_term[phase] = '0;
+        assign y_term[phase] = '0;
+      end
+    end
 
     always_comb begin
       x = '0;
       y = '0;
       for (int phase = 0; phase < C; phase++) begin
-        if (mult * C + phase < GRAM_TERMS && gram_phase[phase]) begin
-          x = gram_x_value[gram_x(mult * C + phase)];
-          y = gram_y_value[gram_y(mult * C + phase)];
+        if (gram_phase[phase]) begin
+          x = x_term[phase];
+          y = y_term[phase];
         end
       end
     end
