@@ -1,0 +1,67 @@
+# ORFS configuration of the top level
+
+include $(dir $(DESIGN_CONFIG))../common/common.mk
+include $(SETUP_DIR)/cells.mk $(SETUP_DIR)/layers.mk $(SETUP_DIR)/margins.mk
+
+TOP_FLOW := $(ROOT)/flow/fde_top
+TOP_CHAN_VIEWS ?= $(ROOT)/build/fde_chan/abstract
+PILOT_SRAM := $(SRAM_STORE)
+
+export DESIGN_NAME = fde_top
+export DESIGN_NICKNAME = fde_top
+export PLATFORM
+
+# Synthesis
+# The partition is a hard macro here, black-boxed by its Liberty view.
+export VERILOG_FILES = $(addprefix $(ROOT)/,$(TOP_VERILOG_FILES))
+export SDC_FILE = $(ROOT)/constraints/fde_top.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# Libraries and corners
+export ADDITIONAL_LEFS = $(call sram_lefs,$(PILOT_SRAM)) $(TOP_CHAN_VIEWS)/fde_chan.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(PILOT_SRAM).gds
+export ADDITIONAL_LIBS = $(call sram_libs,$(PILOT_SRAM),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
+export SLOW_LIB_FILES = $(STDCELL_LIB_SLOW) $(call sram_libs,$(PILOT_SRAM),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
+export TYP_LIB_FILES = $(STDCELL_LIB_TYP) $(call sram_libs,$(PILOT_SRAM),$(SRAM_TYP)) $(TOP_CHAN_VIEWS)/fde_chan_typ.lib
+export FAST_LIB_FILES = $(STDCELL_LIB_FAST) $(call sram_libs,$(PILOT_SRAM),$(SRAM_FAST)) $(TOP_CHAN_VIEWS)/fde_chan_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS ?= slow fast
+export DONT_USE_CELLS = $(SETUP_DONT_USE)
+export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc_top.tcl
+
+# Floorplan
+# The die is an L on a 3,900 x 2,740 um rectangle. Its upper-right quarter is the notch for
+# the transform engine, which OpenROAD blocks for placement and on every layer when it
+# builds a polygon die. The core fills the outline but starts one row up, so that the
+# lowest rail and the straps' vias stay inside the die.
+export DIE_AREA = 0 0 3900 0 3900 1180 1300 1180 1300 2740 0 2740
+export CORE_AREA = 0 3.78 3900 3.78 3900 1180 1300 1180 1300 2740 0 2740
+export MAKE_TRACKS = $(ROOT)/flow/common/make_tracks.tcl
+export FASTROUTE_TCL = $(ROOT)/flow/common/fastroute.tcl
+export MIN_ROUTING_LAYER = $(SETUP_TOP_MIN_LAYER)
+export MAX_ROUTING_LAYER = $(SETUP_TOP_MAX_LAYER)
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_unblock.tcl
+export SUPPLY_LAYER = $(SETUP_TOP_SUPPLY_LAYER)
+
+# Placement
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.05
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
+export POST_RESIZE_TCL = $(ROOT)/flow/common/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
+
+# Repair margins of the stages that repair setup
+ifneq ($(filter do-4_1_cts,$(MAKECMDGOALS)),)
+  export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_CTS)
+endif
+ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
+  export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_GRT)
+endif

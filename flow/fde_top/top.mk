@@ -1,0 +1,79 @@
+# Top level fde_top, included by the Makefile
+
+TOP_WORK ?= build/fde_top
+TOP_VARIANT ?= base
+TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/fde_top/$(TOP_VARIANT)
+TOP_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fde_top/$(TOP_VARIANT)
+TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/fde_top/$(TOP_VARIANT)
+TOP_STAMPS := $(TOP_WORK)/stamps/$(TOP_VARIANT)
+TOP_SDC := constraints/fde_top.func.sdc
+TOP_CHAN_VIEWS ?= build/fde_chan/abstract
+TOP_CHAN_FILES = $(TOP_CHAN_VIEWS)/fde_chan.lef \
+  $(foreach corner,slow typ fast,$(TOP_CHAN_VIEWS)/fde_chan_$(corner).lib)
+
+# Sources as the design file lists them, less the partition, which comes as a macro
+TOP_VERILOG_FILES ?= $(filter-out rtl/fde_chan%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
+
+TOP_ORFS = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk) ROOT=$(ROOT) FLOW_VARIANT=$(TOP_VARIANT) \
+  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_CHAN_VIEWS=$(abspath $(TOP_CHAN_VIEWS))
+TOP_SETTINGS := flow/common/common.mk flow/fde_top/config.mk $(SETUP_OUTPUTS)
+TOP_SLOW_LIBS = $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
+
+.PHONY: top-synth top-floorplan top-place top-dplace top-check top-check-selftest clean-top
+
+$(TOP_STAMPS)/synth.sha: $(SETUP_OUTPUTS) FORCE
+	@for file in $(TOP_CHAN_FILES); do test -f $$file || { echo "missing partition view $$file"; exit 1; }; done
+	$(call checksum,$(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_CHAN_FILES))
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	grep -A3 "Chip area\|Number of cells" $(TOP_REPORTS)/synth_stat.txt | tail -8
+	touch $@
+
+$(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.done FORCE
+	$(call checksum,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_CHAN_FILES) \
+	  flow/fde_top/floorplan.tcl flow/fde_top/macros.tcl flow/fde_top/pins.tcl flow/fde_top/pdn.tcl flow/fde_top/pdn_unblock.tcl \
+	  flow/common/make_tracks.tcl flow/common/fastroute.tcl)
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.done FORCE
+	$(call checksum,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) \
+	  flow/fde_top/port_buffers.tcl flow/common/supply.tcl)
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TOP_STAMPS)/dplace.sha: $(TOP_STAMPS)/place.done FORCE
+	$(call checksum,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) flow/common/supply.tcl \
+	  flow/fde_top/report_place.tcl)
+
+$(TOP_STAMPS)/dplace.done: $(TOP_STAMPS)/dplace.sha
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	REPORT_ODB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_SDC) REPORT_LIBERTY="$(TOP_SLOW_LIBS)" \
+	  REPORT_RC=$(SETUP_DIR)/layer_rc_top.tcl REPORT_MARGINS=$(SETUP_DIR)/margins.mk \
+	  REPORT_FASTROUTE=flow/common/fastroute.tcl REPORT_CONGESTION=$(TOP_REPORTS)/3_place_congestion.rpt \
+	  MIN_ROUTING_LAYER=$$(sed -n 's/^SETUP_TOP_MIN_LAYER := //p' $(SETUP_DIR)/layers.mk) \
+	  MAX_ROUTING_LAYER=$$(sed -n 's/^SETUP_TOP_MAX_LAYER := //p' $(SETUP_DIR)/layers.mk) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/fde_top/report_place.tcl 2>&1 | tee $(TOP_LOGS)/report_place.log
+	touch $@
+
+top-synth: $(TOP_STAMPS)/synth.done
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place: $(TOP_STAMPS)/place.done
+top-dplace: $(TOP_STAMPS)/dplace.done
+
+# Floorplan and scan targets of the placed top
+top-check: $(TOP_STAMPS)/dplace.done
+	python3 scripts/check_floorplan.py --level top --odb $(TOP_RESULTS)/3_place.odb
+
+# The check must fail on a damaged copy of the floorplan
+top-check-selftest: $(TOP_STAMPS)/floorplan.done
+	python3 scripts/check_floorplan.py --level top --odb $(TOP_RESULTS)/2_floorplan.odb \
+	  --selftest $(TOP_WORK)/selftest
+
+clean-top:
+	rm -rf $(TOP_WORK)

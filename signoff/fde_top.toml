@@ -1,0 +1,75 @@
+# Top-level sign-off configuration
+include = "signoff/fde_top.limits.toml"
+design = "design.json"
+
+[vars]
+chan_views = "build/fde_chan/abstract"
+
+[files]
+synth = "build/fde_top/results/ihp-sg13g2/fde_top/base/1_2_yosys.v"
+odb = "build/fde_top/results/ihp-sg13g2/fde_top/base/6_final.odb"
+gds = "build/fde_top/results/ihp-sg13g2/fde_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_top.shift.sdc"]
+
+# Port budgets that the specification leaves open: the scan ports in the functional mode,
+# and every port in the shift mode, where the tester's timing is not yet known
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "fde_chan"
+lef = "$chan_views/fde_chan.lef"
+gds = "build/fde_chan/results/ihp-sg13g2/fde_chan/base/6_final.gds"
+lib = { slow = "$chan_views/fde_chan_slow.lib", typical = "$chan_views/fde_chan_typ.lib", fast = "$chan_views/fde_chan_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional ones and the chains are stitched in the layout; the RTL ties the top's scan_out bits low"
+
+# Report FIFO between fe_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_rpt.write_gray_q", "u_fe_rpt.read_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read, each through a two-flop fde_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_rpt.entry_q"]
+reason = "FIFO words are written on fe_clk and read on clk only once the synchronized write pointer has passed them, and stay still until then"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fe_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion; each domain releases through its own fde_rst_sync, the partitions' own included"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fe_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the raw resets straight to every register so that scan can load them"
