@@ -7,15 +7,20 @@ SHELL := /bin/bash
 include flow/common/common.mk
 -include flow/fde_top/top.mk
 
-.PHONY: help setup chan-synth chan-floorplan chan-place chan-dplace chan-abstract chan-trials clean-chan FORCE
+.PHONY: help ci setup chan-synth chan-floorplan chan-place chan-dplace chan-abstract chan-trials clean-chan FORCE
 
 help:
+	@echo "make ci               checks of every landing (function, partition placement, early sign-off)"
 	@echo "make setup            kit set-up in build/setup"
 	@echo "make chan-synth       synthesis of fde_chan"
 	@echo "make chan-floorplan   floorplan, pins, macros and power grid of fde_chan"
 	@echo "make chan-place       fde_chan through global placement, with its checks"
 	@echo "make chan-dplace      fde_chan through detailed placement, with its report"
 	@echo "make chan-abstract    placed LEF and Liberty of fde_chan"
+
+# Checks of every landing, as .ci/run calls them
+ci:
+	bash scripts/ci.sh
 
 # Kit set-up
 
@@ -47,7 +52,7 @@ CHAN_VERILOG_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.
 
 CHAN_ORFS = $(call orfs,$(CHAN_WORK),flow/fde_chan/config.mk) ROOT=$(ROOT) \
   FLOW_VARIANT=$(CHAN_VARIANT) CHAN_VERILOG_FILES="$(CHAN_VERILOG_FILES)"
-CHAN_SYNTH_SETTINGS := flow/common/common.mk flow/fde_chan/synth.mk $(SETUP_DIR)/cells.mk $(SETUP_DIR)/margins.mk
+CHAN_SYNTH_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_chan/synth.mk $(SETUP_DIR)/cells.mk $(SETUP_DIR)/margins.mk
 CHAN_SETTINGS := $(CHAN_SYNTH_SETTINGS) flow/fde_chan/config.mk $(SETUP_OUTPUTS)
 CHAN_SLOW_LIBS := $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_SLOW))
 

@@ -16,7 +16,7 @@ TOP_VERILOG_FILES ?= $(filter-out rtl/fde_chan%,$(shell python3 -c 'import json,
 
 TOP_ORFS = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk) ROOT=$(ROOT) FLOW_VARIANT=$(TOP_VARIANT) \
   TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_CHAN_VIEWS=$(abspath $(TOP_CHAN_VIEWS))
-TOP_SETTINGS := flow/common/common.mk flow/fde_top/config.mk $(SETUP_OUTPUTS)
+TOP_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_top/config.mk $(SETUP_OUTPUTS)
 TOP_SLOW_LIBS = $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
 
 .PHONY: top-synth top-floorplan top-place top-dplace top-check top-check-selftest clean-top
