@@ -55,7 +55,7 @@ The plan was reviewed before design work against the requirements alone, by read
    * - R9
      - medium
      - With 63.5 um2 scan flops, no full-adder cell and about 2,300 flops, a 1,280 x 1,000 um partition sits at 55 to 59%.
-     - The partition is 1,280 x 1,080 um, re-derived from the first placement at 53%.
+     - The partition was planned at 1,280 x 1,080 um and re-derived from the first placement at 53%, which gave 1,280 x 1,560 um (run 002).
      - utilization in ``scripts/check_floorplan.py`` on the placed partition
    * - R10
      - medium
