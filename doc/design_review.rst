@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by readings that each hunted one kind of failure: ordinary operation, limits with errors and mode changes, and the area, timing and power budgets. Every finding came with a failing case, and the plan was changed for each. The table keeps the result and names what covers each finding in this project. A run named in the last column is a run of the testbench (``+test=NAME``) or a script or flow run recorded in ``runs/``.
+The plan was reviewed before design work against the requirements alone, by readings that each hunted one kind of failure: ordinary operation, limits with errors and mode changes, and the area, timing and power budgets. Every finding came with a failing case, and the plan was changed for each. The table keeps the result and names what covers each finding in this project. The change of the partition's outline after the first placement (R12 to R14) was reviewed in the same way by one independent reading. A run named in the last column is a run of the testbench (``+test=NAME``) or a script or flow run recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,7 @@ The plan was reviewed before design work against the requirements alone, by read
    * - R9
      - medium
      - With 63.5 um2 scan flops, no full-adder cell and about 2,300 flops, a 1,280 x 1,000 um partition sits at 55 to 59%.
-     - The partition was planned at 1,280 x 1,080 um and re-derived from the first placement at 53%, which gave 1,280 x 1,560 um (run 002).
+     - The partition was planned at 1,280 x 1,080 um and re-derived from the first placement at 53%, which gave 1,280 x 1,600 um with room for the clock tree (run 002, R12).
      - utilization in ``scripts/check_floorplan.py`` on the placed partition
    * - R10
      - medium
@@ -67,3 +67,19 @@ The plan was reviewed before design work against the requirements alone, by read
      - ``A_DIN`` needs about 1.05 ns of hold against a 0.4 ns clock-to-output, so hold fails by about 0.67 ns on 160 pins per partition.
      - Each macro's clock pin is fed at least 0.7 ns ahead of its registers by an explicit branch, and hold at the macro inputs is checked at both corners.
      - hold at the slow and fast corners in the partition's timing report (after the clock tree)
+   * - R12
+     - medium
+     - The partition re-derived at 1,280 x 1,560 um sat at 53.1% of its core at placement, before the clock tree and the hold buffers of R11, and the growth was stated against the partition's area while the tools report the core.
+     - Utilization is counted over the core, and the partition is 1,280 x 1,600 um (51.8% at the first placement).
+     - utilization in ``scripts/check_floorplan.py`` on the placed partition
+   * - R13
+     - medium
+     - The 1.5 ns partition output budget, taken from the clock pin, leaves 0.05 ns after 1.05 ns of insertion delay to a macro-side register and 0.4 ns of clock-to-output, since the clock branch to bank 0 is longer in the taller partition.
+     - The port delays count from the mean clock arrival at the partition's registers (``at_mean_arrival``), so insertion delay stays outside the budget.
+     - port budgets in the partition's sign-off timing (after the clock tree)
+   * - R14
+     - low
+     - The specification said the L grew by 480 um in both legs. The die grew by 940 um in height, and P3 touched the die's top edge.
+     - The text states the growth of each leg and the die, and the die keeps 20 um above P3.
+     - the top floorplan check
+

@@ -249,7 +249,7 @@ Every macro sits behind a wrapper that ties the BIST pins inactive, the bit mask
 Floorplan
 ---------
 
-The die is an L on a 3,900 by 3,680 um rectangle whose upper-right quarter is the transform engine's notch. Coordinates are in um from the lower-left corner.
+The die is an L on a 3,900 by 3,780 um rectangle whose upper-right quarter is the transform engine's notch. Coordinates are in um from the lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -262,22 +262,22 @@ The die is an L on a 3,900 by 3,680 um rectangle whose upper-right quarter is th
      - 0 to 1,280 by 0 to 500
      - estimator, pilot table, decoder, report crossing, clock and reset roots
    * - P0, P1
-     - 1,310 to 2,590 and 2,620 to 3,900, by 80 to 1,640
+     - 1,310 to 2,590 and 2,620 to 3,900, by 80 to 1,680
      - partitions, MY
    * - P2, P3
-     - 0 to 1,280, by 530 to 2,090 and 2,120 to 3,680
+     - 0 to 1,280, by 530 to 2,130 and 2,160 to 3,760
      - partitions, R0
    * - bottom strip
      - 1,280 to 3,900 by 0 to 80
      - response bus, configuration levels and the forward links of P0 and P1
    * - notch-edge strips
-     - 20 um along both notch edges (y = 1,660 and x = 1,300)
+     - 20 um along both notch edges (y = 1,700 and x = 1,300)
      - port buffers of the links
    * - channels
      - 30 um between neighbours
      - top-level wires and repeaters
 
-Each partition is 1,280 by 1,560 um (see Area below for why it is taller than the first estimate of 1,080 um). Bank 0 and the store sit along its north edge in R0, so their pins face south into the logic, and bank 1 sits at the south-west corner in MX, facing north. The datapath fills the band between them. All signal pins lie on the south edge east of bank 1. Macros keep 20 um halos and 30 um between neighbours.
+Each partition is 1,280 by 1,600 um (see Area below for why it is taller than the first estimate of 1,080 um). Bank 0 and the store sit along its north edge in R0, so their pins face south into the logic, and bank 1 sits at the south-west corner in MX, facing north. The datapath fills the band between them. All signal pins lie on the south edge east of bank 1. Macros keep 20 um halos and 30 um between neighbours.
 
 Top-level wires cross the partitions only vertically on TopMetal1, between the partitions' TopMetal1 straps. Horizontal top wiring runs in the strips and channels. Links 0 and 1 land on the horizontal notch edge and run down over P0 and P1 on TopMetal1 to their south-edge pins. Link 2 lands on the vertical notch edge at the notch's inner corner and runs down the channel between P2 and P0 to the channel under P2, and link 3 lands at the foot of the channel between P2 and P3.
 
@@ -294,11 +294,13 @@ Sizes and margins
 Port budgets
 ~~~~~~~~~~~~
 
-Every partition input goes to a register within 1.5 ns of its pin at the slow corner, and every output leaves from a register. With the 8.333 ns period and 0.25 ns of setup uncertainty, a partition input therefore carries an input delay of 8.333 - 0.25 - 1.5 = 6.58 ns, and an output an output delay of 8.333 - 0.25 - 1.5 = 6.58 ns, which leaves the top wire between two registers about 5 ns at the slow corner including the partition's clock-to-output.
+Every partition input goes to a register within 1.5 ns of its pin at the slow corner, and every output leaves from a register. With the 8.333 ns period and 0.25 ns of setup uncertainty, a partition input therefore carries an input delay of 8.333 - 0.25 - 1.5 = 6.58 ns, and an output an output delay of 8.333 - 0.25 - 1.5 = 6.58 ns, which leaves the top wire between two registers about 5 ns at the slow corner including the partition's clock-to-output. The delays count from the mean clock arrival at the partition's registers, not from its clock pin, so the partition's own insertion delay does not eat the 1.5 ns (the SDC takes the reference from ``at_mean_arrival``).
 
 Area
 ~~~~
 
-The three macros of a partition cover 2 x 784.48 x 191.34 + 416.64 x 191.34 = 379,900 um2. Utilization counts macros and placed cells over the partition's area, as the first estimate did (53% of 1,280 by 1,080 um with 320,000 to 370,000 um2 of cells).
+The three macros of a partition cover 2 x 784.48 x 191.34 + 416.64 x 191.34 = 379,900 um2. Utilization counts macros and placed cells over the partition's core, as sign-off reports it.
 
-The first full placement at ``CYCLES_PER_BIN`` = 6 held 664,600 um2 of placed cells, scan flops and repair buffers included, against the estimate's 320,000 to 370,000 um2. The multiplier pools dominate: 13 Booth multipliers of 16 to 22 bits and about 2,600 flops, in a library without a full-adder cell. Holding 53% then needs (379,900 + 664,600) / 0.53 = 1,971,000 um2, so the partition is 1,280 by 1,560 um. Its width stays, because the north row of bank 0, the 30 um gap and the store already spans 1,231 um. The top's L grows by the same 480 um in both legs. Placed figures of each run are in ``runs/``.
+The first full placement at ``CYCLES_PER_BIN`` = 6 held 664,600 um2 of placed cells, scan flops and repair buffers included, against the first estimate's 320,000 to 370,000 um2. The multiplier pools dominate: 13 Booth multipliers of 16 to 22 bits and about 2,600 flops, in a library without a full-adder cell. At 53%, (379,900 + 664,600) / 0.53 = 1,971,000 um2 would be needed with nothing to spare for the clock tree and hold repair, so the partition is 1,280 by 1,600 um, whose core of 1,269 by 1,588 um holds the first placement at 51.8%. Its width stays, because the north row of bank 0, the 30 um gap and the store already spans 1,231 um.
+
+Both legs of the top's L grow by 520 um. The die grows by 1,040 um in height, from 2,740 to 3,780 um, because P2 and P3 are stacked, and it keeps 20 um above P3. Placed figures of each run are in ``runs/``.

@@ -8,10 +8,11 @@ CHAN_FLOW := $(ROOT)/flow/fde_chan
 include $(CHAN_FLOW)/synth.mk
 
 # Floorplan
-# The first placement held 664,600 um2 of cells beside 379,900 um2 of macros, so the
-# partition grows from the planned 1,080 um to 1,560 um of height to sit at 53%.
-export DIE_AREA = 0 0 1280 1560
-export CORE_AREA = 5.28 3.78 1274.40 1553.58
+# The first placement held 664,600 um2 of cells beside 379,900 um2 of macros. At
+# 1,600 um of height in place of the planned 1,080 um, they fill 51.8% of the core,
+# which leaves room for the clock tree and hold repair below 53%.
+export DIE_AREA = 0 0 1280 1600
+export CORE_AREA = 5.28 3.78 1274.40 1591.38
 export MAKE_TRACKS = $(ROOT)/flow/common/make_tracks.tcl
 export FASTROUTE_TCL = $(ROOT)/flow/common/fastroute.tcl
 export MIN_ROUTING_LAYER = $(SETUP_CHAN_MIN_LAYER)

@@ -26,7 +26,7 @@ set partition_sites {
   u_chan0 {1309.60 80 MY}
   u_chan1 {2619.52 80 MY}
   u_chan2 {0 530 R0}
-  u_chan3 {0 2120 R0}
+  u_chan3 {0 2160 R0}
 }
 foreach inst $partitions {
   set name [$inst getName]

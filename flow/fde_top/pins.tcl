@@ -45,7 +45,7 @@ foreach {start names} $corner_groups {
 # Links 0 and 1, horizontal notch edge
 # Each pin stands straight above the partition pin that it feeds, so the link runs down
 # over the partition on TopMetal1 to the south edge.
-set notch_y 1660.0
+set notch_y 1700.0
 foreach channel {0 1} {
   set inst [$block findInst u_chan$channel]
   foreach name [concat [port_names spec${channel}_*] [port_names eq${channel}_*]] {
@@ -63,7 +63,7 @@ foreach channel {0 1} {
 # Metal3 tracks apart, ordered by the partition pin's distance from the strip.
 set notch_x 1300.0
 set pitch 0.84
-foreach {channel start} {2 1661.0 3 2091.0} {
+foreach {channel start} {2 1701.0 3 2131.0} {
   set inst [$block findInst u_chan$channel]
   set order {}
   foreach name [concat [port_names spec${channel}_*] [port_names eq${channel}_*]] {
