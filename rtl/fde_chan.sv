@@ -77,6 +77,7 @@ module fde_chan
   fde_chan_link u_link (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .spec_valid  (spec_valid),
     .spec_ready  (spec_ready),
     .spec_data   (spec_data),
@@ -203,6 +204,7 @@ module fde_chan
   fde_chan_out u_out (
     .clk      (clk),
     .rst_n    (reset_n),
+    .scan_en  (scan_en),
     .reserve  (out_reserve),
     .room     (out_room),
     .push     (out_push),

@@ -50,6 +50,15 @@ module fde_chan_eq
   localparam int ADJUGATE_TERMS = 15;
   localparam int ADJUGATE_MULTS = (ADJUGATE_TERMS + C - 1) / C;
 
+  // Copies of the slot counter: one per multiplier, then the Gram sums, the U sums, and the
+  // reciprocal and scale steps
+  localparam int COPY_GRAM = 0;
+  localparam int COPY_ADJUGATE = GRAM_MULTS;
+  localparam int COPY_GRAM_SUM = GRAM_MULTS + ADJUGATE_MULTS;
+  localparam int COPY_U_SUM = COPY_GRAM_SUM + 1;
+  localparam int COPY_RECIPROCAL = COPY_U_SUM + 1;
+  localparam int COPIES = COPY_RECIPROCAL + 1;
+
   // Tag stage n is loaded at t = 3 + nC and holds the bin from t = 4 + nC to 3 + (n + 1)C
   localparam int TAG_X1 = (C + 14) / C;
   localparam int TAG_X2 = (C + 16) / C;
@@ -246,6 +255,35 @@ module fde_chan_eq
     end
   end
 
+  // Slot copies
+  // One counter driving every operand select needed a 2 ns buffer tree ahead of the multipliers,
+  // so the datapath steps count with copies of their own. They carry keep, because synthesis
+  // would otherwise merge them back into one register.
+  logic [C-1:0] slot_copy [COPIES];
+  logic [C-1:0] reciprocal_slot;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_slot_copy
+    (* keep *) logic [C-1:0] ring;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring <= C'(1);
+      end else if (run) begin
+        ring <= {ring[C-2:0], ring[C-1]};
+      end
+    end
+
+    assign slot_copy[copy] = ring;
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (ring == slot);
+      end
+    end
+  end
+
+  assign reciprocal_slot = slot_copy[COPY_RECIPROCAL];
+
   // Entry
 
   logic        entry_equalize;
@@ -314,7 +352,6 @@ module fde_chan_eq
   // Gram operands, loaded at t = 2 and used from t = 3 to C + 2
 
   logic [63:0] word_i;
-  logic        word_j_bank;
   logic [63:0] word_j;
   logic [31:0] word_b;
   logic        operand_clk;
@@ -328,11 +365,21 @@ module fde_chan_eq
 
   always_ff @(posedge operand_clk) begin
     word_i <= bank_word_i[entry_bank];
-    word_j_bank <= entry_bank;
     word_b <= entry_data;
   end
 
-  assign word_j = bank_word_j[word_j_bank];
+  // Word j is read too late to be registered again, so its bank mux sits ahead of the multipliers.
+  // Each 16-bit part gets its own copy of the bank select, kept apart from the others in synthesis.
+  for (genvar part = 0; part < 4; part++) begin : g_word_j
+    logic bank;
+
+    (* keep *)
+    always_ff @(posedge operand_clk) begin
+      bank <= entry_bank;
+    end
+
+    assign word_j[16 * part +: 16] = bank_word_j[bank][16 * part +: 16];
+  end
 
   // Tags, shifted once a period at t = 3 + nC
 
@@ -370,7 +417,6 @@ module fde_chan_eq
 
   logic signed [15:0] gram_x_value [8];
   logic signed [15:0] gram_y_value [12];
-  logic [C-1:0]       gram_phase;
   logic [C-1:0]       gram_arrive;
   logic               gram_clk;
 
@@ -393,8 +439,7 @@ module fde_chan_eq
   assign gram_y_value[YBI] = word_b[15:0];
 
   for (genvar phase = 0; phase < C; phase++) begin : g_gram_phase
-    assign gram_phase[phase] = slot[(3 + phase) % C];
-    assign gram_arrive[phase] = slot[(4 + phase) % C];
+    assign gram_arrive[phase] = slot_copy[COPY_GRAM_SUM][(4 + phase) % C];
   end
 
   fde_clock_gate u_gate_gram (
@@ -408,12 +453,15 @@ module fde_chan_eq
 
   // Operand choices are fixed when the design is built, so only the slot selects
   for (genvar mult = 0; mult < GRAM_MULTS; mult++) begin : g_gram_mult
+    logic [C-1:0]       select;
     logic signed [15:0] x_term [C];
     logic signed [15:0] y_term [C];
     logic signed [15:0] x;
     logic signed [15:0] y;
 
     for (genvar phase = 0; phase < C; phase++) begin : g_term
+      assign select[phase] = slot_copy[COPY_GRAM + mult][(3 + phase) % C];
+
       if (mult * C + phase < GRAM_TERMS) begin : g_used
         assign x_term[phase] = gram_x_value[gram_x(mult * C + phase)];
         assign y_term[phase] = gram_y_value[gram_y(mult * C + phase)];
@@ -427,7 +475,7 @@ module fde_chan_eq
       x = '0;
       y = '0;
       for (int phase = 0; phase < C; phase++) begin
-        if (gram_phase[phase]) begin
+        if (select[phase]) begin
           x = x_term[phase];
           y = y_term[phase];
         end
@@ -529,7 +577,6 @@ module fde_chan_eq
 
   logic signed [18:0] adjugate_x_value [7];
   logic signed [19:0] adjugate_y_value [7];
-  logic [C-1:0]       adjugate_phase;
   logic [C-1:0]       adjugate_arrive;
   logic               adjugate_clk;
 
@@ -549,8 +596,7 @@ module fde_chan_eq
   assign adjugate_y_value[Y_Z2I] = 20'(z2_im);
 
   for (genvar phase = 0; phase < C; phase++) begin : g_adjugate_phase
-    assign adjugate_phase[phase] = slot[(4 + phase) % C];
-    assign adjugate_arrive[phase] = slot[(5 + phase) % C];
+    assign adjugate_arrive[phase] = slot_copy[COPY_U_SUM][(5 + phase) % C];
   end
 
   fde_clock_gate u_gate_adjugate (
@@ -563,6 +609,7 @@ module fde_chan_eq
   logic signed [38:0] adjugate_product [ADJUGATE_MULTS];
 
   for (genvar mult = 0; mult < ADJUGATE_MULTS; mult++) begin : g_adjugate_mult
+    logic [C-1:0]       select;
     logic signed [18:0] x_term [C];
     logic signed [19:0] y_term [C];
     logic signed [18:0] x;
@@ -570,6 +617,8 @@ module fde_chan_eq
 
     for (genvar phase = 0; phase < C; phase++) begin : g_term
       localparam int U = u_at(mult * C + phase);
+
+      assign select[phase] = slot_copy[COPY_ADJUGATE + mult][(4 + phase) % C];
 
       if (mult < 3 && phase == 0) begin : g_d
         assign x_term[phase] = adjugate_x_value[d_x(mult)];
@@ -587,7 +636,7 @@ module fde_chan_eq
       x = '0;
       y = '0;
       for (int phase = 0; phase < C; phase++) begin
-        if (adjugate_phase[phase]) begin
+        if (select[phase]) begin
           x = x_term[phase];
           y = y_term[phase];
         end
@@ -700,36 +749,36 @@ module fde_chan_eq
   );
 
   always_ff @(posedge reciprocal_clk) begin
-    if (slot[(C + 5) % C]) begin
+    if (reciprocal_slot[(C + 5) % C]) begin
       d_value <= 37'(adjugate_product[0]) + 37'(adjugate_product[1]) + 37'(adjugate_product[2]);
     end
-    if (slot[(C + 6) % C]) begin
+    if (reciprocal_slot[(C + 6) % C]) begin
       lead_zeros <= d_zeros;
       mantissa <= d_shift[6][63:46];
     end
-    if (slot[(C + 7) % C]) begin
+    if (reciprocal_slot[(C + 7) % C]) begin
       r0 <= seed_rom[mantissa[16:11]];
     end
-    if (slot[(C + 8) % C]) begin
+    if (reciprocal_slot[(C + 8) % C]) begin
       lead_one <= 6'd36 - lead_zeros;
     end
-    if (slot[(C + 9) % C]) begin
+    if (reciprocal_slot[(C + 9) % C]) begin
       e1 <= 18'((19'd1 << 17) - 19'((newton1_product + 36'd131072) >> 18));
     end
-    if (slot[(C + 11) % C]) begin
+    if (reciprocal_slot[(C + 11) % C]) begin
       r1 <= 18'((newton1_product + 36'd32768) >> 16);
     end
-    if (slot[(C + 13) % C]) begin
+    if (reciprocal_slot[(C + 13) % C]) begin
       e2 <= 18'((19'd1 << 17) - 19'((newton2_product + 36'd131072) >> 18));
     end
-    if (slot[(C + 15) % C]) begin
+    if (reciprocal_slot[(C + 15) % C]) begin
       r2 <= 18'((newton2_product + 36'd32768) >> 16);
     end
   end
 
   if (COPY_N) begin : g_copy_n
     always_ff @(posedge reciprocal_clk) begin
-      if (slot[(C + 8) % C]) begin
+      if (reciprocal_slot[(C + 8) % C]) begin
         mantissa_copy <= mantissa;
       end
     end
@@ -738,8 +787,8 @@ module fde_chan_eq
   end
 
   always_ff @(posedge reciprocal_clk) begin
-    newton1_product <= 36'(slot[(C + 8) % C] ? mantissa : e1) * 36'(r0);
-    newton2_product <= 36'(slot[(C + 12) % C] ? mantissa_copy : e2) * 36'(r1);
+    newton1_product <= 36'(reciprocal_slot[(C + 8) % C] ? mantissa : e1) * 36'(r0);
+    newton2_product <= 36'(reciprocal_slot[(C + 12) % C] ? mantissa_copy : e2) * 36'(r1);
   end
 
   // Scale: V from t = 2C + 5, products from C + 16, X1 pushed at C + 18, X2 at C + 20
@@ -763,10 +812,10 @@ module fde_chan_eq
     u_selected = '0;
     v_selected = '0;
     for (int part = 0; part < 4; part++) begin
-      if (slot[(2 * C + 5 + part) % C]) begin
+      if (reciprocal_slot[(2 * C + 5 + part) % C]) begin
         u_selected = u_value[part];
       end
-      if (slot[(C + 16 + part) % C]) begin
+      if (reciprocal_slot[(C + 16 + part) % C]) begin
         v_selected = v_copy[part];
       end
     end
@@ -795,14 +844,14 @@ module fde_chan_eq
 
   always_ff @(posedge scale_clk) begin
     for (int part = 0; part < 4; part++) begin
-      if (slot[(2 * C + 5 + part) % C]) begin
+      if (reciprocal_slot[(2 * C + 5 + part) % C]) begin
         v_value[part] <= v_next;
       end
     end
-    if (slot[(C + 17) % C]) begin
+    if (reciprocal_slot[(C + 17) % C]) begin
       x1_re <= x_sat;
     end
-    if (slot[(C + 19) % C]) begin
+    if (reciprocal_slot[(C + 19) % C]) begin
       x2_re <= x_sat;
     end
   end
@@ -810,7 +859,7 @@ module fde_chan_eq
   if (COPY_V) begin : g_copy_v
     always_ff @(posedge scale_clk) begin
       for (int part = 0; part < 4; part++) begin
-        if (slot[(T_VCOPY + part) % C]) begin
+        if (reciprocal_slot[(T_VCOPY + part) % C]) begin
           v_copy[part] <= v_value[part];
         end
       end

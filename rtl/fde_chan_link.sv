@@ -1,14 +1,17 @@
 // Spectrum link of one channel.
-// Every item is labelled in the cycle it is accepted (data block and bin, length checks, error, frame,
-// noise loading, enable and bank swap) and then waits in a two-entry buffer. From the head, pilots go
-// to the forward port padded or cut to 512 bins, packets go there whole or closed by an abort item,
-// data bins enter the equalizer once a period and reserved items are dropped. spec_ready is held low
-// for C - 1 cycles after a data item, and from the end of a packet until its acknowledge.
+// An accepted item is held for a cycle in the link register, together with the noise loading and
+// enable of its acceptance cycle, and is labelled there (data block and bin, length checks, error,
+// frame and bank swap). It then waits in a two-entry buffer, or is taken straight from the link
+// register when the buffer is empty. From the head, pilots go to the forward port padded or cut to
+// 512 bins, packets go there whole or closed by an abort item, data bins enter the equalizer once a
+// period and reserved items are dropped. spec_ready is held low for C - 1 cycles after a data item,
+// and from the end of a packet until its acknowledge.
 module fde_chan_link
   import fde_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        spec_valid,
   output logic        spec_ready,
@@ -92,13 +95,43 @@ module fde_chan_link
     end
   end
 
-  // Acceptance
+  // Link register, loaded every cycle straight from the pins
+
+  logic        link_valid;
+  logic [1:0]  link_kind;
+  logic        link_last;
+  logic [31:0] link_data;
+  logic [15:0] link_noise;
+  logic        link_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+      link_kind <= KIND_DATA;
+      link_last <= 1'b0;
+      link_noise <= 16'd1;
+      link_enable <= 1'b1;
+    end else begin
+      link_valid <= spec_valid && spec_ready;
+      link_kind <= spec_kind;
+      link_last <= spec_last;
+      link_noise <= cfg_noise;
+      link_enable <= cfg_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_data <= spec_data;
+  end
+
+  // Acceptance, decoded from the link register
 
   logic       accept;
   logic       accept_data;
   logic       accept_pilot;
   logic       accept_config;
   logic       pop;
+  logic       buffer_write;
   logic [1:0] count;
   logic [1:0] count_next;
   logic       write_ptr;
@@ -108,19 +141,36 @@ module fde_chan_link
   logic       wait_ack;
   logic       wait_ack_next;
   logic       packet_open;
+  logic       packet_open_next;
   logic       cut;
+  logic       ready_idle;
+  logic       ready_after;
+  logic       stop;
+  logic       transfer;
+  logic       ready_next;
   item_t      entry [2];
   item_t      incoming;
 
-  assign accept = spec_valid && spec_ready;
-  assign accept_data = accept && spec_kind == KIND_DATA;
-  assign accept_pilot = accept && spec_kind == KIND_PILOT;
-  assign accept_config = accept && spec_kind == KIND_CONFIG;
-  assign cut = accept && packet_open && spec_kind != KIND_CONFIG;
+  assign accept = link_valid;
+  assign accept_data = accept && link_kind == KIND_DATA;
+  assign accept_pilot = accept && link_kind == KIND_PILOT;
+  assign accept_config = accept && link_kind == KIND_CONFIG;
+  assign cut = accept && packet_open && link_kind != KIND_CONFIG;
 
   assign count_next = count + 2'(accept) - 2'(pop);
-  assign gap_next = accept_data ? 3'(C - 1) : (gap == '0) ? '0 : gap - 3'd1;
-  assign wait_ack_next = (wait_ack && !ack) || (accept_config && spec_last) || cut;
+  assign buffer_write = accept && !(pop && count == 2'd0);
+  assign gap_next = accept_data ? 3'(C - 2) : (gap == '0) ? '0 : gap - 3'd1;
+  assign wait_ack_next = (wait_ack && !ack) || (accept_config && link_last) || cut;
+  assign packet_open_next = accept_config ? !link_last : (accept ? 1'b0 : packet_open);
+
+  // An item that stops the link (data, the end of a packet, or an item that cuts one) is decoded a
+  // cycle after its transfer. So the transfer itself drops spec_ready for the next cycle, and the
+  // decoded item keeps it low from then on. The pins join only at the last gates before the register.
+  assign ready_idle = !wait_ack_next && gap_next == '0 && count_next != 2'd2;
+  assign ready_after = !wait_ack_next && gap_next == '0 && count_next == 2'd0;
+  assign stop = spec_kind == KIND_DATA || (spec_kind == KIND_CONFIG ? spec_last : packet_open_next);
+  assign transfer = spec_valid && spec_ready;
+  assign ready_next = transfer ? ready_after && !stop : ready_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,25 +182,21 @@ module fde_chan_link
       wait_ack <= 1'b0;
       packet_open <= 1'b0;
     end else begin
-      spec_ready <= !wait_ack_next && count_next != 2'd2 && gap_next == '0;
+      spec_ready <= ready_next;
       count <= count_next;
       gap <= gap_next;
       wait_ack <= wait_ack_next;
-      if (accept) begin
+      packet_open <= packet_open_next;
+      if (buffer_write) begin
         write_ptr <= !write_ptr;
       end
-      if (pop) begin
+      if (pop && count != 2'd0) begin
         read_ptr <= !read_ptr;
-      end
-      if (accept_config) begin
-        packet_open <= !spec_last;
-      end else if (accept) begin
-        packet_open <= 1'b0;
       end
     end
   end
 
-  // Data block labels, bin position and errors at acceptance
+  // Data block labels, bin position and errors
 
   logic       second_block;
   logic [8:0] position;
@@ -166,8 +212,8 @@ module fde_chan_link
 
   assign block_first = second_block && position == 9'd0;
   assign block_start = accept_data && block_first;
-  assign at_end = spec_last || position == 9'd511;
-  assign end_bad = spec_last != (position == 9'd511);
+  assign at_end = link_last || position == 9'd511;
+  assign end_bad = link_last != (position == 9'd511);
   assign frame_pilot_open = frame_pilot_count != 9'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,15 +247,15 @@ module fde_chan_link
       frame <= 4'hf;
     end else if (accept_pilot) begin
       if (frame_discard) begin
-        frame_discard <= !spec_last;
+        frame_discard <= !link_last;
       end else begin
         if (!frame_pilot_open) begin
           frame <= frame + 4'd1;
         end
         if (frame_pilot_count == 9'd511) begin
           frame_pilot_count <= '0;
-          frame_discard <= !spec_last;
-        end else if (spec_last) begin
+          frame_discard <= !link_last;
+        end else if (link_last) begin
           frame_pilot_count <= '0;
         end else begin
           frame_pilot_count <= frame_pilot_count + 9'd1;
@@ -222,25 +268,25 @@ module fde_chan_link
   end
 
   // A noise loading of 0 is taken as 1, so the determinant never reaches 0
-  assign incoming.kind = spec_kind;
-  assign incoming.last = spec_last;
-  assign incoming.data = spec_data;
+  assign incoming.kind = link_kind;
+  assign incoming.last = link_last;
+  assign incoming.data = link_data;
   assign incoming.cut = cut;
   assign incoming.second = second_block;
   assign incoming.index = position;
   assign incoming.err = a_malformed || (block_first ? resp_err : block_err) || end_bad || dropped[frame];
   assign incoming.ends = at_end;
   assign incoming.bank = swap_bank;
-  assign incoming.noise = (cfg_noise == 16'd0) ? 16'd1 : cfg_noise;
-  assign incoming.enable = cfg_enable;
+  assign incoming.noise = (link_noise == 16'd0) ? 16'd1 : link_noise;
+  assign incoming.enable = link_enable;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (buffer_write) begin
       entry[write_ptr] <= incoming;
     end
   end
 
-  // Head of the buffer
+  // Head of the buffer, or the link register while the buffer is empty
 
   item_t       head;
   logic        head_valid;
@@ -255,8 +301,8 @@ module fde_chan_link
   logic [1:0]  push_kind;
   logic        push_last;
 
-  assign head = entry[read_ptr];
-  assign head_valid = count != 2'd0;
+  assign head = (count == 2'd0) ? incoming : entry[read_ptr];
+  assign head_valid = count != 2'd0 || accept;
   assign pad = pilot_count != 9'd0 && (pilot_short || (head_valid && head.kind != KIND_PILOT));
 
   always_comb begin
@@ -341,39 +387,51 @@ module fde_chan_link
   assign bin_bank = head.bank;
   assign bin_noise = head.noise;
 
-  // Forward port, an output register and one spare
+  // Forward port, an output register and one spare.
+  // As on the equalized link, fwd_ready only opens the port's clock gate and clears the spare flag.
 
-  logic        fwd_taken;
+  logic        fwd_advance;
   logic        spare_valid;
   logic [31:0] spare_data;
   logic [1:0]  spare_kind;
   logic        spare_last;
+  logic        fwd_clk;
 
   assign fwd_room = !spare_valid;
-  assign fwd_taken = fwd_valid && fwd_ready;
+  assign fwd_advance = !fwd_valid || fwd_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fwd_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (fwd_advance) begin
+      fwd_valid <= spare_valid || push;
+      spare_valid <= 1'b0;
+    end else if (push) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  fde_clock_gate u_gate_forward (
+    .clk      (clk),
+    .enable   (fwd_advance && (spare_valid || push)),
+    .scan_en  (scan_en),
+    .gated_clk(fwd_clk)
+  );
+
+  always_ff @(posedge fwd_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fwd_data <= '0;
       fwd_kind <= '0;
       fwd_last <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!fwd_valid || fwd_taken) begin
-      if (spare_valid) begin
-        fwd_valid <= 1'b1;
-        fwd_data <= spare_data;
-        fwd_kind <= spare_kind;
-        fwd_last <= spare_last;
-      end else begin
-        fwd_valid <= push;
-        fwd_data <= push_data;
-        fwd_kind <= push_kind;
-        fwd_last <= push_last;
-      end
-      spare_valid <= spare_valid && push;
-    end else if (push) begin
-      spare_valid <= 1'b1;
+    end else if (spare_valid) begin
+      fwd_data <= spare_data;
+      fwd_kind <= spare_kind;
+      fwd_last <= spare_last;
+    end else begin
+      fwd_data <= push_data;
+      fwd_kind <= push_kind;
+      fwd_last <= push_last;
     end
   end
 
@@ -382,6 +440,12 @@ module fde_chan_link
       spare_data <= push_data;
       spare_kind <= push_kind;
       spare_last <= push_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(accept && !pop && count == 2'd2));
     end
   end
 

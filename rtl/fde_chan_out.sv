@@ -2,6 +2,7 @@
 module fde_chan_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        reserve,
   output logic        room,
@@ -31,72 +32,93 @@ module fde_chan_out (
 
   item_t      incoming;
   item_t      queue [3];
-  logic [1:0] queue_count;
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
-  logic       taken;
+  logic [1:0] write_index;
+  logic [1:0] write_count;
+  logic [1:0] read_index;
+  logic [1:0] read_count;
+  logic [1:0] queued;
+  logic       pending;
   logic       advance;
-  logic       from_queue;
-  logic       to_queue;
-  logic [2:0] credits;
+  logic       load;
+  logic [2:0] promised;
+  logic [2:0] held;
+  logic       port_clk;
 
+  // eq_ready arrives late in the cycle, at 6.58 ns of input delay, so it only opens the port's
+  // clock gate and steps eq_valid. The read side of the queue counts on the gated clock.
   assign incoming = {push_data, push_bin, push_sel, push_last, push_err};
-  assign taken = eq_valid && eq_ready;
-  assign advance = !eq_valid || taken;
-  assign from_queue = advance && queue_count != 2'd0;
-  assign to_queue = push && !(advance && queue_count == 2'd0);
-  assign room = credits >= 3'd2;
+  assign queued = write_count - read_count;
+  assign pending = queued != 2'd0;
+  assign advance = !eq_valid || eq_ready;
+  assign load = advance && (pending || push);
 
-  // Places promised to the periods already started, less the items taken
+  // Places promised to the periods already started, or held in the queue and the port
+  assign held = promised + 3'(queued) + 3'(eq_valid);
+  assign room = held <= 3'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits <= 3'd4;
+      promised <= '0;
     end else begin
-      credits <= credits - (reserve ? 3'd2 : 3'd0) + (taken ? 3'd1 : 3'd0);
+      promised <= promised + (reserve ? 3'd2 : 3'd0) - (push ? 3'd1 : 3'd0);
     end
   end
+
+  // Every push is written into the queue. One that goes straight to the port is counted out again
+  // at the same edge, since the port then loads from an empty queue.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      write_count <= '0;
+    end else if (push) begin
+      write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+      write_count <= write_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[write_index] <= incoming;
+    end
+  end
+
+  // Port register
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_valid <= 1'b0;
+    end else if (advance) begin
+      eq_valid <= pending || push;
+    end
+  end
+
+  fde_clock_gate u_gate_port (
+    .clk      (clk),
+    .enable   (load),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       eq_data <= '0;
       eq_bin <= '0;
       eq_sel <= 1'b0;
       eq_last <= 1'b0;
       eq_err <= 1'b0;
-    end else if (advance) begin
-      eq_valid <= from_queue || push;
-      if (from_queue || push) begin
-        {eq_data, eq_bin, eq_sel, eq_last, eq_err} <= from_queue ? queue[queue_read] : incoming;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_count <= '0;
-      queue_write <= '0;
-      queue_read <= '0;
+      read_index <= '0;
+      read_count <= '0;
     end else begin
-      queue_count <= queue_count + 2'(to_queue) - 2'(from_queue);
-      if (to_queue) begin
-        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
-      end
-      if (from_queue) begin
-        queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (to_queue) begin
-      queue[queue_write] <= incoming;
+      {eq_data, eq_bin, eq_sel, eq_last, eq_err} <= pending ? queue[read_index] : incoming;
+      read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
+      read_count <= read_count + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && queue_count == 2'd3 && !from_queue));
+      assert (!(push && queued == 2'd3 && !load));
+      assert (held <= 3'd4);
     end
   end
 

@@ -1,8 +1,9 @@
 // Ping-pong response banks with their swap state and read captures.
 // The estimator writes the free bank through the response register, and the equalizer reads two
-// words of a bank per bin. The swap is decided in the cycle the first bin of a B block is accepted,
-// counting the response write held in the register that cycle, so a write arriving at the pins in
-// the same cycle as that bin lands in the bank that is free after the swap.
+// words of a bank per bin. The link decodes the first bin of a B block a cycle after accepting it,
+// and the swap is decided in that cycle. By then the writes that reached the pins before the bin
+// are in the swap state, and the write held in the register, which reached the pins together with
+// the bin, already goes to the bank that is free after the swap.
 module fde_chan_resp (
   input  logic             clk,
   input  logic             rst_n,
@@ -58,10 +59,10 @@ module fde_chan_resp (
   logic swap;
 
   assign completing = write_valid && write_last;
-  assign swap_ok = write_valid ? (write_last && !pilot_bad) : (free_complete && !free_bad);
+  assign swap_ok = free_complete && !free_bad;
   assign swap = block_start && swap_ok;
   assign swap_bank = active ^ swap;
-  assign resp_err = !(completed || completing) || (completing ? pilot_bad : newest_bad);
+  assign resp_err = !completed || newest_bad;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,11 +73,11 @@ module fde_chan_resp (
       newest_bad <= 1'b0;
     end else begin
       active <= swap_bank;
-      if (swap) begin
-        free_complete <= 1'b0;
-      end else if (write_valid) begin
+      if (write_valid) begin
         free_complete <= write_last;
         free_bad <= pilot_bad;
+      end else if (swap) begin
+        free_complete <= 1'b0;
       end
       if (completing) begin
         completed <= 1'b1;
@@ -117,8 +118,8 @@ module fde_chan_resp (
   logic [1:0]       write_here;
   logic [1:0][63:0] rdata;
 
-  assign write_here[0] = write_valid && active;
-  assign write_here[1] = write_valid && !active;
+  assign write_here[0] = write_valid && swap_bank;
+  assign write_here[1] = write_valid && !swap_bank;
 
   fde_sram_512x64 u_bank0 (
     .clk   (clk),
