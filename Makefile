@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include flow/common/common.mk
 -include flow/fde_top/top.mk
 
-.PHONY: help ci setup chan-synth chan-floorplan chan-place chan-dplace chan-abstract chan-trials clean-chan FORCE
+.PHONY: help ci setup chan-synth chan-floorplan chan-place chan-dplace chan-abstract chan-trials chan-picture clean-chan FORCE
 
 help:
 	@echo "make ci               checks of every landing (function, partition placement, early sign-off)"
@@ -149,6 +149,13 @@ chan-trials: setup
 	  grep -E "^ +[0-9]+ .* cells$$|sg13g2_buf_|Chip area" \
 	    $(CHAN_WORK)/reports/$(PLATFORM)/fde_chan/trial_c$$value/synth_stat.txt; \
 	done
+
+# Pictures for runs/, from a database of the flow
+picture = PICTURE_ODB=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -exit flow/common/picture.tcl
+
+chan-picture: $(CHAN_STAMPS)/dplace.done
+	$(call picture,$(CHAN_RESULTS)/3_place.odb,runs/fde_chan_placed.png,4)
 
 clean-chan:
 	rm -rf $(CHAN_WORK)

@@ -310,6 +310,7 @@ module fde_chan_eq
 
   fde_clock_gate u_gate_entry (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (slot[C-1] && bin_valid),
     .scan_en  (scan_en),
     .gated_clk(entry_clk)
@@ -358,6 +359,7 @@ module fde_chan_eq
 
   fde_clock_gate u_gate_operand (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (run && slot[2 % C] && entry_equalize),
     .scan_en  (scan_en),
     .gated_clk(operand_clk)
@@ -391,6 +393,7 @@ module fde_chan_eq
 
   fde_clock_gate u_gate_tag (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (run && slot[3 % C]),
     .scan_en  (scan_en),
     .gated_clk(tag_clk)
@@ -444,6 +447,7 @@ module fde_chan_eq
 
   fde_clock_gate u_gate_gram (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (run && (entry_equalize || tag_valid[0])),
     .scan_en  (scan_en),
     .gated_clk(gram_clk)
@@ -553,6 +557,7 @@ module fde_chan_eq
 
   fde_clock_gate u_gate_gram_out (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (run && slot[3 % C] && tag_valid[0]),
     .scan_en  (scan_en),
     .gated_clk(gram_out_clk)
@@ -601,6 +606,7 @@ module fde_chan_eq
 
   fde_clock_gate u_gate_adjugate (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (run && busy),
     .scan_en  (scan_en),
     .gated_clk(adjugate_clk)
@@ -696,6 +702,7 @@ module fde_chan_eq
 
   fde_clock_gate u_gate_adjugate_out (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (run && slot[4 % C] && tag_valid[2]),
     .scan_en  (scan_en),
     .gated_clk(adjugate_out_clk)
@@ -743,6 +750,7 @@ module fde_chan_eq
 
   fde_clock_gate u_gate_reciprocal (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (run && busy),
     .scan_en  (scan_en),
     .gated_clk(reciprocal_clk)
@@ -837,6 +845,7 @@ module fde_chan_eq
 
   fde_clock_gate u_gate_scale (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (run && busy),
     .scan_en  (scan_en),
     .gated_clk(scale_clk)

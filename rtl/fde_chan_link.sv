@@ -414,6 +414,7 @@ module fde_chan_link
 
   fde_clock_gate u_gate_forward (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (fwd_advance && (spare_valid || push)),
     .scan_en  (scan_en),
     .gated_clk(fwd_clk)

@@ -94,6 +94,7 @@ module fde_chan_out (
 
   fde_clock_gate u_gate_port (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (load),
     .scan_en  (scan_en),
     .gated_clk(port_clk)

@@ -147,6 +147,7 @@ module fde_chan_resp (
 
     fde_clock_gate u_gate_capture_i (
       .clk      (clk),
+      .rst_n    (rst_n),
       .enable   (capture_i[bank]),
       .scan_en  (scan_en),
       .gated_clk(capture_i_clk)
@@ -154,6 +155,7 @@ module fde_chan_resp (
 
     fde_clock_gate u_gate_capture_j (
       .clk      (clk),
+      .rst_n    (rst_n),
       .enable   (capture_j[bank]),
       .scan_en  (scan_en),
       .gated_clk(capture_j_clk)

@@ -45,6 +45,7 @@ module fde_chan_store (
 
   fde_clock_gate u_gate_capture (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (capture),
     .scan_en  (scan_en),
     .gated_clk(capture_clk)

@@ -88,6 +88,7 @@ module fde_est
 
   fde_clock_gate u_datapath_gate (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (pilot_valid | busy),
     .scan_en  (scan_en),
     .gated_clk(datapath_clk)
@@ -216,6 +217,7 @@ module fde_est
 
   fde_clock_gate u_response_gate (
     .clk      (clk),
+    .rst_n    (rst_n),
     .enable   (word_write & table_used_q),
     .scan_en  (scan_en),
     .gated_clk(response_clk)

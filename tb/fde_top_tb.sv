@@ -109,6 +109,15 @@ module fde_top_tb;
   int cycle = 0;
   int progress = 0;
   int release_cycle = -100;
+
+  // An asynchronous reset held from time 0 has no falling edge, so registers keep their
+  // start values until the second clk edge has passed the reset synchronizers
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_edges < 2)
+      reset_edges <= reset_edges + 1;
+  end
   int errors = 0;
   bit ending = 0;
 
@@ -579,7 +588,7 @@ module fde_top_tb;
       got.err = eq_err[c];
 
       if (!rst_n) begin
-        if (spec_ready[c] || eq_valid[c])
+        if (reset_edges == 2 && (spec_ready[c] || eq_valid[c]))
           fail($sformatf("channel %0d: spec_ready %0d and eq_valid %0d during reset", c, spec_ready[c], eq_valid[c]));
         held[c] = 0;
         continue;

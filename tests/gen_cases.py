@@ -52,15 +52,23 @@ PILOT_RNG = random.Random(2024)
 PILOT = [qpsk(PILOT_RNG) for _ in range(BINS)]
 TABLE = [quantize(1 / p, 1 << 14) for p in PILOT]
 
+OTHER_PILOT = [qpsk(PILOT_RNG) for _ in range(BINS)]
+OTHER_TABLE = [quantize(1 / p, 1 << 14) for p in OTHER_PILOT]
+
+# Cycles from a barrier to an identical table reload that should still hold the decoder when the
+# other links finish a data block at six cycles per bin
+RELOAD_GAP = BINS * 6 - 300
+
 
 class Aircraft:
     """Two antennas over a frequency-selective channel, with the pilot and the coded pair."""
 
-    def __init__(self, seed, sigma, taps=4, spread=0.2):
+    def __init__(self, seed, sigma, taps=4, spread=0.2, sequence=PILOT):
         self.rng = random.Random(seed)
         self.sigma = sigma
         self.taps = taps
         self.spread = spread
+        self.sequence = sequence
         self.redraw()
 
     def redraw(self):
@@ -78,7 +86,7 @@ class Aircraft:
         return complex(self.rng.gauss(0, self.sigma), self.rng.gauss(0, self.sigma))
 
     def pilot(self):
-        return [quantize(self.h[k % 2][k] * PILOT[k] + self.noise()) for k in range(BINS)]
+        return [quantize(self.h[k % 2][k] * self.sequence[k] + self.noise()) for k in range(BINS)]
 
     def pair(self):
         """Returns blocks A and B as received, and the symbols X1 and X2."""
@@ -260,7 +268,7 @@ def config():
     case.barrier()
 
     # All four links start a packet in the same cycle
-    air = Aircraft(200, 2 ** -8)
+    air = air0 = Aircraft(200, 2 ** -8)
     case.noise(0, 20, extra=2)
     case.pilot(0, air)
     case.noise(0, 3)
@@ -276,14 +284,14 @@ def config():
     case.noise(0, 2)
     case.pair(0, air)
 
-    air = Aircraft(201, 2 ** -8)
+    air = air1 = Aircraft(201, 2 ** -8)
     case.noise(1, 0)
     case.frame(1, air, pairs=1)
     case.packet(1, [(model.OP_NOISE << 24) | 5000, 0], cut=True)
     case.item(1, model.KIND_RESERVED, 0, 0)
     case.pair(1, air)
 
-    air = Aircraft(202, 2 ** -8)
+    air = air2 = Aircraft(202, 2 ** -8)
     case.enable(2, False)
     case.frame(2, air, pairs=1)
     case.packet(2, [(model.OP_ENABLE << 24) | 1, 0x12345678])
@@ -297,6 +305,28 @@ def config():
     case.packet(3, [0xFF000001, 0x02000100])
     case.noise(3, 8)
     case.frame(3, air)
+    airs = [air0, air1, air2, air]
+
+    # Noise loading between the blocks of a pair, while another link holds the decoder with an
+    # identical reload, so the B block must wait for a late acknowledge. Every link first sends
+    # a packet that is cut, by a reserved item in round 0 and by the A block in round 1.
+    noise = ((3000, 2500, 4000, None), (None, 1, 30, 6000))
+    for round_number, loader in enumerate((3, 0)):
+        case.barrier()
+        case.gap(loader, RELOAD_GAP)
+        case.table_load(loader, TABLE)
+        for c in range(4):
+            if c == loader:
+                continue
+            if round_number == 0:
+                case.packet(c, [(model.OP_NOISE << 24) | 7777, 0], cut=True)
+                case.item(c, model.KIND_RESERVED, 0, 0)
+            else:
+                case.packet(c, [model.OP_ENABLE << 24], cut=True)
+            block_a, block_b, _, _ = airs[c].pair()
+            case.block(c, model.KIND_DATA, block_a)
+            case.noise(c, noise[round_number][c])
+            case.block(c, model.KIND_DATA, block_b)
     return case
 
 
@@ -376,6 +406,9 @@ def lock():
     case.table_load(0, TABLE)
     case.barrier()
 
+    # Channel 0: its frame 0 reported lost here and sent after the barrier
+    case.report(0, model.EVENT_LOCK_LOST, 0)
+
     # Channel 2: its frame 0 reported lost before the pilot
     air = Aircraft(500, 2 ** -8)
     case.report(2, model.EVENT_LOCK_LOST, 0)
@@ -413,6 +446,16 @@ def lock():
     case.block(3, model.KIND_DATA, block_b[:300], last_at=None)
     case.report(3, model.EVENT_FRAME_START, 2)
     case.block(3, model.KIND_DATA, block_b[300:])
+
+    # Channel 3 runs on to frame 15, which no report names, and channel 0 sends the frame 0 that it
+    # reported lost. A stale FIFO entry read as all ones would name the first, and one read as zeros
+    # the second, and both are sent after more than four reports have passed the FIFO.
+    case.barrier()
+    case.frame(0, Aircraft(502, 2 ** -8), pairs=1)
+    for _ in range(3, 15):
+        case.pilot(3, air)
+    air.redraw()
+    case.frame(3, air, pairs=1)
     return case
 
 
@@ -467,7 +510,7 @@ def pilots4():
 
 
 def det():
-    case = Case("det", "determinant driven toward zero, full-scale inputs, noise loading 1")
+    case = Case("det", "determinant driven toward zero, full-scale inputs, matched-filter rounding ties")
     rng = random.Random(800)
     half = 1 << 14
 
@@ -525,7 +568,69 @@ def det():
     case.noise(2, 0xFFFF)
     send(2, [(-32768, -32768)] * BINS)
     send(3, [(32767, -32768)] * BINS)
+    case.barrier()
+
+    # Every bin puts one matched-filter sum exactly on or just below a rounding tie
+    for c in range(4):
+        air = Aircraft(810 + c, 0)
+        q = [quantize(0.9 * air.h[k % 2][k]) for k in range(BINS)]
+        block_a, block_b = tie_blocks(model.estimate(q, table), 16, rng)
+        case.noise(c, 16)
+        case.block(c, model.KIND_PILOT, q)
+        case.block(c, model.KIND_DATA, block_a)
+        case.block(c, model.KIND_DATA, block_b)
     return case
+
+
+def matched_sums(a, b, c, e, y1, y2):
+    """Z1 and Z2 parts before rnd(., 15)."""
+    ay = model.cmul_conj(a, y1)
+    ey = model.cmul(e, y2)
+    by = model.cmul_conj(b, y1)
+    cy = model.cmul(c, y2)
+    return (ay[0] + ey[0], ay[1] + ey[1], -by[0] + cy[0], -by[1] + cy[1])
+
+
+def tie_blocks(words, noise, rng):
+    """Blocks A and B whose bin j has Z1 or Z2 (a part chosen by j) at 2^14 or 2^14 - 1 modulo 2^15.
+
+    One of the four received values is solved for the tie, and the others are drawn odd so that
+    the products feeding the sum have their low bit set. A bin whose responses are all even
+    cannot reach the tie and keeps its drawn values.
+    """
+    block_a = [None] * BINS
+    block_b = [None] * BINS
+    for j in range(BINS):
+        i = -j % BINS
+        a, b = words[i]
+        c, e = words[j]
+        target = (1 << 14) - (j % 2)
+        for attempt in range(1000):
+            part = (j // 2 + attempt // 50) % 4
+            values = [rng.randrange(-12001, 12001, 2) for _ in range(4)]
+            solved = rng.randrange(4)
+
+            def sum_at(v):
+                trial = list(values)
+                trial[solved] = v
+                return matched_sums(a, b, c, e, (trial[0], trial[1]), (trial[2], -trial[3]))[part]
+
+            step = sum_at(1) - sum_at(0)
+            if step % 2 == 0:
+                if attempt < 200:
+                    continue
+                break
+            v = (target - sum_at(0)) * pow(step, -1, 1 << 15) % (1 << 15)
+            values[solved] = v - (1 << 15) if v >= 1 << 14 else v
+            y1 = (values[0], values[1])
+            y2 = (values[2], -values[3])
+            assert (matched_sums(a, b, c, e, y1, y2)[part] - target) % (1 << 15) == 0
+            x1, x2 = model.equalize(a, b, c, e, y1, y2, noise)
+            if max(map(abs, x1 + x2)) < 30000:
+                break
+        block_a[i] = (values[0], values[1])
+        block_b[j] = (values[2], values[3])
+    return block_a, block_b
 
 
 def rst_core():
@@ -582,6 +687,14 @@ def rst_fe():
     air = Aircraft(1000, 2 ** -8)
     case.pilot(0, air)
     case.pair(0, air)
+
+    # Ten reports take both FIFO pointers past the wrap. Entries 2 to 7 then hold lock lost for
+    # frames 0 and 7, which the last two reports cleared, so a replay after the reset would show.
+    lost = model.EVENT_LOCK_LOST
+    start = model.EVENT_FRAME_START
+    for event, frame in ((lost, 5), (lost, 6), (lost, 0), (lost, 7), (start, 5),
+                         (lost, 8), (start, 6), (lost, 9), (start, 0), (start, 7)):
+        case.report(0, event, frame)
     case.gap(0, 1000)
     case.fe_reset(0, 10)
     case.report(0, model.EVENT_LOCK_LOST, 0)
@@ -603,7 +716,7 @@ def rst_fe():
 
 
 def table_race():
-    case = Case("table_race", "identical table reload racing the estimates of other channels")
+    case = Case("table_race", "identical table reload racing other estimates, then a new table behind a pilot")
     case.table_load(0, TABLE)
     case.barrier()
 
@@ -613,6 +726,18 @@ def table_race():
     case.gap(3, 700)
     for c in range(4):
         air = Aircraft(1100 + c, SIGMAS[c])
+        case.frame(c, air, pairs=1)
+
+    # A table load right behind a pilot on the same link finds the estimator busy, so its header
+    # waits in the decoder while the payload queues up. The new table fits another pilot sequence.
+    case.barrier()
+    air = Aircraft(1104, 2 ** -8)
+    case.pilot(1, air)
+    case.table_load(1, OTHER_TABLE)
+    case.pair(1, air)
+    case.barrier()
+    for c in range(4):
+        air = Aircraft(1110 + c, SIGMAS[c], sequence=OTHER_PILOT)
         case.frame(c, air, pairs=1)
     return case
 

@@ -37,8 +37,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 # Rewrite a checksum file of files and settings only when the content changed, so
 # that make sees dates move only with content
+# (the temporary file is unique, since parallel makes may check the same stamp)
 define checksum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+	@{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; echo "changed: $@"; fi
 endef

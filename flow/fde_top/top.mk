@@ -19,7 +19,7 @@ TOP_ORFS = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk) ROOT=$(ROOT) FLOW_VAR
 TOP_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_top/config.mk $(SETUP_OUTPUTS)
 TOP_SLOW_LIBS = $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
 
-.PHONY: top-synth top-floorplan top-place top-dplace top-check top-check-selftest clean-top
+.PHONY: top-picture top-synth top-floorplan top-place top-dplace top-check top-check-selftest clean-top
 
 $(TOP_STAMPS)/synth.sha: $(SETUP_OUTPUTS) FORCE
 	@for file in $(TOP_CHAN_FILES); do test -f $$file || { echo "missing partition view $$file"; exit 1; }; done
@@ -77,3 +77,6 @@ top-check-selftest: $(TOP_STAMPS)/floorplan.done
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+top-picture: $(TOP_STAMPS)/dplace.done
+	$(call picture,$(TOP_RESULTS)/3_place.odb,runs/fde_top_placed.png,12)
