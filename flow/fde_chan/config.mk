@@ -26,7 +26,7 @@ export SUPPLY_LAYER = $(SETUP_CHAN_SUPPLY_LAYER)
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
-export POST_RESIZE_TCL = $(ROOT)/flow/common/supply.tcl
+export POST_RESIZE_TCL = $(ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
 
 # Repair margins of the stages that repair setup

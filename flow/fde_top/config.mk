@@ -54,7 +54,7 @@ export SUPPLY_LAYER = $(SETUP_TOP_SUPPLY_LAYER)
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
-export POST_RESIZE_TCL = $(ROOT)/flow/common/supply.tcl
+export POST_RESIZE_TCL = $(ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
 
 # Repair margins of the stages that repair setup

@@ -43,16 +43,27 @@ foreach {start names} $corner_groups {
 }
 
 # Links 0 and 1, horizontal notch edge
-# Each pin stands straight above the partition pin that it feeds, so the link runs down
-# over the partition on TopMetal1 to the south edge.
+# The links run down over the partition on TopMetal1 and jog to their pins in the bottom
+# strip, since no horizontal layer is free over a partition. The partition's pins stand
+# 1.92 um apart, closer than TopMetal1's 2.28 um pitch, so pins straight above them left
+# the global router more vertical wires per gcell than TopMetal1 holds. The notch-edge
+# pins keep the partition pins' order, two TopMetal1 tracks apart and centred on them.
 set notch_y 1700.0
+set pitch 4.56
 foreach channel {0 1} {
   set inst [$block findInst u_chan$channel]
+  set order {}
   foreach name [concat [port_names spec${channel}_*] [port_names eq${channel}_*]] {
     regsub {^(spec|eq)[0-9]_} $name {\1_} pin
     set box [[$inst findITerm $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $name -layer Metal2 -location [list [on_track Metal2 $x x] [expr {$notch_y - $inset}]]
+    lappend order [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+  }
+  set order [lsort -real -index 1 $order]
+  set centre [expr {([lindex $order 0 1] + [lindex $order end 1]) / 2.0}]
+  set x [expr {$centre - ([llength $order] - 1) * $pitch / 2.0}]
+  foreach entry $order {
+    place_pin -pin_name [lindex $entry 0] -layer Metal2 -location [list [on_track Metal2 $x x] [expr {$notch_y - $inset}]]
+    set x [expr {$x + $pitch}]
   }
 }
 
