@@ -155,7 +155,7 @@ picture = PICTURE_ODB=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) PICTURE_RESOLU
   openroad -no_init -exit flow/common/picture.tcl
 
 chan-picture: $(CHAN_STAMPS)/dplace.done
-	$(call picture,$(CHAN_RESULTS)/3_place.odb,runs/fde_chan_placed.png,4)
+	$(call picture,$(CHAN_RESULTS)/3_place.odb,runs/fde_chan_placed.png,2.5)
 
 clean-chan:
 	rm -rf $(CHAN_WORK)

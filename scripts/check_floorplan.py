@@ -195,8 +195,19 @@ class Checker:
                 elif distance < spacing - 1e-6:
                     self.fail(f"{pair} stand {distance:.2f} um apart, less than {spacing:g}")
 
-    # Row area left for cells, and the cell area placed in it
+    # Macros and placed cells over the core, as sign-off reports it; in a region, cells over
+    # the row area there
     def utilization(self, region=None):
+        if region is None:
+            core = self.block.getCoreArea()
+            core_area = core.dx() * core.dy()
+            used = 0
+            for inst in self.block.getInsts():
+                master = inst.getMaster()
+                if master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+                    continue
+                used += master.getWidth() * master.getHeight()
+            return 100.0 * used / core_area if core_area else 0.0
         row_area = 0
         for row in self.block.getRows():
             box = row.getBBox()
@@ -226,7 +237,7 @@ class Checker:
         if limit is not None and value > limit:
             self.fail(f"utilization {value:.1f}% is above the {limit:g}% target")
         else:
-            self.info(f"utilization {value:.1f}% of the row area")
+            self.info(f"utilization {value:.1f}% of the core, macros included")
         if "corner" in self.target:
             self.info(f"corner region utilization {self.utilization(self.target['corner']):.1f}%")
 

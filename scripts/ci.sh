@@ -35,14 +35,17 @@ check setup make setup
 function_job=$!
 
 # Partition through global placement, with the flow's own checks
-chan_gp=build/fde_chan/results/ihp-sg13g2/fde_chan/base/3_3_place_gp.odb
+chan_results=build/fde_chan/results/ihp-sg13g2/fde_chan/base
 check chan_place make chan-place
-check chan_early signoff run signoff/fde_chan.toml --early "$chan_gp" --out build/signoff/ci_chan_early
-check chan_floorplan python3 scripts/check_floorplan.py --level chan --odb "$chan_gp"
-check chan_floorplan_bad_input python3 scripts/check_floorplan.py --level chan --odb "$chan_gp" --selftest build/ci/selftest_chan
+check chan_early signoff run signoff/fde_chan.toml --early "$chan_results/3_3_place_gp.odb" --out build/signoff/ci_chan_early
 
-# Top level from its synthesized netlist, which needs the partition's placed views
+# Legal placement and the partition's placed views, then the floorplan targets
 check chan_views make chan-abstract
+check chan_floorplan python3 scripts/check_floorplan.py --level chan --odb "$chan_results/3_place.odb"
+check chan_floorplan_bad_input python3 scripts/check_floorplan.py --level chan --odb "$chan_results/3_place.odb" \
+  --selftest build/ci/selftest_chan
+
+# Top level from its synthesized netlist
 check top_synth make top-synth
 check top_early signoff run signoff/fde_top.toml --early build/fde_top/results/ihp-sg13g2/fde_top/base/1_2_yosys.v \
   --out build/signoff/ci_top_early

@@ -1,6 +1,7 @@
 # Display settings of the picture, run inside the viewer
+# Standard cells are drawn only above a few pixels, so the resolution stays at or
+# below 2.5 um a pixel for a partition.
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal5" visible true
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
