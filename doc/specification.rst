@@ -154,7 +154,7 @@ Each partition takes the link of one channel and returns its equalized bins. ``f
 Pipeline
 ~~~~~~~~
 
-The equalizer is a chain of steps that all advance together once a bin period of ``CYCLES_PER_BIN`` cycles (C below). Within a period every step works on its own bin, so the chain holds up to eight bins. A step with more multiplies than C shares a pool of multipliers, one product per multiplier and cycle, selected by a slot counter.
+The equalizer is a chain of steps driven by a one-hot slot counter of ``CYCLES_PER_BIN`` (C below) cycles. A data bin enters at the last slot of a bin period, and every register loads at a fixed slot after that, so each step works on its own bin while the next bin follows one period behind. A step with more multiplies than its slots shares a pool of multipliers, one product per multiplier and cycle, each pool with its own copy of the slot counter.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ The equalizer is a chain of steps that all advance together once a bin period of
      - 40
      - A11, A22, G12, DET, Z1, Z2
    * - adjugate
-     - 16
+     - 15
      - D, U1, U2
    * - normalize
      - 0
@@ -182,12 +182,12 @@ The equalizer is a chain of steps that all advance together once a bin period of
      - 4
      - V and W, saturation, X1 and X2 into the output buffer
 
-The pool of a step with ``K`` multiplies has ``ceil(K / C)`` multipliers. A period is started only when the output buffer can take the two items that the last step will produce, so backpressure stops the chain between periods and never inside one. The output buffer holds four items.
+The pool of a step with ``K`` multiplies has ``ceil(K / C)`` multipliers: 7, 3, 1, 1 and 1 at C = 6. The adjugate step forms D as DET\ :sub:`r`\ :sup:`2` + DET\ :sub:`i`\ :sup:`2` + S (A11 + A22 + S), which is exactly the D above with one product fewer. The chain stops only at slot 0, and only while the output buffer cannot take the two items that the coming period will push, so backpressure never stops a step inside a period. The output buffer holds four items, the first in the port register.
 
 Latency
 ~~~~~~~
 
-A B bin accepted at ``spec_data`` reaches the input register in one cycle, and its X2 item leaves from the output buffer at most eight periods and a few cycles later. At C = 6 that is about 54 cycles against the bound of 64. The testbench measures it and prints ``FIGURE eq_latency_cycles``.
+The X1 item of a bin is pushed into the output buffer C + 18 cycles after the bin enters the equalizer and the X2 item two cycles later. With the link's input register and the wait for the next period's entry slot, a B bin accepted at ``spec_data`` has its X2 item transferred at ``eq_data`` 30 to 34 cycles later at C = 4 to 6, against the bound of 64. The testbench measures it and prints ``FIGURE eq_latency_cycles`` (34 at C = 6).
 
 Top level
 ---------

@@ -1,0 +1,81 @@
+Runs
+====
+
+Every run that decided something, with its record. Slack is at the slow corner with scan flops, clock gates, 5% OCV and 250 ps of setup uncertainty, ideal clocks and estimated parasitics. Hold is not judged before the clock tree. Overflow is the trial global route's overflowing gcells. No run has reached routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 8 16 9 9 8 10 6 19
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - ``b580850``
+     - fde_chan
+     - global placement
+     - -0.82
+     - -183.1
+     - not run
+     - not run
+     - not run
+     - 96% of rows after repair, 1,280 x 1,080 um
+   * - 002
+     - ``3261f08``
+     - fde_chan
+     - detailed placement
+     - -0.96
+     - -188.67
+     - not run
+     - not run
+     - not run
+     - 664,555 um2 of cells, 77%, 1,280 x 1,080 um
+   * - 003
+     - ``b90808f``
+     - fde_chan
+     - detailed placement, views
+     - -0.46
+     - -6.64
+     - not run
+     - not run
+     - not run
+     - 655,590 um2 of cells, 51%, 1,280 x 1,600 um
+   * - 004
+     - ``60a7875``
+     - fde_chan
+     - synthesis at C = 4, 5, 6
+     -
+     -
+     -
+     -
+     -
+     - 52,645, 45,285 and 44,289 logic cells
+   * - 005
+     - ``60a7875``
+     - fde_chan
+     - detailed placement, views
+     - -0.06
+     - -0.27
+     - not run
+     - not run
+     - not run
+     - 655,819 um2 of cells, 51%, 1,280 x 1,600 um
+   * - 006
+     - ``60a7875``
+     - fde_top
+     - detailed placement
+     - 0.00 (met)
+     - 0.00
+     - not run
+     - 12,680 gcells, over the partitions
+     - not run
+     - 196,044 um2 of cells, 57% with the partitions, L of 3,900 x 3,780 um
+
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``. Pictures: ``fde_chan_placed.png`` (run 005) and ``fde_top_placed.png`` (run 006), written by ``make chan-picture`` and ``make top-picture``.
