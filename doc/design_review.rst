@@ -15,7 +15,7 @@ The plan was reviewed before design work against the requirements alone, by read
    * - R1
      - high
      - Seven boundary registers around a 12-stage estimator, plus the two wrap writes that wait for pilot bin 511, put the last response word at cycle 532 against the bound of 530.
-     - The 19 cycles after the last pilot bin are budgeted (specification, Estimator latency) and the pilot-table read is issued ahead of the bin.
+     - The 19 cycles after the last pilot bin are budgeted (specification, Estimator latency). The estimator takes 6 of its 9 cycles, so its pilot-table read is issued with the bin's first register rather than ahead of the bin, and the chain measures 523 cycles.
      - ``scripts/est_latency.py`` on every channel
    * - R2
      - high

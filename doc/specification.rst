@@ -218,7 +218,7 @@ Word ``k`` of the response needs Q(k+1), so the estimator writes words 1 to 510 
    * - total
      - 15
 
-``scripts/est_latency.py`` measures the figure on every channel.
+The estimator as built takes 6 cycles from its input register to its output register: the arbiter's select into the first sample register (with the pilot-table address), the SRAM read, the capture of ``A_DOUT``, the four products, the rounding of Q(k) and the response register. The partition's link register adds one cycle ahead of the forward register. ``scripts/est_latency.py`` measures 523 cycles on every channel against 530.
 
 Memories
 --------

@@ -10,7 +10,7 @@ Run 003 missed by 0.46 ns on a Gram operand path, 0.86 ns of it in one ``o21ai_1
    [INFO RSZ-0094] Found 26 endpoints with setup violations.
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.427 |       -1.5 |
       final |       0 |       2 |       19 |      0 |     9 |    +0.0% |    0.004 |        0.0 |
-   Took 9 seconds: source /work/main/flow/common/place_repair.tcl
+   Took 9 seconds: source flow/common/place_repair.tcl
 
 After detailed placement:
 

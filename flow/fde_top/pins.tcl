@@ -47,7 +47,8 @@ foreach {start names} $corner_groups {
 # strip, since no horizontal layer is free over a partition. The partition's pins stand
 # 1.92 um apart, closer than TopMetal1's 2.28 um pitch, so pins straight above them left
 # the global router more vertical wires per gcell than TopMetal1 holds. The notch-edge
-# pins keep the partition pins' order, two TopMetal1 tracks apart and centred on them.
+# pins keep the partition pins' order, two TopMetal1 tracks apart, centred on them as far
+# as the partition's width allows.
 set notch_y 1700.0
 set pitch 4.56
 foreach channel {0 1} {
@@ -60,7 +61,11 @@ foreach channel {0 1} {
   }
   set order [lsort -real -index 1 $order]
   set centre [expr {([lindex $order 0 1] + [lindex $order end 1]) / 2.0}]
-  set x [expr {$centre - ([llength $order] - 1) * $pitch / 2.0}]
+  set span [expr {([llength $order] - 1) * $pitch}]
+  set box [$inst getBBox]
+  set lowest [expr {[$box xMin] / double($dbu) + 5.0}]
+  set highest [expr {[$box xMax] / double($dbu) - 5.0 - $span}]
+  set x [expr {min(max($centre - $span / 2.0, $lowest), $highest)}]
   foreach entry $order {
     place_pin -pin_name [lindex $entry 0] -layer Metal2 -location [list [on_track Metal2 $x x] [expr {$notch_y - $inset}]]
     set x [expr {$x + $pitch}]
