@@ -143,7 +143,7 @@ The link labels data blocks in the order A1, B1, A2, B2 and then A1 again, and r
 Pilots
 ~~~~~~
 
-A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (``last`` before bin 511, or a data, configuration or reserved item before 512 pilot bins) is padded with zero bins. A pilot whose 512th bin lacks ``last`` is cut there, and later pilot items up to and including the next ``last`` are accepted and discarded. In both cases the pilot is bad, and the estimate made from it is never swapped in. Each pilot starts a new frame. Frames are numbered from 0 after reset, and the partition counts them modulo 16.
+A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (``last`` before bin 511, or a data, configuration or reserved item before 512 pilot bins) is padded with zero bins. A pilot whose 512th bin lacks ``last`` is cut there, and later pilot items up to and including the next ``last`` are accepted and discarded. In both cases the pilot is bad, and the estimate made from it is never swapped in. A pilot offered back to back while no other link has forwarded a pilot or configuration item for 600 cycles is taken within 520 cycles of its first item, one item a cycle with at most eight cycles lost while the forward path fills, because the estimator's latency bound depends on it. Each pilot starts a new frame. Frames are numbered from 0 after reset, and the partition counts them modulo 16.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~

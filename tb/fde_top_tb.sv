@@ -642,6 +642,47 @@ module fde_top_tb;
     end
   end
 
+  // Uncontended pilots at one item a cycle
+  // The estimator's latency bound holds only if a pilot offered back to back is taken at one
+  // item a cycle, less at most eight cycles while the forward path fills. A pilot counts when no other link forwarded a pilot or configuration item
+  // from 600 cycles before it to its end, and its own link offered it without a gap.
+  localparam int PILOT_QUIET = 600;
+  localparam int PILOT_SLACK = 8;
+
+  int pilot_items [CHANNELS];
+  int pilot_start [CHANNELS];
+  int pilot_generation [CHANNELS];
+  bit pilot_gap [CHANNELS];
+  int forward_seen [CHANNELS] = '{-100000, -100000, -100000, -100000};
+
+  always @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rst_n && spec_valid[c] && spec_ready[c] && spec_kind[c] == 2'd1) begin
+        if (pilot_items[c] == 0) begin
+          pilot_start[c] = cycle;
+          pilot_generation[c] = generation;
+          pilot_gap[c] = 0;
+        end
+        pilot_items[c]++;
+        if (spec_last[c] || pilot_items[c] == 512) begin
+          bit quiet;
+          quiet = !pilot_gap[c] && pilot_generation[c] == generation;
+          for (int other = 0; other < CHANNELS; other++)
+            if (other != c && forward_seen[other] >= pilot_start[c] - PILOT_QUIET)
+              quiet = 0;
+          if (quiet && cycle - pilot_start[c] > pilot_items[c] - 1 + PILOT_SLACK)
+            fail($sformatf("channel %0d: uncontended pilot of %0d items took %0d cycles", c,
+                           pilot_items[c], cycle - pilot_start[c] + 1));
+          pilot_items[c] = 0;
+        end
+      end else if (pilot_items[c] != 0 && !spec_valid[c]) begin
+        pilot_gap[c] = 1;
+      end
+      if (spec_valid[c] && spec_ready[c] && spec_kind[c] inside {2'd1, 2'd2})
+        forward_seen[c] = cycle;
+    end
+  end
+
   // Watchdog
   always @(posedge clk) begin
     if (cycle - progress > IDLE_LIMIT || cycle > RUN_LIMIT) begin
