@@ -68,14 +68,14 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - not run
      - 655,819 um2 of cells, 51%, 1,280 x 1,600 um
    * - 006
-     - ``60a7875``
+     - ``77cedeb``
      - fde_top
      - detailed placement
      - 0.00 (met)
      - 0.00
      - not run
-     - 12,680 gcells, over the partitions
+     - 13,040 gcells, over the partitions
      - not run
-     - 196,044 um2 of cells, 57% with the partitions, L of 3,900 x 3,780 um
+     - 197,432 um2 of cells, 58% with the partitions, L of 3,900 x 3,780 um
 
 Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``. Pictures: ``fde_chan_placed.png`` (run 005) and ``fde_top_placed.png`` (run 006), written by ``make chan-picture`` and ``make top-picture``.
