@@ -27,7 +27,7 @@ The report's trial global route overflows over the partitions:
    TopMetal1          38695          1736            4.49%             0 /  2 / 52
    Overflowing gcells by region: u_chan0 4803 {channels and strips} 531 u_chan2 6668 u_chan3 79 u_chan1 959
 
-The wires that cross the partitions (links 0 and 1 over P0 and P1, the forward, response and configuration wires to P3 over P2) are routed on Metal2 and Metal4, which the partitions obstruct, and TopMetal1 carries only 4.5% of its capacity. TopMetal1's original resource of 59,102 tracks is what the strips, channels and the corner alone provide (1.05 mm2 at a 2.28 um pitch and 7.2 um gcells give about 64,000), so the global router counts no TopMetal1 capacity over the partitions at all, although the partition's LEF obstructs only Metal1 to Metal5 and its TopMetal1 straps leave about 94% of the layer free. Spreading the link 0 and 1 pins on the notch edge to two TopMetal1 tracks (this run, against an earlier one with the pins straight above the partition pins) changed nothing, which rules out local pin density. Finding how the router derives a block's TopMetal1 capacity, and giving it the free tracks, is the first task of the routing stage.
+The wires that cross the partitions (links 0 and 1 over P0 and P1, the forward, response and configuration wires to P3 over P2) are routed on Metal2 and Metal4, which the partitions obstruct, and TopMetal1 carries only 4.5% of its capacity. TopMetal1's original resource of 59,102 tracks is what the strips, channels and the corner alone provide (1.05 mm2 at a 2.28 um pitch and 7.2 um gcells give about 64,000), so the global router counts no TopMetal1 capacity over the partitions at all, although the partition's LEF obstructs only Metal1 to Metal5 and its TopMetal1 straps leave about 94% of the layer free. Spreading the link 0 and 1 pins on the notch edge to two TopMetal1 tracks (this run, against an earlier one with the pins straight above the partition pins) changed nothing, which rules out local pin density. Two experiments on this database narrow it down. Removing the partition master's power pin shapes (its TopMetal1 straps) in a scratch session left TopMetal1's original resource at exactly 59,102, so neither the straps nor pin density take the layer. The other global router (``global_route -use_cugr``) also overflows, by 15,336. The partition's LEF obstructs only Metal1 to Metal5 and the top's grid puts no TopMetal1 over a partition, so the capacity is withheld by how the routers treat a block instance. Finding that rule, and giving the router TopMetal1 over the partitions, is the first task of the routing stage.
 
 Not run: the clock tree, routing and every later stage.
 

@@ -14,18 +14,18 @@ Figures come from the run records in `runs/`, each with its commit. "Placed" fig
 | --- | --- | --- | --- |
 | clock, partition placed at the slow corner | WNS no worse than -0.42 ns (5% of 8.333 ns) | WNS -0.06 ns, TNS -0.27 ns | run 005, `60a7875` |
 | clock, top placed at the slow corner | WNS no worse than -0.42 ns | WNS 0.00 ns (met), TNS 0.00 ns | run 006, `77cedeb` |
-| throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | bench `workload`, CI_COMMIT |
-| partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | bench `workload`, CI_COMMIT |
-| estimator latency, first pilot bin to last response word | at most 530 on every channel | 523 on channels 0 to 3 | `scripts/est_latency.py`, CI_COMMIT |
+| throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | `signoff run --only lock,design,bench,mutants`, `c30e1b2` |
+| partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | the same run, `c30e1b2` |
+| estimator latency, first pilot bin to last response word | at most 530 on every channel | 523 on channels 0 to 3 | `scripts/est_latency.py` in `make ci`, `ba8e8e4` |
 | partition utilization, macros and cells over the core | 53% | 51.4% at 1,280 x 1,600 um | run 005, `60a7875` |
 | channels between partitions | at most 30 um | 29.60, 29.92 and 30.00 um | run 006 (`scripts/check_floorplan.py`), `77cedeb` |
 | partition size at synthesis, `CYCLES_PER_BIN` = 6 | 34,000 cells locked, 1.5 times that at synthesis; 17,000 estimated | 44,289 logic cells (90,324 with ABC's buffers) | run 004, `60a7875` |
 | top size at synthesis | 26,000 cells locked; 13,000 estimated | 12,989 cells besides the partitions and the SRAM | run 006, `77cedeb` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | MUTANTS | `signoff run --only mutants`, CI_COMMIT |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 18 of 20 | `signoff run --only lock,design,bench,mutants`, `c30e1b2` |
 | static IR drop | 2.0% in a partition, 1.0% at the top | not measured yet | |
 | per-layer RC against extraction | within 5% | not measured yet | |
 | global-route slack against sign-off, 500 worst endpoints | within 150 ps | not measured yet | |
-| sign-off | SIGNOFF PASS at both levels | not run in full; `--early` passes lock, sdc, constrained and exceptions at both levels | CI_COMMIT |
+| sign-off | SIGNOFF PASS at both levels | not run in full; `--early` passes lock, sdc, constrained and exceptions at both levels (SIGNOFF PARTIAL) | `make ci`, `ba8e8e4` |
 
 ## Tools
 
@@ -75,5 +75,7 @@ The project needs these tools as installed on the build machine:
 * The partition is 2.6 times the first estimate of 17,000 cells (run 004), which made it 1,280 x 1,600 um in place of 1,280 x 1,080 um and the die an L of 3,900 x 3,780 um (specification, Area; review findings R12 to R14).
 * The top's trial global route overflows over the partitions on Metal2 and Metal4 (13,040 gcells), because the router counts no TopMetal1 capacity over them (run 006). This must be solved before routing.
 * Hold at the SRAM inputs misses by 0.26 to 0.39 ns with ideal clocks (R11). The clock branch that feeds each macro 0.7 ns ahead of its registers belongs to the clock-tree stage.
-* Two mutants survive with reasons recorded in the mutant report: the abort item's `last` bit, which nothing at the top's ports can see, and a power-saving enable of the equalizer. A third, which only slows pilot acceptance, needs a bench check of one-item-a-cycle pilot acceptance.
+* Three mutants survive. One removes the `last` bit of the abort item that closes a cut configuration packet, which the top's arbiter and decoder ignore, so only a bench at the partition's forward port could see it. The other two leave clock gates open (the reset term of the gate wrapper inverted, and the equalizer's busy enable stuck at 1), which costs power and changes no output; the tool's proof did not settle them.
+* Runs from random start states pass locally in Verilator (seeds 3, 7 and 11 on five runs), but gate-level simulation has not been run, since no final netlist exists yet.
 * The RTL is not frozen. Coverage is not yet part of CI.
+* `make ci` took 18 minutes on a clean clone (`ba8e8e4`).
