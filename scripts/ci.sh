@@ -28,7 +28,7 @@ check setup make setup
 
 # Function: lock, design, bench and mutants, then the estimator latency
 (
-  check function signoff run signoff/fde_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function
+  check function signoff run signoff/fde_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
   check est_latency python3 scripts/est_latency.py
   check est_latency_bad_input check_fails python3 scripts/est_latency.py --spacing 2 --build build/est_latency_bad
 ) &

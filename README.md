@@ -22,6 +22,7 @@ Figures come from the run records in `runs/`, each with its commit. "Placed" fig
 | partition size at synthesis, `CYCLES_PER_BIN` = 6 | 34,000 cells locked, 1.5 times that at synthesis; 17,000 estimated | 44,289 logic cells (90,324 with ABC's buffers) | run 004, `60a7875` |
 | top size at synthesis | 26,000 cells locked; 13,000 estimated | 12,989 cells besides the partitions and the SRAM | run 006, `77cedeb` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 18 of 20 | `signoff run --only lock,design,bench,mutants`, `c30e1b2` |
+| RTL coverage by the benches | 90% of lines and of branches | 100% of lines, 99.7% of branches (the `test_mode` arm of the reset synchronizer is not reached) | `signoff run --only coverage`, `c30e1b2` |
 | static IR drop | 2.0% in a partition, 1.0% at the top | not measured yet | |
 | per-layer RC against extraction | within 5% | not measured yet | |
 | global-route slack against sign-off, 500 worst endpoints | within 150 ps | not measured yet | |
@@ -45,7 +46,7 @@ The project needs these tools as installed on the build machine:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the checks of every landing: `signoff run --only lock,design,bench,mutants` on the top, the estimator-latency script and its failing input, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
+| `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top, the estimator-latency script and its failing input, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
 | `make setup` | the kit set-up in `build/setup`: don't-use list, layer limits, per-layer RC and stage margins, generated from the installed kit |
 | `make chan-dplace`, `make chan-abstract` | the partition through detailed placement, and its placed LEF and Liberty views |
 | `make top-dplace` | the top through detailed placement, with the partition's placed views |
@@ -77,5 +78,5 @@ The project needs these tools as installed on the build machine:
 * Hold at the SRAM inputs misses by 0.26 to 0.39 ns with ideal clocks (R11). The clock branch that feeds each macro 0.7 ns ahead of its registers belongs to the clock-tree stage.
 * Three mutants survive. One removes the `last` bit of the abort item that closes a cut configuration packet, which the top's arbiter and decoder ignore, so only a bench at the partition's forward port could see it. The other two leave clock gates open (the reset term of the gate wrapper inverted, and the equalizer's busy enable stuck at 1), which costs power and changes no output; the tool's proof did not settle them.
 * Runs from random start states pass locally in Verilator (seeds 3, 7 and 11 on five runs), but gate-level simulation has not been run, since no final netlist exists yet.
-* The RTL is not frozen. Coverage is not yet part of CI.
+* The RTL is not frozen. Coverage runs in CI from this landing on.
 * `make ci` took 18 minutes on a clean clone (`ba8e8e4`).
