@@ -27,9 +27,27 @@ The report's trial global route overflows over the partitions:
    TopMetal1          38695          1736            4.49%             0 /  2 / 52
    Overflowing gcells by region: u_chan0 4803 {channels and strips} 531 u_chan2 6668 u_chan3 79 u_chan1 959
 
-The wires that cross the partitions (links 0 and 1 over P0 and P1, the forward, response and configuration wires to P3 over P2) are routed on Metal2 and Metal4, which the partitions obstruct, and TopMetal1 carries only 4.5% of its capacity. TopMetal1's original resource of 59,102 tracks is what the strips, channels and the corner alone provide (1.05 mm2 at a 2.28 um pitch and 7.2 um gcells give about 64,000), so the global router counts no TopMetal1 capacity over the partitions at all, although the partition's LEF obstructs only Metal1 to Metal5 and its TopMetal1 straps leave about 94% of the layer free. Spreading the link 0 and 1 pins on the notch edge to two TopMetal1 tracks (this run, against an earlier one with the pins straight above the partition pins) changed nothing, which rules out local pin density. Two experiments on this database narrow it down. Removing the partition master's power pin shapes (its TopMetal1 straps) in a scratch session left TopMetal1's original resource at exactly 59,102, so neither the straps nor pin density take the layer. The other global router (``global_route -use_cugr``) also overflows, by 15,336. The partition's LEF obstructs only Metal1 to Metal5 and the top's grid puts no TopMetal1 over a partition, so the capacity is withheld by how the routers treat a block instance. Finding that rule, and giving the router TopMetal1 over the partitions, is the first task of the routing stage.
+The wires that cross the partitions (links 0 and 1 over P0 and P1, the forward, response and configuration wires to P3 over P2) are routed on Metal2 and Metal4, which the partitions obstruct, and TopMetal1 carries only 4.5% of its capacity. TopMetal1's original resource of 59,102 tracks is what the strips, channels and the corner alone provide (1.05 mm2 at a 2.28 um pitch and 7.2 um gcells give about 64,000), so the global router counts no TopMetal1 capacity over the partitions at all, although the partition's LEF obstructs only Metal1 to Metal5 and its TopMetal1 straps leave about 94% of the layer free. Spreading the link 0 and 1 pins on the notch edge to two TopMetal1 tracks (this run, against an earlier one with the pins straight above the partition pins) changed nothing, which rules out local pin density. Experiments in scratch sessions on this database found the cause. Deleting a library master's shapes with ``odb::dbBox_destroy`` does nothing, so an earlier experiment that seemed to remove the partition's TopMetal1 straps removed nothing. With edited copies of the partition's LEF swapped onto the four instances instead, TopMetal1's original resource is:
 
-Not run: the clock tree, routing and every later stage.
+.. list-table::
+   :header-rows: 1
+
+   * - Partition LEF
+     - TopMetal1 original resource
+   * - obstructions on Metal1 to Metal5, as written
+     - 59,102
+   * - no obstructions
+     - 518,367
+   * - obstruction on Metal5 alone
+     - 59,102
+   * - obstructions on Metal1 to Metal4
+     - 518,367
+   * - Metal1 to Metal5, macro class COVER in place of BLOCK
+     - 518,367
+   * - without the VDD and VSS straps
+     - 59,239
+
+So FastRoute takes a BLOCK macro's Metal5 obstruction as blocking TopMetal1 too, and the track grid, the straps, the placement status and the top's own grid are not the cause. Moving the Metal5 obstruction from the LEF to a top-level obstruction over each partition gives TopMetal1 518,367 tracks and cuts the first-pass overflow from 62,468 to 7,027 (``global_route -congestion_iterations 0 -allow_congestion``); CUGR is not helped. The plan asks for a partition LEF that obstructs Metal1 to Metal5, and sign-off holds the top to the LEF it was built with, so the fix (a LEF change, a run-time view, or a ``tool:`` row) is decided with the routing stage. The overflow above is unchanged until then.
 
 ``scripts/check_floorplan.py --level top`` passes on this placement: the partitions MY, MY, R0 and R0 with their pins facing south, the pilot-table SRAM facing south with its halo clear, channels of 29.92, 29.60 and 30.00 um, 45 pins on the corner's bottom edge, 83 link pins on each notch edge beside their partition, 57.5% of the core used with the partitions, 31.2% of the corner region's rows, and 1,164 scan flops of 1,164 flops.
 

@@ -74,7 +74,7 @@ The project needs these tools as installed on the build machine:
 
 * Clock trees, scan stitching, routing, GDS, the partition's routed views and the full `signoff` run at both levels have not been done. Hold, IR drop, DRC, LVS, antennas and power are therefore not measured.
 * The partition is 2.6 times the first estimate of 17,000 cells (run 004), which made it 1,280 x 1,600 um in place of 1,280 x 1,080 um and the die an L of 3,900 x 3,780 um (specification, Area; review findings R12 to R14).
-* The top's trial global route overflows over the partitions on Metal2 and Metal4 (13,040 gcells), because the router counts no TopMetal1 capacity over them (run 006). This must be solved before routing.
+* The top's trial global route overflows over the partitions on Metal2 and Metal4 (13,040 gcells), because FastRoute takes a BLOCK macro's Metal5 obstruction as blocking TopMetal1 as well, so it sees no TopMetal1 over the partitions (run 006). Moving that obstruction to the top level restores the capacity in a scratch run, but the plan asks for a partition LEF that obstructs Metal1 to Metal5, so the fix is decided with routing.
 * Hold at the SRAM inputs misses by 0.26 to 0.39 ns with ideal clocks (R11). The clock branch that feeds each macro 0.7 ns ahead of its registers belongs to the clock-tree stage.
 * Three mutants survive. One removes the `last` bit of the abort item that closes a cut configuration packet, which the top's arbiter and decoder ignore, so only a bench at the partition's forward port could see it. The other two leave clock gates open (the reset term of the gate wrapper inverted, and the equalizer's busy enable stuck at 1), which costs power and changes no output; the tool's proof did not settle them.
 * Runs from random start states pass locally in Verilator (seeds 3, 7 and 11 on five runs), but gate-level simulation has not been run, since no final netlist exists yet.
