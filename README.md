@@ -37,7 +37,7 @@ The project needs these tools as installed on the build machine:
 | `signoff` | the project's sign-off: `signoff run signoff/fde_chan.toml` and `signoff/fde_top.toml`; only SIGNOFF PASS is signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement and the flow's checks |
 | IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) | cells, SRAM macros, technology and extraction rules |
-| Verilator 5, Icarus Verilog | testbench, estimator-latency script |
+| Verilator 5 | testbench, estimator-latency script |
 | Python 3.11 | bit-exact model, case generator, checks |
 
 `.ci/run` installs the Debian packages that the scripts use and calls `make ci`.
