@@ -32,16 +32,16 @@
     "files": ["tb/fde_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 12,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config,noise_race",
       "+test=backpressure",
-      "+test=malformed",
-      "+test=lock",
-      "+test=swap",
+      "+test=malformed,short_load",
+      "+test=lock,frame_sync",
+      "+test=swap,pilot_invalid",
       "+test=pilots4",
-      "+test=det",
+      "+test=det,flat",
       "+test=rst_core",
       "+test=rst_fe",
       "+test=table_race",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by readings that each hunted one kind of failure: ordinary operation, limits with errors and mode changes, and the area, timing and power budgets. Every finding came with a failing case, and the plan was changed for each. The table keeps the result and names what covers each finding in this project. The change of the partition's outline after the first placement (R12 to R14) was reviewed in the same way by one independent reading. A run named in the last column is a run of the testbench (``+test=NAME``) or a script or flow run recorded in ``runs/``.
+The plan was reviewed before design work against the requirements alone, by readings that each hunted one kind of failure: ordinary operation, limits with errors and mode changes, and the area, timing and power budgets. Every finding came with a failing case, and the plan was changed for each. The table keeps the result and names what covers each finding in this project. The change of the partition's outline after the first placement (R12 to R14) was reviewed in the same way by one independent reading. A run named in the last column is a case of the testbench (``+test=NAME``, where one run may chain several cases) or a script or flow run recorded in ``runs/``. R15 to R20 come from a second reading of the plan, whose cases were each run against the design as it stood.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,33 @@ The plan was reviewed before design work against the requirements alone, by read
      - The text states the growth of each leg and the die, and the die keeps 20 um above P3.
      - the top floorplan check
 
+   * - R15
+     - medium
+     - A pilot that arrived while the pilot table was invalid was taken with no write, so a swap still pending from the previous estimate went ahead at the next B block, and that block was equalized with the previous frame's response without ``eq_err``.
+     - For such a pilot the estimator sends a single write with ``rsp_last`` and ``rsp_bad``. The partition stores nothing for it but marks the free bank complete and bad, so the pending swap is cancelled and the B block is flagged.
+     - bench runs ``pilot_invalid`` and ``short_load``
+   * - R16
+     - medium
+     - Frames were numbered by counting pilots from 0 after reset. After a core reset alone, or a pilot lost on the link, the count no longer matched the front end's numbers, and lock-lost reports flagged the wrong frames.
+     - A frame-start report sets the number of the next pilot, and a pilot without one counts on. After ``rst_n``, and after ``fe_rst_n`` alone through ``frm_resync``, the numbering is unknown and every bin is flagged until a pilot follows a frame-start report.
+     - bench runs ``frame_sync``, ``lock`` and ``rst_fe``
+   * - R17
+     - medium
+     - The plan's determinant added s2 to the diagonal of G and then again in d, so a flat channel with abs(H1)^2 + abs(H2)^2 = s2 gave 6 s2^2 for a true 4 s2^2 and both outputs came out at two thirds.
+     - None needed in the design. The specification and model already form d from the diagonal of M^H M, and the model now checks itself against a floating-point inverse.
+     - bench case ``flat``; ``python3 model/fde_model.py --self-check``
+   * - R18
+     - high
+     - A table load of 300 words ending in ``last``, followed by data, would hang every channel if the decoder ended a load only at its word count.
+     - None needed in the design. The decoder already ends a load at ``last`` or an abort item, leaves the table invalid and acknowledges the packet.
+     - bench case ``short_load``
+   * - R19
+     - medium
+     - A noise-loading packet right after a B block could reach bins still in the equalizer, so one bin might use the old s2 in G and the new one in d.
+     - None needed in the design. The link registers the noise loading with each item and it travels with the bin's tags.
+     - bench case ``noise_race``, with ``eq_ready`` stalls
+   * - R20
+     - high
+     - After a reset of one domain alone, the cleared pointer and the reset reach the other domain through separate synchronizers, and a one-cycle difference could replay an old report.
+     - None needed in the design. Both raw resets are combined before they are synchronized, so either reset clears both pointers and both pointer synchronizers together (specification, Report crossing).
+     - ``tests/sync_slip.sh`` (synchronizers that settle one edge late at random)

@@ -143,7 +143,11 @@ The link labels data blocks in the order A1, B1, A2, B2 and then A1 again, and r
 Pilots
 ~~~~~~
 
-A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (``last`` before bin 511, or a data, configuration or reserved item before 512 pilot bins) is padded with zero bins. A pilot whose 512th bin lacks ``last`` is cut there, and later pilot items up to and including the next ``last`` are accepted and discarded. In both cases the pilot is bad, and the estimate made from it is never swapped in. A pilot offered back to back while no other link has forwarded a pilot or configuration item for 600 cycles is taken within 520 cycles of its first item, one item a cycle with at most eight cycles lost while the forward path fills, because the estimator's latency bound depends on it. Each pilot starts a new frame. Frames are numbered from 0 after reset, and the partition counts them modulo 16.
+A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (``last`` before bin 511, or a data, configuration or reserved item before 512 pilot bins) is padded with zero bins. A pilot whose 512th bin lacks ``last`` is cut there, and later pilot items up to and including the next ``last`` are accepted and discarded. In both cases the pilot is bad, and the estimate made from it is never swapped in. A pilot offered back to back while no other link has forwarded a pilot or configuration item for 600 cycles is taken within 520 cycles of its first item, one item a cycle with at most eight cycles lost while the forward path fills, because the estimator's latency bound depends on it.
+
+Each pilot starts a new frame, and the partition numbers frames modulo 16 from the front-end reports. A pilot takes the number of the latest frame-start report that took effect since the previous pilot. A pilot with no such report takes the previous number plus one. The front end reports the start of frame ``f`` at least 64 cycles before the first item of that frame's pilot is accepted, because a report takes up to 64 cycles to take effect. For example, with reports for frames 5 and 7 and the pilot of frame 6 lost on the link, the pilots are numbered 5 and 7, and without the report for frame 7 they would be numbered 5 and 6.
+
+After ``rst_n``, and after ``fe_rst_n`` alone (the partitions see ``frm_resync``), the numbering is unknown, and every bin is flagged in ``eq_err`` until the first pilot that follows a frame-start report. From the fall of ``fe_rst_n`` until 64 cycles after it rises, it is unspecified whether a bin is flagged for this reason.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -170,9 +174,9 @@ A configuration packet is one header word followed by payload words, all of kind
      - any other
      - ignored
 
-Noise loading and enable apply to the channel whose link carried the packet, and take effect when the packet's final word is accepted by the decoder. Payload words beyond what a packet needs are ignored. A cut noise-loading or enable packet has no effect. A table load completes at its 512th payload word. The pilot table is invalid from the moment a table-load header is accepted until a load completes, so a table load that is cut, or ends with ``last`` before 512 payload words, leaves the table invalid. After reset the table is invalid, the noise loading of every channel is 1 and every channel is enabled.
+Noise loading and enable apply to the channel whose link carried the packet, and take effect when the packet's final word is accepted by the decoder. Payload words beyond what a packet needs are ignored. A cut noise-loading or enable packet has no effect. A table load completes at its 512th payload word. The pilot table is invalid from the moment a table-load header is accepted until a load completes, so a table load that is cut, or ends with ``last`` before 512 payload words, leaves the table invalid. A table load holds back pilots only until its 512th payload word, its ``last`` or its abort item, whichever comes first. After reset the table is invalid, the noise loading of every channel is 1 and every channel is enabled.
 
-Every packet is acknowledged to its channel once it has taken effect (for a table load, once its last word is written; for any packet that is cut or ignored, once its end is accepted). After forwarding a packet's final item, the link accepts nothing until that acknowledge arrives, so a configuration always applies from the next data item on.
+Every packet that ends is acknowledged to its channel once it has taken effect, a failed table load included (for a table load, once its last payload word is written; for any packet that is cut or ignored, once its end is accepted). After forwarding a packet's final item, the link accepts nothing until that acknowledge arrives, so a configuration always applies from the next data item on.
 
 Equalized output
 ----------------
@@ -183,17 +187,17 @@ For every bin ``j`` of a B block, the partition sends two items on ``eq<c>``: fi
 
 * the A block before this B block was malformed;
 * this bin ends its B block early (``last`` before bin 511), or is the 512th bin without ``last``;
-* the bin's frame has been reported dropped (below);
+* the bin's frame has been reported dropped (below), or its frame number is unknown (see Pilots);
 * no response bank had been completed since reset when the B block started, or at the start of the B block the newest completed estimate was bad.
 
-``eq_data`` is unspecified when no response bank had been completed since reset, and when store word ``i`` was not written by the A block before this B block (a short A block). Otherwise it is the equalized value of the specification's function, with the active response bank's contents, also when ``eq_err`` is 1.
+``eq_data`` is unspecified when no bank has been swapped in since reset, and when store word ``i`` was not written by the A block before this B block (a short A block). Otherwise it is the equalized value of the specification's function, with the active response bank's contents, also when ``eq_err`` is 1.
 
 The noise loading, the enable and the dropped flags in force in the cycle a B bin is accepted apply to that bin, whatever changes while it is in the pipeline.
 
 Response banks
 ~~~~~~~~~~~~~~
 
-Each partition holds two response banks. The equalizer reads the active one, and the estimator writes the other, the free bank. The first write of an estimate marks the free bank incomplete, which cancels a pending swap. The write with ``rsp_last`` marks it complete, and bad if its pilot was bad. At the first bin of each B block, the banks swap if the free bank is complete and not bad, and the bank that becomes free is marked incomplete. Banks swap in the same way while the channel is disabled. A swap decided by a B bin accepted in the same cycle as a response write is made first, and that write goes to the bank that is free after the swap. An estimate is written only while the pilot table is valid. A pilot that arrives while the table is invalid is consumed with no write, and the banks keep their state.
+Each partition holds two response banks. The equalizer reads the active one, and the estimator writes the other, the free bank. The first write of an estimate marks the free bank incomplete, which cancels a pending swap. The write with ``rsp_last`` marks it complete, and bad if its pilot was bad. At the first bin of each B block, the banks swap if the free bank is complete and not bad, and the bank that becomes free is marked incomplete. Banks swap in the same way while the channel is disabled. A swap decided by a B bin accepted in the same cycle as a response write is made first, and that write goes to the bank that is free after the swap. An estimate is written only while the pilot table is valid. For a pilot that arrives while the table is invalid, the estimator sends exactly one write, with ``rsp_last`` and ``rsp_bad`` at 1 and ``rsp_addr`` and ``rsp_data`` at 0. The partition stores nothing for that write, but it marks the free bank complete and bad, as for a bad pilot. So a pending swap is cancelled, no swap is made at the next B block, and that block is flagged in ``eq_err``. ``rsp_bad`` is 0 on every other write.
 
 Front-end reports
 -----------------
@@ -238,15 +242,19 @@ Requests that meet
      - the data item is accepted no earlier than the cycle after the acknowledge
    * - lock lost and frame start for one frame number
      - applied in the order the front end sent them
+   * - ``frm_resync`` and frame events after a reset
+     - ``frm_resync`` comes first, at least two cycles before the first event
 
 Resets
 ------
 
-``rst_n`` resets the whole ``clk`` domain: the partitions, the estimator, the decoder with the pilot table's valid flag, and the read side of the report FIFO. It also clears the FIFO's write pointer, through a synchronized copy in the ``fe_clk`` domain. ``fe_rst_n`` resets the ``fe_clk`` domain, and clears the FIFO's read pointer through a synchronized copy in the ``clk`` domain. Reports held in the FIFO are lost in either case, and reports that arrive while either reset is in effect in the write domain are lost.
+``rst_n`` resets the whole ``clk`` domain: the partitions, the estimator, the decoder with the pilot table's valid flag, and the read side of the report FIFO. ``fe_rst_n`` resets the ``fe_clk`` domain. Either reset also resets both sides of the report FIFO, through a copy synchronized into each domain that asserts at once and releases on that domain's clock. Reports held in the FIFO are lost in either case, and reports that arrive while either reset is in effect in the write domain are lost. The partitions are not reset by ``fe_rst_n``.
 
 While ``rst_n`` is 0, every ``spec<c>_ready``, ``eq<c>_valid`` and forward, response and acknowledge signal is 0. After ``rst_n`` rises, ``spec<c>_ready`` stays 0 at least until the second ``clk`` edge and is 1 by the fourth edge on an idle link. A sender may hold ``valid`` at 1 from the first cycle after the release, and the item is taken once ``ready`` rises.
 
 Reports at the first two ``fe_clk`` edges after ``fe_rst_n`` rises are lost, the third is unspecified, and from the fourth edge on they are kept. After ``rst_n`` rises, reports are kept from the fourth ``fe_clk`` edge that follows the fourth ``clk`` edge. A reset of one domain alone leaves the other domain's ports working, and the FIFO comes out of it empty.
+
+``frm_resync`` is 1 for one cycle, at every partition, in the first cycle after the ``clk`` side of the report FIFO leaves reset. That follows every reset of either domain, 3 or 4 ``clk`` edges after the later of the two resets rises. After ``rst_n`` the frame numbering is already unknown, so the pulse changes nothing there.
 
 In ``shift`` mode ``test_mode`` passes both resets straight to the registers, so that scan can load them.
 
@@ -279,6 +287,10 @@ Channel partition ports
      - in
      - 9, 64, 1
      - bin, H1 in [63:32] and H2 in [31:0], last write of an estimate
+   * - ``rsp_bad``
+     - in
+     - 1
+     - with ``rsp_last``, the only write for a pilot taken while the table was invalid (see Response banks)
    * - ``cfg_noise``, ``cfg_enable``
      - in
      - 16, 1
@@ -291,5 +303,9 @@ Channel partition ports
      - in
      - 1, 1, 4
      - one-cycle frame event: lock lost when ``frm_drop`` is 1, else frame start, for frame ``frm_number``
+   * - ``frm_resync``
+     - in
+     - 1
+     - one-cycle pulse after the report crossing leaves reset, which makes the frame numbering unknown (see Pilots)
 
 Every partition input is registered within 1.5 ns of its pin, and every output comes straight from a register.

@@ -88,6 +88,8 @@ Step 2 forms the determinant of G and the adjugate product, exactly:
    U1  = G22 Z1 - G12 Z2
    U2  = -conj(G12) Z1 + G11 Z2
 
+A11 and A22 are the diagonal of M^H M, without the noise loading. S enters D only through the terms S (A11 + A22) and S^2, which is det(M^H M + S I) expanded, and it enters the adjugate through G11 and G22. Forming D from G11 and G22 instead would count S twice. For a flat channel with ``|H1|^2 + |H2|^2 = s2`` that gives 6 s2^2 in place of det G = 4 s2^2, and both outputs come out at two thirds of their value.
+
 Every term of D is non-negative, so ``D >= S^2 >= 1`` for every input, and the division below is always defined (R7).
 
 The reciprocal of D comes from normalization, a seed table and two Newton steps. Let ``p`` be the position of the leading one of D. The mantissa ``N`` is D with its leading one moved to bit 17: ``N = floor(D / 2^(p-17))`` for ``p >= 17``, else ``N = D * 2^(17-p)``, so ``2^17 <= N < 2^18``. With ``t = N[16:11]``:
@@ -109,7 +111,7 @@ The reciprocal of D comes from normalization, a seed table and two Newton steps.
 
 so that ``W`` is ``U / D`` in Q1.15. The limit on V only acts where the output saturates anyway.
 
-The bit-exact model in ``model/fde_model.py`` follows this section line by line, and the test vectors in ``tests/cases`` are written by it.
+The bit-exact model in ``model/fde_model.py`` follows this section line by line, and the test vectors in ``tests/cases`` are written by it. Its self-test (``--self-check``) also compares the outputs with a floating-point inverse of G on random pairs and on flat channels. G^-1 magnifies the Q1.15 rounding of the Gram and matched-filter terms by up to 1/lambda, lambda being the smallest eigenvalue of G, so the test holds the error times lambda within 3 LSB rather than the error itself. The model measures at most 2.1 LSB, against 1,930 LSB when D is formed from G11 and G22.
 
 Value ranges
 ~~~~~~~~~~~~
@@ -149,7 +151,7 @@ Value ranges
 Partition
 ---------
 
-Each partition takes the link of one channel and returns its equalized bins. ``fde_chan_link`` sorts the items by kind, forwards pilots and configuration packets to the top, labels the data blocks and checks their length. ``fde_chan_store`` writes block A into the 512x32 store. For a B bin ``j``, ``fde_chan_eq`` reads word ``i`` of the store and words ``i`` and ``j`` of the active response bank, and computes the function above. ``fde_chan_resp`` keeps the two response banks and decides the swaps, and ``fde_chan_out`` is the output skid buffer with the tags.
+Each partition takes the link of one channel and returns its equalized bins. ``fde_chan_link`` sorts the items by kind, forwards pilots and configuration packets to the top, labels the data blocks, checks their length and numbers the frames. ``fde_chan_store`` writes block A into the 512x32 store. For a B bin ``j``, ``fde_chan_eq`` reads word ``i`` of the store and words ``i`` and ``j`` of the active response bank, and computes the function above. ``fde_chan_resp`` keeps the two response banks and decides the swaps, and ``fde_chan_out`` is the output skid buffer with the tags.
 
 Pipeline
 ~~~~~~~~
@@ -182,7 +184,7 @@ The equalizer is a chain of steps driven by a one-hot slot counter of ``CYCLES_P
      - 4
      - V and W, saturation, X1 and X2 into the output buffer
 
-The pool of a step with ``K`` multiplies has ``ceil(K / C)`` multipliers: 7, 3, 1, 1 and 1 at C = 6. The adjugate step forms D as DET\ :sub:`r`\ :sup:`2` + DET\ :sub:`i`\ :sup:`2` + S (A11 + A22 + S), which is exactly the D above with one product fewer. The chain stops only at slot 0, and only while the output buffer cannot take the two items that the coming period will push, so backpressure never stops a step inside a period. The output buffer holds four items, the first in the port register.
+The pool of a step with ``K`` multiplies has ``ceil(K / C)`` multipliers: 7, 3, 1, 1 and 1 at C = 6. The noise loading is registered with each item in the link register and then moves with the bin's tags, so G and D of one bin always use the value in force when the bin was accepted, whatever the decoder changes meanwhile. The adjugate step forms D as DET\ :sub:`r`\ :sup:`2` + DET\ :sub:`i`\ :sup:`2` + S (A11 + A22 + S), which is exactly the D above with one product fewer. The chain stops only at slot 0, and only while the output buffer cannot take the two items that the coming period will push, so backpressure never stops a step inside a period. The output buffer holds four items, the first in the port register.
 
 Latency
 ~~~~~~~
@@ -193,6 +195,15 @@ Top level
 ---------
 
 ``fde_fwd_arb`` registers the four forward ports and grants a pilot to the estimator and a configuration packet to the decoder, round robin over channels. ``fde_est`` multiplies each pilot bin by its table entry, one bin a cycle, and writes one response word a cycle into the channel's free bank. ``fde_pilot_table`` wraps the pilot-table SRAM. ``fde_cfg_dec`` parses configuration packets and holds the configuration registers. ``fde_fe_rpt`` carries the front-end reports across to ``clk``.
+
+The estimator latches the table's valid flag when a pilot starts. A pilot that starts while the table is invalid still runs through the pipeline, so the estimator is busy for the usual time, but no table read is made and every response write is suppressed except the one in place of word 0. That write goes out with address 0, data 0 and both ``rsp_last`` and ``rsp_bad`` set. The decoder ends a table load at its 512th payload word, at ``last`` or at an abort item, and acknowledges every packet when it ends, so a short load can't hold the pilot arbiter or the link.
+
+Report crossing
+~~~~~~~~~~~~~~~
+
+``rst_n`` and ``fe_rst_n`` are ANDed before they are synchronized into each domain. So either reset asserts the write-side and read-side resets together and without a clock, which clears both Gray pointers and both pointer synchronizers at the same moment. Neither side can then hold an old pointer next to a cleared one, which is what replays old entries when a reset reaches the other domain through a level synchronizer. Only the releases are synchronized, 2 or 3 edges of each domain's clock after the later reset rises, and they may come in either order. The write pointer stays 0 until the write side is out of reset and has taken a report, which matches the 0 that the read side's reset left in its synchronizer. A pointer change that the read side sees after its release therefore names an entry written after the reset. The same holds for the read pointer in the ``fe_clk`` domain. This covers the four cases of one reset alone with either the reset synchronizer or the pointer synchronizer taking an extra edge. It relies on the asserting reset reaching both pointer sets within two ``clk`` periods of each other.
+
+The read side also pulses ``frm_resync`` in the first cycle after it leaves reset. The first frame event can come two cycles later at the earliest, so the partitions always see the pulse ahead of it.
 
 Estimator latency
 ~~~~~~~~~~~~~~~~~

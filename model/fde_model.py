@@ -14,6 +14,8 @@ import random
 import sys
 from pathlib import Path
 
+import numpy
+
 BINS = 512
 CHANNELS = 4
 
@@ -35,7 +37,12 @@ LABELS = ("A1", "B1", "A2", "B2")
 # last response writes, so the model refuses such a stream.
 MIN_ITEMS_AFTER_ESTIMATE = 64
 
-# Clock cycles after a front-end reset from which a report is surely kept
+# Output error against a floating-point inverse of G, times the smallest eigenvalue of G, that the
+# self-test accepts (LSB)
+FLOAT_TOLERANCE = 3
+
+# Clock cycles after a front-end reset from which a report is surely kept and the frame numbering
+# is surely marked unknown
 FE_RESET_SETTLE = 64
 
 
@@ -243,6 +250,7 @@ class Top:
         self.segment_pilots = set()
         self.segment_reports = set()
         self.segment_fe_resets = set()
+        self.segment_data = set()
 
     def end_segment(self):
         for channel, harmless in self.segment_loads:
@@ -253,6 +261,9 @@ class Top:
             others = self.segment_reports - {channel}
             if others:
                 raise Unspecified(f"front-end reset on channel {channel} races reports on channels {sorted(others)}")
+            others = self.segment_data - {channel}
+            if others:
+                raise Unspecified(f"front-end reset on channel {channel} races numbered data on channels {sorted(others)}")
 
     # Pilot table
 
@@ -297,8 +308,12 @@ class Partition:
         self.count = 0
         self.pilot = []
         self.header = 0
-        self.frame = -1
         self.dropped = [False] * 16
+
+        # Frame numbering, unknown until a pilot follows a frame-start report
+        self.frame = 15
+        self.next_frame = None
+        self.numbered = False
 
         # First-block store, with the words written by the latest A block
         self.store = [None] * BINS
@@ -379,7 +394,7 @@ class Partition:
         if not self.enable:
             return
         i = (BINS - j) % BINS
-        err = self.block_err or bad_end or self.dropped[self.frame % 16]
+        err = self.block_err or bad_end or not self.numbered or self.dropped[self.frame]
 
         bank = self.banks[self.active]
         y1 = self.store[i] if self.fresh[i] else None
@@ -407,7 +422,12 @@ class Partition:
         if self.mode != "pilot":
             self.mode = "pilot"
             self.pilot = []
-            self.frame += 1
+            if self.next_frame is None:
+                self.frame = (self.frame + 1) % 16
+            else:
+                self.frame = self.next_frame
+                self.numbered = True
+            self.next_frame = None
             self.label = 0
             self.top.segment_pilots.add(self.index)
 
@@ -422,10 +442,12 @@ class Partition:
         bins = self.pilot + [(0, 0)] * (BINS - len(self.pilot))
         self.mode = "discard" if cut else "idle"
 
-        # No estimate runs while the table is invalid, and the banks keep their state
-        if not self.top.table_valid:
-            return
-        self.banks[self.active ^ 1] = estimate(bins, self.top.table)
+        # While the table is invalid the estimator writes nothing but one bad last word, which
+        # leaves the free bank's contents alone and marks it complete and bad
+        if self.top.table_valid:
+            self.banks[self.active ^ 1] = estimate(bins, self.top.table)
+        else:
+            bad = True
         self.free_complete = True
         self.free_bad = bad
         self.completed = True
@@ -464,6 +486,12 @@ class Partition:
             self.dropped[frame] = True
         elif event == EVENT_FRAME_START:
             self.dropped[frame] = False
+            self.next_frame = frame
+
+    def resync(self):
+        """A front-end reset leaves the frame numbering unknown."""
+        self.numbered = False
+        self.next_frame = None
 
 
 def split_segments(lines):
@@ -482,18 +510,32 @@ def split_segments(lines):
 def run_segment(top, channel, lines):
     partition = top.partitions[channel]
     since_fe_reset = None
+    since_resync = None
     for fields in lines:
         tag = fields[0]
         if tag == "I":
-            partition.item(int(fields[1], 16), int(fields[2]), int(fields[3], 16))
+            kind = int(fields[1], 16)
+            if kind == KIND_DATA and since_resync is not None and since_resync < FE_RESET_SETTLE:
+                raise Unspecified(f"channel {channel}: data item {since_resync} cycles after a front-end reset")
+            # Only bins whose frame number is known can tell when another link's resync came
+            if kind == KIND_DATA and partition.numbered:
+                top.segment_data.add(channel)
+            partition.item(kind, int(fields[2]), int(fields[3], 16))
             if since_fe_reset is not None:
                 since_fe_reset += 1
+            if since_resync is not None:
+                since_resync += 1
         elif tag == "G":
             if since_fe_reset is not None:
                 since_fe_reset += int(fields[1])
+            if since_resync is not None:
+                since_resync += int(fields[1])
         elif tag == "F":
             top.segment_fe_resets.add(channel)
+            for each in top.partitions:
+                each.resync()
             since_fe_reset = 0
+            since_resync = 0
         elif tag == "R":
             word = int(fields[1], 16)
             named = word >> 14
@@ -629,38 +671,141 @@ def test_determinant():
     print(f"near-singular random pairs: D >= S^2 throughout, smallest D at s2 = 1 is {smallest}")
 
 
+def float_mmse(a, b, c, e, y1, y2, S):
+    """X1(i) and X2(j) in LSB from a floating-point inverse of G, saturated like the outputs, and
+    the smallest eigenvalue of G."""
+    def value(p):
+        return complex(p[0], p[1]) / (1 << 15)
+
+    M = numpy.array([[value(a), -value(b)], [value(e).conjugate(), value(c).conjugate()]])
+    G = M.conj().T @ M + S / (1 << 15) * numpy.eye(2)
+    x = numpy.linalg.inv(G) @ M.conj().T @ numpy.array([value(y1), value(y2)])
+    outputs = []
+    for z in (x[0], x[1].conjugate()):
+        outputs.append((max(-32768.0, min(32767.0, z.real * (1 << 15))),
+                        max(-32768.0, min(32767.0, z.imag * (1 << 15)))))
+    return outputs, min(numpy.linalg.eigvalsh(G))
+
+
+def float_errors(cases):
+    """Worst output error in LSB, and worst error times the smallest eigenvalue of G."""
+    worst = 0.0
+    weighted = 0.0
+    for a, b, c, e, y1, y2, S in cases:
+        fixed = equalize(a, b, c, e, y1, y2, S)
+        reference, smallest = float_mmse(a, b, c, e, y1, y2, S)
+        for got, want in zip(fixed, reference):
+            error = max(abs(got[0] - want[0]), abs(got[1] - want[1]))
+            worst = max(worst, error)
+            weighted = max(weighted, error * smallest)
+    return worst, weighted
+
+
+def test_float_inverse():
+    """Compares the fixed-point equalizer with a floating-point inverse of G = M^H M + s2 I.
+
+    Gram terms and the matched filter are rounded to Q1.15, and G^-1 magnifies that rounding by up
+    to 1 / lambda, lambda the smallest eigenvalue of G. So we hold the error times lambda to a few
+    LSB rather than the error itself, which reaches hundreds of LSB on nearly singular pairs.
+    """
+    rng = random.Random(19)
+
+    def response(power):
+        return quantize(cmath.rect(power ** 0.5, 2 * cmath.pi * rng.random()))
+
+    def received(a, b, c, e):
+        x1 = qpsk(rng, 0.5)
+        x2 = qpsk(rng, 0.5)
+        h = [complex(*p) / (1 << 15) for p in (a, b, c, e)]
+        y1 = h[0] * x1 - h[1] * x2
+        y2 = h[3].conjugate() * x1 + h[2].conjugate() * x2
+        return quantize(y1), quantize(y2)
+
+    # Independent responses, noise loading from one LSB to 2^13
+    cases = []
+    for _ in range(5000):
+        a, b, c, e = (response(rng.uniform(0.01, 0.5)) for _ in range(4))
+        y1, y2 = received(a, b, c, e)
+        cases.append((a, b, c, e, y1, y2, round(2 ** rng.uniform(0, 13))))
+    random_worst, random_weighted = float_errors(cases)
+
+    # Flat channel whose power |H1|^2 + |H2|^2 equals the noise loading, so that det G = 4 s2^2
+    cases = []
+    for _ in range(2000):
+        power = 2 ** rng.uniform(-4, -1)
+        share = rng.uniform(0.1, 0.9)
+        h1 = response(power * share)
+        h2 = response(power * (1 - share))
+        S = rnd(h1[0] ** 2 + h1[1] ** 2 + h2[0] ** 2 + h2[1] ** 2, 15)
+        y1, y2 = received(h1, h2, h1, h2)
+        cases.append((h1, h2, h1, h2, y1, y2, S))
+    flat_worst, flat_weighted = float_errors(cases)
+
+    print(f"floating-point inverse of G, worst error and worst error times lambda:"
+          f" {random_worst:.2f} and {random_weighted:.2f} LSB on 5000 random pairs,"
+          f" {flat_worst:.2f} and {flat_weighted:.2f} LSB on 2000 flat channels with |H1|^2 + |H2|^2 = s2")
+    assert random_weighted <= FLOAT_TOLERANCE and flat_weighted <= FLOAT_TOLERANCE
+
+
 def test_ports():
     rng = random.Random(3)
     table = [(16384, 0)] * BINS
-    stream = [f"I 2 0 {OP_TABLE << 24:08x}"]
-    stream += [f"I 2 {int(k == BINS - 1)} {pack(t):08x}" for k, t in enumerate(table)]
 
-    def block(kind, length, last_at):
+    def load(words):
+        lines = [f"I 2 0 {OP_TABLE << 24:08x}"]
+        return lines + [f"I 2 {int(k == words - 1)} {pack(t):08x}" for k, t in enumerate(table[:words])]
+
+    def block(kind, length=BINS):
         values = [(rng.randint(-9000, 9000), rng.randint(-9000, 9000)) for _ in range(length)]
-        return [f"I {kind} {int(n == last_at)} {pack(v):08x}" for n, v in enumerate(values)]
+        return [f"I {kind} {int(n == length - 1)} {pack(v):08x}" for n, v in enumerate(values)]
 
-    good = block(1, BINS, BINS - 1) + block(0, BINS, BINS - 1) + block(0, BINS, BINS - 1)
-    bad = block(1, 400, 399) + block(0, BINS, BINS - 1) + block(0, BINS, BINS - 1)
-    outputs = play([stream + good + bad, [], [], []])[0]
-    assert len(outputs) == 4 * BINS
+    def report(event, frame):
+        return [f"R {(event << 12) | frame:04x}"]
+
+    def pair():
+        return block(KIND_DATA) + block(KIND_DATA)
+
+    start = EVENT_FRAME_START
+    lost = EVENT_LOCK_LOST
+    stream = load(BINS)
+    stream += report(start, 5) + block(KIND_PILOT) + pair()
+    stream += block(KIND_PILOT, 400) + pair()
+    stream += report(lost, 8) + block(KIND_PILOT) + pair()
+    stream += block(KIND_PILOT) + pair()
+    stream += report(start, 3) + block(KIND_PILOT) + pair()
+    stream += ["F 10", "G 100"] + block(KIND_PILOT) + pair()
+    stream += report(start, 4) + block(KIND_PILOT) + pair()
+    stream += block(KIND_PILOT) + load(100) + block(KIND_PILOT) + pair()
+    stream += load(BINS) + block(KIND_PILOT) + pair()
+    outputs = play([stream, [], [], []])[0]
+
+    # Frame 5, a bad pilot in frame 6, frame 7, frame 8 lost, frame 3, an unknown number after the
+    # front-end reset, frame 4, a pilot while the table is invalid, and a good frame again
+    flags = [0, 1, 0, 1, 0, 1, 0, 1, 0]
+    assert len(outputs) == 2 * BINS * len(flags)
     first = outputs[0].split()
     second = outputs[1].split()
     assert first[2:] == ["000", "0", "0", "0"] and second[2:] == ["000", "1", "0", "0"]
     assert outputs[3].split()[2:] == ["001", "1", "0", "0"]
     assert outputs[2 * BINS - 1].split()[2:] == ["1ff", "1", "1", "0"]
-    assert all(line.endswith(" 1") for line in outputs[2 * BINS:])
-    print("port model: output order, tags and the bad-pilot flag as specified")
+    for number, flag in enumerate(flags):
+        lines = outputs[2 * BINS * number:2 * BINS * (number + 1)]
+        assert all(line.endswith(f" {flag}") and "X" not in line for line in lines), number
+    print("port model: output order, tags, frame numbering and the bad-estimate flag as specified")
 
 
 def self_test():
     test_reciprocal()
     test_noise_free()
     test_determinant()
+    test_float_inverse()
     test_ports()
     print("self-test passed")
 
 
 if __name__ == "__main__":
+    if sys.argv[1:] == ["--self-check"]:
+        sys.argv.pop()
     if len(sys.argv) > 1:
         results = [check_case(folder) for folder in sys.argv[1:]]
         sys.exit(0 if all(results) else 1)

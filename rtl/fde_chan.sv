@@ -35,6 +35,7 @@ module fde_chan
   input  logic [BIN_BITS-1:0]         rsp_addr,
   input  logic [63:0]                 rsp_data,
   input  logic                        rsp_last,
+  input  logic                        rsp_bad,
 
   input  logic [15:0]                 cfg_noise,
   input  logic                        cfg_enable,
@@ -42,7 +43,8 @@ module fde_chan
 
   input  logic                        frm_valid,
   input  logic                        frm_drop,
-  input  logic [3:0]                  frm_number
+  input  logic [3:0]                  frm_number,
+  input  logic                        frm_resync
 );
 
   // Scan chains are stitched by the flow
@@ -94,6 +96,7 @@ module fde_chan
     .frm_valid   (frm_valid),
     .frm_drop    (frm_drop),
     .frm_number  (frm_number),
+    .frm_resync  (frm_resync),
     .block_start (block_start),
     .swap_bank   (swap_bank),
     .resp_err    (resp_err),
@@ -101,7 +104,7 @@ module fde_chan
     .bin_valid   (bin_valid),
     .bin_equalize(bin_equalize),
     .bin_store   (bin_store),
-    .bin_index     (bin_index),
+    .bin_index   (bin_index),
     .bin_data    (bin_data),
     .bin_err     (bin_err),
     .bin_end     (bin_end),
@@ -143,6 +146,7 @@ module fde_chan
     .rsp_addr    (rsp_addr),
     .rsp_data    (rsp_data),
     .rsp_last    (rsp_last),
+    .rsp_bad     (rsp_bad),
     .block_start (block_start),
     .pilot_bad   (pilot_bad),
     .swap_bank   (swap_bank),

@@ -31,6 +31,7 @@ module fde_chan_link
   input  logic        frm_valid,
   input  logic        frm_drop,
   input  logic [3:0]  frm_number,
+  input  logic        frm_resync,
 
   output logic        block_start,
   input  logic        swap_bank,
@@ -71,6 +72,7 @@ module fde_chan_link
   logic        event_valid;
   logic        event_drop;
   logic [3:0]  event_number;
+  logic        resync;
   logic [15:0] dropped;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,11 +81,13 @@ module fde_chan_link
       event_valid <= 1'b0;
       event_drop <= 1'b0;
       event_number <= '0;
+      resync <= 1'b0;
     end else begin
       ack <= cfg_ack;
       event_valid <= frm_valid;
       event_drop <= frm_drop;
       event_number <= frm_number;
+      resync <= frm_resync;
     end
   end
 
@@ -208,7 +212,11 @@ module fde_chan_link
   logic       frame_pilot_open;
   logic [8:0] frame_pilot_count;
   logic       frame_discard;
+  logic       frame_start;
   logic [3:0] frame;
+  logic [3:0] next_frame;
+  logic       next_known;
+  logic       frame_known;
 
   assign block_first = second_block && position == 9'd0;
   assign block_start = accept_data && block_first;
@@ -239,19 +247,42 @@ module fde_chan_link
     end
   end
 
-  // Frames are counted by their pilots, so the first pilot after reset starts frame 0
+  // A pilot takes the number of the latest frame-start report since the previous pilot, or else
+  // the previous number plus one. Until a pilot has taken a reported number after reset or resync,
+  // the count may name the wrong frame, so every bin is flagged.
+  assign frame_start = accept_pilot && !frame_discard && !frame_pilot_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= 4'hf;
+      next_frame <= '0;
+      next_known <= 1'b0;
+      frame_known <= 1'b0;
+    end else if (resync) begin
+      next_known <= 1'b0;
+      frame_known <= 1'b0;
+    end else begin
+      if (event_valid && !event_drop) begin
+        next_frame <= event_number;
+        next_known <= 1'b1;
+      end else if (frame_start) begin
+        next_known <= 1'b0;
+      end
+      if (frame_start) begin
+        frame <= next_known ? next_frame : frame + 4'd1;
+        frame_known <= frame_known || next_known;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_pilot_count <= '0;
       frame_discard <= 1'b0;
-      frame <= 4'hf;
     end else if (accept_pilot) begin
       if (frame_discard) begin
         frame_discard <= !link_last;
       end else begin
-        if (!frame_pilot_open) begin
-          frame <= frame + 4'd1;
-        end
         if (frame_pilot_count == 9'd511) begin
           frame_pilot_count <= '0;
           frame_discard <= !link_last;
@@ -274,7 +305,8 @@ module fde_chan_link
   assign incoming.cut = cut;
   assign incoming.second = second_block;
   assign incoming.index = position;
-  assign incoming.err = a_malformed || (block_first ? resp_err : block_err) || end_bad || dropped[frame];
+  assign incoming.err = a_malformed || (block_first ? resp_err : block_err) || end_bad
+                      || !frame_known || dropped[frame];
   assign incoming.ends = at_end;
   assign incoming.bank = swap_bank;
   assign incoming.noise = (link_noise == 16'd0) ? 16'd1 : link_noise;

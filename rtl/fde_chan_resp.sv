@@ -13,6 +13,7 @@ module fde_chan_resp (
   input  logic [8:0]       rsp_addr,
   input  logic [63:0]      rsp_data,
   input  logic             rsp_last,
+  input  logic             rsp_bad,
 
   input  logic             block_start,
   input  logic             pilot_bad,
@@ -32,6 +33,7 @@ module fde_chan_resp (
   logic [8:0]  write_addr;
   logic [63:0] write_data;
   logic        write_last;
+  logic        write_bad;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,6 +47,7 @@ module fde_chan_resp (
     write_addr <= rsp_addr;
     write_data <= rsp_data;
     write_last <= rsp_last;
+    write_bad <= rsp_bad;
   end
 
   // Swap state
@@ -57,7 +60,10 @@ module fde_chan_resp (
   logic completing;
   logic swap_ok;
   logic swap;
+  logic estimate_bad;
 
+  // A bad write stands for a whole estimate made without a valid pilot table
+  assign estimate_bad = pilot_bad || write_bad;
   assign completing = write_valid && write_last;
   assign swap_ok = free_complete && !free_bad;
   assign swap = block_start && swap_ok;
@@ -75,13 +81,13 @@ module fde_chan_resp (
       active <= swap_bank;
       if (write_valid) begin
         free_complete <= write_last;
-        free_bad <= pilot_bad;
+        free_bad <= estimate_bad;
       end else if (swap) begin
         free_complete <= 1'b0;
       end
       if (completing) begin
         completed <= 1'b1;
-        newest_bad <= pilot_bad;
+        newest_bad <= estimate_bad;
       end
     end
   end
@@ -118,8 +124,8 @@ module fde_chan_resp (
   logic [1:0]       write_here;
   logic [1:0][63:0] rdata;
 
-  assign write_here[0] = write_valid && swap_bank;
-  assign write_here[1] = write_valid && !swap_bank;
+  assign write_here[0] = write_valid && !write_bad && swap_bank;
+  assign write_here[1] = write_valid && !write_bad && !swap_bank;
 
   fde_sram_512x64 u_bank0 (
     .clk   (clk),

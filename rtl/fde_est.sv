@@ -2,8 +2,9 @@
 // and the antenna 1 (even bins) and antenna 2 (odd bins) responses are
 // interpolated to all 512 bins with cyclic wrap. Word k needs Q(k+1), so words
 // 1 to 510 leave as bins 2 to 511 come in, and words 511 and 0 follow from the
-// held Q(0) and Q(1). One pilot runs at a time, and a pilot that starts while
-// the table is invalid is taken with no table reads and no response writes.
+// held Q(0) and Q(1). One pilot runs at a time. A pilot that starts while the
+// table is invalid is taken with no table reads, and in place of its 512 words
+// the channel gets one write to word 0 with data 0 and rsp_last and rsp_bad set.
 module fde_est
   import fde_pkg::*;
 (
@@ -24,6 +25,7 @@ module fde_est
 
   output logic [CHANNELS-1:0]       rsp_valid,
   output logic [CHANNELS-1:0]       rsp_last,
+  output logic [CHANNELS-1:0]       rsp_bad,
   output logic [BIN_BITS-1:0]       rsp_addr,
   output logic [63:0]               rsp_data
 );
@@ -212,13 +214,16 @@ module fde_est
 
   assign mean = average(left, right);
 
-  // Response bus
+  // Response bus; without a valid table only the word 0 write goes out, as the bad write
+  logic response_write;
   logic response_clk;
+
+  assign response_write = word_write & (table_used_q | write_0_q);
 
   fde_clock_gate u_response_gate (
     .clk      (clk),
     .rst_n    (rst_n),
-    .enable   (word_write & table_used_q),
+    .enable   (response_write),
     .scan_en  (scan_en),
     .gated_clk(response_clk)
   );
@@ -229,7 +234,11 @@ module fde_est
       rsp_data <= '0;
     end else begin
       rsp_addr <= word_addr;
-      rsp_data <= word_odd ? {mean, center} : {center, mean};
+      if (!table_used_q) begin
+        rsp_data <= '0;
+      end else begin
+        rsp_data <= word_odd ? {mean, center} : {center, mean};
+      end
     end
   end
 
@@ -237,10 +246,12 @@ module fde_est
     if (!rst_n) begin
       rsp_valid <= '0;
       rsp_last <= '0;
+      rsp_bad <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        rsp_valid[c] <= word_write & table_used_q & (channel_q == 2'(c));
-        rsp_last[c] <= write_0_q & table_used_q & (channel_q == 2'(c));
+        rsp_valid[c] <= response_write & (channel_q == 2'(c));
+        rsp_last[c] <= write_0_q & (channel_q == 2'(c));
+        rsp_bad[c] <= write_0_q & ~table_used_q & (channel_q == 2'(c));
       end
     end
   end

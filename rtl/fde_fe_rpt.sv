@@ -2,7 +2,9 @@
 // eight-entry FIFO whose Gray pointers cross through two-flop synchronizers,
 // and the clk side turns each entry into a frame event for its channel. Both raw
 // resets are combined and synchronized into each domain, so either reset clears
-// both pointers and the read side shows empty until both sides are released.
+// both pointers and both pointer synchronizers at once, and the read side shows
+// empty until both sides are released. frm_resync pulses once as the read side
+// leaves reset, ahead of any event, so the partitions drop their frame numbering.
 module fde_fe_rpt
   import fde_pkg::*;
 (
@@ -13,11 +15,14 @@ module fde_fe_rpt
   input  logic                     test_mode,
 
   input  logic                     fe_rpt_valid,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]              fe_rpt_data,
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic [CHANNELS-1:0]      frm_valid,
   output logic [CHANNELS-1:0]      frm_drop,
-  output logic [CHANNELS-1:0][3:0] frm_number
+  output logic [CHANNELS-1:0][3:0] frm_number,
+  output logic                     frm_resync
 );
 
   typedef struct packed {
@@ -147,6 +152,19 @@ module fde_fe_rpt
           frm_number[c] <= head.number;
         end
       end
+    end
+  end
+
+  // Numbering resync after either reset
+  logic read_started_q;
+
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_started_q <= 1'b0;
+      frm_resync <= 1'b0;
+    end else begin
+      read_started_q <= 1'b1;
+      frm_resync <= ~read_started_q;
     end
   end
 

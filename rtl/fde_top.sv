@@ -64,7 +64,9 @@ module fde_top
 
   input  logic                       scan_en,
   input  logic                       test_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [TOP_SCAN_CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [TOP_SCAN_CHAINS-1:0] scan_out
 );
 
@@ -78,6 +80,7 @@ module fde_top
 
   logic [CHANNELS-1:0]       rsp_valid;
   logic [CHANNELS-1:0]       rsp_last;
+  logic [CHANNELS-1:0]       rsp_bad;
   logic [BIN_BITS-1:0]       rsp_addr;
   logic [63:0]               rsp_data;
 
@@ -88,6 +91,7 @@ module fde_top
   logic [CHANNELS-1:0]       frm_valid;
   logic [CHANNELS-1:0]       frm_drop;
   logic [CHANNELS-1:0][3:0]  frm_number;
+  logic                      frm_resync;
 
   logic                      pilot_valid;
   logic [1:0]                pilot_channel;
@@ -149,12 +153,14 @@ module fde_top
     .rsp_addr  (rsp_addr),
     .rsp_data  (rsp_data),
     .rsp_last  (rsp_last[0]),
+    .rsp_bad   (rsp_bad[0]),
     .cfg_noise (cfg_noise[0]),
     .cfg_enable(cfg_enable[0]),
     .cfg_ack   (cfg_ack[0]),
     .frm_valid (frm_valid[0]),
     .frm_drop  (frm_drop[0]),
-    .frm_number(frm_number[0])
+    .frm_number(frm_number[0]),
+    .frm_resync(frm_resync)
   );
 
   fde_chan u_chan1 (
@@ -185,12 +191,14 @@ module fde_top
     .rsp_addr  (rsp_addr),
     .rsp_data  (rsp_data),
     .rsp_last  (rsp_last[1]),
+    .rsp_bad   (rsp_bad[1]),
     .cfg_noise (cfg_noise[1]),
     .cfg_enable(cfg_enable[1]),
     .cfg_ack   (cfg_ack[1]),
     .frm_valid (frm_valid[1]),
     .frm_drop  (frm_drop[1]),
-    .frm_number(frm_number[1])
+    .frm_number(frm_number[1]),
+    .frm_resync(frm_resync)
   );
 
   fde_chan u_chan2 (
@@ -221,12 +229,14 @@ module fde_top
     .rsp_addr  (rsp_addr),
     .rsp_data  (rsp_data),
     .rsp_last  (rsp_last[2]),
+    .rsp_bad   (rsp_bad[2]),
     .cfg_noise (cfg_noise[2]),
     .cfg_enable(cfg_enable[2]),
     .cfg_ack   (cfg_ack[2]),
     .frm_valid (frm_valid[2]),
     .frm_drop  (frm_drop[2]),
-    .frm_number(frm_number[2])
+    .frm_number(frm_number[2]),
+    .frm_resync(frm_resync)
   );
 
   fde_chan u_chan3 (
@@ -257,12 +267,14 @@ module fde_top
     .rsp_addr  (rsp_addr),
     .rsp_data  (rsp_data),
     .rsp_last  (rsp_last[3]),
+    .rsp_bad   (rsp_bad[3]),
     .cfg_noise (cfg_noise[3]),
     .cfg_enable(cfg_enable[3]),
     .cfg_ack   (cfg_ack[3]),
     .frm_valid (frm_valid[3]),
     .frm_drop  (frm_drop[3]),
-    .frm_number(frm_number[3])
+    .frm_number(frm_number[3]),
+    .frm_resync(frm_resync)
   );
 
   // Scan chains 8 to 10 are stitched after synthesis
@@ -308,6 +320,7 @@ module fde_top
     .table_data   (table_read_data),
     .rsp_valid    (rsp_valid),
     .rsp_last     (rsp_last),
+    .rsp_bad      (rsp_bad),
     .rsp_addr     (rsp_addr),
     .rsp_data     (rsp_data)
   );
@@ -355,7 +368,8 @@ module fde_top
     .fe_rpt_data (fe_rpt_data),
     .frm_valid   (frm_valid),
     .frm_drop    (frm_drop),
-    .frm_number  (frm_number)
+    .frm_number  (frm_number),
+    .frm_resync  (frm_resync)
   );
 
 endmodule

@@ -15,7 +15,8 @@ if [ $# -gt 0 ]; then
   selected=()
   for test in "$@"; do
     for run in "${runs[@]}"; do
-      if [[ " $run " == *" +test=$test "* ]]; then
+      cases=$(echo "$run" | sed -n 's/^+test=\([^ ]*\).*/,\1,/p')
+      if [[ "$cases" == *",$test,"* ]]; then
         selected+=("$run")
       fi
     done

@@ -102,6 +102,7 @@ module fde_top_tb;
 
   // Run state
   string test = "";
+  string current = "";
   string case_name = "";
   int seed = 1;
   int rotate = 0;
@@ -274,6 +275,7 @@ module fde_top_tb;
   // order between channels free, so the outputs stay the same while other partitions see the traffic.
   function automatic void load_case(string name);
     int barriers [CHANNELS];
+    current = name;
     case_name = rotate == 0 ? name : $sformatf("%s rotated by %0d", name, rotate);
     for (int c = 0; c < CHANNELS; c++) begin
       stim[c].delete();
@@ -568,7 +570,7 @@ module fde_top_tb;
       fail($sformatf("channel %0d item %0d: expected %s, got %s", c, index, show(want), show(got)));
 
     // Latency pairs every X2 item with the oldest B bin, which holds in the workload alone
-    if (test == "workload" && got.sel) begin
+    if (current == "workload" && got.sel) begin
       b_bin_t bin = b_bins[c].size() > 0 ? b_bins[c].pop_front() : '{-1, '0};
       if (bin.cycle < 0 || bin.bin != got.bin)
         fail($sformatf("channel %0d item %0d: X2 of bin %03h does not follow the oldest B bin", c, index, got.bin));
@@ -611,6 +613,26 @@ module fde_top_tb;
     end
   end
 
+  // Stalls around configuration packets
+  // In noise_race the equalized link stops shortly after the end of a data block or of a packet, so
+  // that the bins accepted before a packet are still in the equalizer when the packet takes effect.
+  localparam int PACKET_STALL_OFFSET = 24;
+  localparam int PACKET_STALL_MIN = 60;
+  localparam int PACKET_STALL_MAX = 400;
+
+  int packet_stall_at [CHANNELS] = '{-1, -1, -1, -1};
+  int packet_stall_end [CHANNELS] = '{-1, -1, -1, -1};
+
+  always @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (current == "noise_race" && rst_n && spec_valid[c] && spec_ready[c] && spec_last[c]
+          && spec_kind[c] inside {2'd0, 2'd2}) begin
+        packet_stall_at[c] = cycle + $urandom_range(PACKET_STALL_OFFSET, 0);
+        packet_stall_end[c] = packet_stall_at[c] + $urandom_range(PACKET_STALL_MAX, PACKET_STALL_MIN);
+      end
+    end
+  end
+
   // Equalized link backpressure
   // The share of stalled cycles changes every 1,000 cycles, and at 75% the output buffer stays full.
   initial begin
@@ -628,7 +650,9 @@ module fde_top_tb;
       for (int c = 0; c < CHANNELS; c++) begin
         if (cycle % 1000 == 0)
           stall_percent[c] = $urandom_range(2, 0) == 0 ? 75 : 40;
-        if (test != "backpressure")
+        if (current == "noise_race")
+          eq_ready[c] = !(cycle >= packet_stall_at[c] && cycle < packet_stall_end[c]);
+        else if (current != "backpressure")
           eq_ready[c] = 1;
         else if (stall[c] > 0) begin
           eq_ready[c] = 0;
@@ -728,17 +752,40 @@ module fde_top_tb;
              received[0], received[1], received[2], received[3]);
   endtask
 
+  // Core reset in mid-traffic, and the outputs of the interrupted case are no longer checked
+  task automatic interrupt(string name);
+    repeat (CORE_RESET_AT) @(posedge clk);
+    for (int c = 0; c < CHANNELS; c++)
+      if (finished[c])
+        fail($sformatf("channel %0d finished its stimulus before the core reset", c));
+    $display("[%0d] %s: rst_n asserted, outputs %0d %0d %0d %0d checked", cycle, case_name,
+             received[0], received[1], received[2], received[3]);
+    restart(name);
+  endtask
+
   // Run sequence
-  // With +plays=N the case is played N times, each on links rotated by one more than the last.
+  // +test takes a comma-separated list of cases, each later one played after a core reset.
+  // With +plays=N the list is played N times, each time on links rotated by one more than the last.
   initial begin
     int plays = 1;
+    string names[$];
+    int start = 0;
 
     if (!$value$plusargs("test=%s", test))
       abort_run("no +test=<name> given");
     void'($value$plusargs("rotate=%d", rotate));
     void'($value$plusargs("plays=%d", plays));
     rotate = rotate % CHANNELS;
-    load_case(test);
+    for (int k = 0; k <= test.len(); k++) begin
+      if (k == test.len() || test.getc(k) == ",") begin
+        if (k > start)
+          names.push_back(test.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+    if (names.size() == 0)
+      abort_run("no case named in +test");
+    load_case(names[0]);
 
     #1;
     rst_n = 0;
@@ -751,25 +798,19 @@ module fde_top_tb;
     #(DRIVE_DELAY);
     rst_n = 1;
 
-    // Core reset in mid-traffic, and the outputs of the interrupted case are no longer checked
-    if (test == "rst_core") begin
-      repeat (CORE_RESET_AT) @(posedge clk);
-      for (int c = 0; c < CHANNELS; c++)
-        if (finished[c])
-          fail($sformatf("channel %0d finished its stimulus before the core reset", c));
-      $display("[%0d] %s: rst_n asserted, outputs %0d %0d %0d %0d checked", cycle, case_name,
-               received[0], received[1], received[2], received[3]);
-      restart("rst_core_after");
-    end
-    finish_case();
-
-    for (int play = 1; play < plays; play++) begin
-      rotate = (rotate + 1) % CHANNELS;
-      restart(test);
-      finish_case();
+    for (int play = 0; play < plays; play++) begin
+      if (play > 0)
+        rotate = (rotate + 1) % CHANNELS;
+      foreach (names[n]) begin
+        if (play > 0 || n > 0)
+          restart(names[n]);
+        if (names[n] == "rst_core")
+          interrupt("rst_core_after");
+        finish_case();
+      end
     end
 
-    if (test == "workload") begin
+    if ("workload" inside {names}) begin
       if (measured_blocks == 0 || worst_latency < 0)
         fail("no complete B block was offered back to back");
       $display("FIGURE bin_cycles %.2f", worst_bin_cycles);

@@ -120,11 +120,27 @@ class Case:
         for lines in self.lines:
             lines.append("B")
 
+    # Reports less than about 30 cycles after a core reset may be lost, so a case leaves a gap
+    # before its first report
     def report(self, c, event, frame):
         self.lines[c].append(f"R {(c << 14) | (event << 12) | (frame & 0xFFF):04x}")
 
     def fe_reset(self, c, cycles):
         self.lines[c].append(f"F {cycles}")
+
+    def frame_start(self, c, frame):
+        self.report(c, model.EVENT_FRAME_START, frame)
+
+    def lock_lost(self, c, frame):
+        self.report(c, model.EVENT_LOCK_LOST, frame)
+
+    def number_frames(self, frame=0):
+        """Frame-start reports that number the next pilot of every channel. A link with nothing
+        sent yet waits first, since reports right after a core reset are lost."""
+        for c in range(model.CHANNELS):
+            if not self.lines[c]:
+                self.gap(c, 100)
+            self.frame_start(c, frame)
 
     # Blocks and packets
 
@@ -256,8 +272,9 @@ def workload():
     for c in range(4):
         air = Aircraft(100 + c, SIGMAS[c])
         case.noise(c, noise_count(SIGMAS[c]))
-        for _ in range(3):
+        for frame in range(3):
             air.redraw()
+            case.frame_start(c, frame)
             case.frame(c, air, truth=True)
     return case
 
@@ -265,6 +282,7 @@ def workload():
 def config():
     case = Case("config", "noise loading, enable and unknown packets applied in stream order")
     case.table_load(0, TABLE, extra=2)
+    case.number_frames()
     case.barrier()
 
     # All four links start a packet in the same cycle
@@ -333,6 +351,7 @@ def config():
 def backpressure():
     case = Case("backpressure", "two frames on every channel, for random and long eq ready stalls")
     case.table_load(0, TABLE)
+    case.number_frames()
     case.barrier()
     for c in range(4):
         air = Aircraft(300 + c, SIGMAS[c])
@@ -346,6 +365,7 @@ def backpressure():
 def malformed():
     case = Case("malformed", "short and long pilots and blocks, reserved items, a cut table load")
     case.table_load(0, TABLE)
+    case.number_frames()
     case.barrier()
 
     # Channel 1: data blocks and pilots of the wrong length
@@ -406,6 +426,8 @@ def lock():
     case.table_load(0, TABLE)
     case.barrier()
 
+    case.number_frames()
+
     # Channel 0: its frame 0 reported lost here and sent after the barrier
     case.report(0, model.EVENT_LOCK_LOST, 0)
 
@@ -462,6 +484,7 @@ def lock():
 def swap():
     case = Case("swap", "bank swaps against new, cancelled and bad estimates")
     case.table_load(0, TABLE)
+    case.number_frames()
     case.barrier()
 
     # Channel 1: a second pilot before B1 cancels the pending swap
@@ -498,6 +521,7 @@ def swap():
 def pilots4():
     case = Case("pilots4", "pilots of all four channels in the same cycle")
     case.table_load(0, TABLE)
+    case.number_frames()
     case.barrier()
     airs = [Aircraft(700 + c, SIGMAS[c]) for c in range(4)]
     for round_number in range(2):
@@ -519,6 +543,7 @@ def det():
     for k in range(200, 232):
         table[k] = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
     case.table_load(0, table)
+    case.number_frames()
     case.barrier()
 
     def full_scale():
@@ -638,6 +663,7 @@ def rst_core():
     case.table_load(0, TABLE)
     case.barrier()
 
+    case.number_frames()
     air = Aircraft(900, 2 ** -8)
     case.noise(0, 50)
     case.report(0, model.EVENT_LOCK_LOST, 1)
@@ -667,8 +693,12 @@ def rst_core_after():
     case.noise(1, 6)
     case.item(2, model.KIND_RESERVED, 1, 0)
     case.gap(2, 100)
+    case.frame_start(2, 0)
     case.report(2, model.EVENT_LOCK_LOST, 0)
     case.packet(3, [0x7F000000])
+    case.gap(3, 100)
+    for c in (0, 1, 3):
+        case.frame_start(c, 0)
     case.barrier()
 
     for c in range(4):
@@ -682,6 +712,7 @@ def rst_core_after():
 def rst_fe():
     case = Case("rst_fe", "front-end reset between reports, core traffic running on")
     case.table_load(0, TABLE)
+    case.frame_start(0, 0)
     case.barrier()
 
     air = Aircraft(1000, 2 ** -8)
@@ -689,7 +720,7 @@ def rst_fe():
     case.pair(0, air)
 
     # Ten reports take both FIFO pointers past the wrap. Entries 2 to 7 then hold lock lost for
-    # frames 0 and 7, which the last two reports cleared, so a replay after the reset would show.
+    # frames 0, 7, 8 and 9.
     lost = model.EVENT_LOCK_LOST
     start = model.EVENT_FRAME_START
     for event, frame in ((lost, 5), (lost, 6), (lost, 0), (lost, 7), (start, 5),
@@ -699,15 +730,19 @@ def rst_fe():
     case.fe_reset(0, 10)
     case.report(0, model.EVENT_LOCK_LOST, 0)
     case.gap(0, 1000)
-    case.pair(0, air)
-    case.report(0, model.EVENT_LOCK_LOST, 1)
 
+    # The reset leaves the numbering unknown. Frame 15 is then numbered by its report and frame 0
+    # by counting, so a replay of entry 2, lock lost for frame 0, would flag it.
+    case.pair(0, air)
+    case.frame_start(0, 15)
+    for _ in range(2):
+        air.redraw()
+        case.frame(0, air, pairs=1)
+    case.lock_lost(0, 1)
     air.redraw()
-    case.pilot(0, air)
-    case.pair(0, air)
-    case.report(0, model.EVENT_FRAME_START, 1)
-    case.pair(0, air)
+    case.frame(0, air, pairs=1)
 
+    # Channels 1 and 2 are never numbered, so their bins are flagged on both sides of the reset
     air = Aircraft(1001, 2 ** -8)
     case.frame(1, air)
     air = Aircraft(1002, 2 ** -8)
@@ -718,6 +753,7 @@ def rst_fe():
 def table_race():
     case = Case("table_race", "identical table reload racing other estimates, then a new table behind a pilot")
     case.table_load(0, TABLE)
+    case.number_frames()
     case.barrier()
 
     case.gap(0, 100)
@@ -742,19 +778,214 @@ def table_race():
     return case
 
 
+def flat():
+    case = Case("flat", "flat channels whose power |H1|^2 + |H2|^2 equals the noise loading")
+    unit = [(1 << 14, 0)] * BINS
+    case.table_load(0, unit)
+    case.barrier()
+
+    # H1 and H2 the same on every bin, so M^H M = s2 I, det G = 4 s2^2 and both outputs are x / 2
+    rng = random.Random(1200)
+    case.flat_symbols = {}
+    for c, (power, share) in enumerate(((0.5, 0.5), (0.25, 0.8), (0.06, 0.3), (0.9, 0.65))):
+        h1 = quantize(cmath.rect(math.sqrt(power * share), 2 * math.pi * rng.random()))
+        h2 = quantize(cmath.rect(math.sqrt(power * (1 - share)), 2 * math.pi * rng.random()))
+        s2 = model.rnd(h1[0] ** 2 + h1[1] ** 2 + h2[0] ** 2 + h2[1] ** 2, 15)
+        case.noise(c, s2)
+        case.gap(c, 100)
+        case.frame_start(c, c)
+        case.block(c, model.KIND_PILOT, [h1 if k % 2 == 0 else h2 for k in range(BINS)])
+
+        a, b = complex(*h1) / FULL, complex(*h2) / FULL
+        x1 = [qpsk(rng, SYMBOL) for _ in range(BINS)]
+        x2 = [qpsk(rng, SYMBOL) for _ in range(BINS)]
+        block_a = [quantize(a * x1[k] - b * x2[-k % BINS].conjugate()) for k in range(BINS)]
+        block_b = [quantize(a * x2[k] + b * x1[-k % BINS].conjugate()) for k in range(BINS)]
+        case.block(c, model.KIND_DATA, block_a)
+        case.block(c, model.KIND_DATA, block_b)
+        case.flat_symbols[c] = [value for j in range(BINS) for value in (x1[-j % BINS], x2[j])]
+    return case
+
+
+def flat_check(case):
+    """Holds the flat channels to half the transmitted symbols, the MMSE answer with det G = 4 s2^2.
+
+    With the noise loading counted twice in the determinant (6 s2^2) both outputs would sit at a
+    third of the symbols, so the case tells the two apart by thousands of LSB.
+    """
+    for c, symbols in case.flat_symbols.items():
+        got = [line.split()[1] for line in case.outputs[c] if line.startswith("O")]
+        assert len(got) == len(symbols)
+        worst = 0.0
+        for text, symbol in zip(got, symbols):
+            value = model.unpack(int(text, 16))
+            error = complex(value[0], value[1]) / FULL - symbol / 2
+            worst = max(worst, abs(error.real) * FULL, abs(error.imag) * FULL)
+        print(f"  flat channel {c}: outputs within {worst:.1f} LSB of half the transmitted symbols")
+        assert worst < 16
+
+
+def short_load():
+    case = Case("short_load", "table loads ended early by last, by another kind or after the header alone")
+    case.table_load(0, TABLE)
+    case.number_frames()
+    case.barrier()
+
+    airs = [Aircraft(1300 + c, 2 ** -8) for c in range(4)]
+    for c in range(4):
+        case.frame(c, airs[c], pairs=1)
+    case.barrier()
+
+    # 300 of 512 words with last on the 300th, then data at once, then a pilot that must not wait
+    # for the unfinished load
+    case.packet(0, [model.OP_TABLE << 24] + [model.pack(t) for t in TABLE[:300]])
+    case.pair(0, airs[0])
+    case.pilot(0, airs[0])
+    case.pair(0, airs[0])
+    case.barrier()
+
+    # A header with last, a load cut by a data block and one with 511 words
+    case.packet(1, [model.OP_TABLE << 24])
+    case.packet(2, [model.OP_TABLE << 24] + [model.pack(t) for t in TABLE[:300]], cut=True)
+    case.packet(3, [model.OP_TABLE << 24] + [model.pack(t) for t in TABLE[:511]])
+    for c in range(1, 4):
+        case.pair(c, airs[c])
+    case.barrier()
+
+    # A complete load frees the table for every channel
+    case.table_load(3, TABLE)
+    case.barrier()
+    for c in range(4):
+        airs[c].redraw()
+        case.frame(c, airs[c], pairs=1)
+    return case
+
+
+def pilot_invalid():
+    case = Case("pilot_invalid", "pilots while the table is invalid, after reset and against a pending swap")
+
+    # After reset the table is invalid, so a pilot leaves a bad estimate and its B block is flagged.
+    # A pair with no pilot at all is flagged too.
+    air0 = Aircraft(1400, 2 ** -8)
+    case.gap(0, 100)
+    case.frame_start(0, 0)
+    case.frame(0, air0, pairs=1)
+    case.table_load(0, TABLE)
+    air1 = Aircraft(1401, 2 ** -8)
+    case.pair(1, air1)
+    case.barrier()
+
+    airs = [air0, air1, Aircraft(1402, 2 ** -8), Aircraft(1403, 2 ** -8)]
+    for c, frame in ((1, 9), (2, 4), (3, 1)):
+        case.frame_start(c, frame)
+    for c, air in enumerate(airs):
+        air.redraw()
+        case.frame(c, air, pairs=1)
+    case.barrier()
+
+    # Channel 1: a good estimate is pending when the table is invalidated, and the bad write of the
+    # next pilot cancels that swap, so B uses the older estimate and is flagged
+    air1.redraw()
+    case.pilot(1, air1)
+    case.packet(1, [model.OP_TABLE << 24] + [model.pack(t) for t in TABLE[:100]])
+    air1.redraw()
+    case.pilot(1, air1)
+    case.pair(1, air1)
+    return case
+
+
+def frame_sync():
+    case = Case("frame_sync", "frame numbers taken from frame-start reports, after reset and a front-end reset")
+    case.table_load(0, TABLE)
+    case.barrier()
+    airs = [Aircraft(1500 + c, 2 ** -8) for c in range(4)]
+
+    # Channel 0: unknown numbering after reset, then frame 3
+    case.frame(0, airs[0], pairs=1)
+    case.frame_start(0, 3)
+    case.frame(0, airs[0], pairs=1)
+
+    # Channel 1: the pilot of frame 6 is missing, and frame 7 takes its number from its report
+    case.frame_start(1, 5)
+    case.frame(1, airs[1], pairs=1)
+    case.frame_start(1, 6)
+    case.frame_start(1, 7)
+    case.lock_lost(1, 7)
+    case.frame(1, airs[1], pairs=1)
+
+    # Channel 2: counting on through the wrap, from frame 14 to 15 and 0
+    case.frame_start(2, 14)
+    case.lock_lost(2, 15)
+    case.pilot(2, airs[2])
+    case.frame(2, airs[2], pairs=1)
+    case.frame(2, airs[2], pairs=1)
+
+    # Channel 3: the next frame's start is reported during B1, which stays in frame 9
+    case.frame_start(3, 9)
+    case.pilot(3, airs[3])
+    block_a, block_b, _, _ = airs[3].pair()
+    case.block(3, model.KIND_DATA, block_a)
+    case.block(3, model.KIND_DATA, block_b[:256], last_at=None)
+    case.frame_start(3, 10)
+    case.lock_lost(3, 10)
+    case.block(3, model.KIND_DATA, block_b[256:])
+    case.frame(3, airs[3], pairs=1)
+    case.barrier()
+
+    # A front-end reset alone leaves every channel's numbering unknown
+    case.fe_reset(0, 10)
+    case.gap(0, 200)
+    case.barrier()
+    for c in range(4):
+        case.pair(c, airs[c])
+    case.frame_start(0, 12)
+    case.frame(0, airs[0], pairs=1)
+    case.frame(1, airs[1], pairs=1)
+    return case
+
+
+def noise_race():
+    case = Case("noise_race", "noise loading and enable changed behind B blocks still in the equalizer")
+    case.table_load(0, TABLE)
+    case.number_frames()
+    case.barrier()
+
+    levels = ((20000, 1, 65535), (1, 40000, 2), (3000, 65535, 1), (65535, 1))
+    for c in range(4):
+        air = Aircraft(1600 + c, 2 ** -8)
+        case.pilot(c, air)
+        for level in levels[c]:
+            case.pair(c, air)
+            case.noise(c, level)
+
+    # Disabled behind a B block, whose bins still come out
+    case.enable(3, False)
+    case.pair(3, air)
+    return case
+
+
 BUILDERS = (workload, config, backpressure, malformed, lock, swap, pilots4, det,
-            rst_core, rst_core_after, rst_fe, table_race)
+            rst_core, rst_core_after, rst_fe, table_race,
+            flat, short_load, pilot_invalid, frame_sync, noise_race)
 
 
 def main():
+    names = sys.argv[1:]
+    unknown = set(names) - {build.__name__ for build in BUILDERS}
+    if unknown:
+        sys.exit(f"no such case: {' '.join(sorted(unknown))}")
     CASES.mkdir(parents=True, exist_ok=True)
     total = 0
     for build in BUILDERS:
+        if names and build.__name__ not in names:
+            continue
         case = build().write()
         total += case.size
         if case.name == "workload":
             accuracy(case)
-    print(f"total {total / 1e6:.2f} MB in {len(BUILDERS)} folders")
+        if case.name == "flat":
+            flat_check(case)
+    print(f"total {total / 1e6:.2f} MB")
 
 
 if __name__ == "__main__":
