@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include flow/common/common.mk
 -include flow/fde_top/top.mk
 
-.PHONY: help ci setup chan-synth chan-floorplan chan-place chan-dplace chan-abstract chan-trials chan-picture clean-chan FORCE
+.PHONY: help ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-final chan-abstract-placed chan-views chan-abstract chan-trials chan-picture clean-chan FORCE
 
 help:
 	@echo "make ci               checks of every landing (function, partition placement, early sign-off)"
@@ -50,7 +50,7 @@ CHAN_SDC := constraints/fde_chan.func.sdc
 # Sources as the design file lists them
 CHAN_VERILOG_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fde_chan.json)
 
-CHAN_ORFS = $(call orfs,$(CHAN_WORK),flow/fde_chan/config.mk) ROOT=$(ROOT) \
+CHAN_ORFS = $(call orfs,$(CHAN_WORK),flow/fde_chan/config.mk,$(CHAN_CORES)) ROOT=$(ROOT) \
   FLOW_VARIANT=$(CHAN_VARIANT) CHAN_VERILOG_FILES="$(CHAN_VERILOG_FILES)"
 CHAN_SYNTH_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_chan/synth.mk $(SETUP_DIR)/cells.mk $(SETUP_DIR)/margins.mk
 CHAN_SETTINGS := $(CHAN_SYNTH_SETTINGS) flow/fde_chan/config.mk $(SETUP_OUTPUTS)
@@ -91,44 +91,83 @@ $(CHAN_STAMPS)/place.done: $(CHAN_STAMPS)/place.sha
 
 $(CHAN_STAMPS)/dplace.sha: $(CHAN_STAMPS)/place.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/3_3_place_gp.odb $(CHAN_SETTINGS) flow/common/supply.tcl \
-	  flow/common/place_repair.tcl flow/fde_chan/report_place.tcl)
+	  flow/common/place_repair.tcl flow/common/detail_place.tcl flow/common/scan_stitch.tcl flow/fde_chan/report_place.tcl)
 
 $(CHAN_STAMPS)/dplace.done: $(CHAN_STAMPS)/dplace.sha
 	$(CHAN_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call chan_check,dplace,3_place.odb)
 	REPORT_ODB=$(CHAN_RESULTS)/3_place.odb REPORT_SDC=$(CHAN_SDC) REPORT_LIBERTY="$(CHAN_SLOW_LIBS)" \
 	  REPORT_RC=$(SETUP_DIR)/layer_rc_chan.tcl REPORT_MARGINS=$(SETUP_DIR)/margins.mk \
-	  openroad -no_init -threads $(NUM_CORES) -exit flow/fde_chan/report_place.tcl 2>&1 | tee $(CHAN_LOGS)/report_place.log
+	  openroad -no_init -threads $(CHAN_CORES) -exit flow/fde_chan/report_place.tcl 2>&1 | tee $(CHAN_LOGS)/report_place.log
+	touch $@
+
+$(CHAN_STAMPS)/cts.sha: $(CHAN_STAMPS)/dplace.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/3_place.odb $(CHAN_SETTINGS) flow/fde_chan/cts.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl)
+
+$(CHAN_STAMPS)/cts.done: $(CHAN_STAMPS)/cts.sha
+	$(CHAN_ORFS) do-4_1_cts do-4_cts
+	$(call chan_check,cts,4_cts.odb)
+	touch $@
+
+$(CHAN_STAMPS)/grt.sha: $(CHAN_STAMPS)/cts.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/4_cts.odb $(CHAN_SETTINGS) flow/fde_chan/route.mk flow/common/fastroute.tcl)
+
+$(CHAN_STAMPS)/grt.done: $(CHAN_STAMPS)/grt.sha
+	$(CHAN_ORFS) do-5_1_grt
+	touch $@
+
+$(CHAN_STAMPS)/route.sha: $(CHAN_STAMPS)/grt.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/5_1_grt.odb $(CHAN_SETTINGS) flow/fde_chan/route.mk)
+
+$(CHAN_STAMPS)/route.done: $(CHAN_STAMPS)/route.sha
+	$(CHAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(CHAN_STAMPS)/final.sha: $(CHAN_STAMPS)/route.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/5_route.odb $(CHAN_SETTINGS))
+
+$(CHAN_STAMPS)/final.done: $(CHAN_STAMPS)/final.sha
+	$(CHAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 chan-synth: $(CHAN_STAMPS)/synth.done
 chan-floorplan: $(CHAN_STAMPS)/floorplan.done
 chan-place: $(CHAN_STAMPS)/place.done
 chan-dplace: $(CHAN_STAMPS)/dplace.done
+chan-cts: $(CHAN_STAMPS)/cts.done
+chan-grt: $(CHAN_STAMPS)/grt.done
+chan-route: $(CHAN_STAMPS)/route.done
+chan-final: $(CHAN_STAMPS)/final.done
 
-# Placed abstract for the top level, one session for each corner
-CHAN_ABSTRACT := $(CHAN_WORK)/abstract
+# Partition views for the top level, one session for each corner
+# abstract_placed comes from the legal placement (CI's top synthesis), abstract from
+# the built tree (the top's layout), and views from the routed partition with its
+# extracted parasitics (sign-off, flat timing and hand-off).
 ABSTRACT_CORNERS := slow typ fast
+abstract_libs = $(if $(filter slow,$(1)),$(CHAN_SLOW_LIBS),$(if $(filter typ,$(1)),$(STDCELL_LIB_TYP) \
+  $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_TYP)),$(STDCELL_LIB_FAST) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_FAST))))
 
-$(CHAN_STAMPS)/abstract.sha: $(CHAN_STAMPS)/dplace.done FORCE
-	$(call checksum,$(CHAN_RESULTS)/3_place.odb $(CHAN_SDC) $(SETUP_DIR)/layer_rc_chan.tcl flow/fde_chan/abstract.tcl)
+# $(1) views name, $(2) stamp it follows, $(3) database, $(4) parasitics (empty: estimated)
+define chan_views
+$$(CHAN_STAMPS)/$(1).sha: $$(CHAN_STAMPS)/$(2).done FORCE
+	$$(call checksum,$$(CHAN_RESULTS)/$(3) $(if $(4),$$(CHAN_RESULTS)/$(4)) $$(CHAN_SDC) $$(SETUP_DIR)/layer_rc_chan.tcl flow/fde_chan/abstract.tcl)
 
-$(CHAN_STAMPS)/abstract.done: $(CHAN_STAMPS)/abstract.sha
-	mkdir -p $(CHAN_ABSTRACT)
-	for corner in $(ABSTRACT_CORNERS); do \
-	  case $$corner in \
-	    slow) libs="$(CHAN_SLOW_LIBS)" ;; \
-	    typ) libs="$(STDCELL_LIB_TYP) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_TYP))" ;; \
-	    fast) libs="$(STDCELL_LIB_FAST) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_FAST))" ;; \
-	  esac; \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_LIBERTY="$$libs" ABSTRACT_ODB=$(CHAN_RESULTS)/3_place.odb \
-	    ABSTRACT_SDC=$(CHAN_SDC) ABSTRACT_RC=$(SETUP_DIR)/layer_rc_chan.tcl ABSTRACT_OUT=$(CHAN_ABSTRACT) \
-	    openroad -no_init -threads $(NUM_CORES) -exit flow/fde_chan/abstract.tcl \
-	    2>&1 | tee $(CHAN_LOGS)/abstract_$$corner.log; \
-	done
-	touch $@
+$$(CHAN_STAMPS)/$(1).done: $$(CHAN_STAMPS)/$(1).sha
+	mkdir -p $$(CHAN_WORK)/$(1)
+	$$(foreach corner,$$(ABSTRACT_CORNERS),ABSTRACT_CORNER=$$(corner) ABSTRACT_LIBERTY="$$(call abstract_libs,$$(corner))" \
+	  ABSTRACT_ODB=$$(CHAN_RESULTS)/$(3) ABSTRACT_SPEF=$(if $(4),$$(CHAN_RESULTS)/$(4)) ABSTRACT_SDC=$$(CHAN_SDC) \
+	  ABSTRACT_RC=$$(SETUP_DIR)/layer_rc_chan.tcl ABSTRACT_OUT=$$(CHAN_WORK)/$(1) \
+	  openroad -no_init -threads $$(CHAN_CORES) -exit flow/fde_chan/abstract.tcl 2>&1 | tee $$(CHAN_LOGS)/$(1)_$$(corner).log;)
+	touch $$@
+endef
 
+$(eval $(call chan_views,abstract_placed,dplace,3_place.odb,))
+$(eval $(call chan_views,abstract,cts,4_cts.odb,))
+$(eval $(call chan_views,views,final,6_final.odb,6_final.spef))
+
+chan-abstract-placed: $(CHAN_STAMPS)/abstract_placed.done
 chan-abstract: $(CHAN_STAMPS)/abstract.done
+chan-views: $(CHAN_STAMPS)/views.done
 
 # Size trials of CYCLES_PER_BIN: the package is copied with the value changed,
 # and each value is synthesized as its own variant

@@ -30,6 +30,8 @@ check setup make setup
 (
   check function signoff run signoff/fde_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
   check est_latency python3 scripts/est_latency.py
+  check model_self_check python3 model/fde_model.py --self-check
+  check report_crossing_slip bash tests/sync_slip.sh
   check est_latency_bad_input check_fails python3 scripts/est_latency.py --spacing 2 --build build/est_latency_bad
 ) &
 function_job=$!
@@ -40,15 +42,15 @@ check chan_place make chan-place
 check chan_early signoff run signoff/fde_chan.toml --early "$chan_results/3_3_place_gp.odb" --out build/signoff/ci_chan_early
 
 # Legal placement and the partition's placed views, then the floorplan targets
-check chan_views make chan-abstract
+check chan_views make chan-abstract-placed
 check chan_floorplan python3 scripts/check_floorplan.py --level chan --odb "$chan_results/3_place.odb"
 check chan_floorplan_bad_input python3 scripts/check_floorplan.py --level chan --odb "$chan_results/3_place.odb" \
   --selftest build/ci/selftest_chan
 
 # Top level from its synthesized netlist
-check top_synth make top-synth
+check top_synth make top-synth TOP_CHAN_VIEWS=build/fde_chan/abstract_placed
 check top_early signoff run signoff/fde_top.toml --early build/fde_top/results/ihp-sg13g2/fde_top/base/1_2_yosys.v \
-  --out build/signoff/ci_top_early
+  -D chan_views=build/fde_chan/abstract_placed --out build/signoff/ci_top_early
 
 wait "$function_job"
 

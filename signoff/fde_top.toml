@@ -3,7 +3,7 @@ include = "signoff/fde_top.limits.toml"
 design = "design.json"
 
 [vars]
-chan_views = "build/fde_chan/abstract"
+chan_views = "build/fde_chan/views"
 
 [files]
 synth = "build/fde_top/results/ihp-sg13g2/fde_top/base/1_2_yosys.v"

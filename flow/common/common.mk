@@ -6,8 +6,10 @@ PDK_ROOT ?= /opt/pdk
 PLATFORM := ihp-sg13g2
 KIT_PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 
-# Pinned so that a run repeats exactly
-NUM_CORES ?= 4
+# Threads, pinned for each level so that a run repeats exactly. The two levels run
+# side by side once the partition's tree is built, within the machine's 15 cores.
+CHAN_CORES := 8
+TOP_CORES := 6
 
 # Kit views
 TECH_LEF_FILE := $(KIT_PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -33,7 +35,7 @@ SETUP_OUTPUTS := $(SETUP_DIR)/cells.mk $(SETUP_DIR)/layers.mk $(SETUP_DIR)/margi
 
 # A level's ORFS make, from the project's root
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=$(NUM_CORES) WORK_HOME=$(ROOT)/$(1) DESIGN_CONFIG=$(ROOT)/$(2)
+  NUM_CORES=$(3) WORK_HOME=$(ROOT)/$(1) DESIGN_CONFIG=$(ROOT)/$(2)
 
 # Rewrite a checksum file of files and settings only when the content changed, so
 # that make sees dates move only with content

@@ -27,7 +27,12 @@ export SUPPLY_LAYER = $(SETUP_CHAN_SUPPLY_LAYER)
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
 export POST_RESIZE_TCL = $(ROOT)/flow/common/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/detail_place.tcl
+
+# Scan chains
+# fde_sync and fde_rst_sync name their first stage stage1.
+export SCAN_CHAINS = clk:0 clk:1
+export SCAN_SYNC_STAGES = *.stage1*
 
 # Repair margins of the stages that repair setup
 ifneq ($(filter do-4_1_cts,$(MAKECMDGOALS)),)
@@ -36,3 +41,6 @@ endif
 ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
   export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_GRT)
 endif
+
+# Later stages
+include $(CHAN_FLOW)/cts.mk $(CHAN_FLOW)/route.mk

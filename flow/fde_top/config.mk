@@ -21,7 +21,8 @@ LEVEL_SDC := $(ROOT)/constraints/fde_top.func.sdc
 include $(ROOT)/flow/common/synth.mk
 
 # Libraries and corners
-export ADDITIONAL_LEFS = $(call sram_lefs,$(PILOT_SRAM)) $(TOP_CHAN_VIEWS)/fde_chan.lef
+# The partition comes as its run-time LEF (see flow/fde_top/macros.tcl)
+export ADDITIONAL_LEFS = $(call sram_lefs,$(PILOT_SRAM)) $(TOP_CHAN_VIEWS)/fde_chan.route.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(PILOT_SRAM).gds
 export ADDITIONAL_LIBS = $(call sram_libs,$(PILOT_SRAM),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
 export SLOW_LIB_FILES = $(STDCELL_LIB_SLOW) $(call sram_libs,$(PILOT_SRAM),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
@@ -55,7 +56,14 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export POST_RESIZE_TCL = $(ROOT)/flow/common/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/detail_place.tcl
+
+# Scan chains
+# Chain 2c + k runs through partition c as its chain k. fde_sync and fde_rst_sync
+# name their first stage stage1.
+export SCAN_CHAINS = clk:8 clk:9 fe_clk:10
+export SCAN_BLOCK_CHAINS = u_chan0:0:0 u_chan0:1:1 u_chan1:0:2 u_chan1:1:3 u_chan2:0:4 u_chan2:1:5 u_chan3:0:6 u_chan3:1:7
+export SCAN_SYNC_STAGES = *.stage1*
 
 # Repair margins of the stages that repair setup
 ifneq ($(filter do-4_1_cts,$(MAKECMDGOALS)),)
@@ -64,3 +72,6 @@ endif
 ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
   export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_GRT)
 endif
+
+# Later stages
+include $(TOP_FLOW)/cts.mk $(TOP_FLOW)/route.mk

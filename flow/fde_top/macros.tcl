@@ -70,3 +70,13 @@ set die [$block getDieArea]
 odb::dbBlockage_create $block \
   [expr {max([$box xMin] - $halo, [$die xMin])}] [expr {max([$box yMin] - $halo, [$die yMin])}] \
   [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+
+# Metal5 over the partitions
+# The top's router reads the partition's run-time LEF, whose obstructions stop at
+# Metal4, so that FastRoute keeps TopMetal1 open over the copies. Metal5 belongs to the
+# partition's SRAM grid and stays closed by this obstruction in its place.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}

@@ -8,22 +8,23 @@ TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/fde_top/$(TOP_VARIANT)
 TOP_STAMPS := $(TOP_WORK)/stamps/$(TOP_VARIANT)
 TOP_SDC := constraints/fde_top.func.sdc
 TOP_CHAN_VIEWS ?= build/fde_chan/abstract
-TOP_CHAN_FILES = $(TOP_CHAN_VIEWS)/fde_chan.lef \
-  $(foreach corner,slow typ fast,$(TOP_CHAN_VIEWS)/fde_chan_$(corner).lib)
+TOP_CHAN_LEF = $(TOP_CHAN_VIEWS)/fde_chan.route.lef
+TOP_CHAN_FILES = $(TOP_CHAN_LEF) $(foreach corner,slow typ fast,$(TOP_CHAN_VIEWS)/fde_chan_$(corner).lib) \
+  $(TOP_CHAN_VIEWS)/fde_chan_clock_slow.txt
 
 # Sources as the design file lists them, less the partition, which comes as a macro
 TOP_VERILOG_FILES ?= $(filter-out rtl/fde_chan%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
 
-TOP_ORFS = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk) ROOT=$(ROOT) FLOW_VARIANT=$(TOP_VARIANT) \
+TOP_ORFS = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk,$(TOP_CORES)) ROOT=$(ROOT) FLOW_VARIANT=$(TOP_VARIANT) \
   TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_CHAN_VIEWS=$(abspath $(TOP_CHAN_VIEWS))
 TOP_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_top/config.mk $(SETUP_OUTPUTS)
 TOP_SLOW_LIBS = $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
 
-.PHONY: top-picture top-synth top-floorplan top-place top-dplace top-check top-check-selftest clean-top
+.PHONY: top-picture top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-final top-check top-check-selftest clean-top
 
 $(TOP_STAMPS)/synth.sha: $(SETUP_OUTPUTS) FORCE
 	@for file in $(TOP_CHAN_FILES); do test -f $$file || { echo "missing partition view $$file"; exit 1; }; done
-	$(call checksum,$(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_CHAN_FILES))
+	$(call checksum,$(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_CHAN_LEF))
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -31,7 +32,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
 	touch $@
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.done FORCE
-	$(call checksum,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_CHAN_FILES) \
+	$(call checksum,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_CHAN_LEF) \
 	  flow/fde_top/floorplan.tcl flow/fde_top/macros.tcl flow/fde_top/pins.tcl flow/fde_top/pdn.tcl flow/fde_top/pdn_unblock.tcl \
 	  flow/common/make_tracks.tcl flow/common/fastroute.tcl)
 
@@ -40,7 +41,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha
 	touch $@
 
 $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.done FORCE
-	$(call checksum,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) \
+	$(call checksum,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) $(TOP_CHAN_FILES) \
 	  flow/fde_top/port_buffers.tcl flow/common/supply.tcl)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha
@@ -49,7 +50,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha
 
 $(TOP_STAMPS)/dplace.sha: $(TOP_STAMPS)/place.done FORCE
 	$(call checksum,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) flow/common/supply.tcl flow/common/place_repair.tcl \
-	  flow/fde_top/report_place.tcl)
+	  flow/common/detail_place.tcl flow/common/scan_stitch.tcl flow/fde_top/report_place.tcl)
 
 $(TOP_STAMPS)/dplace.done: $(TOP_STAMPS)/dplace.sha
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -58,9 +59,43 @@ $(TOP_STAMPS)/dplace.done: $(TOP_STAMPS)/dplace.sha
 	  REPORT_FASTROUTE=flow/common/fastroute.tcl REPORT_CONGESTION=$(TOP_REPORTS)/3_place_congestion.rpt \
 	  MIN_ROUTING_LAYER=$$(sed -n 's/^SETUP_TOP_MIN_LAYER := //p' $(SETUP_DIR)/layers.mk) \
 	  MAX_ROUTING_LAYER=$$(sed -n 's/^SETUP_TOP_MAX_LAYER := //p' $(SETUP_DIR)/layers.mk) \
-	  openroad -no_init -threads $(NUM_CORES) -exit flow/fde_top/report_place.tcl 2>&1 | tee $(TOP_LOGS)/report_place.log
+	  openroad -no_init -threads $(TOP_CORES) -exit flow/fde_top/report_place.tcl 2>&1 | tee $(TOP_LOGS)/report_place.log
 	touch $@
 
+$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/dplace.done FORCE
+	$(call checksum,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(TOP_CHAN_FILES) flow/fde_top/cts.mk \
+	  flow/common/cts_pre.tcl flow/common/cts_post.tcl)
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.done FORCE
+	$(call checksum,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_CHAN_FILES) flow/fde_top/route.mk flow/fde_top/grt_pre.tcl flow/common/fastroute.tcl)
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha
+	$(TOP_ORFS) do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/grt.done FORCE
+	$(call checksum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) flow/fde_top/route.mk)
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The partitions' GDS comes in at the merge
+$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.done $(CHAN_STAMPS)/final.done FORCE
+	$(call checksum,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) flow/fde_top/route.mk $(CHAN_RESULTS)/6_final.gds)
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+top-cts: $(TOP_STAMPS)/cts.done
+top-grt: $(TOP_STAMPS)/grt.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done

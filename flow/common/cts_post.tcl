@@ -1,0 +1,165 @@
+# Early clock branches and timing repair on the built tree
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_port [$block findBTerm $::env(CLOCK_PORT)]
+set clock_net [$clock_port getNet]
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc clock_cell {block master name x y input output} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc pin_latency {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get $arrivals $::env(CLOCK_PORT) slow]]
+}
+
+# Port buffer
+# The port's driver (a small buffer in the SDC) sees one strong buffer, which drives
+# the tree's root and the early branches.
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + 10 * $dbu}]
+set port_loads [$clock_net getITerms]
+set root_net [odb::dbNet_create $block clk_port_buffered]
+$root_net setSigType CLOCK
+clock_cell $block $buffer clk_port_buf $port_x $port_y $clock_net $root_net
+foreach iterm $port_loads { $iterm connect $root_net }
+set root_loads $port_loads
+
+# One branch for each early pin
+# A buffer every 250 um or less along an L from the clock port, first away from the
+# port's edge and then along it, ending 15 um off the pin.
+set step [expr {250 * $dbu}]
+set branch 0
+foreach entry $::early_clock_pins {
+  lassign $entry inst_name pin_name advance
+  set inst [$block findInst $inst_name]
+  set pin_box [[$inst findITerm $pin_name] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set inst_box [$inst getBBox]
+  if {[$pin_box yMin] - [$inst_box yMin] < [$inst_box yMax] - [$pin_box yMax]} {
+    set pin_y [expr {max([$pin_box yMin] - 15 * $dbu, 10 * $dbu)}]
+  } else {
+    set pin_y [expr {[$pin_box yMax] + 15 * $dbu}]
+  }
+  set rise [expr {abs($pin_y - $port_y)}]
+  set run [expr {abs($pin_x - $port_x)}]
+  set length [expr {$rise + $run}]
+  set stages [expr {max(1, int(ceil(double($length) / $step)))}]
+  set input $root_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / $stages}]
+    if {$along <= $rise} {
+      set x $port_x
+      set y [expr {$port_y + ($pin_y > $port_y ? $along : -$along)}]
+    } else {
+      set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($along - $rise)}]
+      set y $pin_y
+    }
+    set output [odb::dbNet_create $block clk_early_${branch}_$stage]
+    $output setSigType CLOCK
+    clock_cell $block $buffer clk_early_${branch}_buf_$stage $x $y $input $output
+    set input $output
+  }
+  [$inst findITerm $pin_name] connect $input
+  incr branch
+}
+global_connect
+
+# Register latency against the branches
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+proc clock_shortfall {} {
+  estimate_parasitics -placement
+  set registers [mean_clock_arrival $::env(CLOCK_PORT) slow]
+  set shortfall -1e9
+  foreach entry $::early_clock_pins {
+    lassign $entry inst_name pin_name advance
+    set latency [pin_latency $inst_name/$pin_name]
+    set shortfall [expr {max($shortfall, $latency + $advance - $registers)}]
+  }
+  puts [format "Registers at %.3f ns, shortfall of the early pins %.3f ns" $registers $shortfall]
+  return $shortfall
+}
+
+# Root delay of the register tree
+# Delay cells of about 1 ns at the slow corner go in ahead of the tree's root while the
+# shortfall is larger than that, and buffers after them, until the registers run late
+# enough.
+set stage 0
+set shortfall [clock_shortfall]
+while {$shortfall > 0} {
+  if {$stage >= 40} { error "root delay still [format %.3f $shortfall] ns short after $stage cells" }
+  if {$shortfall > 1.0} {
+    set master sg13g2_dlygate4sd3_1
+  } else {
+    set master sg13g2_buf_16
+  }
+  set output [odb::dbNet_create $block clk_root_delay_$stage]
+  $output setSigType CLOCK
+  clock_cell $block [[ord::get_db] findMaster $master] clk_root_delay_$stage \
+    [expr {$port_x + 8 * $dbu * ($stage % 10)}] [expr {$port_y + 10 * $dbu + 8 * $dbu * ($stage / 10)}] $root_net $output
+  foreach iterm $root_loads { $iterm connect $output }
+  set root_net $output
+  incr stage
+  global_connect
+  set shortfall [clock_shortfall]
+}
+puts "Root delay cells: $stage"
+
+# Late clock gates
+# A gate whose enable comes from an input port through logic (a ready that opens an
+# output register's gate) sits near the tree's root, so its gating check has less of
+# the input budget than a register would. LATE_CLOCK_GATES lists INSTANCE/STAGES: that
+# many buffers go ahead of the gate's clock pin, which moves the gate and its
+# registers later.
+if {[info exists ::env(LATE_CLOCK_GATES)]} {
+  set small_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+  foreach entry $::env(LATE_CLOCK_GATES) {
+    lassign [split $entry /] gate_name stages
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} { error "LATE_CLOCK_GATES names no instance $gate_name" }
+    set pin [$gate findITerm CLK]
+    set input [$pin getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set output [odb::dbNet_create $block clk_late_[string map {. _} $gate_name]_$stage]
+      $output setSigType CLOCK
+      clock_cell $block $small_buffer clk_late_[string map {. _} $gate_name]_buf_$stage $gate_x $gate_y $input $output
+      set input $output
+    }
+    $pin connect $input
+  }
+  global_connect
+}
+
+# Legal placement of the new clock cells
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# Port budgets and repair against the tree
+# The SDC is read again so that its port delays count from the finished tree.
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+foreach entry $::early_clock_pins {
+  lassign $entry inst_name pin_name advance
+  puts [format "Early pin %s/%s: latency %.3f ns, %.3f ns ahead of the registers" $inst_name $pin_name \
+    [pin_latency $inst_name/$pin_name] [expr {[mean_clock_arrival $::env(CLOCK_PORT) slow] - [pin_latency $inst_name/$pin_name]}]]
+}
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+global_connect
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

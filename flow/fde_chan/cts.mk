@@ -1,0 +1,22 @@
+# Clock-tree settings of the channel partition
+
+# Liberty's fanout limit of 8 holds on the tree too, so leaves take 8 sinks at most.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+
+# SRAM clocks run 0.8 ns ahead of the registers, for A_DIN hold at the slow corner
+export CLOCK_PORT = clk
+export EARLY_CLOCK_PINS = RM_IHPSG13_1P_*/A_CLK/0.8
+export PRE_CTS_TCL = $(ROOT)/flow/common/cts_pre.tcl
+
+# Repair after the port budgets are read again against the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROOT)/flow/common/cts_post.tcl
+export LEVEL_SDC
+export HOLD_SLACK_MARGIN = 0.05
+export HOLD_CELLS = $(SETUP_HOLD_CELLS)
+
+# The equalized and forward ports' ready inputs open their output registers' clock
+# gates, whose clocks come about 0.8 ns ahead of the mean register (run 007).
+export LATE_CLOCK_GATES = u_out.u_gate_port.u_cell/3 u_link.u_gate_forward.u_cell/2

@@ -1,0 +1,4 @@
+# Routing settings of the channel partition
+
+# Decap cells break Metal1 rules next to some cells, so the gaps take fillers only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,11 @@
+# Routing settings of the top level
+
+# Decap cells break Metal1 rules next to some cells, so the gaps take fillers only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Antenna diodes at the partitions' pins before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+
+# The partitions' layout joins the top's at the merge
+CHAN_GDS ?= $(ROOT)/build/fde_chan/results/$(PLATFORM)/fde_chan/base/6_final.gds
+export ADDITIONAL_GDS += $(CHAN_GDS)
