@@ -297,6 +297,28 @@ Clocking and power
 
 ``clk`` enters on the corner's bottom edge. Each partition builds its own tree from its ``clk`` pin, and the top's tree drives the corner's registers and the four partition pins, allowing for the insertion delay in the partition's timing views. Clock gates are ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. Registers that load once per bin are gated. Scan uses ``sg13g2_sdfrbpq_1``.
 
+Both levels build their clock trees the same way. The tree builder makes the register tree from a strong buffer at the ``clk`` pin, with at most eight sinks on a leaf buffer (the Liberty fanout limit). Some clock pins must run ahead of the registers, and they leave that tree and get a branch of their own, with a buffer every 250 um on a plain L from the pin buffer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Pin
+     - Ahead of the mean register
+     - Reason
+   * - every SRAM's ``A_CLK``
+     - 0.8 ns at the slow corner
+     - ``A_DIN`` hold of about 1 ns against 0.4 ns of clock-to-output (review R11), with 0.1 ns to spare
+   * - each partition's ``clk``, at the top
+     - the partition's own mean register latency
+     - registers on both sides of a partition port then see the clock together
+
+Delay cells (about 1 ns each at the slow corner) and then buffers go in ahead of the register tree's root until every branch is far enough ahead. Setup repair then runs against port budgets read again from the built tree.
+
+The tree builder places clock gates near the root, so a gate's clock arrives well ahead of the registers. For the output ports' gates, whose enables come from ``eq_ready`` and ``fwd_ready`` through a few gates, the gating check would then keep only about 0.7 ns of the 1.5 ns input budget. Buffers ahead of those two gates' clock pins move them, with their registers, later in the tree.
+
+Scan chains are stitched by location after detailed placement, in a serpentine over horizontal bands, with a buffer at each scan port. The partition has two chains of ``clk`` registers. The top's chains 8 and 9 hold its ``clk`` registers and chain 10 its ``fe_clk`` registers, and chains 0 to 7 pass through the partitions. No chain ends on a synchronizer's first stage.
+
 The partition's grid has Metal1 rails, TopMetal1 straps and Metal5 straps over the macros, whose ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run on Metal4. The top uses TopMetal2 for power only. The 3% static drop is split as 2.0% in a partition and 1.0% at the top.
 
 Sizes and margins

@@ -104,7 +104,7 @@ while {$shortfall > 0} {
   } else {
     set master sg13g2_buf_16
   }
-  set output [odb::dbNet_create $block clk_root_delay_$stage]
+  set output [odb::dbNet_create $block clk_root_delayed_$stage]
   $output setSigType CLOCK
   clock_cell $block [[ord::get_db] findMaster $master] clk_root_delay_$stage \
     [expr {$port_x + 8 * $dbu * ($stage % 10)}] [expr {$port_y + 10 * $dbu + 8 * $dbu * ($stage / 10)}] $root_net $output
