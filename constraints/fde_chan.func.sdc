@@ -56,7 +56,7 @@ set_input_delay {*}$outside -max $port_delay [get_ports fwd_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports fwd_ready]
 
 # Response writes, configuration and frame events
-set top_inputs [get_ports {rsp_valid rsp_addr* rsp_data* rsp_last cfg_noise* cfg_enable cfg_ack frm_valid frm_drop frm_number*}]
+set top_inputs [get_ports {rsp_valid rsp_addr* rsp_data* rsp_last rsp_bad cfg_noise* cfg_enable cfg_ack frm_valid frm_drop frm_number* frm_resync}]
 set_input_delay {*}$outside -max $port_delay $top_inputs
 set_input_delay {*}$outside -min 0.0 $top_inputs
 

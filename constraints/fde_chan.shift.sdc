@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_delay [expr {40.0 - 1.5 - 0.25}]
 
-set data_inputs [get_ports {spec_valid spec_data* spec_kind* spec_last eq_ready fwd_ready rsp_valid rsp_addr* rsp_data* rsp_last cfg_noise* cfg_enable cfg_ack frm_valid frm_drop frm_number* scan_in*}]
+set data_inputs [get_ports {spec_valid spec_data* spec_kind* spec_last eq_ready fwd_ready rsp_valid rsp_addr* rsp_data* rsp_last rsp_bad cfg_noise* cfg_enable cfg_ack frm_valid frm_drop frm_number* frm_resync scan_in*}]
 set_input_delay {*}$outside -max $port_delay $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max $port_delay [all_outputs]

@@ -26,9 +26,9 @@ puts "Scan flops: $scan_flops"
 # forward port, clock, reset and test in the middle, then the spectrum and
 # equalized links.
 set pin_groups {
-  {rsp_valid rsp_last rsp_addr* rsp_data*}
+  {rsp_valid rsp_last rsp_bad rsp_addr* rsp_data*}
   {cfg_ack cfg_enable cfg_noise*}
-  {frm_valid frm_drop frm_number*}
+  {frm_valid frm_drop frm_resync frm_number*}
   {fwd_valid fwd_ready fwd_last fwd_kind* fwd_data*}
   {clk rst_n scan_en test_mode scan_in* scan_out*}
   {spec_valid spec_ready spec_last spec_kind* spec_data*}

@@ -34,7 +34,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.done FORCE
 	$(call checksum,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_CHAN_LEF) \
 	  flow/fde_top/floorplan.tcl flow/fde_top/macros.tcl flow/fde_top/pins.tcl flow/fde_top/pdn.tcl flow/fde_top/pdn_unblock.tcl \
-	  flow/common/make_tracks.tcl flow/common/fastroute.tcl)
+	  flow/common/make_tracks.tcl flow/fde_top/fastroute.tcl)
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha
 	$(TOP_ORFS) do-floorplan
@@ -56,7 +56,7 @@ $(TOP_STAMPS)/dplace.done: $(TOP_STAMPS)/dplace.sha
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	REPORT_ODB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_SDC) REPORT_LIBERTY="$(TOP_SLOW_LIBS)" \
 	  REPORT_RC=$(SETUP_DIR)/layer_rc_top.tcl REPORT_MARGINS=$(SETUP_DIR)/margins.mk \
-	  REPORT_FASTROUTE=flow/common/fastroute.tcl REPORT_CONGESTION=$(TOP_REPORTS)/3_place_congestion.rpt \
+	  REPORT_FASTROUTE=flow/fde_top/fastroute.tcl REPORT_CONGESTION=$(TOP_REPORTS)/3_place_congestion.rpt \
 	  MIN_ROUTING_LAYER=$$(sed -n 's/^SETUP_TOP_MIN_LAYER := //p' $(SETUP_DIR)/layers.mk) \
 	  MAX_ROUTING_LAYER=$$(sed -n 's/^SETUP_TOP_MAX_LAYER := //p' $(SETUP_DIR)/layers.mk) \
 	  openroad -no_init -threads $(TOP_CORES) -exit flow/fde_top/report_place.tcl 2>&1 | tee $(TOP_LOGS)/report_place.log
@@ -71,7 +71,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha
 	touch $@
 
 $(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.done FORCE
-	$(call checksum,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_CHAN_FILES) flow/fde_top/route.mk flow/fde_top/grt_pre.tcl flow/common/fastroute.tcl)
+	$(call checksum,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_CHAN_FILES) flow/fde_top/route.mk flow/fde_top/grt_pre.tcl flow/fde_top/fastroute.tcl)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha
 	$(TOP_ORFS) do-5_1_grt
