@@ -40,6 +40,7 @@ set root_loads $port_loads
 # port's edge and then along it, ending 15 um off the pin.
 set step [expr {250 * $dbu}]
 set branch 0
+set branch_heads {}
 foreach entry $::early_clock_pins {
   lassign $entry inst_name pin_name advance
   set inst [$block findInst $inst_name]
@@ -71,6 +72,7 @@ foreach entry $::early_clock_pins {
     set input $output
   }
   [$inst findITerm $pin_name] connect $input
+  lappend branch_heads [list $inst_name $pin_name $advance clk_early_${branch}_buf_1]
   incr branch
 }
 global_connect
@@ -115,6 +117,30 @@ while {$shortfall > 0} {
   set shortfall [clock_shortfall]
 }
 puts "Root delay cells: $stage"
+
+# Balanced branches
+# A branch that runs more than 0.3 ns further ahead than it must gets buffers at its
+# start, so that the registers on its far side (read data, a partition's ports) don't
+# need hold repair for the surplus.
+foreach head $branch_heads {
+  lassign $head inst_name pin_name advance first_name
+  set first [[$block findInst $first_name] findITerm A]
+  lassign [[$first getInst] getLocation] first_x first_y
+  for {set count 0} {$count < 20} {incr count} {
+    estimate_parasitics -placement
+    set surplus [expr {[mean_clock_arrival $::env(CLOCK_PORT) slow] - [pin_latency $inst_name/$pin_name] - $advance}]
+    if {$surplus < 0.3} break
+    set master [expr {$surplus > 1.2 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_16"}]
+    set input [$first getNet]
+    set output [odb::dbNet_create $block clk_balanced_[string map {. _ / _} $inst_name]_$count]
+    $output setSigType CLOCK
+    clock_cell $block [[ord::get_db] findMaster $master] clk_balance_[string map {. _ / _} $inst_name]_$count \
+      $first_x $first_y $input $output
+    $first connect $output
+    global_connect
+  }
+  puts [format "Branch to %s/%s: %d cells added, %.3f ns more ahead than needed" $inst_name $pin_name $count $surplus]
+}
 
 # Late clock gates
 # A gate whose enable comes from an input port through logic (a ready that opens an
