@@ -9,3 +9,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 # The partitions' layout joins the top's at the merge
 CHAN_GDS ?= $(ROOT)/build/fde_chan/results/$(PLATFORM)/fde_chan/base/6_final.gds
 export ADDITIONAL_GDS += $(CHAN_GDS)
+
+# Global route
+# The trial routes left a few dozen overflowing gcells where link 2 turns into the
+# channel between P2 and P0 (run 009). Longer negotiation goes first, and what is
+# left goes to the detailed router, whose DRC count judges it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose
