@@ -2,14 +2,15 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := handoff
 
 include flow/common/common.mk
--include flow/fde_top/top.mk
 
-.PHONY: help ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-final chan-abstract-placed chan-views chan-abstract chan-trials chan-picture clean-chan FORCE
+.PHONY: help handoff signoff ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-final chan-abstract-placed chan-views chan-abstract chan-trials chan-picture clean-chan FORCE
 
 help:
+	@echo "make                  both levels to GDS, and the hand-off views in build/handoff"
+	@echo "make signoff          everything from a clean checkout, then signoff and the project's own target scripts"
 	@echo "make ci               checks of every landing (function, partition placement, early sign-off)"
 	@echo "make setup            kit set-up in build/setup"
 	@echo "make chan-synth       synthesis of fde_chan"
@@ -200,3 +201,24 @@ clean-chan:
 	rm -rf $(CHAN_WORK)
 
 FORCE:
+
+# Top level
+include flow/fde_top/top.mk
+
+# Hand-off views of both levels: GDS, netlist, SPEF and SDC, and the partition's LEF
+# and Liberty
+HANDOFF := build/handoff
+
+handoff: $(CHAN_STAMPS)/views.done $(TOP_STAMPS)/final.done
+	mkdir -p $(HANDOFF)/fde_chan $(HANDOFF)/fde_top
+	for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
+	  cp $(CHAN_RESULTS)/$$file $(HANDOFF)/fde_chan/fde_chan.$${file#6_final.}; \
+	  cp $(TOP_RESULTS)/$$file $(HANDOFF)/fde_top/fde_top.$${file#6_final.}; \
+	done
+	cp $(CHAN_WORK)/views/fde_chan.lef $(CHAN_WORK)/views/fde_chan_*.lib $(HANDOFF)/fde_chan/
+	ls -l $(HANDOFF)/*
+
+# Sign-off of both levels and the project's own target scripts; failures are listed
+# in build/signoff/summary.txt and fail the target
+signoff: handoff
+	bash scripts/signoff_all.sh
