@@ -1,5 +1,8 @@
 # Channel partition sign-off configuration
 include = "signoff/fde_chan.limits.toml"
+# Tool time-outs scaled for the level's size
+patience = 2
+
 design = "designs/fde_chan.json"
 
 [files]

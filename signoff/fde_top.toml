@@ -1,5 +1,8 @@
 # Top-level sign-off configuration
 include = "signoff/fde_top.limits.toml"
+# Tool time-outs scaled for the level's size
+patience = 4
+
 design = "design.json"
 
 [vars]
