@@ -194,8 +194,8 @@ chan-trials: setup
 picture = PICTURE_ODB=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) PICTURE_RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -exit flow/common/picture.tcl
 
-chan-picture: $(CHAN_STAMPS)/dplace.done
-	$(call picture,$(CHAN_RESULTS)/3_place.odb,runs/fde_chan_placed.png,2.5)
+chan-picture: $(CHAN_STAMPS)/final.done
+	$(call picture,$(CHAN_RESULTS)/6_final.odb,runs/fde_chan_routed.png,2.5)
 
 clean-chan:
 	rm -rf $(CHAN_WORK)

@@ -2,7 +2,9 @@
 # Standard cells are drawn only above a few pixels, so the resolution stays at or
 # below 2.5 um a pixel for a partition.
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
+foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::fit

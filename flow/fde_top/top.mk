@@ -113,5 +113,5 @@ top-check-selftest: $(TOP_STAMPS)/floorplan.done
 clean-top:
 	rm -rf $(TOP_WORK)
 
-top-picture: $(TOP_STAMPS)/dplace.done
-	$(call picture,$(TOP_RESULTS)/3_place.odb,runs/fde_top_placed.png,12)
+top-picture: $(TOP_STAMPS)/final.done
+	$(call picture,$(TOP_RESULTS)/6_final.odb,runs/fde_top_routed.png,12)
