@@ -15,3 +15,8 @@ export ADDITIONAL_GDS += $(CHAN_GDS)
 # channel between P2 and P0 (run 009). Longer negotiation goes first, and what is
 # left goes to the detailed router, whose DRC count judges it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose
+
+# Repair happens at the clock-tree stage only. The global route's incremental passes,
+# which follow its repairs, take no residual overflow, and on the trial they stopped on
+# the antenna diodes' extra loads near the link 2 corner (run 009).
+export SKIP_INCREMENTAL_REPAIR = 1
