@@ -127,8 +127,10 @@ $(CHAN_STAMPS)/route.done: $(CHAN_STAMPS)/route.sha
 $(CHAN_STAMPS)/final.sha: $(CHAN_STAMPS)/route.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/5_route.odb $(CHAN_SETTINGS))
 
+# The SRAMs' layout joins the partition's at the merge
 $(CHAN_STAMPS)/final.done: $(CHAN_STAMPS)/final.sha
-	$(CHAN_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(CHAN_ORFS) ADDITIONAL_GDS="$(foreach macro,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_DIR)/gds/$(macro).gds)" \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 chan-synth: $(CHAN_STAMPS)/synth.done
