@@ -30,7 +30,7 @@ Two changes, judged by global route alone in scratch sessions and then together 
    * - adjustments 0.15 on Metal2 and 0 above, half of link 2 on the horizontal notch edge
      - 49 (46 on Metal5, 3 on TopMetal1), along the channel between P2 and P0
 
-The top holds about 15,000 cells in a die of 9.5 mm2, so spare capacity for cell pins matters only on Metal2, and the partition keeps its own adjustments. Half of link 2 now lands on the horizontal notch edge from the inner corner (``flow/fde_top/pins.tcl``), and link 0's pins start 45 um further east to make room.
+The top holds about 15,000 cells in a die of 9.3 mm2, so spare capacity for cell pins matters only on Metal2, and the partition keeps its own adjustments. Half of link 2 now lands on the horizontal notch edge from the inner corner (``flow/fde_top/pins.tcl``), and link 0's pins start 45 um further east to make room.
 
 The remaining 49 gcells belong to nine nets near the channel. The top's global route now negotiates for up to 100 iterations and then passes what is left to the detailed router, whose DRC count judges it (``flow/fde_top/route.mk``).
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, with its record. Slack is at the slow corner with scan flops, clock gates, 5% OCV and 250 ps of setup uncertainty, ideal clocks and estimated parasitics. Hold is not judged before the clock tree. Overflow is the trial global route's overflowing gcells. No run has reached routing, so no DRC count exists yet.
+Every run that decided something, with its record. Slack is at the slow corner with scan flops, clock gates, 5% OCV and 250 ps of setup uncertainty. Up to placement the clocks are ideal and the parasitics estimated. From the clock tree on the clocks are propagated, and the figures are the flow's own (estimated parasitics at the tree, global-route parasitics at global route) until sign-off extracts. Hold is the worst at either corner, judged from the clock tree on. Overflow is the global route's overflowing gcells. DRC is the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -78,4 +78,35 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - not run
      - 197,432 um2 of cells, 58% with the partitions, L of 3,900 x 3,780 um
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``. Pictures: ``fde_chan_placed.png`` (run 005) and ``fde_top_placed.png`` (run 006), written by ``make chan-picture`` and ``make top-picture``.
+   * - 007
+     - ``2d89c91`` and flow trials
+     - fde_chan
+     - clock tree (development)
+     - -0.22
+     - -17.8
+     - 0.00
+     - not run
+     - not run
+     - 53% with the tree's and repair's cells
+   * - 008
+     - ``2d89c91`` and flow trials
+     - fde_chan
+     - detailed route (development)
+     - -0.29 at global route
+     - -18.3
+     - 0.05 at global route
+     - 0
+     - 0 after 5 passes
+     - 54% (1,085,730 um2 with macros)
+   * - 009
+     - ``2d89c91`` and flow trials
+     - fde_top
+     - global route (development)
+     - 0.76 at the tree
+     - 0.00
+     - 0.07
+     - 2,972, then 245, 49 and 0
+     - not run
+     - 9.3 mm2 die, 16,400 cells
+
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``. Pictures: ``fde_chan_placed.png`` (run 005) and ``fde_top_placed.png`` (run 006), written by ``make chan-picture`` and ``make top-picture``.
