@@ -40,7 +40,7 @@ export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc_top.tcl
 # lowest rail and the straps' vias stay inside the die.
 export DIE_AREA = 0 0 3900 0 3900 1700 1300 1700 1300 3780 0 3780
 export CORE_AREA = 0 3.78 3900 3.78 3900 1700 1300 1700 1300 3780 0 3780
-export MAKE_TRACKS = $(ROOT)/flow/common/make_tracks.tcl
+export MAKE_TRACKS = $(TOP_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = $(SETUP_TOP_MIN_LAYER)
 export MAX_ROUTING_LAYER = $(SETUP_TOP_MAX_LAYER)

@@ -34,7 +34,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.done FORCE
 	$(call checksum,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_CHAN_LEF) \
 	  flow/fde_top/floorplan.tcl flow/fde_top/macros.tcl flow/fde_top/pins.tcl flow/fde_top/pdn.tcl flow/fde_top/pdn_unblock.tcl \
-	  flow/common/make_tracks.tcl flow/fde_top/fastroute.tcl)
+	  flow/fde_top/make_tracks.tcl flow/fde_top/fastroute.tcl)
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha
 	$(TOP_ORFS) do-floorplan
