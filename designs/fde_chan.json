@@ -33,8 +33,21 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_chan0",
-    "seconds": 2,
-    "plusargs": ["+test=workload"]
+    "seconds": 16,
+    "plusargs": [
+      "+test=workload",
+      "+test=config,noise_race",
+      "+test=backpressure",
+      "+test=malformed,short_load",
+      "+test=lock,frame_sync",
+      "+test=swap,pilot_invalid",
+      "+test=pilots4",
+      "+test=det,flat",
+      "+test=rst_core",
+      "+test=rst_fe",
+      "+test=table_race",
+      "+test=malformed +rotate=1 +plays=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fde_model.py",
