@@ -10,11 +10,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 CHAN_GDS ?= $(ROOT)/build/fde_chan/results/$(PLATFORM)/fde_chan/base/6_final.gds
 export ADDITIONAL_GDS += $(CHAN_GDS)
 
-# Global route
-# The trial routes left a few dozen overflowing gcells where link 2 turns into the
-# channel between P2 and P0 (run 009). Longer negotiation goes first, and what is
-# left goes to the detailed router, whose DRC count judges it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -allow_congestion -verbose
+# Global and detailed route
+# The floorplan leaves too few tracks where link 2 runs down the channel between P2
+# and P0 and where P3's wires cross P2 near its west edge, and with TopMetal1 on its
+# true pitch about 1,100 gcells still overflowed after 40 rounds of negotiation (run
+# 011). Until the pins and channels are reworked, the top is routed with what is left
+# and bounded in time: 30 rounds, residual overflow to the detailed router, 12
+# detailed passes, and the antenna repair that would reroute it all left out. The
+# DRC, antenna and routing checks of sign-off count what remains.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 12
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Repair happens at the clock-tree stage only. The global route's incremental passes,
 # which follow its repairs, take no residual overflow, and on the trial they stopped on
