@@ -2,31 +2,36 @@
 
 Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channel SOQPSK-TG telemetry receiver, built for IHP SG13G2 at 120 MHz. Each channel's transform engine link brings pilot and data spectra. A shared channel estimator in the top level turns each pilot spectrum into both antennas' responses, and four identical hardened channel partitions solve the 2x2 MMSE problem for every bin pair of an Alamouti-type coded block pair and return the equalized bins. The design has two levels: `fde_chan`, the channel partition with three SRAMs, placed four times from one master, and `fde_top`, with the estimator, the pilot-table SRAM, the configuration decoder and the front-end report crossing.
 
-![Placed top level](runs/fde_top_placed.png)
+![Routed channel partition](runs/fde_chan_routed.png)
 
-The block is **not signed off**. Both levels are synthesized and placed on the designed floorplan; clock trees, routing, GDS and the full `signoff` run are the next stage of work, and the RTL is not frozen yet.
+The block is **not signed off**. Both levels reach GDS with `make`, and `signoff` has run in full on both (run 010 for the partition, run 011 for the top). Every item that fails stands in `signoff/pending` with its figure; the main ones are listed under Open items below.
+
+**RTL freeze:** the RTL is frozen at commit `cbdffbc`. After it, an RTL change needs a reason from a report, a review or a failing test. Coverage (`signoff run --only coverage`) runs in CI with the function checks.
 
 ## Targets and measured results
 
-Figures come from the run records in `runs/`, each with its commit. "Placed" figures are at the slow corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 250 ps of setup uncertainty, with ideal clocks and estimated parasitics.
+Each figure names its run (records in `runs/`) and the commit of the flow that made it. Timing is at the slow corner (1.08 V, 125 C) for setup and at the slow and fast (1.32 V, -40 C) corners for hold, with scan flops, clock gates, 5% OCV, 250 ps setup and 50 ps hold uncertainty, extracted parasitics and propagated clocks, as `signoff` reports them.
 
 | Target | Bound | Measured | Run, commit |
 | --- | --- | --- | --- |
-| clock, partition placed at the slow corner | WNS no worse than -0.42 ns (5% of 8.333 ns) | WNS -0.06 ns, TNS -0.27 ns | run 005, `60a7875` |
-| clock, top placed at the slow corner | WNS no worse than -0.42 ns | WNS 0.00 ns (met), TNS 0.00 ns | run 006, `77cedeb` |
-| throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | `signoff run --only lock,design,bench,mutants`, `c30e1b2` |
-| partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | the same run, `c30e1b2` |
-| estimator latency, first pilot bin to last response word | at most 530 on every channel | 523 on channels 0 to 3 | `scripts/est_latency.py` in `make ci`, `ba8e8e4` |
-| partition utilization, macros and cells over the core | 53% | 51.4% at 1,280 x 1,600 um | run 005, `60a7875` |
-| channels between partitions | at most 30 um | 29.60, 29.92 and 30.00 um | run 006 (`scripts/check_floorplan.py`), `77cedeb` |
-| partition size at synthesis, `CYCLES_PER_BIN` = 6 | 34,000 cells locked, 1.5 times that at synthesis; 17,000 estimated | 44,289 logic cells (90,324 with ABC's buffers) | run 004, `60a7875` |
-| top size at synthesis | 26,000 cells locked; 13,000 estimated | 12,989 cells besides the partitions and the SRAM | run 006, `77cedeb` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 18 of 20 | `signoff run --only lock,design,bench,mutants`, `c30e1b2` |
-| RTL coverage by the benches | 90% of lines and of branches | 100% of lines, 99.7% of branches (the `test_mode` arm of the reset synchronizer is not reached) | `signoff run --only coverage`, `c30e1b2` |
-| static IR drop | 2.0% in a partition, 1.0% at the top | not measured yet | |
-| per-layer RC against extraction | within 5% | not measured yet | |
-| global-route slack against sign-off, 500 worst endpoints | within 150 ps | not measured yet | |
-| sign-off | SIGNOFF PASS at both levels | not run in full; `--early` passes lock, sdc, constrained and exceptions at both levels (SIGNOFF PARTIAL) | `make ci`, `ba8e8e4` |
+| partition setup, functional and shift modes | slack at least 0 | met at every corner (flow's final report: worst slack +0.05 ns) | run 010, `c7486e5` |
+| partition hold | slack at least 0 | -0.006 ns at the fast corner, 5 of 5,794 endpoints (`spec_last` and four other spectrum inputs) | run 010, `c7486e5` |
+| partition DRC, LVS | 0 violations, LVS clean | DRC: see run 010; LVS clean (11 of 11) | run 010, `c7486e5` |
+| partition static IR drop | 2.0% | 0.09% on VSS, 0.07% on VDD, at the workload's power | run 010, `c7486e5` |
+| top timing, DRC, LVS, IR | as above, 1.0% IR | see run 011 | run 011, `0d63f20` and later |
+| throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | `signoff run --only design,bench`, `c357fa5` |
+| partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | the same run |
+| estimator latency, first pilot bin to last response word | at most 530 on every channel | 523 on channels 0 to 3 | `scripts/est_latency.py` in `make ci` |
+| partition utilization, macros and cells over the core | 53% | 54.19% on the routed partition: missed | run 010 (`check_targets.py utilization`), `c7486e5` |
+| channels between partitions | at most 30 um | 29.60, 29.92 and 30.00 um | `check_targets.py channels` |
+| per-layer RC against extraction | within 5% | resistance within 1.6%; capacitance Metal2 +32.7%, Metal3 +9.0%, Metal4 +22.2%, Metal5 -4.4%: missed | run 008 (development partition) |
+| global-route slack against sign-off slack, 500 worst setup endpoints | within 150 ps | 341 of 500 over, worst 714 ps: missed | run 008 (development partition) |
+| no endpoint that met its global-route margin misses sign-off | none | none of 5,827 | run 008 (development partition) |
+| partition size at synthesis, `CYCLES_PER_BIN` = 6 | 34,000 cells locked, 1.5 times that at synthesis | 44,587 logic cells (90,935 with ABC's buffers) | run 010, `c7486e5` |
+| mutants caught, partition | 85% of 30, 70% of 20 in control logic | 96.7% and 85% with the twelve bench runs (80% and 60% in run 010's full run, which played only the workload) | `signoff run --only bench,mutants`, `c357fa5` |
+| RTL coverage by the benches | 90% of lines and of branches | passes (run 010) | run 010 |
+| scan chains | every chain shifts a pattern | partition: 2 chains of 1,396 flops, exact | `scripts/scan_shift.sh`, run 010 |
+| sign-off | SIGNOFF PASS at both levels | not signed off; see `signoff/pending` | runs 010 and 011 |
 
 ## Tools
 
@@ -35,10 +40,12 @@ The project needs these tools as installed on the build machine:
 | Tool | Used for |
 | --- | --- |
 | `signoff` | the project's sign-off: `signoff run signoff/fde_chan.toml` and `signoff/fde_top.toml`; only SIGNOFF PASS is signed off |
-| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement and the flow's checks |
+| OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement, clock trees, routing, extraction and the flow's checks |
+| KLayout | GDS merge |
 | IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) | cells, SRAM macros, technology and extraction rules |
-| Verilator 5 | testbench, estimator-latency script |
-| Python 3.11 | bit-exact model, case generator, checks |
+| Verilator 5 | testbench, estimator-latency script, scan shift simulation |
+| Icarus Verilog | the four-state simulation after reset |
+| Python 3.11 | bit-exact model, case generator, target scripts |
 
 `.ci/run` installs the Debian packages that the scripts use and calls `make ci`.
 
@@ -46,15 +53,15 @@ The project needs these tools as installed on the build machine:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top, the estimator-latency script and its failing input, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
-| `make setup` | the kit set-up in `build/setup`: don't-use list, layer limits, per-layer RC and stage margins, generated from the installed kit |
-| `make chan-dplace`, `make chan-abstract` | the partition through detailed placement, and its placed LEF and Liberty views |
-| `make top-dplace` | the top through detailed placement, with the partition's placed views |
-| `make chan-trials` | synthesis of the partition at `CYCLES_PER_BIN` = 4, 5 and 6 |
+| `make` | both levels from synthesis to GDS, and the hand-off views in `build/handoff`: GDS, netlist, SPEF and SDC of each level, the partition's LEF and Liberty (slow, typical, fast) |
+| `make signoff` | the above, then `signoff run` on both levels and the project's own scripts (`scripts/signoff_all.sh`); every result is listed in `build/signoff/summary.txt` |
+| `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
+| `make chan-cts`, `chan-grt`, `chan-route`, `chan-final`, `chan-views` | the partition by stage, and its routed views |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | the top by stage, on the partition's tree views |
+| `make chan-picture`, `top-picture` | the routed pictures in `runs/` |
 | `bash scripts/run_bench.sh` | the testbench runs in Verilator |
-| `python3 scripts/est_latency.py` | the estimator latency on every channel |
 
-`build/` holds every result and is never committed. A stage is redone when the content of its inputs changes.
+`build/` holds every result and is never committed. A stage is redone when the content of its inputs changes. The partition runs on 8 threads and the top on 6, pinned so that a run repeats.
 
 ## Repository
 
@@ -62,7 +69,7 @@ The project needs these tools as installed on the build machine:
 | --- | --- |
 | `doc/` | specification, interface and the design review table |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | testbench, generated cases and their generator, the estimator-latency harness |
+| `tb/`, `tests/` | testbench, generated cases and their generator, and the harnesses of the own scripts |
 | `model/` | bit-exact Python model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | set-up generator, shared and per-level flow settings and Tcl hooks |
@@ -72,11 +79,10 @@ The project needs these tools as installed on the build machine:
 
 ## Open items
 
-* Clock trees, scan stitching, routing, GDS, the partition's routed views and the full `signoff` run at both levels have not been done. Hold, IR drop, DRC, LVS, antennas and power are therefore not measured.
-* The partition is 2.6 times the first estimate of 17,000 cells (run 004), which made it 1,280 x 1,600 um in place of 1,280 x 1,080 um and the die an L of 3,900 x 3,780 um (specification, Area; review findings R12 to R14).
-* The top's trial global route overflows over the partitions on Metal2 and Metal4 (13,040 gcells), because FastRoute takes a BLOCK macro's Metal5 obstruction as blocking TopMetal1 as well, so it sees no TopMetal1 over the partitions (run 006). Moving that obstruction to the top level restores the capacity in a scratch run, but the plan asks for a partition LEF that obstructs Metal1 to Metal5, so the fix is decided with routing.
-* Hold at the SRAM inputs misses by 0.26 to 0.39 ns with ideal clocks (R11). The clock branch that feeds each macro 0.7 ns ahead of its registers belongs to the clock-tree stage.
-* Three mutants survive. One removes the `last` bit of the abort item that closes a cut configuration packet, which the top's arbiter and decoder ignore, so only a bench at the partition's forward port could see it. The other two leave clock gates open (the reset term of the gate wrapper inverted, and the equalizer's busy enable stuck at 1), which costs power and changes no output; the tool's proof did not settle them.
-* Runs from random start states pass locally in Verilator (seeds 3, 7 and 11 on five runs), but gate-level simulation has not been run, since no final netlist exists yet.
-* The RTL is not frozen. Coverage runs in CI from this landing on.
-* `make ci` took 18 minutes on a clean clone (`ba8e8e4`).
+* See run 011 for the top level.
+* The partition misses hold by 6 ps at the fast corner on five spectrum inputs, and `signoff` finds SRAM pins over their Liberty limits: bank 1's `A_MEN` and `A_DIN` slew (0.75 ns against 0.60 ns) and three `A_DOUT` loads (up to 77 fF against 64 fF), and one clock pin at 165 ps of slew against 150 ps. These are for an ECO on the routed partition, which has not been written yet.
+* Partition utilization is 54.19% against 53%.
+* The set-up's per-layer capacitance is too high on Metal2 to Metal4 against extraction, so global-route slack is pessimistic (run 008). Correcting `flow/setup/wires.py` moves every stage's estimate and needs a run from floorplan.
+* The four-state simulation runs on the final netlists; Icarus 13 cannot elaborate one line of `rtl/fde_chan_eq.sv` (a variable index into a packed two-dimensional port followed by an indexed part-select), so the RTL run fails.
+* Three top-level mutants survive (the abort item's `last` bit, two clock-gate enables); see the previous records.
+* The partition is 2.6 times the first estimate of 17,000 cells (run 004), which made it 1,280 x 1,600 um and the die an L of 3,900 x 3,780 um.
