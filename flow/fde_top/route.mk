@@ -15,12 +15,12 @@ export ADDITIONAL_GDS += $(CHAN_GDS)
 # and P0 and where P3's wires cross P2 near its west edge, and with TopMetal1 on its
 # true pitch about 1,100 gcells still overflowed after 40 rounds of negotiation (run
 # 011). Until the pins and channels are reworked, the top is routed with what is left
-# and bounded in time: 30 rounds, residual overflow to the detailed router, 12
+# and bounded in time: 30 rounds, residual overflow to the detailed router, 8
 # detailed passes, and the antenna repairs left out (at global route, the repair's
 # incremental route over the residual overflow ran 15 minutes without output). The
 # DRC, antenna and routing checks of sign-off count what remains.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_ANTENNA_REPAIR = 1
 
