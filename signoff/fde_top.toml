@@ -35,6 +35,11 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# The kit's extra DRC rules would run for hours on a die of 9.3 mm2. A release run of
+# over 10,000 cells leaves them out too, and the main rules run in full.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
