@@ -108,5 +108,15 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - 2,972, then 245, 49 and 0
      - not run
      - 9.3 mm2 die, 16,400 cells
+   * - 010
+     - ``c7486e5`` (RTL ``cbdffbc``)
+     - fde_chan
+     - GDS and full sign-off
+     - met (setup passes at every corner)
+     - 0.00
+     - -0.006 at the fast corner, 5 endpoints
+     - 0
+     - 0 after 6 passes (router)
+     - 1,091,877 um2 with macros, 54.19%
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``. Pictures: ``fde_chan_placed.png`` (run 005) and ``fde_top_placed.png`` (run 006), written by ``make chan-picture`` and ``make top-picture``.
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) and ``fde_chan_routed.png`` (run 010), written by ``make chan-picture`` and ``make top-picture``.
