@@ -24,9 +24,9 @@ Each figure names its run (records in `runs/`) and the commit of the flow that m
 | estimator latency, first pilot bin to last response word | at most 530 on every channel | 523 on channels 0 to 3 | `scripts/est_latency.py` in `make ci` |
 | partition utilization, macros and cells over the core | 53% | 54.19% on the routed partition: missed | run 010 (`check_targets.py utilization`), `c7486e5` |
 | channels between partitions | at most 30 um | 29.60, 29.92 and 30.00 um | `check_targets.py channels` |
-| per-layer RC against extraction | within 5% | resistance within 1.6%; capacitance Metal2 +32.7%, Metal3 +9.0%, Metal4 +22.2%, Metal5 -4.4%: missed | run 008 (development partition) |
-| global-route slack against sign-off slack, 500 worst setup endpoints | within 150 ps | 341 of 500 over, worst 714 ps: missed | run 008 (development partition) |
-| no endpoint that met its global-route margin misses sign-off | none | none of 5,827 | run 008 (development partition) |
+| per-layer RC against extraction | within 5% | partition: resistance within 1.5%; capacitance Metal2 +29.9%, Metal3 +8.8%, Metal4 +22.6%, Metal5 0.0%: missed | run 010 (`check_targets.py rc`), `c7486e5` |
+| global-route slack against sign-off slack, 500 worst setup endpoints | within 150 ps | partition: 289 of 500 over, worst 598 ps, global route pessimistic by 219 ps on average: missed | run 010 (`check_targets.py grt`), `c7486e5` |
+| no endpoint that met its global-route margin misses sign-off | none | partition: none of 5,841; sign-off's worst setup slack +0.060 ns | run 010 (`check_targets.py margins`), `c7486e5` |
 | partition size at synthesis, `CYCLES_PER_BIN` = 6 | 34,000 cells locked, 1.5 times that at synthesis | 44,587 logic cells (90,935 with ABC's buffers) | run 010, `c7486e5` |
 | mutants caught, partition | 85% of 30, 70% of 20 in control logic | 96.7% and 85% with the twelve bench runs (80% and 60% in run 010's full run, which played only the workload) | `signoff run --only bench,mutants`, `c357fa5` |
 | RTL coverage by the benches | 90% of lines and of branches | passes (run 010) | run 010 |
