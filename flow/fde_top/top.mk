@@ -86,10 +86,11 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 
 # The partitions' GDS comes in at the merge
 $(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.done $(CHAN_STAMPS)/final.done FORCE
-	$(call checksum,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) flow/fde_top/route.mk $(CHAN_RESULTS)/6_final.gds)
+	$(call checksum,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) flow/fde_top/route.mk flow/fde_top/final_pre.tcl \
+	  $(CHAN_RESULTS)/6_final.gds)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/fde_top/final_pre.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 top-cts: $(TOP_STAMPS)/cts.done
