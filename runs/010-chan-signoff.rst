@@ -1,7 +1,7 @@
 Run 010: the frozen partition to GDS, and its first full sign-off
 =================================================================
 
-``make chan-views`` from a clean build folder on the frozen RTL (``cbdffbc``) with the flow of ``c7486e5``, 8 threads, then ``signoff run signoff/fde_chan.toml -j 6 --record``. This is the partition that the top's views and GDS come from.
+``make chan-views`` from a clean build folder on the frozen RTL (``cbdffbc``) with the flow of ``c7486e5``, 8 threads, then ``signoff run signoff/fde_chan.toml -j 6 --record``. This is the partition that the top's views and GDS come from. Sign-off ran twice on it. The first run was stopped after almost two hours in the kit's extra DRC rules, with every other check done. The second (sign-off settings of the next commits, among them ``extra_rules = false``, which a release run of over 10,000 cells also uses, and the partition bench's twelve runs) finished in 28 minutes and wrote ``runs/signoff.csv``.
 
 Stage by stage:
 
@@ -52,11 +52,43 @@ Sign-off
    PASS  lvs          11 of 11 items passed
    PASS  ir           2 of 2 items passed      (VDD 0.07%, VSS 0.09%)
 
-Setup passed at every corner in both modes, as did equivalence, the RTL match, structure, crossings, gate-level simulation, routing, antennas, the grid, power and IR drop. The failures:
+The second run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1310 s
+   PASS  lvs          11 of 11 items passed, 1476 s
+   PASS  gatesim      24 of 24 items passed, 1554 s
+   FAIL  mutants      2 of 3 items passed, 1693 s
+     fail pending/*: nothing fails under the pending row fde_chan:mutants: remove the row
+   figures: ... power_mw=39.402 period_ns=8.333 setup_slack_ns=0.059888 hold_slack_ns=-0.00626
+   SIGNOFF FAIL fde_chan (not signed off): 24 passed; failed: mutants; open: slack, clocks, electrical
+
+With the mutants row removed (29 of 30 and 17 of 20 caught), every failure is on the pending list. Setup passed at every corner in both modes (+0.060 ns slow, +0.616 ns typical, +0.925 ns fast), as did equivalence, the RTL match, structure, crossings, gate-level simulation from random starts, routing (0 router violations), antennas, the grid, DRC (0), LVS, coverage (100% of lines, 99.5% of branches) and IR drop (0.091%, 1.1 mV, against 2.0%). Power on the workload is 39.4 mW, of which 9.0 mW is the clock. Mean register latency is 2.10 ns at the slow corner, 1.36 ns typical and 0.94 ns fast. The failures:
 
 * Hold at the fast corner misses by up to 6 ps on five inputs of the spectrum link, whose hold budget at the pin is 0 ns. The flow's hold margin of 0.05 ns was met on its own parasitics.
 * Bank 1 sits MX at the south-west corner, with its pins facing north into the datapath. Its ``A_MEN`` and five ``A_DIN`` bits arrive with 0.74 to 0.75 ns of slew against the macro's 0.595 ns. Three ``A_DOUT`` pins of bank 0 and the store drive up to 77 fF against their 64 fF. The flow's repair did not see these: its estimates were below the limits.
 * One register behind the store's capture gate has 165 ps of clock slew at the typical corner against 150 ps.
-* The mutant draw at the partition ran the partition's bench, which played only the workload. With the top's twelve runs in ``designs/fde_chan.json`` (``c357fa5``), ``signoff run --only bench,mutants`` passes with 29 of 30 and 17 of 20 caught.
+* The first run's mutant draw ran the partition's bench, which played only the workload (24 of 30 and 12 of 20 caught). With the top's twelve runs in ``designs/fde_chan.json`` (``c357fa5``) the second run catches 29 of 30 and 17 of 20.
 
-The electrical, hold and clock-slew misses are a few pins each, and are left for an ECO on the routed partition (not written yet). The project's own scripts on this partition: the scan shift simulation passes (2 chains of 1,396 flops, exact) and utilization is 54.19% against 53%, a miss.
+The electrical, hold and clock-slew misses are a few pins each, and are left for an ECO on the routed partition (not written yet).
+
+The project's own scripts on this partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scan shift simulation
+     - pass: 2 chains of 1,396 flops, 1,524 bits returned exactly
+   * - utilization
+     - 54.19% against 53%: miss
+   * - per-layer RC against extraction
+     - resistance within 1.5%; capacitance Metal2 +29.9% (1,484 nets), Metal3 +8.8% (744), Metal4 +22.6% (931), Metal5 0.0% (127): miss
+   * - global-route slack against sign-off, 500 worst setup endpoints
+     - 289 over 150 ps, worst 598 ps, mean -219 ps (global route pessimistic): miss
+   * - stage margins
+     - pass: 5,841 endpoints met 0.15 ns at global route, none misses sign-off
+
+The set-up's per-layer capacitance (``flow/setup/wires.py``) is too high on Metal2 to Metal4, and the global route's pessimism has the same sign. Why ``wires.py`` reads the extraction rules high has not been found yet. Its correction is the next change to the set-up, and it moves every stage's estimate.

@@ -118,5 +118,15 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - 0
      - 0 after 6 passes (router)
      - 1,091,877 um2 with macros, 54.19%
+   * - 011
+     - ``4de470a`` (RTL ``cbdffbc``)
+     - fde_top
+     - GDS, partial sign-off
+     - -0.816 (sign-off, slow)
+     - 40 endpoints miss
+     - -0.253 at the fast corner, 120 endpoints
+     - 841
+     - 477 (router, after 8 passes)
+     - 8,495,229 um2 with the partitions, 58%
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) and ``fde_chan_routed.png`` (run 010), written by ``make chan-picture`` and ``make top-picture``.
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 010) and ``fde_top_routed.png`` (run 011), written by ``make chan-picture`` and ``make top-picture``.
