@@ -23,6 +23,7 @@ Each figure names its run (records in `runs/`) and the commit of the flow that m
 | top setup and hold | slack at least 0 | setup -0.816 ns (40 endpoints), hold -0.253 ns at the fast corner (120 endpoints) | run 011, `4de470a` |
 | top routing | no violation | 477 router violations (432 TopMetal1 shorts), 841 overflowing gcells at global route, 94 antenna violations | run 011 |
 | top DRC, LVS, IR drop (1.0%), power | | not run | |
+| four-state simulation after reset (Icarus) | no control output unknown | final netlists of both levels: 0 unknown on 20 control outputs over 1,883 `clk` edges; RTL: Icarus cannot elaborate one line of `fde_chan_eq.sv` | `scripts/check_xstate.sh` on run 011 |
 | flat timing across the hierarchy | slack at least 0 | did not run: the SPEF of the partition copies left 203 drivers partly annotated | `scripts/flat_timing.sh` on run 011 |
 | throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | `signoff run --only design,bench`, `c357fa5` |
 | partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | the same run |
