@@ -60,4 +60,4 @@ Diagnosis, for the next run:
 * Structure: the front-end report's frame number has 12 bits, of which the partitions use 4, so ``fe_rpt_data[11:4]`` are unread by design and need an ``[[allow]]`` entry with that reason.
 * Crossings: the reset crossing at the top reaches the partitions' ``rst_n`` pins, which sign-off does not trace into the partition's own reset synchronizer.
 
-Of the project's own scripts at the top, the scan shift simulation passes (11 chains, 12,338 flops with the partitions, exact) and the channels are 29.60, 29.92 and 30.00 um. The flat timing script fails its own annotation check: after the top's SPEF and the partition's, read once for each copy, 203 drivers are partly annotated. Not run: routing, drc, lvs, power, ir and the function checks at the top, and the IR split, which needs the top's ir.
+Of the project's own scripts at the top, the scan shift simulation passes (11 chains, 12,338 flops with the partitions, exact) the channels are 29.60, 29.92 and 30.00 um, and the four-state simulation on the final netlists of both levels finds no control output unknown over 1,883 ``clk`` edges. The flat timing script fails its own annotation check: after the top's SPEF and the partition's, read once for each copy, 203 drivers are partly annotated. Not run: routing, drc, lvs, power, ir and the function checks at the top, and the IR split, which needs the top's ir.
