@@ -39,7 +39,7 @@
       "+test=config,noise_race",
       "+test=backpressure",
       "+test=malformed,short_load",
-      "+test=lock,frame_sync",
+      "+test=lock,frame_sync,dropped",
       "+test=swap,pilot_invalid",
       "+test=pilots4",
       "+test=det,flat",

@@ -59,6 +59,9 @@ OTHER_TABLE = [quantize(1 / p, 1 << 14) for p in OTHER_PILOT]
 # other links finish a data block at six cycles per bin
 RELOAD_GAP = BINS * 6 - 300
 
+# Gap after a padded pilot, so that the estimator writes its last word before the next pilot
+PILOT_CLEAR = 600
+
 
 class Aircraft:
     """Two antennas over a frequency-selective channel, with the pilot and the coded pair."""
@@ -363,7 +366,7 @@ def backpressure():
 
 
 def malformed():
-    case = Case("malformed", "short and long pilots and blocks, reserved items, a cut table load")
+    case = Case("malformed", "short and long pilots and blocks, pilots right behind a bad one, reserved items, a cut table load")
     case.table_load(0, TABLE)
     case.number_frames()
     case.barrier()
@@ -399,6 +402,36 @@ def malformed():
     case.pilot(1, air)
     case.pair(1, air, b_length=400)
     case.pair(1, air)
+
+    # Channel 0: pilots ended early by last, each followed by a good pilot of another response
+    # with no item between them, so the B block must use the good one unflagged. The gap keeps
+    # the good pilot from waiting behind the padded one, which the bench's pilot timing check
+    # would count against the link.
+    air0 = Aircraft(402, 2 ** -8)
+    case.pilot(0, air0)
+    case.pair(0, air0)
+    for length in (300, 1):
+        air0.redraw()
+        case.pilot(0, air0, length=length)
+        case.gap(0, PILOT_CLEAR)
+        air0.redraw()
+        case.pilot(0, air0)
+        case.pair(0, air0)
+
+    # Channel 3: a long pilot followed at once by a good one, and a short pilot without last
+    # that a reserved item ends
+    air3 = Aircraft(403, 2 ** -8)
+    case.pilot(3, air3, length=600)
+    air3.redraw()
+    case.pilot(3, air3)
+    case.pair(3, air3)
+    air3.redraw()
+    case.pilot(3, air3, length=200, last_at=None)
+    case.item(3, model.KIND_RESERVED, 0, 0x33333333)
+    case.gap(3, PILOT_CLEAR)
+    air3.redraw()
+    case.pilot(3, air3)
+    case.pair(3, air3)
 
     # Channel 2: a good frame, then a cut table load
     air2 = Aircraft(401, 2 ** -8)
@@ -478,6 +511,38 @@ def lock():
         case.pilot(3, air)
     air.redraw()
     case.frame(3, air, pairs=1)
+    return case
+
+
+def dropped():
+    case = Case("dropped", "lock-lost flags of all 16 frame numbers, each seen set and clear on every channel")
+    case.table_load(0, TABLE)
+    case.barrier()
+
+    # Channel c first reports lock lost for the frames with bit c set, and during the first pass
+    # for each other frame right after sending it. Frame starts then clear the first set, and the
+    # second pass counts on from the last of them, through the wrap. A frame is a full A block
+    # and a B block of 32 bins, whose last bin is flagged for ending early.
+    for c in range(4):
+        air = Aircraft(1700 + c, 2 ** -8)
+        first = [f for f in range(16) if f >> c & 1]
+        restart = first[3]
+        case.frame_start(c, 0)
+        for f in first:
+            case.lock_lost(c, f)
+        for f in range(16):
+            case.pilot(c, air)
+            case.pair(c, air, b_length=32)
+            if f not in first:
+                case.lock_lost(c, f)
+
+        for f in first:
+            if f != restart:
+                case.frame_start(c, f)
+        case.frame_start(c, restart)
+        for _ in range(16):
+            case.pilot(c, air)
+            case.pair(c, air, b_length=32)
     return case
 
 
@@ -964,7 +1029,7 @@ def noise_race():
     return case
 
 
-BUILDERS = (workload, config, backpressure, malformed, lock, swap, pilots4, det,
+BUILDERS = (workload, config, backpressure, malformed, lock, dropped, swap, pilots4, det,
             rst_core, rst_core_after, rst_fe, table_race,
             flat, short_load, pilot_invalid, frame_sync, noise_race)
 
