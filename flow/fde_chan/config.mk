@@ -34,6 +34,13 @@ export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/detail_place.tcl
 export SCAN_CHAINS = clk:0 clk:1
 export SCAN_SYNC_STAGES = *.stage1*
 
+# Electrical repair margins, in percent of Liberty's limits
+# On the routed partition of run 010, bank 1's A_MEN and A_DIN pins reached 0.751 ns
+# of slew against the macro's 0.595 ns, and bank 0's A_DOUT drove 77 fF against
+# 64 fF, where every stage's estimate had stayed under the limits.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 25
+
 # Repair margins of the stages that repair setup
 ifneq ($(filter do-4_1_cts,$(MAKECMDGOALS)),)
   export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_CTS)

@@ -14,7 +14,9 @@ export PRE_CTS_TCL = $(ROOT)/flow/common/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ROOT)/flow/common/cts_post.tcl
 export LEVEL_SDC
-export HOLD_SLACK_MARGIN = 0.05
+# 0.05 ns met on the flow's parasitics left the spectrum inputs 6 ps short at the
+# fast corner in sign-off (run 010).
+export HOLD_SLACK_MARGIN = 0.08
 export HOLD_CELLS = $(SETUP_HOLD_CELLS)
 
 # The equalized and forward ports' ready inputs open their output registers' clock

@@ -23,6 +23,18 @@ MARGINS_NS = {
     "grt": 0.15,
 }
 
+# Capacitance fitted to extraction. The tables' context puts full planes on both
+# neighbouring layers, which the routed partition of run 010 does not have there:
+# against its extraction the estimate was high by 29.9% on Metal2, 8.8% on Metal3
+# and 22.6% on Metal4 (check_targets.py rc), and within 1.5% on resistance and on
+# Metal5. Each factor divides out that error; the next run's rc check records the
+# error that remains.
+CAPACITANCE_FIT = {
+    "Metal2": 1 / 1.299,
+    "Metal3": 1 / 1.088,
+    "Metal4": 1 / 1.226,
+}
+
 
 def digest(path):
     return hashlib.sha256(path.read_bytes()).hexdigest()[:16]
@@ -108,7 +120,9 @@ def layer_rc(layers, tables, tracks):
         else:
             raise SystemExit(f"no capacitance table for {layer['name']}")
         resistance = tables[(index, "RESOVER", "0")][0][3]
-        values[layer["name"]] = (resistance, 2 * at_distance(rows, spacing), f"{kind} {context}", spacing)
+        fit = CAPACITANCE_FIT.get(layer["name"], 1.0)
+        context = f"{kind} {context}" + (f", fitted x{fit:.3f}" if fit != 1.0 else "")
+        values[layer["name"]] = (resistance, fit * 2 * at_distance(rows, spacing), context, spacing)
     return values
 
 
