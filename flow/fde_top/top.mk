@@ -15,8 +15,18 @@ TOP_CHAN_FILES = $(TOP_CHAN_LEF) $(foreach corner,slow typ fast,$(TOP_CHAN_VIEWS
 # Sources as the design file lists them, less the partition, which comes as a macro
 TOP_VERILOG_FILES ?= $(filter-out rtl/fde_chan%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
 
-TOP_ORFS = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk,$(TOP_CORES)) ROOT=$(ROOT) FLOW_VARIANT=$(TOP_VARIANT) \
-  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_CHAN_VIEWS=$(abspath $(TOP_CHAN_VIEWS))
+# Timing views of the routed partition for the clock tree and later stages
+# The tree's views gave a lower clock latency than the routed partition's, and the top
+# balanced to them missed hold at the fast corner by 0.25 ns on the partitions' inputs
+# (run 011). The placement keeps the tree's views, so that the top can start early.
+TOP_CHAN_TIMING ?= build/fde_chan/views
+TOP_CHAN_TIMING_FILES = $(foreach corner,slow typ fast,$(TOP_CHAN_TIMING)/fde_chan_$(corner).lib) \
+  $(TOP_CHAN_TIMING)/fde_chan_clock_slow.txt $(TOP_CHAN_TIMING)/fde_chan.route.lef
+
+top_orfs = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk,$(TOP_CORES)) ROOT=$(ROOT) FLOW_VARIANT=$(TOP_VARIANT) \
+  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_CHAN_VIEWS=$(abspath $(1))
+TOP_ORFS = $(call top_orfs,$(TOP_CHAN_VIEWS))
+TOP_ORFS_ROUTED = $(call top_orfs,$(TOP_CHAN_TIMING))
 TOP_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_top/config.mk $(SETUP_OUTPUTS)
 TOP_SLOW_LIBS = $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
 
@@ -62,26 +72,26 @@ $(TOP_STAMPS)/dplace.done: $(TOP_STAMPS)/dplace.sha
 	  openroad -no_init -threads $(TOP_CORES) -exit flow/fde_top/report_place.tcl 2>&1 | tee $(TOP_LOGS)/report_place.log
 	touch $@
 
-$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/dplace.done FORCE
-	$(call checksum,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(TOP_CHAN_FILES) flow/fde_top/cts.mk \
+$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/dplace.done $(CHAN_STAMPS)/views.done FORCE
+	$(call checksum,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) flow/fde_top/cts.mk \
 	  flow/common/cts_pre.tcl flow/common/cts_post.tcl)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha
-	$(TOP_ORFS) do-4_1_cts do-4_cts
+	$(TOP_ORFS_ROUTED) do-4_1_cts do-4_cts
 	touch $@
 
 $(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.done FORCE
-	$(call checksum,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_CHAN_FILES) flow/fde_top/route.mk flow/fde_top/grt_pre.tcl flow/fde_top/fastroute.tcl)
+	$(call checksum,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) flow/fde_top/route.mk flow/fde_top/grt_pre.tcl flow/fde_top/fastroute.tcl)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS_ROUTED) do-5_1_grt
 	touch $@
 
 $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/grt.done FORCE
 	$(call checksum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) flow/fde_top/route.mk)
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The partitions' GDS comes in at the merge
@@ -90,7 +100,7 @@ $(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.done $(CHAN_STAMPS)/final.done FORC
 	  $(CHAN_RESULTS)/6_final.gds)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/fde_top/final_pre.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS_ROUTED) PRE_FINAL_REPORT_TCL=$(ROOT)/flow/fde_top/final_pre.tcl do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 top-cts: $(TOP_STAMPS)/cts.done
