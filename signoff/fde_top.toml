@@ -52,6 +52,13 @@ lef = "$chan_views/fde_chan.lef"
 gds = "build/fde_chan/results/ihp-sg13g2/fde_chan/base/6_final.gds"
 lib = { slow = "$chan_views/fde_chan_slow.lib", typical = "$chan_views/fde_chan_typ.lib", fast = "$chan_views/fde_chan_fast.lib" }
 
+# The front end's frame number has 12 bits, of which the partitions take the lower 4
+[[allow]]
+what = "unread_input"
+names = ["fe_rpt_data[4]", "fe_rpt_data[5]", "fe_rpt_data[6]", "fe_rpt_data[7]",
+         "fe_rpt_data[8]", "fe_rpt_data[9]", "fe_rpt_data[10]", "fe_rpt_data[11]"]
+reason = "bits 11 to 4 of the frame number in a front-end report, which the partitions do not use (Interface, front-end reports)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -70,6 +77,15 @@ from = ["u_fe_rpt.entry_q"]
 reason = "FIFO words are written on fe_clk and read on clk only once the synchronized write pointer has passed them, and stay still until then"
 
 # Resets
+# Inside each partition, rst_n reaches only its own fde_rst_sync, which the partition's
+# own sign-off judges.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_chan0", "u_chan1", "u_chan2", "u_chan3"]
+modes = ["func"]
+reason = "raw reset into the hardened partitions, each of which releases it through its own fde_rst_sync"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "fe_rst_n"]
