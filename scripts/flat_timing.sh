@@ -28,21 +28,18 @@ kind="FLAT TIMING"
 # Sources
 top_results=build/fde_top/results/ihp-sg13g2/fde_top/base
 chan_results=build/fde_chan/results/ihp-sg13g2/fde_chan/base
-if [ $estimate = 1 ]; then
-  top_netlist=$out/netlists/fde_top.v
-  chan_netlist=$out/netlists/fde_chan.v
-else
+# Both netlists are written again from the databases, with the antenna diodes
+top_netlist=$out/netlists/fde_top.v
+chan_netlist=$out/netlists/fde_chan.v
+if [ $estimate = 0 ]; then
   top_db=$top_results/6_final.odb
   chan_db=$chan_results/6_final.odb
-  top_netlist=$top_results/6_final.v
-  chan_netlist=$chan_results/6_final.v
 fi
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 rules=$platform/IHP_rcx_patterns.rules
 required="$top_db $chan_db $rules constraints/fde_top.func.sdc constraints/fde_top.shift.sdc"
 [ $estimate = 1 ] && required="$required build/setup/layer_rc_top.tcl build/setup/layer_rc_chan.tcl"
-[ $estimate = 0 ] && required="$required $top_netlist $chan_netlist"
 missing=0
 for file in $required; do
   if [ ! -f "$file" ]; then
@@ -84,7 +81,7 @@ for level in fde_top fde_chan; do
       stale=1
     fi
   done
-  [ $estimate = 1 ] && [ ! -f "$netlist" ] && stale=1
+  [ ! -f "$netlist" ] && stale=1
   [ $stale = 0 ] && continue
   rm -f "$out/parasitics/$level".*.spef
   start=$SECONDS

@@ -8,24 +8,26 @@ if {$step eq "parasitics"} {
   set folder $::env(FLAT_PARASITICS)
   read_db $::env(FLAT_DB)
 
-  if {$::env(FLAT_ESTIMATE)} {
-    # Netlist without fill, decap and other cells that have no signal pin
-    set physical {}
-    foreach library [[ord::get_db] getLibs] {
-      foreach master [$library getMasters] {
-        set signals 0
-        foreach terminal [$master getMTerms] {
-          if {[$terminal getSigType] ni {POWER GROUND}} {
-            incr signals
-          }
-        }
-        if {$signals == 0} {
-          lappend physical [$master getName]
+  # Netlist without fill, tap and other cells that have no signal pin
+  # The antenna diodes stay: the extracted wires run through their pins, and without
+  # them the parasitics of a net fall apart at the diode and leave its loads unannotated.
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals 0
+      foreach terminal [$master getMTerms] {
+        if {[$terminal getSigType] ni {POWER GROUND}} {
+          incr signals
         }
       }
+      if {$signals == 0} {
+        lappend physical [$master getName]
+      }
     }
-    write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
+  }
+  write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
 
+  if {$::env(FLAT_ESTIMATE)} {
     # Placement estimate
     # The layer RC carries no corner, so both corners get the same estimate.
     read_liberty $::env(FLAT_UNITS_LIBERTY)
