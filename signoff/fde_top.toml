@@ -7,11 +7,12 @@ design = "design.json"
 
 [vars]
 chan_views = "build/fde_chan/views"
+top_variant = "base"
 
 [files]
-synth = "build/fde_top/results/ihp-sg13g2/fde_top/base/1_2_yosys.v"
-odb = "build/fde_top/results/ihp-sg13g2/fde_top/base/6_final.odb"
-gds = "build/fde_top/results/ihp-sg13g2/fde_top/base/6_final.gds"
+synth = "build/fde_top/results/ihp-sg13g2/fde_top/$top_variant/1_2_yosys.v"
+odb = "build/fde_top/results/ihp-sg13g2/fde_top/$top_variant/6_final.odb"
+gds = "build/fde_top/results/ihp-sg13g2/fde_top/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -24,7 +24,10 @@ export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_ANTENNA_REPAIR = 1
 
-# Repair happens at the clock-tree stage only. The global route's incremental passes,
-# which follow its repairs, take no residual overflow, and on the trial they stopped on
-# the antenna diodes' extra loads near the link 2 corner (run 009).
+# The stock repair at global route is followed by incremental routes, which did not
+# finish on the residual overflow (runs 009 and 011). flow/fde_top/grt_post.tcl repairs
+# instead and routes every net again.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 25

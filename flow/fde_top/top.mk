@@ -81,7 +81,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha
 	touch $@
 
 $(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.done FORCE
-	$(call checksum,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) flow/fde_top/route.mk flow/fde_top/grt_pre.tcl flow/fde_top/fastroute.tcl)
+	$(call checksum,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) flow/fde_top/route.mk flow/fde_top/grt_pre.tcl flow/fde_top/grt_post.tcl flow/fde_top/fastroute.tcl)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha
 	$(TOP_ORFS_ROUTED) do-5_1_grt

@@ -1,0 +1,18 @@
+# Repair on the global route's parasitics, then a full global route
+# The stage's incremental routes after repair did not finish on the floorplan's
+# residual overflow (run 011), so the repair runs here, with them off, and every net
+# is routed again. Without it, buffers of one cell drove up to 1 pF of link wire.
+estimate_parasitics -global_routing
+repair_design_helper
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+global_connect
+check_placement -verbose
+
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_guides $::env(RESULTS_DIR)/route.guide
