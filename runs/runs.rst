@@ -128,5 +128,45 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - 841
      - 477 (router, after 8 passes)
      - 8,495,229 um2 with the partitions, 58%
+   * - 012
+     - ``080a321`` (RTL ``cbdffbc``)
+     - fde_chan
+     - GDS and full sign-off; ECO tried and dropped
+     - -0.074 (sign-off, slow)
+     - -0.074, 1 endpoint
+     - +0.062 at the fast corner
+     - 0
+     - 0 after 7 passes (router)
+     - 53.97% of the core
+   * - 013
+     - ``080a321``
+     - fde_top
+     - placement probes of the floorplan
+     -
+     -
+     -
+     - 813 after 30 rounds, 1,264 after 61; variants 1,081 to 1,361 after 10
+     - not run
+     -
+   * - 014
+     - ``5fc36e7`` (RTL ``cbdffbc``)
+     - fde_top
+     - GDS and full sign-off
+     - -1.075 (sign-off, slow)
+     - -14.39, 39 endpoints
+     - -0.210 at the fast corner, 34 endpoints
+     - 879
+     - 532 (router, after 8 passes)
+     - 58% with the partitions
+   * - 015
+     - ``fb46b08`` (RTL ``cbdffbc``)
+     - fde_top
+     - GDS, sign-off of slack, electrical, clocks and antennas
+     - -0.357 (sign-off, slow)
+     - -1.147, 17 endpoints
+     - -0.184 at the fast corner, 90 endpoints
+     - 896
+     - 524 (router, after 8 passes)
+     - 58% with the partitions
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 010) and ``fde_top_routed.png`` (run 011), written by ``make chan-picture`` and ``make top-picture``.
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 012) and ``fde_top_routed.png`` (run 015), written by ``make chan-picture`` and ``make top-picture``.

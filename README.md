@@ -4,7 +4,7 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 ![Routed top level](runs/fde_top_routed.png)
 
-The block is **not signed off**. Both levels reach GDS with `make`. `signoff` has run in full on the partition (run 010), where every remaining failure is a few pins of electrical limits, hold and clock slew, all on the pending list. The top reaches GDS with 477 routing violations left by a floorplan that lacks tracks at link 2 and over P2, and `signoff` has run on it only in part (run 011). Every item that fails stands in `signoff/pending` with its figure, and Open items below lists what is open.
+The block is **not signed off**. Both levels reach GDS with `make`, and `signoff` has run in full on both. The partition (run 012) misses setup by 0.074 ns on one input path and clock slew on two pins. The top (run 014) reaches GDS with 532 routing violations, left by a floorplan in which wires that cross a partition have no horizontal layer to change column on (run 013), and it fails setup, hold, the electrical limits, antennas, routing and LVS. Every item that fails stands in `signoff/pending` with its figure, and Open items below lists what is open.
 
 **RTL freeze:** the RTL is frozen at commit `cbdffbc`. After it, an RTL change needs a reason from a report, a review or a failing test. Coverage (`signoff run --only coverage`) runs in CI with the function checks.
 
@@ -14,30 +14,33 @@ Each figure names its run (records in `runs/`) and the commit of the flow that m
 
 | Target | Bound | Measured | Run, commit |
 | --- | --- | --- | --- |
-| partition setup, functional and shift modes | slack at least 0 | +0.060 ns slow, +0.616 ns typical, +0.925 ns fast | run 010, `c7486e5` |
-| partition hold | slack at least 0 | -0.006 ns at the fast corner, 5 of 5,794 endpoints (spectrum inputs); +0.111 ns slow | run 010, `c7486e5` |
-| partition DRC, LVS, routing, antennas | none | DRC 0 (the kit's main rules; its extra rules did not end in two hours), LVS clean, 0 router violations, no antenna violation | run 010, `c7486e5` |
-| partition electrical limits | Liberty's and the SDC's | 6 SRAM input pins over their slew limit (0.751 ns against 0.595 ns), 3 SRAM outputs over 64 fF (up to 77.4 fF), 1 clock pin at 165 ps against 150 ps | run 010, `c7486e5` |
-| partition static IR drop | 2.0% | 0.091% (1.1 mV) at the workload's power | run 010, `c7486e5` |
-| partition power on the workload | recorded | 39.4 mW at 120 MHz, 9.0 mW of it the clock | run 010, `c7486e5` |
-| top setup and hold | slack at least 0 | setup -0.816 ns (40 endpoints), hold -0.253 ns at the fast corner (120 endpoints) | run 011, `4de470a` |
-| top routing | no violation | 477 router violations (432 TopMetal1 shorts), 841 overflowing gcells at global route, 94 antenna violations | run 011 |
-| top DRC, LVS, IR drop (1.0%), power | | not run | |
-| four-state simulation after reset (Icarus) | no control output unknown | final netlists of both levels: 0 unknown on 20 control outputs over 1,883 `clk` edges; RTL: Icarus cannot elaborate one line of `fde_chan_eq.sv` | `scripts/check_xstate.sh` on run 011 |
-| flat timing across the hierarchy | slack at least 0 | did not run: the SPEF of the partition copies left 203 drivers partly annotated | `scripts/flat_timing.sh` on run 011 |
-| throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | `signoff run --only design,bench`, `c357fa5` |
-| partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | the same run |
+| partition setup, functional and shift modes | slack at least 0 | -0.074 ns slow (1 of 5,795 endpoints, `spec_kind[1]` to `u_link.spec_ready`, TNS -0.074 ns), +0.539 ns typical, +0.885 ns fast | run 012, `080a321` |
+| partition hold, both modes | slack at least 0 | +0.287 ns slow, +0.161 ns typical, +0.062 ns fast | run 012, `080a321` |
+| partition DRC, LVS, routing, antennas | none | DRC 0 (the kit's main rules), LVS clean, 0 router violations, no antenna violation | run 012, `080a321` |
+| partition electrical limits | Liberty's and the SDC's | slew, capacitance and fanout pass; clock slew 168.75 ps on 2 of 2,792 pins against 150 ps | run 012, `080a321` |
+| partition static IR drop | 2.0% | 0.096% (1.15 mV) at the workload's power | run 012, `080a321` |
+| partition power on the workload | recorded | 39.0 mW at 120 MHz | run 012, `080a321` |
+| top setup | slack at least 0 | functional: -0.357 ns slow (17 of 2,956 endpoints, TNS -1.147 ns), +2.339 ns typical, +3.544 ns fast; shift: +2.653, +4.759 and +5.946 ns. Run 014, without the repair at global route: -1.075 ns slow on 39 endpoints | run 015, `fb46b08` |
+| top hold, both modes | slack at least 0 | +0.223 ns slow, +0.008 ns typical, -0.184 ns fast (90 endpoints, P3's configuration inputs). Run 014: -0.210 ns fast on 34 endpoints, -0.016 ns typical on 5 | run 015, `fb46b08` |
+| top routing, LVS, antennas | none | run 014: 532 router violations, 312 shorts between nets in sign-off's routing check, 3 shorts in LVS (one joins VDD and VSS), 66 nets over the antenna ratio, 879 overflowing gcells at global route; run 015: 524 router violations, 64 nets over the antenna ratio, 896 overflowing gcells | runs 014 and 015 |
+| top DRC | none | did not finish, so it counts as failed: after 60 minutes on 6 threads the kit's main deck had run 6 of its 542 back-end rules on the flat layout with the four partitions | run 014, `5fc36e7` |
+| top electrical limits | Liberty's and the SDC's | 24 pins over slew, 46 over capacitance (a link port buffer drives 713 fF against 300 fF), the `fe_clk` tree's root at a fanout of 16 against 8, at the slow corner. Run 014: 201 and 173 pins | run 015, `fb46b08` |
+| top static IR drop | 1.0% | 0.10% (1.15 mV) on VDD, 0.08% on VSS, with 11.7 mW of the top's own cells; the partitions' Liberty views carry no power | run 014, `5fc36e7` |
+| four-state simulation after reset (Icarus) | no control output unknown | final netlists of both levels: 0 unknown on 20 control outputs over 1,883 `clk` edges; RTL: Icarus cannot elaborate one line of `fde_chan_eq.sv` | `scripts/check_xstate.sh` on runs 012 and 014 |
+| flat timing across the hierarchy, both modes, slow and fast | slack at least 0 | functional setup -1.975 ns at the slow corner (41 endpoints, `spec0_data[8]` into P0), hold -0.093 ns at the fast corner (19 endpoints, P3's spectrum inputs); shift setup +1.050 ns, hold -0.097 ns | `scripts/flat_timing.sh` on runs 012 and 014 |
+| throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | run 012 |
+| partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | run 012 |
 | estimator latency, first pilot bin to last response word | at most 530 on every channel | 523 on channels 0 to 3 | `scripts/est_latency.py` in `make ci` |
-| partition utilization, macros and cells over the core | 53% | 54.19% on the routed partition: missed | run 010 (`check_targets.py utilization`), `c7486e5` |
-| channels between partitions | at most 30 um | 29.60, 29.92 and 30.00 um | run 011 (`check_targets.py channels`) |
-| per-layer RC against extraction | within 5% | partition: resistance within 1.5%; capacitance Metal2 +29.9%, Metal3 +8.8%, Metal4 +22.6%, Metal5 0.0%: missed | run 010 (`check_targets.py rc`), `c7486e5` |
-| global-route slack against sign-off slack, 500 worst setup endpoints | within 150 ps | partition: 289 of 500 over, worst 598 ps, global route pessimistic by 219 ps on average: missed | run 010 (`check_targets.py grt`), `c7486e5` |
-| no endpoint that met its global-route margin misses sign-off | none | partition: none of 5,841; sign-off's worst setup slack +0.060 ns | run 010 (`check_targets.py margins`), `c7486e5` |
-| partition size at synthesis, `CYCLES_PER_BIN` = 6 | 34,000 cells locked, 1.5 times that at synthesis | 44,587 logic cells (90,935 with ABC's buffers) | run 010, `c7486e5` |
-| mutants caught | 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 17 of 20 (run 010); top 29 of 30 and 18 of 20 (CI on a clean clone, `c357fa5`) | |
-| RTL coverage by the benches | 90% of lines and of branches | partition: 100% of lines, 99.5% of branches | run 010 |
-| scan chains | every chain shifts a pattern | partition: 2 chains of 1,396 flops; top: 11 chains, 12,338 flops with the partitions; all exact | `scripts/scan_shift.sh`, runs 010 and 011 |
-| sign-off | SIGNOFF PASS at both levels | partition: every failure on the pending list; top: partial run, 7 checks failing; see `signoff/pending` | runs 010 and 011 |
+| partition utilization, macros and cells over the core | 53% | 53.97% on the routed partition: missed | run 012 (`check_targets.py utilization`) |
+| channels between partitions | at most 30 um | 29.60, 29.92 and 30.00 um | run 014 (`check_targets.py channels`) |
+| per-layer RC against extraction | within 5% | partition: Metal2 +2.4%, Metal3 -0.8%, Metal4 -0.8%, Metal5 +6.1% (missed), resistance within 1.5%; top: capacitance -34%, -23%, -31% and -7% on Metal2 to Metal5 (missed), its channels being fuller than the partition | run 012 and run 014 (`check_targets.py rc`) |
+| global-route slack against sign-off slack, 500 worst setup endpoints | within 150 ps | partition: 59 of 500 over, worst 290 ps, mean -30 ps: missed (run 010: 289 over, mean -219 ps) | run 012 (`check_targets.py grt`) |
+| no endpoint that met its global-route margin misses sign-off | none | partition: none | run 012 (`check_targets.py margins`) |
+| partition size at synthesis, `CYCLES_PER_BIN` = 6 | 34,000 cells locked, 1.5 times that at synthesis | 44,587 logic cells (90,932 with ABC's buffers) | run 012 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | run 012 and `3a83d62` |
+| RTL coverage by the benches | 90% of lines and of branches | 100% of lines, 99.7% of branches | `3a83d62` |
+| scan chains | every chain shifts a pattern | partition: 2 chains of 1,396 flops; top: 11 chains, 12,338 flops with the partitions; all exact | `scripts/scan_shift.sh`, runs 012 and 014 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in run 012, on its setup miss and on two pending rows that no longer failed; the pending list now holds the miss and has lost those rows. Top: run 014 ran every check, but its DRC did not finish, so the run has no verdict; every check that failed is on the pending list | runs 012 and 014 |
 
 ## Tools
 
@@ -85,14 +88,19 @@ The project needs these tools as installed on the build machine:
 
 ## Open items
 
-* The top's floorplan lacks routing tracks in two places: where link 2 runs down the 30 um channel between P2 and P0, and where P3's wires cross P2 near its west edge, since P3's pins cluster at its west end. With TopMetal1 on its true 3.28 um pitch the top's global route keeps 841 overflowing gcells, and the detailed route, bounded to 8 passes, leaves 477 violations (run 011). The pins of the partition and of link 2, and the partition's pin order, need rework before the top can route clean.
-* Until then the top's global route runs without its repair and antenna repair, whose incremental passes stop on the overflow. Long response and forward wires are therefore unbuffered (up to 1 pF), setup misses by 0.82 ns, and 94 nets break the antenna rule (run 011).
-* The top's DRC, LVS, power and IR drop, its function checks, the flat timing across the hierarchy and the IR split have not run on the final layout. The flat-timing script fails on the annotation of the partition copies' SPEF.
+* The top's floorplan gives a wire that crosses a partition no horizontal layer to change column on. Over a partition the top has only TopMetal1, two tracks to a 7.2 um gcell, and Metal5 belongs to the partition. FastRoute then jogs link 0, link 2 and the wires to P3 on Metal5 inside P0 and P2, and does not converge (813 overflowing gcells after 30 rounds, 1,264 after 61). Four pin and strip variants changed the overflow by -17% to +5% (run 013). The detailed route, bounded to 8 passes, leaves 524 violations, nearly all TopMetal1 shorts, and LVS finds 3 shorts, one of which joins VDD and VSS (runs 014 and 015). The remedy that run 013 points to is in the partition: signals on Metal2 to Metal4, with its Metal5 kept for the SRAM straps, so that the top can jog on Metal5 over the logic. It needs a new partition run.
+* The top misses setup by 0.357 ns on 17 endpoints, hold at the fast corner by 0.184 ns on 90 endpoints, and its slew and capacitance limits on 24 and 46 pins (run 015). The worst of these sit on wires that the detailed router lengthened around the overflow. The antenna repairs stay off while overflow remains (64 nets over the ratio).
+* The top's last full sign-off is run 014's, on the flow before the repair at global route. Run 015, the flow of this state, has had the timing, electrical, clock and antenna checks only. The top's DRC did not finish: on the flat layout with its four partitions the kit's main deck had run 6 of its 542 back-end rules after an hour (the partition's whole deck takes 20 minutes). It needs a run of several hours of its own.
+* The partition misses setup by 0.074 ns on one path, from `spec_kind[1]` to `u_link.spec_ready`, whose register sits on a leaf 0.25 ns ahead of the mean (run 012). A scripted ECO on the routed partition was tried. A buffer on that register's clock pin fixed the path, but the detailed router stopped on the changed nets (DRT-1010, a diagonal step from a macro or port pin to a new cell) in every form of partial reroute that was tried, and a full reroute lost 0.4 ns in the equalizer. The ECO stage is not in the flow.
+* Two of the partition's clock pins have 168.75 ps of clock slew at the typical corner against 150 ps (run 012).
+* The set-up's capacitance is fitted to the partition's extraction, where it now lies within 2.4% on Metal2 to Metal4, but Metal5 is 6.1% high, and the top's fuller channels extract 23% to 34% more than the set-up gives on Metal2 to Metal4. Each level needs a fit of its own (runs 012 and 014).
+* Flat timing across the hierarchy now runs in both modes and at both corners, and fails: -1.975 ns of setup on link 0's inputs and -0.093 ns of hold on P3's spectrum inputs (runs 012 and 014, before the top's repair at global route).
+* Partition utilization is 53.97% against 53%.
+* Global-route slack still differs from sign-off by more than 150 ps on 59 of the partition's 500 worst endpoints (run 012; 289 in run 010).
 * The top is laid out with the partition's run-time LEF (obstructions on Metal1 to Metal4) plus a top-level Metal5 obstruction over each copy, because FastRoute takes a block's Metal5 obstruction as blocking TopMetal1. Sign-off's macros check holds the top to the hand-off LEF and reports the difference.
-* The partition misses hold by 6 ps at the fast corner on five spectrum inputs, and a few SRAM pins exceed their Liberty slew and capacitance limits (run 010). These are for an ECO on the routed partition, which is not written yet.
-* Partition utilization is 54.19% against 53%.
-* The set-up's per-layer capacitance is 9% to 30% too high on Metal2 to Metal4 against extraction, so global-route slack is pessimistic by 219 ps on average (run 010). Correcting `flow/setup/wires.py` moves every stage's estimate and needs a run from floorplan.
-* The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours.
+* The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours (run 010).
 * The four-state simulation runs on the final netlists; Icarus 13 cannot elaborate one line of `rtl/fde_chan_eq.sv` (a variable index into a packed two-dimensional port followed by an indexed part-select), so the RTL run fails.
 * `frm_valid`, `frm_drop` and `frm_number` are cleared asynchronously by either reset in the report crossing, while the partitions' input registers keep running; a front-end reset can make a partition sample them as they fall. No check covers it yet.
+* Mutants that survive the benches: at the top, the abort item's `last` bit in the link and two clock-gate enables; in the partition, two clock-gate enables. None of them changes what the ports show, as far as the specification defines the ports, and the proofs of sign-off did not settle them in their time limit.
+* The interface specification bounds a pilot's acceptance to 520 cycles while no other link forwards, and does not say whether a pilot queued behind its own link's earlier pilot counts. The bench's `malformed` case leaves a gap after a padded pilot so that it doesn't.
 * The partition is 2.6 times the first estimate of 17,000 cells (run 004), which made it 1,280 x 1,600 um and the die an L of 3,900 x 3,780 um.
