@@ -57,9 +57,9 @@ has no verdict line. From its log:
    FAIL  macros: lef/fde_chan, the obstructions on Metal5
    PASS  ir: 0.10% (1.15 mV) on VDD, 0.08% on VSS, against 1.0%
 
-The power check's instance table gives the top's own cells 11.7 mW on the workload. The
-partitions' Liberty views carry no power, so the block's total is about 168 mW with run
-012's 39.0 mW for each partition.
+The power check's instance table gives the top's own cells 11.7 mW on the workload; the
+run's total was not printed before it was stopped (run 015, on the same partitions, gives
+167.8 mW, of which 156.8 mW in the partitions).
 
 The kit's main DRC deck was still running when the session ended the run, 60 minutes in
 on 6 threads: it had run 6 of its 542 back-end rules, 17 of its 41 front-end rules, and the

@@ -24,7 +24,10 @@ run 014's clock tree (``4_cts.odb``) in the flow variant ``rep``, with the flow 
      - flow's worst setup slack -0.48 ns
      - flow's worst setup slack +0.20 ns
 
-``signoff run signoff/fde_top.toml --only slack,electrical,clocks,antenna -D top_variant=rep``:
+``signoff run signoff/fde_top.toml -D top_variant=rep --only`` with every check but DRC and
+the RTL-level ones (lock, design, bench, coverage, mutants), which run 014 and CI ran on
+the same RTL: 16 checks pass, and every one that fails is on the pending list (SIGNOFF
+PARTIAL, with macros, routing, antenna, LVS, slack and electrical open).
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +57,9 @@ run 014's clock tree (``4_cts.odb``) in the flow variant ``rep``, with the flow 
 The repair takes most of the electrical misses and two thirds of the setup miss. The
 worst capacitance left is on link port buffers whose wires the detailed router lengthened
 around the overflow, beyond the global route's estimate. Hold at the fast corner moved
-from P3's spectrum inputs to its configuration inputs, on more endpoints but by less. The
-other checks (routing, DRC, LVS, IR, power and
-the function checks) were not run on this variant in this session.
+from P3's spectrum inputs to its configuration inputs, on more endpoints but by less.
+
+Routing and LVS are as unclean as in run 014: 502 TopMetal1 shorts in the router's
+report, 295 shorts between nets, and one LVS short that joins VDD and VSS through an
+antenna diode's net. IR drop is 0.10% (1.21 mV) against 1.0%, and power on the workload
+167.8 mW, of which 156.8 mW in the four partitions. DRC was not run on this variant.

@@ -22,10 +22,10 @@ Each figure names its run (records in `runs/`) and the commit of the flow that m
 | partition power on the workload | recorded | 39.0 mW at 120 MHz | run 012, `080a321` |
 | top setup | slack at least 0 | functional: -0.357 ns slow (17 of 2,956 endpoints, TNS -1.147 ns), +2.339 ns typical, +3.544 ns fast; shift: +2.653, +4.759 and +5.946 ns. Run 014, without the repair at global route: -1.075 ns slow on 39 endpoints | run 015, `fb46b08` |
 | top hold, both modes | slack at least 0 | +0.223 ns slow, +0.008 ns typical, -0.184 ns fast (90 endpoints, P3's configuration inputs). Run 014: -0.210 ns fast on 34 endpoints, -0.016 ns typical on 5 | run 015, `fb46b08` |
-| top routing, LVS, antennas | none | run 014: 532 router violations, 312 shorts between nets in sign-off's routing check, 3 shorts in LVS (one joins VDD and VSS), 66 nets over the antenna ratio, 879 overflowing gcells at global route; run 015: 524 router violations, 64 nets over the antenna ratio, 896 overflowing gcells | runs 014 and 015 |
+| top routing, LVS, antennas | none | run 015: 524 router violations, 295 shorts between nets in sign-off's routing check, 1 short in LVS (joining VDD and VSS through a signal net), 64 nets over the antenna ratio, 896 overflowing gcells at global route. Run 014: 532, 312, 3, 66 and 879 | runs 014 and 015 |
 | top DRC | none | did not finish, so it counts as failed: after 60 minutes on 6 threads the kit's main deck had run 6 of its 542 back-end rules on the flat layout with the four partitions | run 014, `5fc36e7` |
 | top electrical limits | Liberty's and the SDC's | 24 pins over slew, 46 over capacitance (a link port buffer drives 713 fF against 300 fF), the `fe_clk` tree's root at a fanout of 16 against 8, at the slow corner. Run 014: 201 and 173 pins | run 015, `fb46b08` |
-| top static IR drop | 1.0% | 0.10% (1.15 mV) on VDD, 0.08% on VSS, with 11.7 mW of the top's own cells; the partitions' Liberty views carry no power | run 014, `5fc36e7` |
+| top static IR drop, power on the workload | 1.0% | 0.10% (1.21 mV); 167.8 mW, of which 156.8 mW in the four partitions (run 015). Run 014: 0.10% (1.15 mV) | runs 014 and 015 |
 | four-state simulation after reset (Icarus) | no control output unknown | final netlists of both levels: 0 unknown on 20 control outputs over 1,883 `clk` edges; RTL: Icarus cannot elaborate one line of `fde_chan_eq.sv` | `scripts/check_xstate.sh` on runs 012 and 014 |
 | flat timing across the hierarchy, both modes, slow and fast | slack at least 0 | functional setup -1.975 ns at the slow corner (41 endpoints, `spec0_data[8]` into P0), hold -0.093 ns at the fast corner (19 endpoints, P3's spectrum inputs); shift setup +1.050 ns, hold -0.097 ns | `scripts/flat_timing.sh` on runs 012 and 014 |
 | throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | run 012 |
@@ -40,7 +40,7 @@ Each figure names its run (records in `runs/`) and the commit of the flow that m
 | mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | run 012 and `3a83d62` |
 | RTL coverage by the benches | 90% of lines and of branches | 100% of lines, 99.7% of branches | `3a83d62` |
 | scan chains | every chain shifts a pattern | partition: 2 chains of 1,396 flops; top: 11 chains, 12,338 flops with the partitions; all exact | `scripts/scan_shift.sh`, runs 012 and 014 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in run 012, on its setup miss and on two pending rows that no longer failed; the pending list now holds the miss and has lost those rows. Top: run 014 ran every check, but its DRC did not finish, so the run has no verdict; every check that failed is on the pending list | runs 012 and 014 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in run 012, on its setup miss and on two pending rows that no longer failed; the pending list now holds the miss and has lost those rows. Top: run 014 ran every check, but its DRC did not finish, so the run has no verdict; run 015 gives SIGNOFF PARTIAL without DRC and the RTL-level checks, with every failure on the pending list | runs 012, 014 and 015 |
 
 ## Tools
 
@@ -88,9 +88,9 @@ The project needs these tools as installed on the build machine:
 
 ## Open items
 
-* The top's floorplan gives a wire that crosses a partition no horizontal layer to change column on. Over a partition the top has only TopMetal1, two tracks to a 7.2 um gcell, and Metal5 belongs to the partition. FastRoute then jogs link 0, link 2 and the wires to P3 on Metal5 inside P0 and P2, and does not converge (813 overflowing gcells after 30 rounds, 1,264 after 61). Four pin and strip variants changed the overflow by -17% to +5% (run 013). The detailed route, bounded to 8 passes, leaves 524 violations, nearly all TopMetal1 shorts, and LVS finds 3 shorts, one of which joins VDD and VSS (runs 014 and 015). The remedy that run 013 points to is in the partition: signals on Metal2 to Metal4, with its Metal5 kept for the SRAM straps, so that the top can jog on Metal5 over the logic. It needs a new partition run.
+* The top's floorplan gives a wire that crosses a partition no horizontal layer to change column on. Over a partition the top has only TopMetal1, two tracks to a 7.2 um gcell, and Metal5 belongs to the partition. FastRoute then jogs link 0, link 2 and the wires to P3 on Metal5 inside P0 and P2, and does not converge (813 overflowing gcells after 30 rounds, 1,264 after 61). Four pin and strip variants changed the overflow by -17% to +5% (run 013). The detailed route, bounded to 8 passes, leaves 524 violations, nearly all TopMetal1 shorts, and LVS finds a short that joins VDD and VSS through a signal net (run 015; 3 shorts in run 014). The remedy that run 013 points to is in the partition: signals on Metal2 to Metal4, with its Metal5 kept for the SRAM straps, so that the top can jog on Metal5 over the logic. It needs a new partition run.
 * The top misses setup by 0.357 ns on 17 endpoints, hold at the fast corner by 0.184 ns on 90 endpoints, and its slew and capacitance limits on 24 and 46 pins (run 015). The worst of these sit on wires that the detailed router lengthened around the overflow. The antenna repairs stay off while overflow remains (64 nets over the ratio).
-* The top's last full sign-off is run 014's, on the flow before the repair at global route. Run 015, the flow of this state, has had the timing, electrical, clock and antenna checks only. The top's DRC did not finish: on the flat layout with its four partitions the kit's main deck had run 6 of its 542 back-end rules after an hour (the partition's whole deck takes 20 minutes). It needs a run of several hours of its own.
+* The top's last full sign-off is run 014's, on the flow before the repair at global route. Run 015, the flow of this state, has had every check but DRC and the RTL-level ones, which run 014 and CI ran on the same RTL. The top's DRC did not finish: on the flat layout with its four partitions the kit's main deck had run 6 of its 542 back-end rules after an hour (the partition's whole deck takes 20 minutes). It needs a run of several hours of its own.
 * The partition misses setup by 0.074 ns on one path, from `spec_kind[1]` to `u_link.spec_ready`, whose register sits on a leaf 0.25 ns ahead of the mean (run 012). A scripted ECO on the routed partition was tried. A buffer on that register's clock pin fixed the path, but the detailed router stopped on the changed nets (DRT-1010, a diagonal step from a macro or port pin to a new cell) in every form of partial reroute that was tried, and a full reroute lost 0.4 ns in the equalizer. The ECO stage is not in the flow.
 * Two of the partition's clock pins have 168.75 ps of clock slew at the typical corner against 150 ps (run 012).
 * The set-up's capacitance is fitted to the partition's extraction, where it now lies within 2.4% on Metal2 to Metal4, but Metal5 is 6.1% high, and the top's fuller channels extract 23% to 34% more than the set-up gives on Metal2 to Metal4. Each level needs a fit of its own (runs 012 and 014).
