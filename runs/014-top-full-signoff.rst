@@ -32,8 +32,7 @@ floorplan is run 011's, whose routing faults run 013 traces.
 Sign-off
 --------
 
-Every check ran but the DRC, which had not finished after an hour (see below), so the run
-has no verdict line. From its log:
+Every check ran; DRC took 100 minutes of the run's 110. From its log:
 
 .. code-block:: text
 
@@ -56,15 +55,29 @@ has no verdict line. From its log:
      error inside/fde_chan: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
    FAIL  macros: lef/fde_chan, the obstructions on Metal5
    PASS  ir: 0.10% (1.15 mV) on VDD, 0.08% on VSS, against 1.0%
+   FAIL  drc          3 of 7 items passed, 6033 s
+     fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (1287.29, 2167.01) in fde_top
+     fail rule/TM1.b: 19 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 um.' at (1121.66, 1653.21) in fde_top ...
+     fail rule/TM2.bR: 2 of '5.25. TM2.bR : Min. space of TopMetal2 lines if, at least one line is wider than 2.5 um ...' at (649.00, 2146.04) in fde_top, (649.00, 3770.99) in fde_top
+     fail rule/metal1_pin_Offgrid: 10240 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1223.17, 3592.20) in fde_top ...
+   FAIL  levels: fde_chan: no run of its own has judged this GDS
+   ERROR record: runs/signoff.csv has no row for fde_top: run once with --record, and commit it
+   figures: ... power_mw=11.673 period_ns=8.333 setup_slack_ns=-1.0747 hold_slack_ns=-0.21359
+   SIGNOFF FAIL fde_top (not signed off): 19 passed; failed: structure, crossings, routing, drc, lvs, slack, clocks, levels, record; open: macros, antenna, electrical
 
-The power check's instance table gives the top's own cells 11.7 mW on the workload; the
-run's total was not printed before it was stopped (run 015, on the same partitions, gives
-167.8 mW, of which 156.8 mW in the partitions).
+Structure, crossings and clocks failed only on pending rows that no longer applied, which
+have left the list. Power counts the top's own cells only (11.7 mW), since the partition's
+sign-off had not finished when this run started; run 015, on the same partitions, gives
+167.8 mW, of which 156.8 mW in the partitions.
 
-The kit's main DRC deck was still running when the session ended the run, 60 minutes in
-on 6 threads: it had run 6 of its 542 back-end rules, 17 of its 41 front-end rules, and the
-well rules (50 minutes). The partition's whole deck takes 20 minutes. A check that does not
-finish counts as failed, and the top's DRC row says so.
+The 10,240 off-grid Metal1 pins are all inside the kit's SRAM cells in the partitions,
+2,560 in each copy. The kit's own GDS holds 795 such shapes in
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` and 513 in the 512x32 (counted with KLayout's Python
+module). Sign-off treats the kit's SRAMs as black boxes at the level that places them, and
+the partition's DRC passes, but at the top it checks them inside the partition. The
+pending row for this rule starts with ``tool:``. The two TopMetal2 faults are in the top's
+own grid, the other spacing faults come with the routing faults. The levels check waits for
+a partition run that passes, and the record check for a recorded run of the top.
 
 The project's own scripts on this run: scan shift passes (11 chains, 12,338 flops), the
 four-state simulation on the final netlists passes, the channels are 29.60, 29.92 and

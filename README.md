@@ -4,7 +4,7 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 ![Routed top level](runs/fde_top_routed.png)
 
-The block is **not signed off**. Both levels reach GDS with `make`, and `signoff` has run in full on both. The partition (run 012) misses setup by 0.074 ns on one input path and clock slew on two pins. The top (run 014) reaches GDS with 532 routing violations, left by a floorplan in which wires that cross a partition have no horizontal layer to change column on (run 013), and it fails setup, hold, the electrical limits, antennas, routing and LVS. Every item that fails stands in `signoff/pending` with its figure, and Open items below lists what is open.
+The block is **not signed off**. Both levels reach GDS with `make`, and `signoff` has run in full on both (at the top, on the flow before its repair at global route). The partition (run 012) misses setup by 0.074 ns on one input path and clock slew on two pins. The top (run 014) reaches GDS with 532 routing violations, left by a floorplan in which wires that cross a partition have no horizontal layer to change column on (run 013), and it fails setup, hold, the electrical limits, antennas, routing, DRC and LVS. Every item that fails stands in `signoff/pending` with its figure, and Open items below lists what is open.
 
 **RTL freeze:** the RTL is frozen at commit `cbdffbc`. After it, an RTL change needs a reason from a report, a review or a failing test. Coverage (`signoff run --only coverage`) runs in CI with the function checks.
 
@@ -23,7 +23,7 @@ Each figure names its run (records in `runs/`) and the commit of the flow that m
 | top setup | slack at least 0 | functional: -0.357 ns slow (17 of 2,956 endpoints, TNS -1.147 ns), +2.339 ns typical, +3.544 ns fast; shift: +2.653, +4.759 and +5.946 ns. Run 014, without the repair at global route: -1.075 ns slow on 39 endpoints | run 015, `fb46b08` |
 | top hold, both modes | slack at least 0 | +0.223 ns slow, +0.008 ns typical, -0.184 ns fast (90 endpoints, P3's configuration inputs). Run 014: -0.210 ns fast on 34 endpoints, -0.016 ns typical on 5 | run 015, `fb46b08` |
 | top routing, LVS, antennas | none | run 015: 524 router violations, 295 shorts between nets in sign-off's routing check, 1 short in LVS (joining VDD and VSS through a signal net), 64 nets over the antenna ratio, 896 overflowing gcells at global route. Run 014: 532, 312, 3, 66 and 879 | runs 014 and 015 |
-| top DRC | none | did not finish, so it counts as failed: after 60 minutes on 6 threads the kit's main deck had run 6 of its 542 back-end rules on the flat layout with the four partitions | run 014, `5fc36e7` |
+| top DRC | none | the kit's main rules, 100 minutes on the flat layout: TopMetal1 spacing 19, Metal2 spacing 1, TopMetal2 wide-line spacing 2 in the top's grid, and 10,240 Metal1 pins off the 5 nm grid inside the kit's SRAM cells in the partitions (a `tool:` row, see Open items) | run 014, `5fc36e7` |
 | top electrical limits | Liberty's and the SDC's | 24 pins over slew, 46 over capacitance (a link port buffer drives 713 fF against 300 fF), the `fe_clk` tree's root at a fanout of 16 against 8, at the slow corner. Run 014: 201 and 173 pins | run 015, `fb46b08` |
 | top static IR drop, power on the workload | 1.0% | 0.10% (1.21 mV); 167.8 mW, of which 156.8 mW in the four partitions (run 015). Run 014: 0.10% (1.15 mV) | runs 014 and 015 |
 | four-state simulation after reset (Icarus) | no control output unknown | final netlists of both levels: 0 unknown on 20 control outputs over 1,883 `clk` edges; RTL: Icarus cannot elaborate one line of `fde_chan_eq.sv` | `scripts/check_xstate.sh` on runs 012 and 014 |
@@ -40,7 +40,7 @@ Each figure names its run (records in `runs/`) and the commit of the flow that m
 | mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | run 012 and `3a83d62` |
 | RTL coverage by the benches | 90% of lines and of branches | 100% of lines, 99.7% of branches | `3a83d62` |
 | scan chains | every chain shifts a pattern | partition: 2 chains of 1,396 flops; top: 11 chains, 12,338 flops with the partitions; all exact | `scripts/scan_shift.sh`, runs 012 and 014 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in run 012, on its setup miss and on two pending rows that no longer failed; the pending list now holds the miss and has lost those rows. Top: run 014 ran every check, but its DRC did not finish, so the run has no verdict; run 015 gives SIGNOFF PARTIAL without DRC and the RTL-level checks, with every failure on the pending list | runs 012, 014 and 015 |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL in run 012, on its setup miss and on two pending rows that no longer failed; the pending list now holds the miss and has lost those rows. Top: SIGNOFF FAIL in run 014, whose failures are now all on the pending list (structure, crossings and clocks failed only on rows that no longer applied, and have lost them); run 015 gives SIGNOFF PARTIAL without DRC and the RTL-level checks, with every failure on the pending list | runs 012, 014 and 015 |
 
 ## Tools
 
@@ -90,7 +90,8 @@ The project needs these tools as installed on the build machine:
 
 * The top's floorplan gives a wire that crosses a partition no horizontal layer to change column on. Over a partition the top has only TopMetal1, two tracks to a 7.2 um gcell, and Metal5 belongs to the partition. FastRoute then jogs link 0, link 2 and the wires to P3 on Metal5 inside P0 and P2, and does not converge (813 overflowing gcells after 30 rounds, 1,264 after 61). Four pin and strip variants changed the overflow by -17% to +5% (run 013). The detailed route, bounded to 8 passes, leaves 524 violations, nearly all TopMetal1 shorts, and LVS finds a short that joins VDD and VSS through a signal net (run 015; 3 shorts in run 014). The remedy that run 013 points to is in the partition: signals on Metal2 to Metal4, with its Metal5 kept for the SRAM straps, so that the top can jog on Metal5 over the logic. It needs a new partition run.
 * The top misses setup by 0.357 ns on 17 endpoints, hold at the fast corner by 0.184 ns on 90 endpoints, and its slew and capacitance limits on 24 and 46 pins (run 015). The worst of these sit on wires that the detailed router lengthened around the overflow. The antenna repairs stay off while overflow remains (64 nets over the ratio).
-* The top's last full sign-off is run 014's, on the flow before the repair at global route. Run 015, the flow of this state, has had every check but DRC and the RTL-level ones, which run 014 and CI ran on the same RTL. The top's DRC did not finish: on the flat layout with its four partitions the kit's main deck had run 6 of its 542 back-end rules after an hour (the partition's whole deck takes 20 minutes). It needs a run of several hours of its own.
+* The top's last full sign-off is run 014's, on the flow before the repair at global route. Run 015, the flow of this state, has had every check but DRC and the RTL-level ones, which run 014 and CI ran on the same RTL.
+* The top's DRC (run 014, 100 minutes) finds 19 TopMetal1 and 1 Metal2 spacing faults from the routing faults, 2 TopMetal2 wide-line spacing faults in the top's grid at x = 649 um, and 10,240 Metal1 pin shapes off the 5 nm grid. The last are all inside the kit's SRAM cells nested in the partitions (2,560 per copy; the kit's own GDS has 795 such shapes in the 512x64 macro and 513 in the 512x32). Sign-off black-boxes the kit's SRAMs at the level that places them, and the partition's own DRC passes, but at the top it checks them inside the partition. That item stands in the pending list as a `tool:` row; a count of the off-grid shapes in the kit's GDS, made with KLayout's Python module, stands in for it.
 * The partition misses setup by 0.074 ns on one path, from `spec_kind[1]` to `u_link.spec_ready`, whose register sits on a leaf 0.25 ns ahead of the mean (run 012). A scripted ECO on the routed partition was tried. A buffer on that register's clock pin fixed the path, but the detailed router stopped on the changed nets (DRT-1010, a diagonal step from a macro or port pin to a new cell) in every form of partial reroute that was tried, and a full reroute lost 0.4 ns in the equalizer. The ECO stage is not in the flow.
 * Two of the partition's clock pins have 168.75 ps of clock slew at the typical corner against 150 ps (run 012).
 * The set-up's capacitance is fitted to the partition's extraction, where it now lies within 2.4% on Metal2 to Metal4, but Metal5 is 6.1% high, and the top's fuller channels extract 23% to 34% more than the set-up gives on Metal2 to Metal4. Each level needs a fit of its own (runs 012 and 014).
