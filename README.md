@@ -26,6 +26,7 @@ Each figure names its run (records in `runs/`) and the commit of the flow that m
 | top DRC | none | the kit's main rules, 100 minutes on the flat layout: TopMetal1 spacing 19, Metal2 spacing 1, TopMetal2 wide-line spacing 2 in the top's grid, and 10,240 Metal1 pins off the 5 nm grid inside the kit's SRAM cells in the partitions (a `tool:` row, see Open items) | run 014, `5fc36e7` |
 | top electrical limits | Liberty's and the SDC's | 24 pins over slew, 46 over capacitance (a link port buffer drives 713 fF against 300 fF), the `fe_clk` tree's root at a fanout of 16 against 8, at the slow corner. Run 014: 201 and 173 pins | run 015, `fb46b08` |
 | top static IR drop, power on the workload | 1.0% | 0.10% (1.21 mV); 167.8 mW, of which 156.8 mW in the four partitions (run 015). Run 014: 0.10% (1.15 mV) | runs 014 and 015 |
+| static IR drop split between the levels | 2.0% partition, 1.0% top | partition 0.096%, top 0.096%, together 0.19%: passes | runs 012 and 014 (`check_targets.py ir`) |
 | four-state simulation after reset (Icarus) | no control output unknown | final netlists of both levels: 0 unknown on 20 control outputs over 1,883 `clk` edges; RTL: Icarus cannot elaborate one line of `fde_chan_eq.sv` | `scripts/check_xstate.sh` on runs 012 and 014 |
 | flat timing across the hierarchy, both modes, slow and fast | slack at least 0 | functional setup -1.975 ns at the slow corner (41 endpoints, `spec0_data[8]` into P0), hold -0.093 ns at the fast corner (19 endpoints, P3's spectrum inputs); shift setup +1.050 ns, hold -0.097 ns | `scripts/flat_timing.sh` on runs 012 and 014 |
 | throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | run 012 |
@@ -66,7 +67,7 @@ The project needs these tools as installed on the build machine:
 | `make signoff` | the above, then `signoff run` on both levels and the project's own scripts (`scripts/signoff_all.sh`); every result is listed in `build/signoff/summary.txt` |
 | `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
 | `make chan-cts`, `chan-grt`, `chan-route`, `chan-final`, `chan-views` | the partition by stage, and its routed views |
-| `make top-cts`, `top-grt`, `top-route`, `top-final` | the top by stage, on the partition's tree views |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | the top by stage: placement on the partition's tree views, the clock tree and later stages on its routed views |
 | `make chan-picture`, `top-picture` | the routed pictures in `runs/` |
 | `bash scripts/run_bench.sh` | the testbench runs in Verilator |
 
