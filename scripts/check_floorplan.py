@@ -441,12 +441,16 @@ class Checker:
             self.fail(f"{missing} scan flops are in no chain from a scan input")
 
     def check_layers(self, settings):
+        # The flow's signal layers must lie within the specification's range
         low, high = self.target["layers"]
         found = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
-        if found != (low, high):
-            self.fail(f"routing layers are {found[0]} to {found[1]}, not {low} to {high}")
+        order = [layer.getName() for layer in self.block.getTech().getLayers() if layer.getType() == "ROUTING"]
+        if any(name not in order for name in (low, high) + found):
+            self.fail(f"routing layers {found[0]} to {found[1]} or the limits {low} to {high} are not routing layers")
+        elif order.index(found[0]) < order.index(low) or order.index(found[1]) > order.index(high):
+            self.fail(f"routing layers are {found[0]} to {found[1]}, outside {low} to {high}")
         else:
-            self.info(f"routing layers {low} to {high}")
+            self.info(f"routing layers {found[0]} to {found[1]}, within {low} to {high}")
         self.check_pin_layers(low, high)
 
     def run(self, settings, allowed):

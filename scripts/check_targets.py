@@ -751,7 +751,7 @@ def defaults(args):
     if args.command == "rc":
         args.odb = args.odb or str(results(args.level) / "6_final.odb")
         args.rc = args.rc or str(ROOT / f"build/setup/layer_rc_{args.level}.tcl")
-        args.layers = args.layers or ("Metal2,Metal3,Metal4,Metal5" if args.level == "chan"
+        args.layers = args.layers or ("Metal2,Metal3,Metal4" if args.level == "chan"
                                       else "Metal2,Metal3,Metal4,Metal5,TopMetal1")
     if args.command in ("grt", "margins"):
         args.grt = args.grt or str(results(args.level) / "5_1_grt.odb")

@@ -168,6 +168,58 @@ if {[info exists ::env(LATE_CLOCK_GATES)]} {
   global_connect
 }
 
+# Registers left on the trunk
+# The tree builder hangs a few registers straight on a net of the trunk, beside the
+# next level's buffers. There they run one buffer ahead of their neighbours, and at
+# the far end of a trunk net that spans a millimetre their clock pin saw 169 ps of
+# slew against 150 (run 012). Each such group gets a leaf buffer of the trunk's own
+# kind at its centre, as the tree gives every other register.
+proc drives_loads {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} { return 1 }
+  }
+  return 0
+}
+set trunk_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      if {[drives_loads $inst]} { incr buffers }
+    } elseif {[regexp {^sg13g2_s?df} [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "NULL" || $buffers == 0 || [llength $registers] == 0} continue
+  if {![string match clkbuf_* [$driver getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $registers]
+  set output [odb::dbNet_create $block clk_trunk_leaf_$trunk_leaves]
+  $output setSigType CLOCK
+  clock_cell $block [$driver getMaster] clk_trunk_leaf_buf_$trunk_leaves \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net $output
+  foreach iterm $registers { $iterm connect $output }
+  puts "Trunk net [$net getName]: $count registers behind clk_trunk_leaf_buf_$trunk_leaves"
+  incr trunk_leaves
+}
+global_connect
+puts "Registers taken off the trunk behind $trunk_leaves leaf buffers"
+
 # Legal placement of the new clock cells
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

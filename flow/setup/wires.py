@@ -7,8 +7,12 @@ import re
 from pathlib import Path
 
 # Signal and supply layers of each level
+# The partition routes its signals on Metal2 to Metal4 and keeps Metal5 for its SRAM
+# straps and the vias under its TopMetal1 straps. The top's wires that cross a
+# partition on TopMetal1 then change column on Metal5 over its logic; with Metal5 the
+# partition's, the top's global route did not converge (run 013).
 LEVELS = {
-    "chan": {"signal": ("Metal2", "Metal5"), "supply": "TopMetal1"},
+    "chan": {"signal": ("Metal2", "Metal4"), "supply": "TopMetal1"},
     "top": {"signal": ("Metal2", "TopMetal1"), "supply": "TopMetal2"},
 }
 
@@ -23,16 +27,27 @@ MARGINS_NS = {
     "grt": 0.15,
 }
 
-# Capacitance fitted to extraction. The tables' context puts full planes on both
-# neighbouring layers, which the routed partition of run 010 does not have there:
-# against its extraction the estimate was high by 29.9% on Metal2, 8.8% on Metal3
-# and 22.6% on Metal4 (check_targets.py rc), and within 1.5% on resistance and on
-# Metal5. Each factor divides out that error; the next run's rc check records the
-# error that remains.
+# Capacitance fitted to extraction, for each level. The tables' context puts full
+# planes on both neighbouring layers and every second track used.
+# Partition: against the extraction of run 010 the estimate was high by 29.9% on
+# Metal2, 8.8% on Metal3 and 22.6% on Metal4 (check_targets.py rc), and within 1.5%
+# on resistance.
+# Top: its channels run full, and against the extraction of run 014 the estimate
+# (with the partition's factors) was low by 34% on Metal2, 23% on Metal3, 31% on
+# Metal4 and 7% on Metal5; TopMetal1 carried too few nets to judge.
+# Each factor divides out that error; the next run's rc check records what remains.
 CAPACITANCE_FIT = {
-    "Metal2": 1 / 1.299,
-    "Metal3": 1 / 1.088,
-    "Metal4": 1 / 1.226,
+    "chan": {
+        "Metal2": 1 / 1.299,
+        "Metal3": 1 / 1.088,
+        "Metal4": 1 / 1.226,
+    },
+    "top": {
+        "Metal2": 1 / 1.299 / 0.66,
+        "Metal3": 1 / 1.088 / 0.77,
+        "Metal4": 1 / 1.226 / 0.69,
+        "Metal5": 1 / 0.93,
+    },
 }
 
 
@@ -98,7 +113,7 @@ def at_distance(rows, distance):
     return rows[-1][1] + rows[-1][2]
 
 
-def layer_rc(layers, tables, tracks):
+def layer_rc(layers, tables, tracks, fits):
     """Resistance (kOhm/um) and capacitance (pF/um) of a minimum-width wire with every second track used."""
     count = len(layers)
     values = {}
@@ -120,7 +135,7 @@ def layer_rc(layers, tables, tracks):
         else:
             raise SystemExit(f"no capacitance table for {layer['name']}")
         resistance = tables[(index, "RESOVER", "0")][0][3]
-        fit = CAPACITANCE_FIT.get(layer["name"], 1.0)
+        fit = fits.get(layer["name"], 1.0)
         context = f"{kind} {context}" + (f", fitted x{fit:.3f}" if fit != 1.0 else "")
         values[layer["name"]] = (resistance, fit * 2 * at_distance(rows, spacing), context, spacing)
     return values
@@ -144,7 +159,6 @@ def main():
         if layer["name"].startswith("Metal"):
             tracks[layer["name"]] = 0.48 if layer["direction"] == "VERTICAL" else 0.42
 
-    rc = layer_rc(layers, tables, tracks)
     names = [layer["name"] for layer in layers]
     source = (f"{args.rules.name} (sha256 {digest(args.rules)}) and "
               f"{args.tech_lef.name} (sha256 {digest(args.tech_lef)})")
@@ -169,6 +183,7 @@ def main():
     # Per-layer RC, one file for each level
     for level, limits in LEVELS.items():
         low, high = limits["signal"]
+        rc = layer_rc(layers, tables, tracks, CAPACITANCE_FIT[level])
         used = names[names.index(low):names.index(high) + 1]
         lines = [banner,
                  "# Minimum-width wire with every second track used, between the layers next to it.",
