@@ -220,6 +220,49 @@ foreach net [$block getNets] {
 global_connect
 puts "Registers taken off the trunk behind $trunk_leaves leaf buffers"
 
+# Clock nets over the fanout limit
+# Liberty's fanout limit of 8 holds on the tree too, but the builder's root can drive
+# more: the top's fe_clk root drove 16 (run 015). All loads of such a net move behind
+# new buffers of the driver's kind, eight at most each, grouped by position, so that
+# every load gains the same stage and the tree stays balanced.
+set fanout_limit 8
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] <= $fanout_limit} continue
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  set groups [expr {int(ceil(double([llength $loads]) / $fanout_limit))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set output [odb::dbNet_create $block clk_split_$split_buffers]
+    $output setSigType CLOCK
+    clock_cell $block [$driver getMaster] clk_split_buf_$split_buffers \
+      [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $net $output
+    foreach member $members { [lindex $member 2] connect $output }
+    incr split_buffers
+  }
+  puts "Clock net [$net getName]: [llength $loads] loads split behind $groups buffers"
+}
+global_connect
+
 # Legal placement of the new clock cells
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -5,6 +5,7 @@ include $(SETUP_DIR)/cells.mk $(SETUP_DIR)/layers.mk $(SETUP_DIR)/margins.mk
 
 TOP_FLOW := $(ROOT)/flow/fde_top
 TOP_CHAN_VIEWS ?= $(ROOT)/build/fde_chan/abstract
+export TOP_CHAN_VIEWS
 PILOT_SRAM := $(SRAM_STORE)
 
 export DESIGN_NAME = fde_top
@@ -53,7 +54,9 @@ export SUPPLY_LAYER = $(SETUP_TOP_SUPPLY_LAYER)
 
 # Placement
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 0.05
+# Hold at the fast corner was +0.01 ns at global route in run 015 and -0.184 ns in
+# sign-off, on the configuration wires into P3, so the top repairs hold to 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.10
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export POST_RESIZE_TCL = $(ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/detail_place.tcl

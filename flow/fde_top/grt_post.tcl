@@ -12,6 +12,12 @@ global_connect
 check_placement -verbose
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Antennas on the final global route
+# A ratio margin of 30% leaves room for the detailed router's longer wires.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

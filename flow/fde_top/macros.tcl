@@ -73,10 +73,42 @@ odb::dbBlockage_create $block \
 
 # Metal5 over the partitions
 # The top's router reads the partition's run-time LEF, whose obstructions stop at
-# Metal4, so that FastRoute keeps TopMetal1 open over the copies. Metal5 belongs to the
-# partition's SRAM grid and stays closed by this obstruction in its place.
+# Metal4, so that FastRoute keeps TopMetal1 open over the copies. The partition's own
+# Metal5 shapes (its SRAM straps and the vias under its TopMetal1 straps), listed by
+# its abstract, become the top's obstructions in each copy's place. The rest of Metal5
+# over a partition is the top's, for wires that change column on their way across.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
+set listing $::env(TOP_CHAN_VIEWS)/fde_chan_metal5.txt
+set file [open $listing]
+set rects {}
+foreach line [split [read $file] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 4} {
+    utl::error FLW 704 "unreadable line in $listing: $line"
+  }
+  lappend rects $line
+}
+close $file
+if {![llength $rects]} {
+  utl::error FLW 705 "$listing lists no Metal5 shapes"
+}
 foreach inst $partitions {
   set box [$inst getBBox]
-  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set orient [$inst getOrient]
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    set y0 [expr {[$box yMin] + round($y0 * $dbu)}]
+    set y1 [expr {[$box yMin] + round($y1 * $dbu)}]
+    if {$orient eq "R0"} {
+      set left [expr {[$box xMin] + round($x0 * $dbu)}]
+      set right [expr {[$box xMin] + round($x1 * $dbu)}]
+    } elseif {$orient eq "MY"} {
+      set left [expr {[$box xMax] - round($x1 * $dbu)}]
+      set right [expr {[$box xMax] - round($x0 * $dbu)}]
+    } else {
+      utl::error FLW 706 "partition [$inst getName] in $orient: only R0 and MY are placed"
+    }
+    odb::dbObstruction_create $block $metal5 $left $y0 $right $y1
+  }
 }
+puts "Metal5 obstructions: [llength $rects] in each of [llength $partitions] partitions"

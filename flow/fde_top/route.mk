@@ -11,18 +11,21 @@ CHAN_GDS ?= $(ROOT)/build/fde_chan/results/$(PLATFORM)/fde_chan/base/6_final.gds
 export ADDITIONAL_GDS += $(CHAN_GDS)
 
 # Global and detailed route
-# The floorplan leaves too few tracks where link 2 runs down the channel between P2
-# and P0 and where P3's wires cross P2 near its west edge, and with TopMetal1 on its
-# true pitch about 1,100 gcells still overflowed after 40 rounds of negotiation (run
-# 011). Until the pins and channels are reworked, the top is routed with what is left
-# and bounded in time: 30 rounds, residual overflow to the detailed router, 8
-# detailed passes, and the antenna repairs left out (at global route, the repair's
-# incremental route over the residual overflow ran 15 minutes without output). The
-# DRC, antenna and routing checks of sign-off count what remains.
+# Runs 011 to 015 routed a floorplan whose wires over P0 and P2 could change column
+# only on the partition's Metal5, and FastRoute never converged there (run 013). With
+# the partition's signals on Metal2 to Metal4, the top has Metal5 over the partitions'
+# logic. The route stays bounded in time: 30 rounds of negotiation with any residual
+# overflow passed on (the routing checks of sign-off count what remains) and 20
+# detailed passes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# Antennas
+# The stock repair at global route would run before flow/fde_top/grt_post.tcl repairs
+# and routes again, so that script repairs antennas last. After detailed routing the
+# stock repair runs as usual.
 export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # The stock repair at global route is followed by incremental routes, which did not
 # finish on the residual overflow (runs 009 and 011). flow/fde_top/grt_post.tcl repairs

@@ -10,7 +10,7 @@ TOP_SDC := constraints/fde_top.func.sdc
 TOP_CHAN_VIEWS ?= build/fde_chan/abstract
 TOP_CHAN_LEF = $(TOP_CHAN_VIEWS)/fde_chan.route.lef
 TOP_CHAN_FILES = $(TOP_CHAN_LEF) $(foreach corner,slow typ fast,$(TOP_CHAN_VIEWS)/fde_chan_$(corner).lib) \
-  $(TOP_CHAN_VIEWS)/fde_chan_clock_slow.txt
+  $(TOP_CHAN_VIEWS)/fde_chan_clock_slow.txt $(TOP_CHAN_VIEWS)/fde_chan_metal5.txt
 
 # Sources as the design file lists them, less the partition, which comes as a macro
 TOP_VERILOG_FILES ?= $(filter-out rtl/fde_chan%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
@@ -42,7 +42,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
 	touch $@
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.done FORCE
-	$(call checksum,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_CHAN_LEF) \
+	$(call checksum,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_CHAN_LEF) $(TOP_CHAN_VIEWS)/fde_chan_metal5.txt \
 	  flow/fde_top/floorplan.tcl flow/fde_top/macros.tcl flow/fde_top/pins.tcl flow/fde_top/pdn.tcl flow/fde_top/pdn_unblock.tcl \
 	  flow/fde_top/make_tracks.tcl flow/fde_top/fastroute.tcl)
 
