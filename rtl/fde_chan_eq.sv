@@ -380,7 +380,9 @@ module fde_chan_eq
       bank <= entry_bank;
     end
 
-    assign word_j[16 * part +: 16] = bank_word_j[bank][16 * part +: 16];
+    // Written as a two-way select: Icarus cannot elaborate a variable index into a packed
+    // two-dimensional port followed by a part-select (the four-state simulation).
+    assign word_j[16 * part +: 16] = bank ? bank_word_j[1][16 * part +: 16] : bank_word_j[0][16 * part +: 16];
   end
 
   // Tags, shifted once a period at t = 3 + nC
