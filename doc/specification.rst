@@ -290,7 +290,7 @@ The die is an L on a 3,900 by 3,780 um rectangle whose upper-right quarter is th
 
 Each partition is 1,280 by 1,600 um (see Area below for why it is taller than the first estimate of 1,080 um). Bank 0 and the store sit along its north edge in R0, so their pins face south into the logic, and bank 1 sits at the south-west corner in MX, facing north. The datapath fills the band between them. All signal pins lie on the south edge east of bank 1. Macros keep 20 um halos and 30 um between neighbours.
 
-Top-level wires cross the partitions only vertically on TopMetal1, between the partitions' TopMetal1 straps. Horizontal top wiring runs in the strips and channels. Links 0 and 1 land on the horizontal notch edge and run down over P0 and P1 on TopMetal1 to their south-edge pins. Link 2 lands on the vertical notch edge at the notch's inner corner and runs down the channel between P2 and P0 to the channel under P2, and link 3 lands at the foot of the channel between P2 and P3.
+Top-level wires cross the partitions vertically on TopMetal1, between the partitions' TopMetal1 straps. Horizontal top wiring runs in the strips and channels, and a wire that must change column on its way across a partition does so on Metal5 over the partition's logic. For that, the partition routes its signals on Metal2 to Metal4 only, within the Metal2 to Metal5 that the requirements allow, and its abstract obstructs Metal1 to Metal4 over the whole partition, Metal5 only at the partition's own Metal5 shapes (the SRAM straps and the vias under its TopMetal1 straps), and TopMetal1 at its straps, which are its supply pins. With Metal5 the partition's, the top's global route did not converge (run 013). Links 0 and 1 land on the horizontal notch edge and run down over P0 and P1 on TopMetal1 to their south-edge pins. Link 2 lands on the vertical notch edge at the notch's inner corner and runs down the channel between P2 and P0 to the channel under P2, and link 3 lands at the foot of the channel between P2 and P3.
 
 Clocking and power
 ------------------
