@@ -41,7 +41,7 @@ Timing repair against the 0.75 ns margin of this stage then ran 8.5 minutes and 
        1.323    9.656   clock network delay (propagated)
       -0.168   slack (VIOLATED)
 
-``eq_ready`` and ``fwd_ready`` open their output registers' clock gates through three gates, which the design intends, since that keeps the late ready off the 49 and 35 registers behind them. But the tree builder puts the gates near the root, 0.8 ns ahead of the mean register, and the gating check loses that from the 1.5 ns input budget. Buffers ahead of those two gates' clock pins (``LATE_CLOCK_GATES``, three and two ``buf_2``) move them later in the tree from run 010 on.
+``eq_ready`` and ``fwd_ready`` open their output registers' clock gates through three gates, which the design intends, since that keeps the late ready off the 49 and 35 registers behind them. But the tree builder puts the gates near the root, 0.8 ns ahead of the mean register, and the gating check loses that from the 1.5 ns input budget. Buffers ahead of those two gates' clock pins (``LATE_CLOCK_GATES``, now ``LATE_CLOCK_CELLS``, three and two ``buf_2``) move them later in the tree from run 010 on.
 
 The flow's own check then failed the stage on 1,062 supply pins of repair buffers that had no supply net, so the stage now ends with ``global_connect``.
 

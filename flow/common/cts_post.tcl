@@ -142,25 +142,28 @@ foreach head $branch_heads {
   puts [format "Branch to %s/%s: %d cells added, %.3f ns more ahead than needed" $inst_name $pin_name $count $surplus]
 }
 
-# Late clock gates
+# Late clock cells
 # A gate whose enable comes from an input port through logic (a ready that opens an
 # output register's gate) sits near the tree's root, so its gating check has less of
-# the input budget than a register would. LATE_CLOCK_GATES lists INSTANCE/STAGES: that
-# many buffers go ahead of the gate's clock pin, which moves the gate and its
-# registers later.
-if {[info exists ::env(LATE_CLOCK_GATES)]} {
+# the input budget than a register would. A register that a port feeds can likewise
+# land on an early leaf. LATE_CLOCK_CELLS lists PATTERN/STAGES, each matching one instance: that many buffers go
+# ahead of the cell's clock pin, which moves the cell (and a gate's registers) later.
+if {[info exists ::env(LATE_CLOCK_CELLS)]} {
   set small_buffer [[ord::get_db] findMaster sg13g2_buf_2]
-  foreach entry $::env(LATE_CLOCK_GATES) {
-    lassign [split $entry /] gate_name stages
-    set gate [$block findInst $gate_name]
-    if {$gate eq "NULL"} { error "LATE_CLOCK_GATES names no instance $gate_name" }
-    set pin [$gate findITerm CLK]
+  foreach entry $::env(LATE_CLOCK_CELLS) {
+    lassign [split $entry /] pattern stages
+    set matches [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $pattern]
+    if {[llength $matches] != 1} { error "LATE_CLOCK_CELLS: $pattern matches [llength $matches] instances" }
+    set cell_name [lindex $matches 0]
+    set cell [$block findInst $cell_name]
+    set pin [$cell findITerm CLK]
     set input [$pin getNet]
-    lassign [$gate getLocation] gate_x gate_y
+    set label [string map {. _ $ _ [ _ ] _} $cell_name]
+    lassign [$cell getLocation] cell_x cell_y
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set output [odb::dbNet_create $block clk_late_[string map {. _} $gate_name]_$stage]
+      set output [odb::dbNet_create $block clk_late_${label}_$stage]
       $output setSigType CLOCK
-      clock_cell $block $small_buffer clk_late_[string map {. _} $gate_name]_buf_$stage $gate_x $gate_y $input $output
+      clock_cell $block $small_buffer clk_late_${label}_buf_$stage $cell_x $cell_y $input $output
       set input $output
     }
     $pin connect $input

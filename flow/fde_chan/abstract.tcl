@@ -98,9 +98,13 @@ if {$corner eq "slow"} {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if {[$sbox isVia]} {
-          foreach via_box [$sbox getViaBoxes] {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+          lassign [$sbox getViaXY] via_x via_y
+          foreach via_box [$via getBoxes] {
             if {[[$via_box getTechLayer] getName] eq "Metal5"} {
-              lappend boxes [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+              lappend boxes [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+                [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
             }
           }
         } elseif {[[$sbox getTechLayer] getName] eq "Metal5"} {

@@ -20,5 +20,9 @@ export HOLD_SLACK_MARGIN = 0.08
 export HOLD_CELLS = $(SETUP_HOLD_CELLS)
 
 # The equalized and forward ports' ready inputs open their output registers' clock
-# gates, whose clocks come about 0.8 ns ahead of the mean register (run 007).
-export LATE_CLOCK_GATES = u_out.u_gate_port.u_cell/3 u_link.u_gate_forward.u_cell/2
+# gates, whose clocks come about 0.8 ns ahead of the mean register (run 007). The
+# spec_ready register, which the spectrum link's kind and last inputs reach through
+# four gates, sat on a leaf 0.2 to 0.25 ns ahead of the mean and missed setup by
+# 0.074 ns in sign-off (run 012); two buffers bring it to the mean, and its output
+# path to the port keeps about 0.5 ns of its budget.
+export LATE_CLOCK_CELLS = u_out.u_gate_port.u_cell/3 u_link.u_gate_forward.u_cell/2 u_link.spec_ready*/2
