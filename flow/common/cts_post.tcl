@@ -176,7 +176,8 @@ if {[info exists ::env(LATE_CLOCK_CELLS)]} {
 # next level's buffers. There they run one buffer ahead of their neighbours, and at
 # the far end of a trunk net that spans a millimetre their clock pin saw 169 ps of
 # slew against 150 (run 012). Each such group gets a leaf buffer of the trunk's own
-# kind at its centre, as the tree gives every other register.
+# kind at its centre, as the tree gives every other register. Only the builder's own
+# buffers (clkbuf_*) mark a trunk net, not the late cells' buffers above.
 proc drives_loads {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -196,7 +197,7 @@ foreach net [$block getNets] {
     set master [$inst getMaster]
     if {[$iterm isOutputSignal]} {
       set driver $inst
-    } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+    } elseif {[string match clkbuf_* [$inst getName]]} {
       if {[drives_loads $inst]} { incr buffers }
     } elseif {[regexp {^sg13g2_s?df} [$master getName]]} {
       lappend registers $iterm
