@@ -321,6 +321,8 @@ def read_layer_rc(path):
         if found:
             vias[found[1]] = float(found[2]) * 1e3
             continue
+        if re.match(r"\s*set_layer_rc\s+-corner\s", line):
+            continue
         if line.strip().startswith("set_layer_rc"):
             raise Miss(f"cannot read this line of {path}: {line.strip()}")
     if not layers:

@@ -16,6 +16,11 @@ LEVELS = {
     "top": {"signal": ("Metal2", "TopMetal1"), "supply": "TopMetal2"},
 }
 
+# Sign-off's RC corners scale the nominal extraction's capacitance, so the flow's
+# repairs at those corners do the same (run 016 lost 0.3 to 0.5 ns against sign-off on
+# long select nets without it)
+CORNER_CAPACITANCE = {"slow": 1.12, "fast": 0.88}
+
 # Setup slack each stage must keep so that sign-off still passes. Global route
 # gets the specification's 150 ps correlation bound. The earlier stages add what
 # global routing is expected to lose against them.
@@ -35,11 +40,13 @@ MARGINS_NS = {
 # Top: its channels run full, and against the extraction of run 014 the estimate
 # (with the partition's factors) was low by 34% on Metal2, 23% on Metal3, 31% on
 # Metal4 and 7% on Metal5; TopMetal1 carried too few nets to judge.
+# With its signals on Metal2 to Metal4 (run 016), the partition's Metal3 carries every
+# horizontal wire and extracted 11.3% above that fit.
 # Each factor divides out that error; the next run's rc check records what remains.
 CAPACITANCE_FIT = {
     "chan": {
         "Metal2": 1 / 1.299,
-        "Metal3": 1 / 1.088,
+        "Metal3": 1 / 1.088 / 0.887,
         "Metal4": 1 / 1.226,
     },
     "top": {
@@ -200,6 +207,16 @@ def main():
         lines.append(f"# Mean of {low} to {high}, for nets not yet assigned to a layer")
         lines.append(f"set_wire_rc -signal -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
         lines.append(f"set_wire_rc -clock -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
+        lines.append("# Capacitance of sign-off's RC corners, where a session has those corners")
+        for corner, scale in CORNER_CAPACITANCE.items():
+            lines.append(f"if {{[sta::find_scene {corner}] ne \"NULL\"}} {{")
+            for name in names:
+                resistance, capacitance = rc[name][0], rc[name][1]
+                lines.append(f"  set_layer_rc -corner {corner} -layer {name} -resistance {resistance:.5e} "
+                             f"-capacitance {scale * capacitance:.5e}")
+            lines.append(f"  set_wire_rc -corner {corner} -signal -resistance {mean_r:.5e} -capacitance {scale * mean_c:.5e}")
+            lines.append(f"  set_wire_rc -corner {corner} -clock -resistance {mean_r:.5e} -capacitance {scale * mean_c:.5e}")
+            lines.append("}")
         (args.out / f"layer_rc_{level}.tcl").write_text("\n".join(lines) + "\n")
 
     # Stage margins
