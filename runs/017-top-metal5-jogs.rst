@@ -65,8 +65,24 @@ Sign-off (``signoff run signoff/fde_top.toml --record``, 12 jobs):
    * - clocks (fanout and slew of the trees)
      - the fe_clk root at a fanout of 16 (run 015)
      - passes
+   * - DRC, the kit's main rules
+     - 100 minutes: 19 TopMetal1, 1 Metal2 and 2 TopMetal2 spacing faults, 10,240 off-grid Metal1 pins inside the partitions' SRAMs
+     - 20 minutes, 0; the partitions are black boxes that passed at their own level (run 016)
+   * - LVS
+     - 3 shorts (run 015: 1)
+     - clean
+   * - IR drop, power on the workload
+     - 0.10%, 167.8 mW (run 015)
+     - 0.60% (7.2 mV in the channel under P3, which lost its narrow TopMetal2 piece), 170.0 mW
+   * - levels
+     - the partition's sign-off fails
+     - the partition's sign-off fails (run 016)
 
-The routing failures of runs 011 to 015 are gone with the overflow. The electrical misses
+Verdict SIGNOFF FAIL: hold, electrical and levels, plus pending rows for setup, antennas,
+routing, LVS, DRC and the record that no longer failed, which have left the list. The
+``tool:`` row for the off-grid SRAM pins is among them: signoff 1.6d checks a partition
+whose own DRC and LVS passed as a black box. The routing failures of runs 011 to 015 are
+gone with the overflow. The electrical misses
 left have one cause. ``grt_pre.tcl`` puts an antenna diode beside every partition input
 before global routing. When the repair at global route then puts a hold buffer ahead of a
 partition input, the diode stays on the driver's side, and the driver's net still runs all

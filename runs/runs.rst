@@ -168,5 +168,25 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - 896
      - 524 (router, after 8 passes)
      - 58% with the partitions
+   * - 016
+     - ``1e8cf85`` (RTL ``84661b4``)
+     - fde_chan
+     - GDS and full sign-off
+     - -0.233 (sign-off, slow)
+     - -2.34, 31 endpoints
+     - +0.049 at the fast corner
+     - 0
+     - 0
+     - 53.71% of the core, 1,280 x 1,600 um
+   * - 017
+     - ``1e8cf85``, final stage ``876ae3f``
+     - fde_top
+     - GDS and full sign-off
+     - +0.624 (sign-off, slow)
+     - 0
+     - -0.180 at the fast corner, 48 endpoints
+     - 1 after 30 rounds, 0 after the repair's full route
+     - 0
+     - 226,830 um2 of cells in the top, L of 3,900 x 3,780 um
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 012) and ``fde_top_routed.png`` (run 015), written by ``make chan-picture`` and ``make top-picture``.
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 016) and ``fde_top_routed.png`` (run 017), written by ``make chan-picture`` and ``make top-picture``.
