@@ -22,6 +22,8 @@ foreach entry $::edge_diodes {
   }
 }
 puts "Edge diodes moved onto their pins' nets after repair: $moved of [llength $::edge_diodes]"
+estimate_parasitics -global_routing
+repair_design_helper
 
 detailed_placement
 global_connect
