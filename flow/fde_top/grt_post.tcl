@@ -7,24 +7,6 @@ repair_design_helper
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper
 set_dont_use $::env(HOLD_CELLS)
-
-# Edge diodes onto their pins' nets
-# A repair buffer ahead of a partition input, or ahead of a gate that a partition
-# drives, leaves that pin's diode on the driver's side, where it held the old wire's
-# full length: one such net drove 1 pF, and its diode's pin saw 4.7 ns of slew (run
-# 017). Each diode goes back onto the net of the pin it guards.
-set moved 0
-foreach entry $::edge_diodes {
-  lassign $entry diode_iterm guarded
-  if {[$diode_iterm getNet] ne [$guarded getNet]} {
-    $diode_iterm connect [$guarded getNet]
-    incr moved
-  }
-}
-puts "Edge diodes moved onto their pins' nets after repair: $moved of [llength $::edge_diodes]"
-estimate_parasitics -global_routing
-repair_design_helper
-
 detailed_placement
 global_connect
 check_placement -verbose

@@ -11,20 +11,15 @@ set diode_pin [lindex [lmap mterm [$diode getMTerms] {
   set mterm
 }] 0]
 
-# Each diode remembers the pin it guards, so that grt_post.tcl can follow that pin
-# onto the net a repair buffer gives it.
-proc add_diode {block diode diode_pin guarded x y} {
+proc add_diode {block diode diode_pin net x y} {
   set name "antenna_diode_$::antenna_diodes"
   incr ::antenna_diodes
   set inst [odb::dbInst_create $block $diode $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set iterm [$inst findITerm [$diode_pin getName]]
-  $iterm connect [$guarded getNet]
-  lappend ::edge_diodes [list $iterm $guarded]
+  [$inst findITerm [$diode_pin getName]] connect $net
 }
 set ::antenna_diodes 0
-set ::edge_diodes {}
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fde_chan"} continue
@@ -38,7 +33,7 @@ foreach inst [$block getInsts] {
     # Pins sit on the copy's south edge
     set y [expr {[$box yMin] - 8 * $dbu}]
     if {[$iterm isInputSignal]} {
-      add_diode $block $diode $diode_pin $iterm $x $y
+      add_diode $block $diode $diode_pin $net $x $y
       continue
     }
     foreach load [$net getITerms] {
@@ -46,7 +41,7 @@ foreach inst [$block getInsts] {
       set gate [$load getInst]
       if {[[$gate getMaster] getName] eq "fde_chan"} continue
       lassign [$gate getLocation] gate_x gate_y
-      add_diode $block $diode $diode_pin $load $gate_x $gate_y
+      add_diode $block $diode $diode_pin $net $gate_x $gate_y
     }
   }
 }
