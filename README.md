@@ -91,7 +91,7 @@ The project needs these tools as installed on the build machine:
 
 * The partition misses setup by 0.233 ns on 31 endpoints in the functional mode (run 016). The slot rings' select nets run through chains of weak placement buffers to the Gram multiplier's operand muxes. The flow saw +0.14 ns there at global route: its Metal3 fit was 11.3% low once Metal3 carried every horizontal wire, and it repaired on nominal parasitics while sign-off times setup with 1.12 times the capacitance. The set-up at `862014f` fits Metal3 again and gives the flow's slow and fast corners sign-off's capacitance scaling; that set-up has not yet been run through to a routed partition.
 * Two SRAM read-data pins of the partition drive 67.59 and 77.34 fF against the macros' 64 fF (run 016), new with Metal5 gone from its signals.
-* The top misses hold at the fast corner by 0.180 ns on 48 endpoints into P3, and its slew and capacitance limits on 26 and 3 pins (run 017). Both come from the antenna diodes at the partitions' pins: a hold buffer ahead of a partition input left the pin's diode on the driver's side, so the driver's net still ran to the pin. `89fbc07` moves each diode onto the net of the pin it guards after the repairs; run 018 tries it.
+* The top misses hold at the fast corner by 0.180 ns on 48 endpoints into P3, and its slew and capacitance limits on 26 and 3 pins (run 017). Both come from the antenna diodes at the partitions' pins: a hold buffer ahead of a partition input left the pin's diode on the driver's side, so the driver's net still ran to the pin. Moving each diode onto its pin's net after the repairs stopped the global-route stage (EST-0005) in both forms tried, and is not in the flow (run 018).
 * The top cannot pass its levels check until the partition's own sign-off passes.
 * The top's router reads the partition's LEF without its Metal5 obstruction, because FastRoute takes a block's Metal5 obstruction as blocking TopMetal1 (run 006). The top puts the same 19,595 Metal5 rectangles of each copy into its own database instead, and sign-off's macros check reports the LEF difference.
 * The partition's signals use Metal2 to Metal4, inside the Metal2 to Metal5 that the requirements allow, so that the top can change column on Metal5 over a partition's logic (runs 013 and 017). The specification's floorplan section says so; a wire crossing a partition is no longer purely vertical.
