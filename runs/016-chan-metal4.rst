@@ -82,7 +82,7 @@ repair saw +0.14 ns at global route and +0.07 ns on its own nominal extraction; 
 times setup at the slow corner with 1.12 times the extracted capacitance, which that chain
 of weak buffers feels most. The shift mode's 40 ns period hides it. The fix we expect to
 take it is in the set-up: per-corner RC for the flow's repairs (capacitance times 1.12 at
-the slow corner, 0.88 at the fast one), as sign-off scales it. It was not run here.
+the slow corner, 0.88 at the fast one), as sign-off scales it. It was not run here; run 019 runs it, and passes.
 
 The two SRAM read-data pins are new with Metal5 gone: their nets leave the macros' pin row
 on Metal2 to Metal4 only and came out 5% to 20% over the macros' limit at extraction, where

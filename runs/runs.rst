@@ -198,5 +198,15 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - 1, and 1 after the repair's full route
      - not run
      - run 017's clock tree, variant ``diode``
+   * - 019
+     - ``862014f`` (RTL ``84661b4``)
+     - fde_chan
+     - GDS and full sign-off: SIGNOFF PASS
+     - +0.067 (sign-off, slow)
+     - 0
+     - +0.052 at the fast corner
+     - 0
+     - 0
+     - 54.35% of the core, 1,280 x 1,600 um
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 016) and ``fde_top_routed.png`` (run 017), written by ``make chan-picture`` and ``make top-picture``.
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``, ``019-chan-rc-corners.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 019) and ``fde_top_routed.png`` (run 017), written by ``make chan-picture`` and ``make top-picture``.
