@@ -89,7 +89,9 @@ partition input, the diode stays on the driver's side, and the driver's net stil
 the way to the diode beside the pin. ``u_est.rsp_data[44]`` so drives 1,025 fF (at most
 600): its net runs from the estimator to P2's pin, to a hold buffer halfway up the channel
 between P2 and P0, and on to the diode beside P3's pin, which sees 4.7 ns of slew. The hold
-misses are on the same P3 inputs. Moving each diode onto the net of the pin it guards after
+misses are on the same P3 inputs, behind the same hold buffers; the repair met hold there
+(+0.10 ns), but the flow's estimate after the full global route that follows it read
+-0.12 ns, so their cause is not settled. Moving each diode onto the net of the pin it guards after
 the repairs stopped the global-route stage, and is not in the flow (run 018).
 
 The project's own scripts on this run and run 016's partition:

@@ -89,7 +89,7 @@ The project needs these tools as installed on the build machine:
 
 ## Open items
 
-* The top misses hold at the fast corner by 0.180 ns on 48 endpoints into P3, and its slew and capacitance limits on 26 and 3 pins (run 017). Both come from the antenna diodes at the partitions' pins: a hold buffer ahead of a partition input left the pin's diode on the driver's side, so the driver's net still ran to the pin. Moving each diode onto its pin's net after the repairs stopped the global-route stage (EST-0005) in both forms tried, and is not in the flow (run 018).
+* The top misses hold at the fast corner by 0.180 ns on 48 endpoints into P3, and its slew and capacitance limits on 26 and 3 pins (run 017). The electrical misses come from the antenna diodes at the partitions' pins: a hold buffer ahead of a partition input left the pin's diode on the driver's side, so the driver's net still ran to the pin. Moving each diode onto its pin's net after the repairs stopped the global-route stage (EST-0005) in both forms tried, and is not in the flow (run 018). The hold misses sit on the same P3 inputs, behind those hold buffers. The flow's repair met hold there (+0.10 ns), and its own estimate after the full global route that follows the repair already read -0.12 ns, so the repair should come after that route; the cause is not settled.
 * The top was built on run 016's partition. Its levels check needs the partition's passing run on the same GDS, so the top must be rebuilt on run 019's partition, and flat timing run again on both.
 * The top's router reads the partition's LEF without its Metal5 obstruction, because FastRoute takes a block's Metal5 obstruction as blocking TopMetal1 (run 006). The top puts the same 19,595 Metal5 rectangles of each copy into its own database instead, and sign-off's macros check reports the LEF difference.
 * The partition's signals use Metal2 to Metal4, inside the Metal2 to Metal5 that the requirements allow, so that the top can change column on Metal5 over a partition's logic (runs 013 and 017). The specification's floorplan section says so; a wire crossing a partition is no longer purely vertical.
