@@ -30,7 +30,7 @@ TOP_ORFS_ROUTED = $(call top_orfs,$(TOP_CHAN_TIMING))
 TOP_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_top/config.mk $(SETUP_OUTPUTS)
 TOP_SLOW_LIBS = $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
 
-.PHONY: top-picture top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-final top-check top-check-selftest clean-top
+.PHONY: top-picture top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-eco top-final top-check top-check-selftest clean-top
 
 $(TOP_STAMPS)/synth.sha: $(SETUP_OUTPUTS) FORCE
 	@for file in $(TOP_CHAN_FILES); do test -f $$file || { echo "missing partition view $$file"; exit 1; }; done
@@ -90,12 +90,23 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha
 $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/grt.done FORCE
 	$(call checksum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) flow/fde_top/route.mk)
 
+# The route stage ends with the fillers (5_3_fillcell.odb); the ECO writes 5_route.odb
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
-	$(TOP_ORFS_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_ROUTED) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	touch $@
+
+# ECO on the routed database (flow/common/eco.tcl): slew, capacitance and hold on
+# extracted parasitics
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.done FORCE
+	$(call checksum,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) \
+	  flow/fde_top/route.mk flow/common/eco.tcl)
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
+	$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # The partitions' GDS comes in at the merge
-$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.done $(CHAN_STAMPS)/final.done FORCE
+$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/eco.done $(CHAN_STAMPS)/final.done FORCE
 	$(call checksum,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) flow/fde_top/route.mk flow/fde_top/final_pre.tcl \
 	  $(CHAN_RESULTS)/6_final.gds)
 
@@ -106,6 +117,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
