@@ -102,10 +102,31 @@ if {[env_var_exists_and_non_empty HOLD_CELLS]} {
 
 eco_report "after the repair, before legalization (changed nets on global-route estimates)"
 
-# New and resized cells are legalized as in the flow's repairs. With every other cell
-# locked, some moved up to 545 um from where the repair had put them (run 017's
-# database); the neighbours that move now are routed again with the rest.
+# Only new and resized cells move: every other cell is locked while they are placed.
+# A cell that moves has its nets routed again by the incremental global route, and in
+# run 021, which let neighbours move, a P3 input net (u_est.rsp_addr[7]) so lost a
+# detour of 0.3 pF: hold read +0.147 ns at the repair and -0.117 ns after it. Locked,
+# an unchanged net keeps its guide, and the detailed route follows it again. (A few
+# buffers that the repair puts over a partition are moved up to 545 um to a channel,
+# locked or not; their nets are extracted after the route like all the others.)
+set locked {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr moved
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "ECO: $moved cells resized or moved by the repair, [llength $locked] locked"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set new_cells 0
@@ -172,7 +193,10 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 global_connect
 check_placement -verbose
 
+# The database is written before the last extraction, which drops the wires' patches:
+# written after it, run 021's top lost its minimum-area patches (8,439 Metal2, 1,226
+# Metal3 and 236 Metal4 faults in sign-off's routing check)
+orfs_write_db $results/5_route.odb
+
 eco_extract after
 eco_report "after the repair, on extracted parasitics"
-
-orfs_write_db $results/5_route.odb
