@@ -102,31 +102,15 @@ if {[env_var_exists_and_non_empty HOLD_CELLS]} {
 
 eco_report "after the repair, before legalization (changed nets on global-route estimates)"
 
-# Only new and resized cells move: every other cell is locked while they are placed.
-# A cell that moves has its nets routed again by the incremental global route, and in
-# run 021, which let neighbours move, a P3 input net (u_est.rsp_addr[7]) so lost a
-# detour of 0.3 pF: hold read +0.147 ns at the repair and -0.117 ns after it. Locked,
-# an unchanged net keeps its guide, and the detailed route follows it again. (A few
-# buffers that the repair puts over a partition are moved up to 545 um to a channel,
-# locked or not; their nets are extracted after the route like all the others.)
-set locked {}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr moved
-    continue
-  }
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "ECO: $moved cells resized or moved by the repair, [llength $locked] locked"
+# New and resized cells are legalized as in the flow's repairs, and neighbours may
+# move. A moved cell's nets are routed again by the incremental global route, so an
+# unchanged net can change: in run 021 a P3 input net (u_est.rsp_addr[7]) lost a
+# detour of 0.3 pF, and hold went from +0.147 ns at the repair to -0.117 ns after it.
+# Locking every unchanged cell kept those nets, but then the antenna repair's own
+# global route left congested guides, and the detailed router stopped on them
+# ('DRT-0352 Input route guides are congested', run 022). (A few buffers that the
+# repair puts over a partition are moved up to 545 um to a channel, locked or not.)
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 set new_cells 0
