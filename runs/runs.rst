@@ -208,5 +208,45 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - 0
      - 0
      - 54.35% of the core, 1,280 x 1,600 um
+   * - 020
+     - trials before ``247f298``
+     - fde_top
+     - ECO trials on run 017's routed database: stopped (DRT-1010), stopped (shorts), and routed with setup broken
+     - -1.84 (ECO's extraction, trial 3)
+     - -3.54
+     - +0.02 at the fast corner (trial 3)
+     - not run
+     - 0 (trial 3)
+     - run 017's, with 133 cells more
+   * - 021
+     - ``247f298``
+     - fde_top
+     - GDS and full sign-off
+     - +0.513 (sign-off, slow)
+     - 0
+     - -0.119 at the fast corner, 2 endpoints
+     - 54 at placement, 0 at global route
+     - 0
+     - 236,645 um2 of cells in the top, L of 3,900 x 3,780 um
+   * - 022
+     - ``0cd4496``
+     - fde_top
+     - ECO stopped in its antenna repair (DRT-0352)
+     - +0.48 (ECO's extraction, before it)
+     - 0
+     - +0.10 at the repair
+     - not run
+     - 0 before the antenna repair
+     - run 021's, with 199 cells more
+   * - 023
+     - ``defd87e``
+     - fde_top
+     - GDS and full sign-off: SIGNOFF OPEN
+     - +0.513 (sign-off, slow)
+     - 0
+     - -0.119 at the fast corner, 2 endpoints
+     - 54 at placement, 0 at global route
+     - 0
+     - 236,645 um2 of cells in the top, L of 3,900 x 3,780 um
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``, ``019-chan-rc-corners.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 019) and ``fde_top_routed.png`` (run 017), written by ``make chan-picture`` and ``make top-picture``.
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``, ``019-chan-rc-corners.rst``, ``020-top-eco-trials.rst``, ``021-top-on-run019.rst``, ``022-top-eco-locked.rst``, ``023-top-eco-patches.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 019) and ``fde_top_routed.png`` (run 023), written by ``make chan-picture`` and ``make top-picture``.
