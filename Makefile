@@ -18,6 +18,10 @@ help:
 	@echo "make chan-place       fde_chan through global placement, with its checks"
 	@echo "make chan-dplace      fde_chan through detailed placement, with its report"
 	@echo "make chan-abstract    placed LEF and Liberty of fde_chan"
+	@echo "make top-route        fde_top through detailed routing and fill"
+	@echo "make top-eco          ECO on the routed top: slew, capacitance and hold on extracted parasitics"
+	@echo "make top-patch        patch stage: the last hold and slew misses, every other cell locked"
+	@echo "make top-final        fde_top's final database, reports and GDS"
 
 # Checks of every landing, as .ci/run calls them
 ci:

@@ -5,7 +5,13 @@
 # it on parasitics extracted from its own wires, repairs slew, capacitance and hold
 # there, legalizes the new and resized cells, routes the design again from the global
 # route (see below), repairs antennas as the route stage does, fills the gaps and
-# writes 5_route.odb.
+# writes 5_4_eco.odb, which the patch stage (eco_patch.tcl) takes up.
+#
+# The extraction is read at its nominal values at every corner, on the flow's SDC. With
+# the capacitance scaled for each corner and the level's SDC read again, as the patch
+# stage reads them, the rebuilt top started its hold repair from -0.311 ns on 222
+# endpoints, and the resizer's own incremental global route stopped on congestion
+# (GRT-0232, run 024). The patch stage then closes what that difference leaves.
 #
 # Why: the repair at global route meets hold on the global router's parasitics, and
 # every later step (the full global route, the detailed route) changes the wires and
@@ -21,61 +27,14 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# Parasitics from the routed wires, the same extraction as the final report's, read
-# for every corner of the flow
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  read_extracted $name
-}
-
-proc read_extracted {name} {
-  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  if {[env_var_exists_and_non_empty CORNERS]} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $spef
-    }
-  } else {
-    read_spef $spef
-  }
-}
-
-proc eco_report {title} {
-  puts "ECO $title"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-# What each net connects to: its pins, with their cells' masters and places. A net
-# whose list changes in the ECO gets new wires.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list PORT [$bterm getName]]
-  }
-  return [lsort $pins]
-}
+source [file join [file dirname [file normalize [info script]]] eco_lib.tcl]
+set ::eco_stem 5_4_eco
 
 eco_extract before
 eco_report "before the repair, on extracted parasitics"
 
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_signature $net]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_net_signatures $block]
+set cells_before [eco_cell_places $block]
 
 remove_fillers
 global_route -start_incremental
@@ -106,81 +65,17 @@ eco_report "after the repair, before legalization (changed nets on global-route 
 # move. A moved cell's nets are routed again by the incremental global route, so an
 # unchanged net can change: in run 021 a P3 input net (u_est.rsp_addr[7]) lost a
 # detour of 0.3 pF, and hold went from +0.147 ns at the repair to -0.117 ns after it.
-# Locking every unchanged cell kept those nets, but then the antenna repair's own
-# global route left congested guides, and the detailed router stopped on them
-# ('DRT-0352 Input route guides are congested', run 022). (A few buffers that the
-# repair puts over a partition are moved up to 545 um to a channel, locked or not.)
+# Locking every unchanged cell kept those nets, but then the legalizer moved some new
+# buffers up to 484 um from where the repair had put them (over a partition), the
+# incremental global route finished with congestion (GRT-0115), and after the antenna
+# repair the detailed router stopped on the congested guides ('DRT-0352 Input route
+# guides are congested', run 022). The patch stage (eco_patch.tcl) locks them, on a
+# repair that is small enough to place near its drivers.
 detailed_placement
 check_placement -verbose
 
-set new_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
-    incr new_cells
-  }
-}
-
-# Every signal net is routed again from its guide
-# Routing only the nets whose pins changed failed twice on run 017's database. The
-# detailed router stopped on wires of its own that it could not read back ('DRT-1010
-# Unsupported non-orthogonal wire', 134 untouched nets at off-grid partition and port
-# pins), and with those nets' wires removed as well it routed every net with a guide
-# again over the wires already there (158,777 violations, shorts on Metal2 to
-# TopMetal1, after the first pass). The router therefore starts from the global route,
-# as in the route stage: the guides of unchanged nets stay as they were, and the new
-# and changed nets get theirs from the incremental global route.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    incr changed
-  }
-}
-puts "ECO: $new_cells new cells, $changed nets with new or moved pins"
-
-global_route -end_incremental -allow_congestion
-set wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
-}
-puts "ECO: wires of $wires nets removed"
-
-# Detailed route with the route stage's settings
-set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-set_propagated_clock [all_clocks]
-detailed_route {*}$route_args
-
-set iterations 0
-set limit [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 1}]
-while {[check_antennas] && $iterations < $limit} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr iterations
-}
-check_antennas -report_file $reports/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement -verbose
-
-# The database is written before the last extraction, which drops the wires' patches:
-# written after it, run 021's top lost its minimum-area patches (8,439 Metal2, 1,226
-# Metal3 and 236 Metal4 faults in sign-off's routing check)
-orfs_write_db $results/5_route.odb
+eco_count_changes $block $before $cells_before
+eco_route_and_finish $block $results/5_4_eco.odb -allow_congestion
 
 eco_extract after
 eco_report "after the repair, on extracted parasitics"

@@ -61,3 +61,55 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "Narrow TopMetal2 stripe and pin shapes removed: $removed"
+
+# The partition's Metal5 obstruction, back in its master
+# The top routed with the partition's run-time LEF, which stops its obstruction at
+# Metal4 (FastRoute takes a block's Metal5 obstruction as blocking TopMetal1 too), and
+# with the same Metal5 rectangles as the top's own obstructions over each copy
+# (macros.tcl). Here they move into the master, so that the final database holds the
+# partition as its hand-off LEF states it: the same rectangles, now the partition's.
+set master [[ord::get_db] findMaster fde_chan]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set dbu [$block getDbUnitsPerMicron]
+set listing $::env(TOP_CHAN_VIEWS)/fde_chan_metal5.txt
+set file [open $listing]
+set rects {}
+foreach line [split [read $file] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 4} {
+    utl::error FLW 707 "unreadable line in $listing: $line"
+  }
+  lappend rects [lmap value $line {expr {round($value * $dbu)}}]
+}
+close $file
+foreach box [$master getObstructions] {
+  if {[$box getTechLayer] eq $metal5} {
+    utl::error FLW 708 "the partition's master already has Metal5 obstructions"
+  }
+}
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $master} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set moved 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $metal5} continue
+  foreach partition $partitions {
+    if {[$box xMin] >= [$partition xMin] && [$box xMax] <= [$partition xMax] &&
+        [$box yMin] >= [$partition yMin] && [$box yMax] <= [$partition yMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr moved
+      break
+    }
+  }
+}
+if {$moved != [llength $rects] * [llength $partitions]} {
+  utl::error FLW 709 "found $moved Metal5 obstructions over the partitions, expected [llength $rects] in each of [llength $partitions]"
+}
+foreach rect $rects {
+  odb::dbBox_create $master $metal5 {*}$rect
+}
+puts "Metal5 obstruction: [llength $rects] rectangles moved from each of [llength $partitions] copies into the master"
