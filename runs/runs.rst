@@ -248,5 +248,35 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - 54 at placement, 0 at global route
      - 0
      - 236,645 um2 of cells in the top, L of 3,900 x 3,780 um
+   * - 024
+     - ``77b7916``, with the ECO on corner-scaled parasitics and the level's SDC (not committed)
+     - fde_top
+     - ECO stopped in its hold repair (GRT-0232), on corner-scaled parasitics and the level's SDC
+     - +0.48 (ECO's extraction, before it)
+     - 0
+     - -0.311 before the repair, 222 endpoints
+     - congestion in the resizer's incremental global route
+     - not run
+     - run 021's
+   * - 025
+     - the patch stage of ``c1ec112`` without its wide nets, and with its report in the stage's own session
+     - fde_top
+     - patch stage on run 023's ECO database, final stage, sign-off (not recorded)
+     - +0.474 (sign-off, slow)
+     - 0
+     - +0.019 at the fast corner
+     - 0 in the patch's incremental global route
+     - 0
+     - 237,770 um2 of cells in the top
+   * - 026
+     - ``c1ec112``
+     - fde_top
+     - GDS and full sign-off: see the README
+     - +0.513 (sign-off, slow)
+     - 0
+     - +0.033 at the fast corner
+     - 0 in the patch's incremental global route
+     - 0
+     - 237,728 um2 of cells in the top
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``, ``019-chan-rc-corners.rst``, ``020-top-eco-trials.rst``, ``021-top-on-run019.rst``, ``022-top-eco-locked.rst``, ``023-top-eco-patches.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 019) and ``fde_top_routed.png`` (run 023), written by ``make chan-picture`` and ``make top-picture``.
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``, ``019-chan-rc-corners.rst``, ``020-top-eco-trials.rst``, ``021-top-on-run019.rst``, ``022-top-eco-locked.rst``, ``023-top-eco-patches.rst``, ``024-top-eco-rc-corners.rst``, ``025-top-patch-trial.rst``, ``026-top-patch-wide-nets.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 019) and ``fde_top_routed.png`` (run 026), written by ``make chan-picture`` and ``make top-picture``.

@@ -71,17 +71,11 @@ puts "Narrow TopMetal2 stripe and pin shapes removed: $removed"
 set master [[ord::get_db] findMaster fde_chan]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set dbu [$block getDbUnitsPerMicron]
-set listing $::env(TOP_CHAN_VIEWS)/fde_chan_metal5.txt
-set file [open $listing]
+source [file join [file dirname [info script]] metal5_listing.tcl]
 set rects {}
-foreach line [split [read $file] "\n"] {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  if {[llength $line] != 4} {
-    utl::error FLW 707 "unreadable line in $listing: $line"
-  }
-  lappend rects [lmap value $line {expr {round($value * $dbu)}}]
+foreach rect [read_metal5_listing $::env(TOP_CHAN_VIEWS)/fde_chan_metal5.txt] {
+  lappend rects [lmap value $rect {expr {round($value * $dbu)}}]
 }
-close $file
 foreach box [$master getObstructions] {
   if {[$box getTechLayer] eq $metal5} {
     utl::error FLW 708 "the partition's master already has Metal5 obstructions"

@@ -78,20 +78,8 @@ odb::dbBlockage_create $block \
 # its abstract, become the top's obstructions in each copy's place. The rest of Metal5
 # over a partition is the top's, for wires that change column on their way across.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
-set listing $::env(TOP_CHAN_VIEWS)/fde_chan_metal5.txt
-set file [open $listing]
-set rects {}
-foreach line [split [read $file] "\n"] {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  if {[llength $line] != 4} {
-    utl::error FLW 704 "unreadable line in $listing: $line"
-  }
-  lappend rects $line
-}
-close $file
-if {![llength $rects]} {
-  utl::error FLW 705 "$listing lists no Metal5 shapes"
-}
+source [file join [file dirname [info script]] metal5_listing.tcl]
+set rects [read_metal5_listing $::env(TOP_CHAN_VIEWS)/fde_chan_metal5.txt]
 foreach inst $partitions {
   set box [$inst getBBox]
   set orient [$inst getOrient]

@@ -43,7 +43,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
 
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.done FORCE
 	$(call checksum,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) $(TOP_CHAN_LEF) $(TOP_CHAN_VIEWS)/fde_chan_metal5.txt \
-	  flow/fde_top/floorplan.tcl flow/fde_top/macros.tcl flow/fde_top/pins.tcl flow/fde_top/pdn.tcl flow/fde_top/pdn_unblock.tcl \
+	  flow/fde_top/floorplan.tcl flow/fde_top/macros.tcl flow/fde_top/metal5_listing.tcl flow/fde_top/pins.tcl flow/fde_top/pdn.tcl flow/fde_top/pdn_unblock.tcl \
 	  flow/fde_top/make_tracks.tcl flow/fde_top/fastroute.tcl)
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sha
@@ -129,7 +129,7 @@ $(TOP_STAMPS)/patch.done: $(TOP_STAMPS)/patch.sha
 
 # The partitions' GDS comes in at the merge
 $(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/patch.done $(CHAN_STAMPS)/final.done FORCE
-	$(call checksum,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) flow/fde_top/route.mk flow/fde_top/final_pre.tcl \
+	$(call checksum,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) flow/fde_top/route.mk flow/fde_top/final_pre.tcl flow/fde_top/metal5_listing.tcl \
 	  $(CHAN_RESULTS)/6_final.gds)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha

@@ -4,7 +4,7 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 ![Routed top level](runs/fde_top_routed.png)
 
-The block is **not signed off** as a whole, but the partition is: `fde_chan` gives **SIGNOFF PASS** in run 019, on the flow and set-up of `862014f`. The top, rebuilt on that partition with an ECO stage on its routed database, gives **SIGNOFF OPEN** in run 023 (flow `defd87e`): 27 checks pass, among them DRC, LVS, routing, antennas, setup, clocks, IR drop and levels, and what fails is on the pending list: hold at the fast corner by 0.119 ns on 2 endpoints and at the typical corner by 0.011 ns on one, 4 pins over the slew limit, and the partition LEF's Metal5 difference in the macros check. Both levels reach GDS with `make`, and `signoff` has run in full on both. Every item that fails stands in `signoff/pending` with its figure, and Open items below lists what is open.
+Both levels give **SIGNOFF PASS**: the partition `fde_chan` in run 019, on the flow and set-up of `862014f`, and the top `fde_top` in run 026, on that partition and the flow of `c1ec112`, with 30 checks passed. The top closes timing on its routed database in two scripted stages, an ECO and a patch stage with every unchanged cell locked, whose repair reads the extraction scaled for each corner as sign-off scales it. Both levels reach GDS with `make`. What stays open is on the pending list and under Open items below: the project's own targets for partition utilization, per-layer RC and global-route correlation, and design questions from earlier runs.
 
 **RTL freeze:** the RTL was frozen at commit `cbdffbc`. One change has landed since, with a failing test as its reason: `84661b4` writes word j's bank select in `fde_chan_eq.sv` as a two-way select, which Icarus elaborates (the four-state RTL run failed on it); equivalence, the bench, coverage and mutants pass on it. After freeze, an RTL change needs a reason from a report, a review or a failing test. Coverage (`signoff run --only coverage`) runs in CI with the function checks.
 
@@ -20,28 +20,28 @@ Each figure names its run (records in `runs/`) and the commit of the flow that m
 | partition electrical limits | Liberty's and the SDC's | slew, capacitance and fanout pass (the SRAM read-data pins at 55.7 fF at most against 64 fF; run 016: 77.34 fF); clock slew 42.65 ps against 150 ps | run 019, `862014f` |
 | partition static IR drop | 2.0% | 0.088% (1.05 mV) at the workload's power | run 019, `862014f` |
 | partition power on the workload | recorded | 40.1 mW at 120 MHz | run 019, `862014f` |
-| top setup | slack at least 0 | functional: +0.513 ns slow, +3.435 ns typical, +4.021 ns fast; shift: +2.812, +4.936 and +6.061 ns. Run 017: +0.624 ns | run 023, `defd87e` |
-| top hold, both modes | slack at least 0 | both modes: +0.094 ns slow, -0.011 ns typical (the pilot SRAM's `A_DIN[2]`), -0.119 ns fast (2 endpoints: `u_est.rsp_addr[7]` into P3, and that SRAM pin). Run 017: -0.180 ns fast on 48 endpoints | run 023, `defd87e` |
-| top routing, LVS, antennas | none | 0 router violations after the route stage and after the ECO, sign-off's routing check clean, LVS clean, no antenna violation; global route 0 overflowing gcells. Run 021: 9,901 minimum-area faults, the patches that the ECO's late database write lost | run 023, `defd87e` |
-| top DRC | none | 0 (the kit's main rules, 18 minutes; the partitions are checked at their own level, where DRC passes). Run 021: 4 M2.b | run 023, `defd87e` |
-| top electrical limits | Liberty's and the SDC's | 4 pins over slew at the slow corner (`output1238/A` and its antenna diode at 3.285 ns against 2.507 ns, a partition output's net to its port buffer); capacitance, fanout and the clock trees pass. Run 017: 26 slew and 3 capacitance pins | run 023, `defd87e` |
-| top static IR drop, power on the workload | 1.0% | VDD 0.572% (6.87 mV), VSS 0.105%; 172.6 mW | run 023, `defd87e` |
-| static IR drop split between the levels | 2.0% partition, 1.0% top | partition 0.088%, top 0.572%, together 0.660%: passes | runs 019 and 023 (`check_targets.py ir`) |
-| four-state simulation after reset (Icarus) | no control output unknown | RTL and both final netlists: 0 unknown on 20 control outputs over 1,883 to 1,884 `clk` edges | `scripts/check_xstate.sh`, RTL in run 017, netlists of runs 019 and 023 |
-| flat timing across the hierarchy, both modes, slow and fast | slack at least 0 | setup passes: functional +0.067 ns slow (the partition's own), shift +0.911 ns; hold +0.094 ns slow and -0.094 ns fast in both modes, on 2 endpoints (`u_est.rsp_addr[7]` into P3, -0.094 ns; the pilot SRAM's `A_DIN[2]`, -0.075 ns). Runs 016 and 017: setup -0.233 ns | `scripts/flat_timing.sh` on runs 019 and 023 |
+| top setup | slack at least 0 | functional: +0.513 ns slow, +3.330 ns typical, +3.921 ns fast; shift: +2.776, +4.906 and +6.040 ns. Run 023: +0.513 ns | run 026, `c1ec112` |
+| top hold, both modes | slack at least 0 | functional: +0.374 ns slow, +0.201 ns typical, +0.033 ns fast (`u_est.rsp_data[58]` into P0); shift: +0.327, +0.183 and +0.033 ns. Run 023: -0.119 ns fast on 2 endpoints and -0.011 ns typical | run 026, `c1ec112` |
+| top routing, LVS, antennas | none | 0 router violations after the route stage, the ECO and the patch stage; sign-off's routing check clean, LVS clean, no antenna violation; global route 0 overflowing gcells, and the patch's incremental global route without congestion. Run 021: 9,901 minimum-area faults, the patches that the ECO's late database write lost | run 026, `c1ec112` |
+| top DRC | none | 0 (the kit's main rules; the whole sign-off run took 24 minutes at `-j 8`; the partitions are checked at their own level, where DRC passes). Run 021: 4 M2.b | run 026, `c1ec112` |
+| top electrical limits | Liberty's and the SDC's | slew, capacitance and fanout pass at every corner (worst slew at the slow corner the pilot SRAM's `A_DIN[9]`, 0.502 ns against 0.595 ns; worst capacitance 293.4 fF against 300 fF); clock slew 38.0 ps against 150 ps. Run 023: 4 slew pins, run 025: 1 (`antenna_diode_899/A`, 2.57 ns against 2.507 ns) | run 026, `c1ec112` |
+| top static IR drop, power on the workload | 1.0% | VDD 0.575% (6.9 mV), VSS 0.104%; 172.6 mW | run 026, `c1ec112` |
+| static IR drop split between the levels | 2.0% partition, 1.0% top | partition 0.088%, top 0.575%, together 0.663%: passes | runs 019 and 026 (`check_targets.py ir`) |
+| four-state simulation after reset (Icarus) | no control output unknown | RTL and both final netlists: 0 unknown on 20 control outputs over 1,883 to 1,884 `clk` edges | `scripts/check_xstate.sh`, RTL in run 017, netlists of runs 019 and 026 |
+| flat timing across the hierarchy, both modes, slow and fast | slack at least 0 | passes: setup functional +0.067 ns slow (the partition's own), shift +0.855 ns; hold +0.286 ns slow and +0.015 ns fast in both modes (`u_fwd_arb.slot1_q[112]` to `scan_out[9]`). Run 023: hold -0.094 ns fast | `scripts/flat_timing.sh` on runs 019 and 026 |
 | throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | run 019 |
 | partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | run 019 |
 | estimator latency, first pilot bin to last response word | at most 530 on every channel | 523 on channels 0 to 3 | `scripts/est_latency.py` in `make ci` |
 | partition utilization, macros and cells over the core | 53% | 54.35% on the routed partition: missed (run 016: 53.71%) | run 019 (`check_targets.py utilization`) |
-| channels between partitions | at most 30 um | 29.60, 29.92 and 30.00 um: passes | run 023 (`check_targets.py channels`) |
-| per-layer RC against extraction | within 5% | partition: Metal2 -0.5%, Metal3 -1.2%, Metal4 +5.3% (missed by 0.3 points), resistance within 1.2%; top, on its own fit: Metal2 +7.2%, Metal3 +5.5%, Metal5 -11.7% (missed), Metal4 -4.0%, TopMetal1 9 nets, too few to judge; run 017: Metal2 to Metal4 within 4.3% | runs 019 and 023 (`check_targets.py rc`) |
-| global-route slack against sign-off slack, 500 worst setup endpoints | within 150 ps | partition: 49 of 500 over, worst 345 ps, mean -2 ps (run 016: 153); top: 438 of 500 over, worst 1,918 ps, mean +78 ps: missed | runs 019 and 023 (`check_targets.py grt`) |
-| no endpoint that met its global-route margin misses sign-off | none | partition: none (run 016: 27); top: none | runs 019 and 023 (`check_targets.py margins`) |
+| channels between partitions | at most 30 um | 29.60, 29.92 and 30.00 um: passes | run 026 (`check_targets.py channels`) |
+| per-layer RC against extraction | within 5% | partition: Metal2 -0.5%, Metal3 -1.2%, Metal4 +5.3% (missed by 0.3 points), resistance within 1.2%; top, on its own fit: Metal2 +8.8%, Metal5 -13.1% (missed), Metal3 +4.1%, Metal4 +1.2%, resistance within 1.3%, TopMetal1 9 nets, too few to judge | runs 019 and 026 (`check_targets.py rc`) |
+| global-route slack against sign-off slack, 500 worst setup endpoints | within 150 ps | partition: 49 of 500 over, worst 345 ps, mean -2 ps (run 016: 153); top: 427 of 500 over, worst 1,541 ps, mean +21 ps: missed | runs 019 and 026 (`check_targets.py grt`) |
+| no endpoint that met its global-route margin misses sign-off | none | partition: none (run 016: 27); top: none | runs 019 and 026 (`check_targets.py margins`) |
 | partition size at synthesis, `CYCLES_PER_BIN` = 6 | 34,000 cells locked, 1.5 times that at synthesis | 43,663 logic cells (89,077 with ABC's buffers) | run 016 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | runs 019 and 023 |
-| RTL coverage by the benches | 90% of lines and of branches | partition 100% of lines, 99.6% of branches; top 100% and 99.7% | runs 019 and 023 |
-| scan chains | every chain shifts a pattern | partition: 2 chains of 1,396 flops; top: 11 chains, 12,338 flops with the partitions; all exact | `scripts/scan_shift.sh`, runs 019 and 023 |
-| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS**, 28 checks (run 019). Top: **SIGNOFF OPEN**, 27 checks passed; open: slack (hold), electrical (slew) and macros (the LEF's Metal5) | runs 019 and 023 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | runs 019 and 026 |
+| RTL coverage by the benches | 90% of lines and of branches | partition 100% of lines, 99.6% of branches; top 100% and 99.7% | runs 019 and 026 |
+| scan chains | every chain shifts a pattern | partition: 2 chains of 1,396 flops; top: 11 chains, 12,338 flops with the partitions; all exact | `scripts/scan_shift.sh`, runs 019 and 026 |
+| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS**, 28 checks (run 019). Top: **SIGNOFF PASS**, 30 checks (run 026) | runs 019 and 026 |
 
 ## Tools
 
@@ -67,7 +67,7 @@ The project needs these tools as installed on the build machine:
 | `make signoff` | the above, then `signoff run` on both levels and the project's own scripts (`scripts/signoff_all.sh`); every result is listed in `build/signoff/summary.txt` |
 | `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
 | `make chan-cts`, `chan-grt`, `chan-route`, `chan-final`, `chan-views` | the partition by stage, and its routed views |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage: placement on the partition's tree views, the clock tree and later stages on its routed views. `top-eco` is the ECO on the routed database (`flow/common/eco.tcl`): it extracts the routed wires, repairs slew, capacitance and hold on them, and routes again from the global route |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-patch`, `top-final` | the top by stage: placement on the partition's tree views, the clock tree and later stages on its routed views. `top-eco` is the ECO on the routed database (`flow/common/eco.tcl`): it extracts the routed wires, repairs slew, capacitance and hold on them, and routes again from the global route. `top-patch` (`flow/common/eco_patch.tcl`) repairs what the ECO leaves, on the extraction scaled for each corner as sign-off scales it and on the level's SDC read again, with every unchanged cell locked, and routes again; `top-final` moves the top's copies of the partition's Metal5 obstruction into its master |
 | `make chan-picture`, `top-picture` | the routed pictures in `runs/` |
 | `bash scripts/run_bench.sh` | the testbench runs in Verilator |
 
@@ -89,15 +89,16 @@ The project needs these tools as installed on the build machine:
 
 ## Open items
 
-* The top misses hold by 0.119 ns at the fast corner on 2 endpoints (`u_est.rsp_addr[7]` into P3, and the pilot SRAM's `A_DIN[2]`) and by 0.011 ns at the typical corner on that SRAM pin (run 023). Before the ECO stage on the routed database (`flow/common/eco.tcl`), the rebuilt top missed hold on 175 endpoints by up to 0.27 ns on the flow's extraction; the ECO left these two. Its legalization moves neighbours of the new cells, and the incremental global route then routes their nets differently: the P3 input net lost a 0.3 pF detour and went from +0.147 ns at the repair to -0.117 ns (run 021). Locking the unchanged cells kept those nets, but the antenna repair's own global route then left congested guides and the detailed router stopped (DRT-0352, run 022), so the lock is not in the flow. The typical corner is not among the corners that the flow repairs (slow and fast).
-* Four pins at the top break the slew limit at the slow corner (`output1238/A` and its antenna diode at 3.285 ns against 2.507 ns), on a partition output's net to its port buffer that the ECO's route made longer (run 023). Run 017's 26 slew and 3 capacitance pins, behind hold buffers ahead of the partitions' edge diodes, do not recur in run 023: before the ECO the rebuilt top had one capacitance pin over on the flow's extraction, and the ECO's repair cleared it.
-* The ECO routes every signal net again from its guide, since the detailed router could neither route only the changed nets (DRT-1010 on its own wires at off-grid pins) nor leave the old wires in place (shorts); it costs about 45 minutes at the top (runs 020 and 023).
-* The top's router reads the partition's LEF without its Metal5 obstruction, because FastRoute takes a block's Metal5 obstruction as blocking TopMetal1 (run 006). The top puts the same 19,595 Metal5 rectangles of each copy into its own database instead, and sign-off's macros check reports the LEF difference.
+* The top's flow closes timing in two stages on the routed database. The ECO (`flow/common/eco.tcl`) repairs slew, capacitance and hold on its own extraction at nominal capacitance, lets legalization move neighbours, and routes every signal net again from its guide; it left 2 hold misses and 4 slew pins (run 023). The patch stage (`flow/common/eco_patch.tcl`) then repairs on the extraction scaled for each corner as sign-off scales it (1.12 slow, 0.88 fast), on the level's SDC read again, at the slow, typical and fast corners, with every unchanged cell locked (run 026). The ECO itself on that extraction stopped on congestion in the resizer's own global route (GRT-0232, run 024), so the two stages stay apart; each routes the whole top again from its guides, about 50 and 60 minutes.
+* The patch stage gives nets that their own wire holds over the slew limit double width and spacing on Metal2 to Metal5. Such a net crosses P2 to P3 with no TopMetal1 track free and wanders on Metal5 (`net9555`: 3.1 mm of Metal5 for 1.7 mm of distance, 2.57 ns at its far end against 2.507 ns at normal width, run 025). The crossing is crowded on TopMetal1: the floorplan feeds P3 only across P2.
+* Top hold at the fast corner is +0.033 ns in sign-off and +0.015 ns in flat timing (`u_fwd_arb.slot1_q[112]` to `scan_out[9]`), run 026: small margins, on the patch stage's 0.06 ns repair margin.
+* The patch stage's report crashed with signal 11 in the stage's own session after the route, once the database was written (run 025), and runs in a session of its own since; the cause is not known.
+* The final stage moves the top's copies of the partition's Metal5 obstruction into the partition's master, so that the final database holds the hand-off LEF (run 026). The top routes with a run-time LEF without it, because FastRoute takes a block's Metal5 obstruction as blocking TopMetal1 (run 006), and with the same 19,595 rectangles of each copy as the top's own obstructions.
+* The partition's timing views are written from its nominal extraction (`6_final.spef`), while sign-off and the patch stage scale capacitance by corner; the top's sign-off times the partitions through those views.
 * The partition's signals use Metal2 to Metal4, inside the Metal2 to Metal5 that the requirements allow, so that the top can change column on Metal5 over a partition's logic (runs 013 and 017). The specification's floorplan section says so; a wire crossing a partition is no longer purely vertical.
-* Flat timing across the hierarchy (runs 019 and 023) meets setup and fails only on the top's two fast-corner hold misses (-0.094 and -0.075 ns).
 * Partition utilization is 54.35% against 53% (run 019); the repair at the slow RC corner added buffers.
-* Per-layer RC: the partition's Metal4 is 5.3% high (run 019); the top's Metal2 is 7.2% and Metal3 5.5% high and Metal5 11.7% low, and TopMetal1 has too few nets to judge (run 023). The top's fit came from run 014's extraction, before the ECO and the Metal5 routes over the partitions.
-* Global-route slack differs from sign-off by more than 150 ps on 49 of the partition's 500 worst endpoints (run 019) and on 438 of the top's (run 023; mean +78 ps, worst 1,918 ps).
+* Per-layer RC: the partition's Metal4 is 5.3% high (run 019); the top's Metal2 is 8.8% high and Metal5 13.1% low, and TopMetal1 has too few nets to judge (run 026). The top's fit came from run 014's extraction, before the ECO and the Metal5 routes over the partitions.
+* Global-route slack differs from sign-off by more than 150 ps on 49 of the partition's 500 worst endpoints (run 019) and on 427 of the top's (run 026; mean +21 ps, worst 1,541 ps).
 * The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours (run 010).
 * `frm_valid`, `frm_drop` and `frm_number` are cleared asynchronously by either reset in the report crossing, while the partitions' input registers keep running; a front-end reset can make a partition sample them as they fall. No check covers it yet.
 * Mutants that survive the benches: at the top, the abort item's `last` bit in the link and two clock-gate enables; in the partition, two clock-gate enables. A probe of every top-level output in every cycle of all 12 runs showed that none of them changes what `fde_top`'s ports show. The clock-gate mutants only open a gate more often than the specification's clock gating intends. The abort item's `last` bit is read neither by the forward arbiter nor by the decoder, so only a bench of the partition alone, at its forward port, could catch it, and the sign-off design check allows no probe inside the design under test.
