@@ -99,6 +99,7 @@ The project needs these tools as installed on the build machine:
 * Partition utilization is 54.35% against 53% (run 019); the repair at the slow RC corner added buffers.
 * Per-layer RC: the partition's Metal4 is 5.3% high (run 019); the top's Metal2 is 8.8% high and Metal5 13.1% low, and TopMetal1 has too few nets to judge (run 026). The top's fit came from run 014's extraction, before the ECO and the Metal5 routes over the partitions.
 * Global-route slack differs from sign-off by more than 150 ps on 49 of the partition's 500 worst endpoints (run 019) and on 427 of the top's (run 026; mean +21 ps, worst 1,541 ps).
+* `make signoff` has not yet run from a clean checkout in one go. Every stage ran from committed files, in several sessions, each restarting from the stage whose inputs changed. By the stage times measured (the partition's detailed route 34 minutes in run 019; the top's global route 43 and detailed route 39 minutes in run 021, its ECO 48 in run 023 and its patch stage 62 in run 026; the sign-off runs 17 and 24 minutes), the whole target takes about 7 hours.
 * The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours (run 010).
 * `frm_valid`, `frm_drop` and `frm_number` are cleared asynchronously by either reset in the report crossing, while the partitions' input registers keep running; a front-end reset can make a partition sample them as they fall. No check covers it yet.
 * Mutants that survive the benches: at the top, the abort item's `last` bit in the link and two clock-gate enables; in the partition, two clock-gate enables. A probe of every top-level output in every cycle of all 12 runs showed that none of them changes what `fde_top`'s ports show. The clock-gate mutants only open a gate more often than the specification's clock gating intends. The abort item's `last` bit is read neither by the forward arbiter nor by the decoder, so only a bench of the partition alone, at its forward port, could catch it, and the sign-off design check allows no probe inside the design under test.
