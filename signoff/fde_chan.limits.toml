@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0                   # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: the routed partition's macros and cells (about 1,095,000 um2)
+# at 53% utilization, with the core ring, or 1,280 x 1,644 um
+[[goal]]
+figure = "die_area_um2"
+max = 2105000

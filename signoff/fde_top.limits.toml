@@ -64,3 +64,9 @@ max = 6.0
 [[goal]]
 figure = "bench_eq_latency_cycles" # FIGURE eq_latency_cycles
 max = 64
+
+# Outline at RTL freeze: the L's bounding box, 3,900 x 3,868 um, with partitions of
+# 1,280 x 1,644 um, the corner region and 30 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 15090000
