@@ -201,7 +201,9 @@ The estimator latches the table's valid flag when a pilot starts. A pilot that s
 Report crossing
 ~~~~~~~~~~~~~~~
 
-``rst_n`` and ``fe_rst_n`` are ANDed before they are synchronized into each domain. So either reset asserts the write-side and read-side resets together and without a clock, which clears both Gray pointers and both pointer synchronizers at the same moment. Neither side can then hold an old pointer next to a cleared one, which is what replays old entries when a reset reaches the other domain through a level synchronizer. Only the releases are synchronized, 2 or 3 edges of each domain's clock after the later reset rises, and they may come in either order. The write pointer stays 0 until the write side is out of reset and has taken a report, which matches the 0 that the read side's reset left in its synchronizer. A pointer change that the read side sees after its release therefore names an entry written after the reset. The same holds for the read pointer in the ``fe_clk`` domain. This covers the four cases of one reset alone with either the reset synchronizer or the pointer synchronizer taking an extra edge. It relies on the asserting reset reaching both pointer sets within two ``clk`` periods of each other.
+``rst_n`` and ``fe_rst_n`` are ANDed before they are synchronized into the ``fe_clk`` domain, so either reset clears the write side at once. On the ``clk`` side the two resets act differently, because the frame-event registers drive partition inputs and the partitions keep running through a front-end reset. ``rst_n`` clears the read side at once, as it clears the partitions. ``fe_rst_n`` reaches the read side through a reset synchronizer, whose output ``fe_held_n`` falls at once and so catches a pulse of any width, and a two-flop synchronizer behind it, whose output ``fe_active`` clears the read side synchronously. So a front-end reset alone changes ``frm_valid``, ``frm_drop``, ``frm_number`` and ``frm_resync`` only on ``clk`` edges.
+
+The write pointer falls to 0 at once when either reset asserts, and its synchronizer can show a mixed value for one cycle. Both that pointer and ``fe_held_n`` fall at the same moment and cross through two flops each, so ``fe_active`` has fallen by the time the pointer's new value could reach the compare, since the read side takes the pointer through one more register stage. An entry that is read in the two or three cycles before ``fe_active`` falls was written before the reset and is still valid. After a reset both pointers are 0, and neither side can hold an old pointer next to a cleared one, which is what replays old entries. The write pointer stays 0 until the write side is out of reset and has taken a report. The read side releases when both ``read_rst_n`` and ``fe_active`` are 1, and it clears its copy of the write pointer until then, so a pointer change that it sees after its release names an entry written after the reset. The same holds for the read pointer in the ``fe_clk`` domain, which is held in reset until long after the read side has cleared its pointer: the write side releases on the second ``fe_clk`` edge after ``fe_rst_n`` rises, at least one ``fe_clk`` period (50 ns) later, and the read side has cleared within four ``clk`` edges (33 ns) of the fall.
 
 The read side also pulses ``frm_resync`` in the first cycle after it leaves reset. The first frame event can come two cycles later at the earliest, so the partitions always see the pulse ahead of it.
 

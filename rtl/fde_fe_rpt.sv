@@ -1,10 +1,11 @@
 // Front-end report crossing. Reports are captured on fe_clk and written into an
 // eight-entry FIFO whose Gray pointers cross through two-flop synchronizers,
-// and the clk side turns each entry into a frame event for its channel. Both raw
-// resets are combined and synchronized into each domain, so either reset clears
-// both pointers and both pointer synchronizers at once, and the read side shows
-// empty until both sides are released. frm_resync pulses once as the read side
-// leaves reset, ahead of any event, so the partitions drop their frame numbering.
+// and the clk side turns each entry into a frame event for its channel. Either raw
+// reset clears the write side at once. On the clk side rst_n clears the read side at
+// once, while fe_rst_n reaches it through a synchronizer and clears it on a clk edge,
+// because the frame-event registers drive partition inputs that keep running through
+// a front-end reset. frm_resync pulses once as the read side leaves reset, ahead of
+// any event, so the partitions drop their frame numbering.
 module fde_fe_rpt
   import fde_pkg::*;
 (
@@ -39,6 +40,8 @@ module fde_fe_rpt
   logic both_rst_n;
   logic write_rst_n;
   logic read_rst_n;
+  logic fe_held_n;
+  logic fe_active;
 
   assign both_rst_n = rst_n & fe_rst_n;
 
@@ -51,9 +54,27 @@ module fde_fe_rpt
 
   fde_rst_sync u_read_reset (
     .clk       (clk),
-    .rst_n     (both_rst_n),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .sync_rst_n(read_rst_n)
+  );
+
+  // Front-end reset on the clk side
+  // fe_held_n falls at once and so catches a pulse of any width, and the synchronizer
+  // behind it turns the fall into a clk-edge event. The read side is then cleared
+  // synchronously, and the frame-event registers never change between clk edges.
+  fde_rst_sync u_fe_reset_hold (
+    .clk       (clk),
+    .rst_n     (fe_rst_n),
+    .test_mode (test_mode),
+    .sync_rst_n(fe_held_n)
+  );
+
+  fde_sync #(.WIDTH(1)) u_fe_reset_sync (
+    .clk     (clk),
+    .rst_n   (read_rst_n),
+    .async_in(fe_held_n),
+    .sync_out(fe_active)
   );
 
   // Report capture
@@ -124,11 +145,29 @@ module fde_fe_rpt
     .sync_out(write_gray_clk)
   );
 
-  assign read = read_gray_q != write_gray_clk;
+  // The write pointer falls to zero at once when fe_rst_n asserts, and its
+  // synchronizer can show a mixed value for a cycle. One more stage keeps that value
+  // from reaching the compare before fe_active has fallen.
+  logic [3:0] write_gray_late_q;
+
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_gray_late_q <= '0;
+    end else if (!fe_active) begin
+      write_gray_late_q <= '0;
+    end else begin
+      write_gray_late_q <= write_gray_clk;
+    end
+  end
+
+  assign read = fe_active & (read_gray_q != write_gray_late_q);
   assign head = entry_q[read_count_q[2:0]];
 
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_count_q <= '0;
+      read_gray_q <= '0;
+    end else if (!fe_active) begin
       read_count_q <= '0;
       read_gray_q <= '0;
     end else if (read) begin
@@ -137,10 +176,13 @@ module fde_fe_rpt
     end
   end
 
-  // Frame events, one register set per channel. They share the read-side reset
-  // so that an entry being read when either reset arrives is cleared, not sampled.
+  // Frame events, one register set per channel
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      frm_valid <= '0;
+      frm_drop <= '0;
+      frm_number <= '0;
+    end else if (!fe_active) begin
       frm_valid <= '0;
       frm_drop <= '0;
       frm_number <= '0;
@@ -160,6 +202,9 @@ module fde_fe_rpt
 
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_started_q <= 1'b0;
+      frm_resync <= 1'b0;
+    end else if (!fe_active) begin
       read_started_q <= 1'b0;
       frm_resync <= 1'b0;
     end else begin
