@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by readings that each hunted one kind of failure: ordinary operation, limits with errors and mode changes, and the area, timing and power budgets. Every finding came with a failing case, and the plan was changed for each. The table keeps the result and names what covers each finding in this project. The change of the partition's outline after the first placement (R12 to R14) was reviewed in the same way by one independent reading. A run named in the last column is a case of the testbench (``+test=NAME``, where one run may chain several cases) or a script or flow run recorded in ``runs/``. R15 to R20 come from a second reading of the plan, whose cases were each run against the design as it stood.
+The plan was reviewed before design work against the requirements alone, by readings that each hunted one kind of failure: ordinary operation, limits with errors and mode changes, and the area, timing and power budgets. Every finding came with a failing case, and the plan was changed for each. The table keeps the result and names what covers each finding in this project. The change of the partition's outline after the first placement (R12 to R14) was reviewed in the same way by one independent reading. A run named in the last column is a case of the testbench (``+test=NAME``, where one run may chain several cases) or a script or flow run recorded in ``runs/``. R15 to R20 come from a second reading of the plan, whose cases were each run against the design as it stood. R21 to R29 come from an independent reading of the reworked floorplan and pin plan and of the report crossing's new front-end reset, against the requirements and the specification alone. R30 was found by the first placement on the new pin plan.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +113,53 @@ The plan was reviewed before design work against the requirements alone, by read
      - After a reset of one domain alone, the cleared pointer and the reset reach the other domain through separate synchronizers, and a one-cycle difference could replay an old report.
      - None needed in the design. Both raw resets are combined before they are synchronized, so either reset clears both pointers and both pointer synchronizers together (specification, Report crossing).
      - ``tests/sync_slip.sh`` (synchronizers that settle one edge late at random)
+   * - R21
+     - medium
+     - ``fe_rst_n`` alone cleared ``frm_valid``, ``frm_drop`` and ``frm_number`` at once, while the partitions' input registers kept running on ``clk``, so a fall of ``fe_rst_n`` near a ``clk`` edge could be sampled half-changed.
+     - ``fe_rst_n`` reaches the ``clk`` side through a reset synchronizer and a two-flop synchronizer, and clears the read side on a ``clk`` edge; ``rst_n`` still clears it at once, with the partitions (specification, Report crossing).
+     - bench run ``rst_fe`` in mid-traffic with every partition busy; ``tests/sync_slip.sh``; sign-off's crossings check on ``fe_rst_n``
+   * - R22
+     - medium
+     - After that change ``frm_resync`` follows ``fe_rst_n`` by 5 or 6 ``clk`` edges, not the 3 or 4 that the interface stated.
+     - The interface's Resets section gives the figures for each reset.
+     - bench run ``rst_fe``
+   * - R23
+     - medium
+     - A report written a few cycles before ``fe_rst_n`` falls can still be read out in the 2 or 3 cycles before the read side is cleared, so "reports held in the FIFO are lost" no longer holds in that window.
+     - The interface states the window in which such a report may or may not take effect.
+     - bench run ``rst_fe``
+   * - R24
+     - medium
+     - A ``rst_n`` pulse shorter than a ``clk`` period could leave a mixed value of the write pointer in its synchronizer and pop stale entries.
+     - None needed in the design. Both synchronizer flops are held in reset by ``read_rst_n`` and released on the second ``clk`` edge after ``rst_n`` rises, when the write pointer has been 0 for a cycle (specification, Report crossing).
+     - the specification's argument only; no bench run has a pulse shorter than a ``clk`` period
+   * - R25
+     - low
+     - The 420 um band of P3's south pins holds about 106 free TopMetal1 tracks over P2, not one for each of the 146 wires.
+     - The specification gives the figure, and about 40 wires take tracks to the west and move sideways in the corner and in the channel between P2 and P3.
+     - run 027's global route (overflow and detours)
+   * - R26
+     - low
+     - Link 0's channel mouth on the notch edge is only 9.6 um wide for 83 pins.
+     - Its pins run east from the mouth over 80 um, and the wires turn west in the 20 um strip above P0.
+     - run 027's global route
+   * - R27
+     - low
+     - The clock reaches P3 across P2 on 1.7 mm of wire with no place for a buffer, against the tree's rule of one every 250 um.
+     - The specification states the exception: a strong driver in the channel under P2, about 22 ohm and 0.5 pF of TopMetal1.
+     - sign-off's clock slew on run 027
+   * - R28
+     - low
+     - A reset pulse shorter than the flops' minimum reset width can reset one domain's copy of a reset and not the other's, and replay or lose entries.
+     - The interface gives a minimum pulse width for both reset ports.
+     - not covered by a run; a requirement on the driver of the reset ports
+   * - R29
+     - low
+     - The equalized outputs' 3.0 ns output delay leaves 5.08 ns for the partition's 1.5 ns, the top's clock latency to the partition's registers and the wire, which may leave little for links 1 and 3.
+     - None in the plan; sign-off's port-budget and setup checks judge it.
+     - top sign-off of run 027
+   * - R30
+     - high
+     - With the link pins on the east edge, the placer put the registers behind them beside the forward port on the south edge, 900 um from the pins, and ``spec_ready`` missed setup by 0.21 ns after the tree.
+     - A fence beside the east pins holds the 82 registers that capture the spectrum inputs or drive the equalized outputs (``flow/fde_chan/floorplan.tcl``).
+     - run 027's partition timing

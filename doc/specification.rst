@@ -203,9 +203,9 @@ Report crossing
 
 ``rst_n`` and ``fe_rst_n`` are ANDed before they are synchronized into the ``fe_clk`` domain, so either reset clears the write side at once. On the ``clk`` side the two resets act differently, because the frame-event registers drive partition inputs and the partitions keep running through a front-end reset. ``rst_n`` clears the read side at once, as it clears the partitions. ``fe_rst_n`` reaches the read side through a reset synchronizer, whose output ``fe_held_n`` falls at once and so catches a pulse of any width, and a two-flop synchronizer behind it, whose output ``fe_active`` clears the read side synchronously. So a front-end reset alone changes ``frm_valid``, ``frm_drop``, ``frm_number`` and ``frm_resync`` only on ``clk`` edges.
 
-The write pointer falls to 0 at once when either reset asserts, and its synchronizer can show a mixed value for one cycle. Both that pointer and ``fe_held_n`` fall at the same moment and cross through two flops each, so ``fe_active`` has fallen by the time the pointer's new value could reach the compare, since the read side takes the pointer through one more register stage. An entry that is read in the two or three cycles before ``fe_active`` falls was written before the reset and is still valid. After a reset both pointers are 0, and neither side can hold an old pointer next to a cleared one, which is what replays old entries. The write pointer stays 0 until the write side is out of reset and has taken a report. The read side releases when both ``read_rst_n`` and ``fe_active`` are 1, and it clears its copy of the write pointer until then, so a pointer change that it sees after its release names an entry written after the reset. The same holds for the read pointer in the ``fe_clk`` domain, which is held in reset until long after the read side has cleared its pointer: the write side releases on the second ``fe_clk`` edge after ``fe_rst_n`` rises, at least one ``fe_clk`` period (50 ns) later, and the read side has cleared within four ``clk`` edges (33 ns) of the fall.
+The write pointer falls to 0 at once when either reset asserts, and its synchronizer can show a mixed value for one cycle. Both that pointer and ``fe_held_n`` fall at the same moment and cross through two flops each, so ``fe_active`` has fallen by the time the pointer's new value could reach the compare, since the read side takes the pointer through one more register stage. An entry that is read in the two or three cycles before ``fe_active`` falls was written before the reset and is still valid. After a reset both pointers are 0, and neither side can hold an old pointer next to a cleared one, which is what replays old entries. The write pointer stays 0 until the write side is out of reset and has taken a report. The read side releases when both ``read_rst_n`` and ``fe_active`` are 1, and it clears its copy of the write pointer until then, so a pointer change that it sees after its release names an entry written after the reset. The write pointer's two synchronizer flops are held in reset by ``read_rst_n`` and released on the second ``clk`` edge after ``rst_n`` rises, by which time the write pointer has been 0 for at least a cycle, so a short ``rst_n`` pulse leaves no mixed value in them either. The same holds for the read pointer in the ``fe_clk`` domain, which is held in reset until long after the read side has cleared its pointer: the write side releases on the second ``fe_clk`` edge after ``fe_rst_n`` rises, at least one ``fe_clk`` period (50 ns) later, and the read side has cleared within four ``clk`` edges (33 ns) of the fall.
 
-The read side also pulses ``frm_resync`` in the first cycle after it leaves reset. The first frame event can come two cycles later at the earliest, so the partitions always see the pulse ahead of it.
+The read side also pulses ``frm_resync`` as it leaves reset, on the fifth ``clk`` edge after the later reset rises: two edges through the later reset's synchronizer, two through ``fe_active``'s synchronizer and one into the pulse register. The first frame event comes at least 16 cycles later, because the write side leaves reset on the second ``fe_clk`` edge after the rise, and a report then takes two more ``fe_clk`` edges and four ``clk`` edges to reach the frame-event registers. So the partitions always see the pulse ahead of it.
 
 Estimator latency
 ~~~~~~~~~~~~~~~~~
@@ -231,7 +231,7 @@ Word ``k`` of the response needs Q(k+1), so the estimator writes words 1 to 510 
    * - total
      - 15
 
-The estimator as built takes 6 cycles from its input register to its output register: the arbiter's select into the first sample register (with the pilot-table address), the SRAM read, the capture of ``A_DOUT``, the four products, the rounding of Q(k) and the response register. The partition's link register adds one cycle ahead of the forward register. ``scripts/est_latency.py`` measures 523 cycles on every channel against 530.
+The estimator as built takes 6 cycles from its input register to its output register: the arbiter's select into the first sample register (with the pilot-table address), the SRAM read, the capture of ``A_DOUT``, the four products, the rounding of Q(k) and the response register. The partition's link register adds one cycle ahead of the forward register. ``scripts/est_latency.py`` measures 523 cycles on every channel against 530. For a pilot queued behind its own link's earlier pilot, the 530 cycles count from the same cycle as its 520 (interface, Pilots), and the last word comes 522 cycles after that cycle. Counted from its own first bin instead, a full pilot right behind another full one reaches exactly 530.
 
 Memories
 --------
@@ -262,7 +262,7 @@ Every macro sits behind a wrapper that ties the BIST pins inactive, the bit mask
 Floorplan
 ---------
 
-The die is an L on a 3,900 by 3,780 um rectangle whose upper-right quarter is the transform engine's notch. Coordinates are in um from the lower-left corner.
+The die is an L on a 3,900 by 3,868 um rectangle whose upper-right quarter is the transform engine's notch. Coordinates are in um from the lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -275,24 +275,56 @@ The die is an L on a 3,900 by 3,780 um rectangle whose upper-right quarter is th
      - 0 to 1,280 by 0 to 500
      - estimator, pilot table, decoder, report crossing, clock and reset roots
    * - P0, P1
-     - 1,310 to 2,590 and 2,620 to 3,900, by 80 to 1,680
+     - 1,309.6 to 2,589.6 and 2,619.52 to 3,899.52, by 79.8 to 1,723.8
      - partitions, MY
    * - P2, P3
-     - 0 to 1,280, by 530 to 2,130 and 2,160 to 3,760
+     - 0 to 1,280, by 529.62 to 2,173.62 and 2,203.32 to 3,847.32
      - partitions, R0
    * - bottom strip
-     - 1,280 to 3,900 by 0 to 80
-     - response bus, configuration levels and the forward links of P0 and P1
+     - 1,280 to 3,900 by 0 to 79.8
+     - response bus, configuration levels, forward ports and scan of P0 and P1
    * - notch-edge strips
-     - 20 um along both notch edges (y = 1,700 and x = 1,300)
-     - port buffers of the links
+     - 20 um along both notch edges (y = 1,744 and x = 1,300)
+     - link pins and their port buffers
    * - channels
-     - 30 um between neighbours
+     - 30 um at most between neighbours
      - top-level wires and repeaters
 
-Each partition is 1,280 by 1,600 um (see Area below for why it is taller than the first estimate of 1,080 um). Bank 0 and the store sit along its north edge in R0, so their pins face south into the logic, and bank 1 sits at the south-west corner in MX, facing north. The datapath fills the band between them. All signal pins lie on the south edge east of bank 1. Macros keep 20 um halos and 30 um between neighbours.
+Each partition is 1,280 by 1,644 um (see Area below). Bank 0 and the store sit along its north edge in R0, so their pins face south into the logic, and bank 1 sits at the south-west corner in MX, facing north. The datapath fills the band between them. Macros keep 20 um halos and 30 um between neighbours. The partitions stand on multiples of 0.42 um in y and of 0.48 um in x (for MY, their east edge), so that their pins meet the top's Metal2 and Metal3 tracks.
 
-Top-level wires cross the partitions vertically on TopMetal1, between the partitions' TopMetal1 straps. Horizontal top wiring runs in the strips and channels, and a wire that must change column on its way across a partition does so on Metal5 over the partition's logic. For that, the partition routes its signals on Metal2 to Metal4 only, within the Metal2 to Metal5 that the requirements allow, and its abstract obstructs Metal1 to Metal4 over the whole partition, Metal5 only at the partition's own Metal5 shapes (the SRAM straps and the vias under its TopMetal1 straps), and TopMetal1 at its straps, which are its supply pins. With Metal5 the partition's, the top's global route did not converge (run 013). Links 0 and 1 land on the horizontal notch edge and run down over P0 and P1 on TopMetal1 to their south-edge pins. Link 2 lands on the vertical notch edge at the notch's inner corner and runs down the channel between P2 and P0 to the channel under P2, and link 3 lands at the foot of the channel between P2 and P3.
+Pin plan
+~~~~~~~~
+
+A partition has two interfaces, each with its pins on the edge that faces its source:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 20 44
+
+   * - Interface
+     - Pins
+     - Master edge
+     - Source
+   * - ``spec_*``, ``eq_*``
+     - 83
+     - east, y = 1,270 to 1,410, Metal3
+     - the transform engine, across a notch-edge strip or a channel
+   * - ``rsp_*``, ``cfg_*``, ``frm_*``, ``fwd_*``, clock, reset, test
+     - 146
+     - south, east of bank 1, Metal2
+     - the corner
+
+The link pins of P2 and P3 (R0) face the strip along the vertical notch edge, so each link crosses 20 um from its notch-edge pins, which stand at the same heights. P0 and P1 are mirrored, so their link pins face the channel west of each. Links 0 and 1 land on the horizontal notch edge at the mouth of that channel and run down it to their pins, 230 to 370 um below the strip. No link crosses a partition.
+
+The corner feeds the south pins. Those of P2 face it across the channel under P2, and those of P0 and P1 are reached along the bottom strip. The south pins of P3 are reached only across P2, on TopMetal1 over P2 and between its straps. Each south pin stands 6 Metal2 tracks (2.88 um) from the next, so the 146 pins span 420 um. That band holds 128 TopMetal1 tracks (3.28 um), of which the partition's straps (2.2 um wide, two in every 75.6 um, each keeping 1.64 um of spacing) take about 22, which leaves about 106 tracks for 146 wires. The other 40 or so wires take tracks west of the band, up to about 170 um away, and move sideways in the corner and in the channel between P2 and P3 (70 tracks on each of Metal3 and Metal5), where every layer is the top's.
+
+Links 0 and 1 land on the horizontal notch edge from the mouth of their channel eastwards, two Metal2 tracks (0.96 um) apart, so each spans 80 um. For link 0 the mouth is only the 9.6 um between the notch's inner corner and P0, so most of its wires turn west in the 20 um strip above P0 (48 tracks on each of Metal3 and Metal5) before they run down the channel.
+
+The clock reaches P3 across P2 on one TopMetal1 wire of about 1.7 mm, with no place for a buffer between the channel under P2 and the channel above it, against the tree's rule of a buffer every 250 um. The wire's resistance is about 22 ohm and its capacitance 0.4 to 0.5 pF, so a strong driver in the channel under P2 keeps its slew well inside the limit, and the partition builds its own tree behind the pin.
+
+Top-level wires cross the partitions vertically on TopMetal1, between the partitions' TopMetal1 straps. Horizontal top wiring runs in the strips and channels. Metal5 over a partition's logic is the top's too, and the global router may use it for a wire that must still change column on its way across. For that, the partition routes its signals on Metal2 to Metal4 only, within the Metal2 to Metal5 that the requirements allow, and its abstract obstructs Metal1 to Metal4 over the whole partition, Metal5 only at the partition's own Metal5 shapes (the SRAM straps and the vias under its TopMetal1 straps), and TopMetal1 at its straps, which are its supply pins. With Metal5 the partition's, the top's global route did not converge (run 013).
+
+Until run 026 every partition pin stood on the south edge at 1.92 um. Links 0 and 1 then ran over P0 and P1 on TopMetal1 from the notch edge, and all 229 wires of P3 crossed P2 in a band of 450 um, where three nets needed double-width wires and one (``net9555``) ran 3.1 mm on Metal5 for 1.7 mm of distance.
 
 Clocking and power
 ------------------
@@ -339,3 +371,5 @@ The three macros of a partition cover 2 x 784.48 x 191.34 + 416.64 x 191.34 = 37
 The first full placement at ``CYCLES_PER_BIN`` = 6 held 664,600 um2 of placed cells, scan flops and repair buffers included, against the first estimate's 320,000 to 370,000 um2. The multiplier pools dominate: 13 Booth multipliers of 16 to 22 bits and about 2,600 flops, in a library without a full-adder cell. At 53%, (379,900 + 664,600) / 0.53 = 1,971,000 um2 would be needed with nothing to spare for the clock tree and hold repair, so the partition is 1,280 by 1,600 um, whose core of 1,269 by 1,588 um holds the first placement at 51.8%. Its width stays, because the north row of bank 0, the 30 um gap and the store already spans 1,231 um.
 
 Both legs of the top's L grow by 520 um. The die grows by 1,040 um in height, from 2,740 to 3,780 um, because P2 and P3 are stacked, and it keeps 20 um above P3. Placed figures of each run are in ``runs/``.
+
+The routed partition of run 019 came to 54.35% of that core, because the repair at the slow RC corner added buffers. The outline goal at RTL freeze allows 2,105,000 um2, so the partition is now 1,644 um tall, with a core of 1,269 by 1,629 um (431 rows), on which run 019's cells would fill 52.96%. The top's die grows by 88 um in height, to 3,868 um, and its horizontal leg by 44 um, to 1,744 um.

@@ -18,8 +18,11 @@ LEVELS = {
         "utilization_pct": 53.0,
         "halo_um": 20.0,
         "macro_spacing_um": 30.0,
-        # Instance name part and the side that its pins must face
-        "macros": {"u_bank0": "south", "u_store": "south", "u_bank1": "north"},
+        # Instance name part and the sides that its pins must face
+        "macros": {"u_bank0": ("south",), "u_store": ("south",), "u_bank1": ("north",)},
+        # Link pins on the east edge, in this band of heights
+        "link_ports": ["spec_*", "eq_*"],
+        "link_band_um": (1270.0, 1410.0),
     },
     "top": {
         "config": "flow/fde_top/config.mk",
@@ -28,12 +31,13 @@ LEVELS = {
         "macro_spacing_um": 30.0,
         "channel_um": 30.0,
         "corner": (0.0, 0.0, 1280.0, 500.0),
+        # The partitions' link pins face the notch strip (R0) or the channel west of them (MY)
         "macros": {
-            "u_chan0": "south",
-            "u_chan1": "south",
-            "u_chan2": "south",
-            "u_chan3": "south",
-            "u_pilot_table": "south",
+            "u_chan0": ("south", "west"),
+            "u_chan1": ("south", "west"),
+            "u_chan2": ("south", "east"),
+            "u_chan3": ("south", "east"),
+            "u_pilot_table": ("south",),
         },
         "corner_ports": ["clk", "rst_n", "fe_*", "scan_*", "test_mode"],
         # Links 0 and 1 land on the horizontal notch edge, 2 and 3 on the vertical one
@@ -133,10 +137,11 @@ class Checker:
             orient = inst.getOrient()
             sides = self.master_sides(inst.getMaster())
             faced = {self.placed_side(side, orient): count for side, count in sides.items()}
-            if set(faced) != {wanted}:
-                self.fail(f"{inst.getName()} ({orient}) has its pins on {self.describe(faced)}, not all on {wanted}")
+            if set(faced) != set(wanted):
+                self.fail(f"{inst.getName()} ({orient}) has its pins on {self.describe(faced)}, "
+                          f"not on {' and '.join(wanted)}")
             else:
-                self.info(f"{inst.getName()} ({orient}) faces {wanted}")
+                self.info(f"{inst.getName()} ({orient}) faces {' and '.join(wanted)}: {self.describe(faced)}")
 
     @staticmethod
     def describe(sides):
@@ -248,17 +253,28 @@ class Checker:
         die = self.block.getDieArea()
         bank1 = self.find_macro("u_bank1")
         east_of = bank1.getBBox().xMax() if bank1 else die.xMin()
-        misplaced = []
+        low, high = (round(value * self.dbu) for value in self.target["link_band_um"])
+        misplaced = {"south": [], "east": []}
         for bterm in self.block.getBTerms():
             if bterm.getSigType() in ("POWER", "GROUND"):
                 continue
             boxes = self.pin_boxes(bterm)
-            if not boxes or not all(box.yMin() == die.yMin() and box.xMin() > east_of for box in boxes):
-                misplaced.append(bterm.getName())
-        if misplaced:
-            self.fail(f"{len(misplaced)} pins not on the south edge east of bank 1, such as {misplaced[0]}")
+            if any(matches(bterm.getName(), pattern) for pattern in self.target["link_ports"]):
+                if not boxes or not all(box.xMax() == die.xMax() and low <= box.yMin() and box.yMax() <= high
+                                        for box in boxes):
+                    misplaced["east"].append(bterm.getName())
+            elif not boxes or not all(box.yMin() == die.yMin() and box.xMin() > east_of for box in boxes):
+                misplaced["south"].append(bterm.getName())
+        if misplaced["south"]:
+            self.fail(f"{len(misplaced['south'])} pins not on the south edge east of bank 1, "
+                      f"such as {misplaced['south'][0]}")
         else:
-            self.info(f"all signal pins on the south edge east of x = {self.um(east_of):.2f} um")
+            self.info(f"all other signal pins on the south edge east of x = {self.um(east_of):.2f} um")
+        if misplaced["east"]:
+            self.fail(f"{len(misplaced['east'])} link pins not on the east edge from y = {self.um(low):.2f} "
+                      f"to {self.um(high):.2f} um, such as {misplaced['east'][0]}")
+        else:
+            self.info(f"link pins on the east edge from y = {self.um(low):.2f} to {self.um(high):.2f} um")
 
     def notch_edges(self):
         points = [(point.getX(), point.getY()) for point in self.block.getDieAreaPolygon().getPoints()]
@@ -302,12 +318,15 @@ class Checker:
                 continue
             span = partition.getBBox()
             ex0, ey0, ex1, ey1 = edges[edge]
+            channel_dbu = round(self.target["channel_um"] * self.dbu)
             if edge == "horizontal":
-                test = lambda box, span=span, ex0=ex0, ex1=ex1, ey0=ey0: (
-                    box.yMax() == ey0 and max(span.xMin(), ex0) <= box.xMin() and box.xMax() <= min(span.xMax(), ex1))
+                # Above the partition, or above the mouth of the channel west of it that its pins face
+                low = max(span.xMin() - channel_dbu, ex0)
+                test = lambda box, span=span, ex1=ex1, ey0=ey0, low=low: (
+                    box.yMax() == ey0 and low <= box.xMin() and box.xMax() <= min(span.xMax(), ex1))
             else:
                 # Beside the partition, or beside the channel below it that its pins face
-                low = max(span.yMin() - round(self.target["channel_um"] * self.dbu), ey0)
+                low = max(span.yMin() - channel_dbu, ey0)
                 test = lambda box, span=span, ey1=ey1, ex0=ex0, low=low: (
                     box.xMax() == ex0 and low <= box.yMin() and box.yMax() <= min(span.yMax(), ey1))
             hold(names, test, f"on the {edge} notch edge beside {partition.getName()}")

@@ -21,12 +21,17 @@ RULES = FLOW_HOME / "platforms/ihp-sg13g2/IHP_rcx_patterns.rules"
 SLOW_CELLS = FLOW_HOME / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 
+# Work folder of a level, as the Makefile's CHAN_WORK and TOP_WORK give it
+def work(level):
+    return ROOT / os.environ.get(f"{level.upper()}_WORK", f"build/fde_{level}")
+
+
 def results(level):
-    return ROOT / f"build/fde_{level}/results/ihp-sg13g2/fde_{level}/base"
+    return work(level) / f"results/ihp-sg13g2/fde_{level}/base"
 
 
 def logs(level):
-    return ROOT / f"build/fde_{level}/logs/ihp-sg13g2/fde_{level}/base"
+    return work(level) / f"logs/ihp-sg13g2/fde_{level}/base"
 
 
 def slow_libs(level):
@@ -35,7 +40,7 @@ def slow_libs(level):
         srams.append("RM_IHPSG13_1P_512x64_c2_bm_bist")
     libs = [SLOW_CELLS] + [PDK / f"sg13g2_sram/lib/{name}_slow_1p08V_125C.lib" for name in srams]
     if level == "top":
-        libs.append(ROOT / "build/fde_chan/abstract/fde_chan_slow.lib")
+        libs.append(work("chan") / "views/fde_chan_slow.lib")
     return libs
 
 
@@ -330,39 +335,9 @@ def read_layer_rc(path):
     return layers, vias
 
 
-def net_wiring(net, dbu, vias):
-    """Centre-line length per routing layer in um, and the resistance of the vias, cuts in parallel."""
-    import odb
-
-    lengths = {}
-    via_ohms = 0.0
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                via = shape.getTechVia()
-                boxes = via.getBoxes() if via is not None else shape.getVia().getBoxes()
-                cuts = {}
-                for box in boxes:
-                    layer = box.getTechLayer()
-                    if layer is not None and layer.getType() == "CUT":
-                        cuts[layer.getName()] = cuts.get(layer.getName(), 0) + 1
-                for name, count in cuts.items():
-                    if name not in vias:
-                        raise Miss(f"the RC file gives no resistance for via layer {name}")
-                    via_ohms += vias[name] / count
-                continue
-            name = shape.getTechLayer().getName()
-            width, height = shape.getDX(), shape.getDY()
-            lengths[name] = lengths.get(name, 0.0) + (max(width, height) - min(width, height)) / dbu
-    return lengths, via_ohms
-
-
 def rc(args):
+    """Per-layer RC of every wire on each judged layer, by length, against the set-up's values."""
+    import odb
     from openroad import Design, Tech
 
     layers, vias = read_layer_rc(args.rc)
@@ -379,53 +354,55 @@ def rc(args):
     design = Design(tech)
     design.readDb(str(args.odb))
     design.evalTclString("define_process_corner -ext_model_index 0 X")
-    design.evalTclString(f"extract_parasitics -ext_model_file {args.rules}")
+    # One resistor segment for each wire shape and each via, so that every segment's
+    # resistance and capacitance belong to one layer
+    design.evalTclString(f"extract_parasitics -ext_model_file {args.rules} -max_res 0 -no_merge_via_res")
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    # Sums over the nets that run mostly on one layer: length, extracted and estimated R and C
-    sums = {name: [0, 0.0, 0.0, 0.0, 0.0, 0.0] for name in judged}
+    # Length, resistance and capacitance (coupling counted at a Miller factor of 1) of
+    # every signal segment, summed by layer
+    sums = {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        lengths, via_ohms = net_wiring(net, dbu, vias)
-        total = sum(lengths.values())
-        if total < args.min_length:
-            continue
-        layer, longest = max(lengths.items(), key=lambda item: item[1])
-        if layer not in sums or longest < args.share * total:
-            continue
-        if any(name not in layers for name in lengths):
-            raise Miss(f"net {net.getName()} runs on a layer that the RC file does not give")
-        resistance = net.getTotalResistance(0) - via_ohms
-        capacitance = net.getTotalCapacitance(0, True)
-        entry = sums[layer]
-        entry[0] += 1
-        entry[1] += total
-        entry[2] += resistance
-        entry[3] += sum(length * layers[name][0] for name, length in lengths.items())
-        entry[4] += capacitance
-        entry[5] += sum(length * layers[name][1] for name, length in lengths.items())
+        wire = net.getWire()
+        for segment in net.getRSegs():
+            if segment.getShapeId() == 0 and segment.getResistance(0) == 0:
+                continue
+            shape = odb.dbShape()
+            wire.getShape(segment.getShapeId(), shape)
+            if shape.isVia():
+                continue
+            name = shape.getTechLayer().getName()
+            entry = sums.setdefault(name, [0, 0.0, 0.0, 0.0])
+            entry[0] += 1
+            entry[1] += (max(shape.getDX(), shape.getDY()) - min(shape.getDX(), shape.getDY())) / dbu
+            entry[2] += segment.getResistance(0)
+            entry[3] += segment.getCapacitance(0, 1.0)
 
     misses = 0
     errors = measured["rc"] = {}
-    print(f"nets with at least {100 * args.share:g}% of their length on one layer and "
-          f"{args.min_length:g} um in all, extracted against {Path(args.rc).name}")
+    print(f"every signal wire segment on each layer, by length, extracted against {Path(args.rc).name}")
+    for name in sorted(set(sums) - set(judged)):
+        if sums[name][1] > 0:
+            print(f"FAIL {name}: {sums[name][1]:.0f} um of wire on a layer that the level does not judge")
+            misses += 1
     for name in judged:
-        count, length, resistance, estimated_r, capacitance, estimated_c = sums[name]
-        if count < args.min_nets:
-            print(f"FAIL {name}: {count} nets, fewer than {args.min_nets}, too few to judge")
+        count, length, resistance, capacitance = sums.get(name, [0, 0.0, 0.0, 0.0])
+        if length == 0:
+            print(f"FAIL {name}: no wire to judge")
             misses += 1
             continue
-        for quantity, extracted, estimated, unit in (("R", resistance, estimated_r, "ohm/um"),
-                                                     ("C", capacitance, estimated_c, "fF/um")):
+        for quantity, extracted, estimated, unit in (("R", resistance / length, layers[name][0], "ohm/um"),
+                                                     ("C", capacitance / length, layers[name][1], "fF/um")):
             error = 100.0 * (estimated - extracted) / extracted
             over = abs(error) > args.limit
             errors[(name, quantity)] = (error, over)
             misses += over
-            print(f"{'FAIL' if over else 'ok  '} {name} {quantity}: estimated {estimated / length:.5f} {unit}, "
-                  f"extracted {extracted / length:.5f} {unit}, error {error:+.2f}%, limit {args.limit:g}%, "
-                  f"{count} nets, {length:.0f} um")
+            print(f"{'FAIL' if over else 'ok  '} {name} {quantity}: estimated {estimated:.5f} {unit}, "
+                  f"extracted {extracted:.5f} {unit}, error {error:+.2f}%, limit {args.limit:g}%, "
+                  f"{length:.0f} um in {count} segments")
     return verdict("rc", misses)
 
 
@@ -455,9 +432,12 @@ def selftest_rc(args):
 
 # Global-route slack against sign-off slack
 
+# The slow corner is defined by name, so that the set-up's RC file scales its
+# capacitance as the flow's repair at global route did
 GRT_TCL = """
+define_corners slow
 foreach lib {{{libs}}} {{
-  read_liberty $lib
+  read_liberty -corner slow $lib
 }}
 read_db {odb}
 set clock_tree_built 1
@@ -718,9 +698,6 @@ def parser():
     command.add_argument("--rc")
     command.add_argument("--rules", default=str(RULES))
     command.add_argument("--layers")
-    command.add_argument("--share", type=float, default=0.9)
-    command.add_argument("--min-length", type=float, default=20.0)
-    command.add_argument("--min-nets", type=int, default=10)
 
     for name, text in (("grt", "global-route slack against sign-off slack"),
                        ("margins", "endpoints that met the global-route margin against sign-off")):

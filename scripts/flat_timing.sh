@@ -26,8 +26,8 @@ kind="FLAT TIMING"
 [ $estimate = 1 ] && kind="FLAT TIMING ESTIMATE"
 
 # Sources
-top_results=build/fde_top/results/ihp-sg13g2/fde_top/base
-chan_results=build/fde_chan/results/ihp-sg13g2/fde_chan/base
+top_results=${TOP_WORK:-build/fde_top}/results/ihp-sg13g2/fde_top/base
+chan_results=${CHAN_WORK:-build/fde_chan}/results/ihp-sg13g2/fde_chan/base
 # Both netlists are written again from the databases, with the antenna diodes
 top_netlist=$out/netlists/fde_top.v
 chan_netlist=$out/netlists/fde_chan.v

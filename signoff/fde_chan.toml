@@ -5,10 +5,13 @@ patience = 2
 
 design = "designs/fde_chan.json"
 
+[vars]
+chan_work = "build/fde_chan"
+
 [files]
-synth = "build/fde_chan/results/ihp-sg13g2/fde_chan/base/1_2_yosys.v"
-odb = "build/fde_chan/results/ihp-sg13g2/fde_chan/base/6_final.odb"
-gds = "build/fde_chan/results/ihp-sg13g2/fde_chan/base/6_final.gds"
+synth = "$chan_work/results/ihp-sg13g2/fde_chan/base/1_2_yosys.v"
+odb = "$chan_work/results/ihp-sg13g2/fde_chan/base/6_final.odb"
+gds = "$chan_work/results/ihp-sg13g2/fde_chan/base/6_final.gds"
 
 [[mode]]
 name = "func"

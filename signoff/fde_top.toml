@@ -6,13 +6,15 @@ patience = 4
 design = "design.json"
 
 [vars]
+chan_work = "build/fde_chan"
+top_work = "build/fde_top"
 chan_views = "build/fde_chan/views"
 top_variant = "base"
 
 [files]
-synth = "build/fde_top/results/ihp-sg13g2/fde_top/$top_variant/1_2_yosys.v"
-odb = "build/fde_top/results/ihp-sg13g2/fde_top/$top_variant/6_final.odb"
-gds = "build/fde_top/results/ihp-sg13g2/fde_top/$top_variant/6_final.gds"
+synth = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/1_2_yosys.v"
+odb = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/6_final.odb"
+gds = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,7 +52,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "fde_chan"
 lef = "$chan_views/fde_chan.lef"
-gds = "build/fde_chan/results/ihp-sg13g2/fde_chan/base/6_final.gds"
+gds = "$chan_work/results/ihp-sg13g2/fde_chan/base/6_final.gds"
 lib = { slow = "$chan_views/fde_chan_slow.lib", typical = "$chan_views/fde_chan_typ.lib", fast = "$chan_views/fde_chan_fast.lib" }
 
 # The front end's frame number has 12 bits, of which the partitions take the lower 4

@@ -8,11 +8,11 @@ CHAN_FLOW := $(ROOT)/flow/fde_chan
 include $(CHAN_FLOW)/synth.mk
 
 # Floorplan
-# The first placement held 664,600 um2 of cells beside 379,900 um2 of macros. At
-# 1,600 um of height in place of the planned 1,080 um, they fill 51.8% of the core,
-# which leaves room for the clock tree and hold repair below 53%.
-export DIE_AREA = 0 0 1280 1600
-export CORE_AREA = 5.28 3.78 1274.40 1591.38
+# The first placement held 664,600 um2 of cells beside 379,900 um2 of macros, 51.8%
+# of a core 1,600 um tall. The routed partition of run 019 reached 54.35% there, so
+# the outline takes the 1,644 um that the outline goal allows, with 431 rows.
+export DIE_AREA = 0 0 1280 1644
+export CORE_AREA = 5.28 3.78 1274.40 1632.96
 export MAKE_TRACKS = $(ROOT)/flow/common/make_tracks.tcl
 export FASTROUTE_TCL = $(ROOT)/flow/common/fastroute.tcl
 export MIN_ROUTING_LAYER = $(SETUP_CHAN_MIN_LAYER)
@@ -28,6 +28,9 @@ export SUPPLY_LAYER = $(SETUP_CHAN_SUPPLY_LAYER)
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
 export POST_RESIZE_TCL = $(ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/detail_place.tcl
+# The detailed placer's improvement pass moved 8 registers out of the link fence
+# (flow/fde_chan/floorplan.tcl), and the placement check then failed on them (DPL-0033)
+export ENABLE_DPO = 0
 
 # Scan chains
 # fde_sync and fde_rst_sync name their first stage stage1.

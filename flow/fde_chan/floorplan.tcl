@@ -21,66 +21,171 @@ foreach inst [$block getInsts] {
 puts "Scan flops: $scan_flops"
 
 # Signal pins
-# All pins sit on the south edge east of bank 1, grouped by interface from west to
-# east: response writes next to the banks, then configuration, frame events and the
-# forward port, clock, reset and test in the middle, then the spectrum and
-# equalized links.
-set pin_groups {
+# Each interface faces its source. The link pins stand on the east edge below the
+# north row, which faces the notch strip in P2 and P3 and, mirrored, the channel west
+# of P0 and P1. Everything that comes from the corner stands on the south edge east of
+# bank 1, grouped from west to east: response writes next to the banks, then
+# configuration, frame events and the forward port, then clock, reset and test.
+set south_groups {
   {rsp_valid rsp_last rsp_bad rsp_addr* rsp_data*}
   {cfg_ack cfg_enable cfg_noise*}
   {frm_valid frm_drop frm_resync frm_number*}
   {fwd_valid fwd_ready fwd_last fwd_kind* fwd_data*}
   {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+set east_groups {
   {spec_valid spec_ready spec_last spec_kind* spec_data*}
   {eq_valid eq_ready eq_last eq_sel eq_err eq_bin* eq_data*}
 }
 
-set ports {}
-foreach group $pin_groups {
-  set names {}
-  foreach pattern $group {
-    set matched [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
-    if {![llength $matched]} {
-      error "pin group pattern $pattern matches no port"
+proc pin_names {groups} {
+  set result {}
+  foreach group $groups {
+    set names {}
+    foreach pattern $group {
+      set matched [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+      if {![llength $matched]} {
+        error "pin group pattern $pattern matches no port"
+      }
+      lappend names {*}$matched
     }
-    lappend names {*}$matched
+    lappend result $names
   }
-  lappend ports $names
+  return $result
 }
 
-set placed [llength [concat {*}$ports]]
+set south [pin_names $south_groups]
+set east [pin_names $east_groups]
+set placed [llength [concat {*}$south {*}$east]]
 set total [llength [get_ports *]]
 if {$placed != $total} {
   error "pin groups cover $placed of $total ports"
 }
 
-# The row starts east of bank 1 and its halo, and ends 5 um short of the corner
+# Pitch in whole tracks between two bounds, with four tracks between groups
+proc pin_pitch {groups low high track} {
+  set count [llength [concat {*}$groups]]
+  set gaps [expr {4 * $track * ([llength $groups] - 1)}]
+  set tracks_per_pin [expr {int(($high - $low - $gaps) / ($count - 1) / $track)}]
+  if {$tracks_per_pin < 2} {
+    error "$count pins do not fit between $low and $high um"
+  }
+  return [expr {$tracks_per_pin * $track}]
+}
+
+# South edge, Metal2
+# The row starts east of bank 1 and its halo, and ends 5 um short of the corner.
 set bank1 [lindex [lmap inst [[ord::get_db_block] getInsts] {
   if {![string match *u_bank1* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
   set inst
 }] 0]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set track 0.48
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
-set row_start [expr {([$core xMin] + [[$bank1 getMaster] getWidth]) / double($dbu) + $halo}]
-set row_end [expr {[$die xMax] / double($dbu) - 5.0}]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set track 0.48
+set row_start [expr {ceil((([$core xMin] + [[$bank1 getMaster] getWidth]) / double($dbu) + $halo) / $track) * $track}]
+set row_end [expr {$die_x1 - 5.0}]
+set pitch [pin_pitch $south $row_start $row_end $track]
 
-# Pitch in whole tracks, with four tracks between groups
-set gaps [expr {4 * $track * ([llength $ports] - 1)}]
-set tracks_per_pin [expr {int(($row_end - $row_start - $gaps) / $placed / $track)}]
-if {$tracks_per_pin < 2} {
-  error "$placed pins do not fit between $row_start and $row_end um"
-}
-set pitch [expr {$tracks_per_pin * $track}]
-
-set x [expr {ceil($row_start / $track) * $track}]
-foreach names $ports {
+set x $row_start
+foreach names $south {
   foreach name $names {
     place_pin -pin_name $name -layer Metal2 -location [list $x 0] -pin_size {0.2 0.8} -force_to_die_boundary
     set x [expr {$x + $pitch}]
   }
   set x [expr {$x + 4 * $track}]
 }
-puts "Placed $placed pins at a pitch of $pitch um from $row_start to $x um"
+puts [format "South edge: %d pins at a pitch of %.2f um from %.2f to %.2f um" \
+  [llength [concat {*}$south]] $pitch $row_start [expr {$x - $pitch - 4 * $track}]]
+
+# East edge, Metal3
+# The band must stay above y = 1,214 um, where P2's east edge leaves the channel west
+# of P0 for the notch strip, and below the north row's halo.
+set track 0.42
+set band_low [expr {ceil(1270.0 / $track) * $track}]
+set band_high 1410.0
+set pitch [pin_pitch $east $band_low $band_high $track]
+
+set y $band_low
+foreach names $east {
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal3 -location [list $die_x1 $y] -pin_size {0.8 0.2} -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+  set y [expr {$y + 4 * $track}]
+}
+puts [format "East edge: %d pins at a pitch of %.2f um from %.2f to %.2f um" \
+  [llength [concat {*}$east]] $pitch $band_low [expr {$y - $pitch - 4 * $track}]]
+
+# Link registers next to the link pins
+# The registers that capture the spectrum inputs and drive the equalized outputs have
+# 1.5 ns of their port budgets for the wire from the pin, while their other inputs come
+# from registers with a whole cycle. Left to wirelength, the placer put them beside
+# the forward port on the south edge, 900 um from the pins, and spec_ready missed setup
+# by 0.21 ns after the tree. A fence next to the east pins holds them there.
+# Registers (cells with a CLK pin) reached through logic from a port, forward from an
+# input or backward from an output
+proc link_registers {port_names direction} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach name $port_names {
+    lappend nets [[$block findBTerm $name] getNet]
+  }
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$direction eq "forward" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+          if {[$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set fenced [dict merge \
+  [link_registers [lmap port [get_ports {spec_valid spec_kind* spec_last spec_data*}] { get_name $port }] forward] \
+  [link_registers [lmap port [get_ports {spec_ready eq_valid eq_last eq_sel eq_err eq_bin* eq_data*}] { get_name $port }] backward]]
+if {![dict size $fenced]} {
+  error "no registers found behind the link pins"
+}
+
+set area 0
+dict for {name inst} $fenced {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Half full, along the core's east edge, over the pin band's height
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set fence_y0 [expr {$band_low - 120.0}]
+set fence_y1 [expr {$band_high + 5.0}]
+set fence_width [expr {ceil(2.0 * $area / ($fence_y1 - $fence_y0))}]
+set block [ord::get_db_block]
+set region [odb::dbRegion_create $block link_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round(($core_x1 - $fence_width) * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+set group [odb::dbGroup_create $region link_fence]
+dict for {name inst} $fenced {
+  $group addInst $inst
+}
+puts [format "Link fence: %d cells, %.0f um2, x from %.2f, y from %.2f to %.2f um" \
+  [dict size $fenced] $area [expr {$core_x1 - $fence_width}] $fence_y0 $fence_y1]

@@ -35,12 +35,13 @@ export DONT_USE_CELLS = $(SETUP_DONT_USE)
 export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc_top.tcl
 
 # Floorplan
-# The die is an L on a 3,900 x 3,780 um rectangle, sized for partitions of 1,280 x 1,600 um. Its upper-right quarter is the notch for
-# the transform engine, which OpenROAD blocks for placement and on every layer when it
-# builds a polygon die. The core fills the outline but starts one row up, so that the
-# lowest rail and the straps' vias stay inside the die.
-export DIE_AREA = 0 0 3900 0 3900 1700 1300 1700 1300 3780 0 3780
-export CORE_AREA = 0 3.78 3900 3.78 3900 1700 1300 1700 1300 3780 0 3780
+# The die is an L on a 3,900 x 3,868 um rectangle, sized for partitions of 1,280 x 1,644 um.
+# Its upper-right quarter is the notch for the transform engine, which OpenROAD blocks
+# for placement and on every layer when it builds a polygon die. The core fills the
+# outline but starts one row up, so that the lowest rail and the straps' vias stay
+# inside the die.
+export DIE_AREA = 0 0 3900 0 3900 1744 1300 1744 1300 3868 0 3868
+export CORE_AREA = 0 3.78 3900 3.78 3900 1744 1300 1744 1300 3868 0 3868
 export MAKE_TRACKS = $(TOP_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = $(SETUP_TOP_MIN_LAYER)

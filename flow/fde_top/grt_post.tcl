@@ -2,6 +2,13 @@
 # The stage's incremental routes after repair did not finish on the floorplan's
 # residual overflow (run 011), so the repair runs here, with them off, and every net
 # is routed again. Without it, buffers of one cell drove up to 1 pF of link wire.
+# Constraints as sign-off reads them
+# Port budgets count from the registers' mean clock arrival, which the tree stage's
+# repair has moved since it wrote the flow's SDC.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
 estimate_parasitics -global_routing
 repair_design_helper
 unset_dont_use $::env(HOLD_CELLS)

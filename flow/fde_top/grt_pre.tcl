@@ -30,8 +30,17 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    # Pins sit on the copy's south edge
-    set y [expr {[$box yMin] - 8 * $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    # 8 um outside the edge that the pin stands on
+    if {[$pin yMin] <= [$box yMin]} {
+      set y [expr {[$box yMin] - 8 * $dbu}]
+    } elseif {[$pin xMax] >= [$box xMax]} {
+      set x [expr {[$box xMax] + 8 * $dbu}]
+    } elseif {[$pin xMin] <= [$box xMin]} {
+      set x [expr {[$box xMin] - 8 * $dbu - [$diode getWidth]}]
+    } else {
+      utl::error FLW 711 "pin [$inst getName]/[[$iterm getMTerm] getName] is on no edge of the copy"
+    }
     if {[$iterm isInputSignal]} {
       add_diode $block $diode $diode_pin $net $x $y
       continue

@@ -19,14 +19,16 @@ if {[llength $partitions] != 4 || [llength $srams] != 1} {
 }
 
 # Partitions
-# Lower-left corners in um. The copies on the bottom leg are mirrored, so that their pins
-# face the corner. They stand a little west of the round figures, which puts their pins on
-# the Metal2 tracks and keeps every channel between partitions at 30 um or less.
+# Lower-left corners in um. The copies on the bottom leg are mirrored, so that their link
+# pins face the channel west of them. Each stands on a multiple of 0.42 um in y and, for
+# MY, with its east edge on a multiple of 0.48 um, a little off the round figures, so that
+# its Metal2 and Metal3 pins lie on the top's tracks and every channel stays at 30 um or
+# less.
 set partition_sites {
-  u_chan0 {1309.60 80 MY}
-  u_chan1 {2619.52 80 MY}
-  u_chan2 {0 530 R0}
-  u_chan3 {0 2160 R0}
+  u_chan0 {1309.60 79.80 MY}
+  u_chan1 {2619.52 79.80 MY}
+  u_chan2 {0 529.62 R0}
+  u_chan3 {0 2203.32 R0}
 }
 foreach inst $partitions {
   set name [$inst getName]
@@ -39,16 +41,31 @@ foreach inst $partitions {
   $inst setPlacementStatus FIRM
 }
 
-# Partition pins on the top's Metal2 tracks
-set metal2 [$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]]
-lassign [$metal2 getGridPatternX 0] track_origin track_count track_step
+# Partition pins on the top's tracks: Metal2 pins in x, Metal3 pins in y
+set tech [ord::get_db_tech]
+lassign [[$block findTrackGrid [$tech findLayer Metal2]] getGridPatternX 0] x_origin x_count x_step
+lassign [[$block findTrackGrid [$tech findLayer Metal3]] getGridPatternY 0] y_origin y_count y_step
 foreach inst $partitions {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
     set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {($x - $track_origin) % $track_step} {
-      utl::error FLW 703 "pin [$inst getName]/[[$iterm getMTerm] getName] is off the Metal2 tracks"
+    switch [$layer getName] {
+      Metal2 {
+        set offset [expr {([$box xMin] + [$box xMax]) / 2 - $x_origin}]
+        set step $x_step
+      }
+      Metal3 {
+        set offset [expr {([$box yMin] + [$box yMax]) / 2 - $y_origin}]
+        set step $y_step
+      }
+      default {
+        utl::error FLW 707 "pin [$inst getName]/[$mterm getName] is on [$layer getName], not Metal2 or Metal3"
+      }
+    }
+    if {$offset % $step} {
+      utl::error FLW 703 "pin [$inst getName]/[$mterm getName] is off the [$layer getName] tracks"
     }
   }
 }

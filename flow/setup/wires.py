@@ -32,28 +32,23 @@ MARGINS_NS = {
     "grt": 0.15,
 }
 
-# Capacitance fitted to extraction, for each level. The tables' context puts full
-# planes on both neighbouring layers and every second track used.
-# Partition: against the extraction of run 010 the estimate was high by 29.9% on
-# Metal2, 8.8% on Metal3 and 22.6% on Metal4 (check_targets.py rc), and within 1.5%
-# on resistance.
-# Top: its channels run full, and against the extraction of run 014 the estimate
-# (with the partition's factors) was low by 34% on Metal2, 23% on Metal3, 31% on
-# Metal4 and 7% on Metal5; TopMetal1 carried too few nets to judge.
-# With its signals on Metal2 to Metal4 (run 016), the partition's Metal3 carries every
-# horizontal wire and extracted 11.3% above that fit.
-# Each factor divides out that error; the next run's rc check records what remains.
+# Capacitance fitted to extraction, for each level
+# The tables' context puts full planes on both neighbouring layers and every second
+# track used. Each factor is the extracted capacitance per um of every wire on the
+# layer, over the table's value (check_targets.py rc): the partition from run 019, the
+# top from run 026, where TopMetal1 carries the wires that cross the partitions.
 CAPACITANCE_FIT = {
     "chan": {
-        "Metal2": 1 / 1.299,
-        "Metal3": 1 / 1.088 / 0.887,
-        "Metal4": 1 / 1.226,
+        "Metal2": 0.870,
+        "Metal3": 1.016,
+        "Metal4": 0.810,
     },
     "top": {
-        "Metal2": 1 / 1.299 / 0.66,
-        "Metal3": 1 / 1.088 / 0.77,
-        "Metal4": 1 / 1.226 / 0.69,
-        "Metal5": 1 / 0.93,
+        "Metal2": 1.080,
+        "Metal3": 1.138,
+        "Metal4": 1.166,
+        "Metal5": 0.946,
+        "TopMetal1": 0.584,
     },
 }
 
