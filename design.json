@@ -40,7 +40,7 @@
       "+test=malformed,short_load",
       "+test=lock,frame_sync,dropped",
       "+test=swap,pilot_invalid",
-      "+test=pilots4",
+      "+test=pilots4,pilot_queue",
       "+test=det,flat",
       "+test=rst_core",
       "+test=rst_fe",

@@ -111,7 +111,7 @@ The plan was reviewed before design work against the requirements alone, by read
    * - R20
      - high
      - After a reset of one domain alone, the cleared pointer and the reset reach the other domain through separate synchronizers, and a one-cycle difference could replay an old report.
-     - None needed in the design. Both raw resets are combined before they are synchronized, so either reset clears both pointers and both pointer synchronizers together (specification, Report crossing).
+     - None needed in the design. Both raw resets are combined before they are synchronized, so either reset clears both pointers and both pointer synchronizers together (specification, Report crossing). Since R21, ``fe_rst_n`` reaches the read side through a synchronizer; the read side then clears its pointer, its copy of the write pointer and the frame events on a ``clk`` edge, before the write pointer's cleared value can pass its synchronizer.
      - ``tests/sync_slip.sh`` (synchronizers that settle one edge late at random)
    * - R21
      - medium

@@ -143,7 +143,7 @@ The link labels data blocks in the order A1, B1, A2, B2 and then A1 again, and r
 Pilots
 ~~~~~~
 
-A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (``last`` before bin 511, or a data, configuration or reserved item before 512 pilot bins) is padded with zero bins. A pilot whose 512th bin lacks ``last`` is cut there, and later pilot items up to and including the next ``last`` are accepted and discarded. In both cases the pilot is bad, and the estimate made from it is never swapped in. A pilot offered back to back while no other link has forwarded a pilot or configuration item for 600 cycles is taken within 520 cycles of its first item, one item a cycle with at most eight cycles lost while the forward path fills, because the estimator's latency bound depends on it.
+A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (``last`` before bin 511, or a data, configuration or reserved item before 512 pilot bins) is padded with zero bins. A pilot whose 512th bin lacks ``last`` is cut there, and later pilot items up to and including the next ``last`` are accepted and discarded. In both cases the pilot is bad, and the estimate made from it is never swapped in. A pilot offered back to back while no other link has forwarded a pilot or configuration item for 600 cycles is taken within 520 cycles of its first item, one item a cycle with at most eight cycles lost while the forward path fills, because the estimator's latency bound depends on it. A pilot that its own link offers right behind an earlier pilot waits while the link forwards the earlier one as 512 bins, padding included. Its 520 cycles then count from the end of the earlier pilot's 520 cycles, or from its own first item if that comes later. For example, behind a pilot of 300 bins whose first item is taken in cycle 0, a full pilot offered at once has its last bin taken in cycle 1,030, which is 511 cycles after its count starts in cycle 520. Behind a full-length pilot, a pilot offered back to back is taken within 519 cycles of its own first item.
 
 Each pilot starts a new frame, and the partition numbers frames modulo 16 from the front-end reports. A pilot takes the number of the latest frame-start report that took effect since the previous pilot. A pilot with no such report takes the previous number plus one. The front end reports the start of frame ``f`` at least 64 cycles before the first item of that frame's pilot is accepted, because a report takes up to 64 cycles to take effect. For example, with reports for frames 5 and 7 and the pilot of frame 6 lost on the link, the pilots are numbered 5 and 7, and without the report for frame 7 they would be numbered 5 and 6.
 
@@ -243,18 +243,22 @@ Requests that meet
    * - lock lost and frame start for one frame number
      - applied in the order the front end sent them
    * - ``frm_resync`` and frame events after a reset
-     - ``frm_resync`` comes first, at least two cycles before the first event
+     - ``frm_resync`` comes first, at least 16 cycles before the first event
 
 Resets
 ------
 
-``rst_n`` resets the whole ``clk`` domain: the partitions, the estimator, the decoder with the pilot table's valid flag, and the read side of the report FIFO. ``fe_rst_n`` resets the ``fe_clk`` domain. Either reset also resets both sides of the report FIFO, through a copy synchronized into each domain that asserts at once and releases on that domain's clock. Reports held in the FIFO are lost in either case, and reports that arrive while either reset is in effect in the write domain are lost. The partitions are not reset by ``fe_rst_n``.
+``rst_n`` resets the whole ``clk`` domain at once: the partitions, the estimator, the decoder with the pilot table's valid flag, and the read side of the report FIFO. ``fe_rst_n`` resets the ``fe_clk`` domain, and either reset clears the write side of the FIFO at once. The partitions are not reset by ``fe_rst_n``, and they keep running through it.
+
+On the ``clk`` side ``fe_rst_n`` acts only on ``clk`` edges, because the frame-event registers (``frm_valid``, ``frm_drop``, ``frm_number`` and ``frm_resync``) drive inputs of the running partitions. It clears the read side, with those registers, on the third ``clk`` edge after it falls. When the fall comes within a flop's setup or hold window of a ``clk`` edge, that edge counts as the first, and the clearing may come one edge later. A report whose frame event is registered on an edge before the clearing still takes effect, at most one on each edge. Every other report held in the FIFO is lost, and so are reports that arrive while either reset is in effect in the write domain. After ``rst_n`` every report held in the FIFO is lost.
 
 While ``rst_n`` is 0, every ``spec<c>_ready``, ``eq<c>_valid`` and forward, response and acknowledge signal is 0. After ``rst_n`` rises, ``spec<c>_ready`` stays 0 at least until the second ``clk`` edge and is 1 by the fourth edge on an idle link. A sender may hold ``valid`` at 1 from the first cycle after the release, and the item is taken once ``ready`` rises.
 
 Reports at the first two ``fe_clk`` edges after ``fe_rst_n`` rises are lost, the third is unspecified, and from the fourth edge on they are kept. After ``rst_n`` rises, reports are kept from the fourth ``fe_clk`` edge that follows the fourth ``clk`` edge. A reset of one domain alone leaves the other domain's ports working, and the FIFO comes out of it empty.
 
-``frm_resync`` is 1 for one cycle, at every partition, in the first cycle after the ``clk`` side of the report FIFO leaves reset. That follows every reset of either domain, 3 or 4 ``clk`` edges after the later of the two resets rises. After ``rst_n`` the frame numbering is already unknown, so the pulse changes nothing there.
+``frm_resync`` is 1 for one cycle, at every partition, after every reset of either domain. It is registered on the fifth ``clk`` edge after the later of the two resets rises, because the release passes a reset synchronizer and then a two-flop synchronizer. When the rise comes within a flop's setup or hold window of a ``clk`` edge, that edge counts as the first, and the pulse may come one edge later. The frame-event registers stay 0 from the clearing edge until the pulse. After ``rst_n`` the frame numbering is already unknown, so the pulse changes nothing there.
+
+Each reset must stay at 0 for at least two cycles of its own clock: 16.7 ns for ``rst_n`` and 100 ns for ``fe_rst_n``. Both reach registers in both domains, and a shorter pulse can reset one domain's copy and not the other's, which loses or replays reports.
 
 In ``shift`` mode ``test_mode`` passes both resets straight to the registers, so that scan can load them.
 

@@ -38,7 +38,7 @@ module fde_top_tb;
     logic [8:0] bin;
   } b_bin_t;
 
-  typedef enum {AT_EDGE, AT_DRIVE, OFF_EDGE} phase_t;
+  typedef enum {AT_EDGE, AT_DRIVE} phase_t;
 
   // Clocks and resets
   real period_ns = 8.333;
@@ -352,8 +352,6 @@ module fde_top_tb;
   // Every input changes DRIVE_DELAY after a clock edge. Verilator commits a nonblocking
   // assignment of a resumed process before the design samples that edge, so driving on it would race.
   task automatic drive_point(inout phase_t phase);
-    if (phase == OFF_EDGE)
-      @(posedge clk);
     if (phase != AT_DRIVE)
       #(DRIVE_DELAY);
     phase = AT_DRIVE;
@@ -365,6 +363,25 @@ module fde_top_tb;
     @(posedge fe_clk);
     #(DRIVE_DELAY);
     fe_rpt_valid = 0;
+  endtask
+
+  task automatic fe_reset(int cycles, bit report, logic [15:0] value, int gen);
+    wait (!fe_busy);
+    if (!live(gen))
+      return;
+    fe_busy = 1;
+    @(posedge fe_clk);
+    #(DRIVE_DELAY);
+    fe_rst_n = 0;
+    repeat (cycles) @(posedge fe_clk);
+    #(DRIVE_DELAY);
+    fe_rst_n = 1;
+    if (report) begin
+      send_report(value);
+      repeat (2) @(posedge fe_clk);
+    end else
+      repeat (3) @(posedge fe_clk);
+    fe_busy = 0;
   endtask
 
   task automatic drive(int c, int gen);
@@ -439,33 +456,18 @@ module fde_top_tb;
           steady = 0;
         end
 
-        // A report right after a front-end reset goes out in the first fe_clk cycle after release,
-        // where the interface defines it as lost. Reports of other links wait for the fourth edge.
+        // The front-end reset runs beside the link, whose own items go on through it. A report
+        // right after it goes out in the first fe_clk cycle after release, where the interface
+        // defines it as lost, and reports of other links wait for the fourth edge.
         "F": begin
-          spec_valid[c] = 0;
-          wait (!fe_busy);
-          fe_busy = 1;
-          @(posedge fe_clk);
-          #(DRIVE_DELAY);
-          fe_rst_n = 0;
-          repeat (s.value) @(posedge fe_clk);
-          #(DRIVE_DELAY);
-          fe_rst_n = 1;
-          if (n < stim[c].size() && stim[c][n].op == "R") begin
-            send_report(stim[c][n].value[15:0]);
+          automatic int fe_cycles = s.value;
+          automatic bit fe_report = n < stim[c].size() && stim[c][n].op == "R";
+          automatic logic [15:0] fe_value = fe_report ? stim[c][n].value[15:0] : '0;
+          if (fe_report)
             n++;
-            repeat (2) @(posedge fe_clk);
-            fe_busy = 0;
-            wait_cycles(REPORT_WAIT, gen, alive);
-            if (!alive)
-              return;
-            phase = AT_EDGE;
-          end else begin
-            repeat (3) @(posedge fe_clk);
-            fe_busy = 0;
-            phase = OFF_EDGE;
-          end
-          steady = 0;
+          fork
+            fe_reset(fe_cycles, fe_report, fe_value, gen);
+          join_none
         end
 
         default: abort_run($sformatf("channel %0d: bad stimulus line", c));
@@ -667,43 +669,140 @@ module fde_top_tb;
   end
 
   // Uncontended pilots at one item a cycle
-  // The estimator's latency bound holds only if a pilot offered back to back is taken at one
-  // item a cycle, less at most eight cycles while the forward path fills. A pilot counts when no other link forwarded a pilot or configuration item
-  // from 600 cycles before it to its end, and its own link offered it without a gap.
+  // The estimator's latency bound holds only if a pilot offered back to back is taken at one item a
+  // cycle, less at most eight cycles while the forward path fills. A pilot counts when no other link
+  // forwarded a pilot or configuration item from 600 cycles before it to its end, and its own link
+  // offered it without a gap. A pilot right behind its own link's earlier pilot waits while that one
+  // is forwarded as 512 bins, padding included, so its 520 cycles count from the end of the earlier
+  // pilot's 520 cycles when that comes after its own first item.
   localparam int PILOT_QUIET = 600;
   localparam int PILOT_SLACK = 8;
 
   int pilot_items [CHANNELS];
   int pilot_start [CHANNELS];
+  int pilot_end [CHANNELS];
   int pilot_generation [CHANNELS];
   bit pilot_gap [CHANNELS];
+  bit pilot_discard [CHANNELS];
+  int pilot_reference [CHANNELS] = '{-100000, -100000, -100000, -100000};
   int forward_seen [CHANNELS] = '{-100000, -100000, -100000, -100000};
+  int queued_pilots = 0;
+  int queued_worst = 0;
+
+  function automatic void end_pilot(int c);
+    int allowed = pilot_items[c] + PILOT_SLACK;
+    int reference = pilot_reference[c] + BLOCK + PILOT_SLACK;
+    bit quiet = !pilot_gap[c] && pilot_generation[c] == generation;
+    bit queued = reference > pilot_start[c];
+    if (!queued)
+      reference = pilot_start[c];
+    for (int other = 0; other < CHANNELS; other++)
+      if (other != c && forward_seen[other] >= pilot_start[c] - PILOT_QUIET)
+        quiet = 0;
+    if (quiet && pilot_end[c] - reference + 1 > allowed)
+      fail($sformatf("channel %0d: uncontended pilot of %0d items took %0d cycles from cycle %0d, %0d after its first item",
+                     c, pilot_items[c], pilot_end[c] - reference + 1, reference, reference - pilot_start[c]));
+    if (quiet && queued) begin
+      queued_pilots++;
+      if (pilot_end[c] - reference + 1 > queued_worst)
+        queued_worst = pilot_end[c] - reference + 1;
+    end
+    pilot_reference[c] = reference;
+    pilot_items[c] = 0;
+  endfunction
 
   always @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (rst_n && spec_valid[c] && spec_ready[c] && spec_kind[c] == 2'd1) begin
-        if (pilot_items[c] == 0) begin
-          pilot_start[c] = cycle;
-          pilot_generation[c] = generation;
-          pilot_gap[c] = 0;
-        end
-        pilot_items[c]++;
-        if (spec_last[c] || pilot_items[c] == 512) begin
-          bit quiet;
-          quiet = !pilot_gap[c] && pilot_generation[c] == generation;
-          for (int other = 0; other < CHANNELS; other++)
-            if (other != c && forward_seen[other] >= pilot_start[c] - PILOT_QUIET)
-              quiet = 0;
-          if (quiet && cycle - pilot_start[c] > pilot_items[c] - 1 + PILOT_SLACK)
-            fail($sformatf("channel %0d: uncontended pilot of %0d items took %0d cycles", c,
-                           pilot_items[c], cycle - pilot_start[c] + 1));
-          pilot_items[c] = 0;
+      if (!rst_n) begin
+        pilot_items[c] = 0;
+        pilot_discard[c] = 0;
+        pilot_reference[c] = -100000;
+      end else if (spec_valid[c] && spec_ready[c]) begin
+        if (spec_kind[c] != 2'd1) begin
+          pilot_discard[c] = 0;
+          if (pilot_items[c] != 0)
+            end_pilot(c);
+        end else if (pilot_discard[c]) begin
+          pilot_discard[c] = !spec_last[c];
+        end else begin
+          if (pilot_items[c] == 0) begin
+            pilot_start[c] = cycle;
+            pilot_generation[c] = generation;
+            pilot_gap[c] = 0;
+          end
+          pilot_items[c]++;
+          pilot_end[c] = cycle;
+          if (spec_last[c] || pilot_items[c] == BLOCK) begin
+            pilot_discard[c] = !spec_last[c];
+            end_pilot(c);
+          end
         end
       end else if (pilot_items[c] != 0 && !spec_valid[c]) begin
         pilot_gap[c] = 1;
       end
       if (spec_valid[c] && spec_ready[c] && spec_kind[c] inside {2'd1, 2'd2})
         forward_seen[c] = cycle;
+    end
+  end
+
+  // Front-end reset in traffic
+  // In rst_fe every link is inside a pilot or a data block when fe_rst_n falls, and in the first
+  // cycle after it rises a link item is taken on clk and a report is offered on fe_clk.
+  bit fe_rise_clk = 0;
+  bit fe_rise_report = 0;
+
+  always @(negedge fe_rst_n) begin
+    if (rst_n && current == "rst_fe") begin
+      string state;
+      int pilots;
+      int blocks;
+      state = "";
+      pilots = 0;
+      blocks = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (pilot_items[c] != 0) begin
+          pilots++;
+          state = {state, $sformatf(" link %0d at pilot bin %0d,", c, pilot_items[c])};
+        end else if (block_position[c] != 0) begin
+          blocks++;
+          state = {state, $sformatf(" link %0d at data bin %0d of block %s,", c, block_position[c],
+                                    block_label[c] % 2 == 0 ? "A" : "B")};
+        end else
+          state = {state, $sformatf(" link %0d between blocks,", c)};
+      end
+      $display("[%0d] %s: fe_rst_n falls with%s", cycle, case_name, state.substr(0, state.len() - 2));
+      if (pilots + blocks < CHANNELS || pilots == 0 || blocks == 0)
+        fail("fe_rst_n falls while a link is between blocks, or with no pilot or no data block in progress");
+    end
+  end
+
+  always @(posedge fe_rst_n) begin
+    if (rst_n && current == "rst_fe") begin
+      fe_rise_clk = 1;
+      fe_rise_report = 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fe_rise_clk) begin
+      string taken;
+      taken = "";
+      fe_rise_clk = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (spec_valid[c] && spec_ready[c])
+          taken = {taken, $sformatf(" %0d", c)};
+      $display("[%0d] %s: fe_rst_n rose, items taken on links%s in the first clk cycle after it",
+               cycle, case_name, taken == "" ? " none" : taken);
+      if (taken == "")
+        fail("no link item taken in the first clk cycle after fe_rst_n rises");
+    end
+  end
+
+  always @(posedge fe_clk) begin
+    if (fe_rise_report) begin
+      fe_rise_report = 0;
+      if (!fe_rpt_valid)
+        fail("no report offered in the first fe_clk cycle after fe_rst_n rises");
     end
   end
 
@@ -815,6 +914,11 @@ module fde_top_tb;
         fail("no complete B block was offered back to back");
       $display("FIGURE bin_cycles %.2f", worst_bin_cycles);
       $display("FIGURE eq_latency_cycles %0d", worst_latency);
+    end
+    if ("pilot_queue" inside {names}) begin
+      if (queued_pilots == 0)
+        fail("no uncontended pilot was offered right behind its own link's earlier pilot");
+      $display("FIGURE queued_pilot_cycles %0d", queued_worst);
     end
     finish_run();
   end

@@ -174,6 +174,17 @@ class Case:
         bins += [bins[n % BINS] for n in range(BINS, length)]
         self.block(c, model.KIND_PILOT, bins[:length], last_at)
 
+    def pilot_reset(self, c, air, at, cycles, event, frame):
+        """A pilot with a front-end reset, cycles fe_clk cycles long, after its first at bins, and a report
+        in the first fe_clk cycle after release. The link goes on offering bins through the reset."""
+        bins = air.pilot()
+        self.last_pilot[c] = bins
+        for n, value in enumerate(bins):
+            if n == at:
+                self.fe_reset(c, cycles)
+                self.report(c, event, frame)
+            self.item(c, model.KIND_PILOT, n == BINS - 1, model.pack(value))
+
     def pair(self, c, air, truth=False, b_length=BINS, b_last_at="end"):
         block_a, block_b, x1, x2 = air.pair()
         self.block(c, model.KIND_DATA, block_a)
@@ -598,6 +609,36 @@ def pilots4():
     return case
 
 
+# Cycles between the checked pilots of two links, so that no other link forwards within 600 cycles
+QUEUE_SPACING = 2400
+
+
+def pilot_queue():
+    case = Case("pilot_queue", "pilots offered right behind the same link's earlier pilot, full-length and padded")
+    case.table_load(0, TABLE)
+    case.number_frames()
+    case.barrier()
+
+    # Channel 0: three full-length pilots back to back. Channels 1 and 2: a pilot ended early by
+    # last, and channel 3 one ended by a reserved item, each followed at once by a good pilot that
+    # waits while the link pads the first.
+    for c, length in enumerate((BINS, 300, 1, 200)):
+        air = Aircraft(1800 + c, 2 ** -8)
+        case.gap(c, 100 + c * QUEUE_SPACING)
+        if c == 3:
+            case.pilot(c, air, length=length, last_at=None)
+            case.item(c, model.KIND_RESERVED, 0, 0x44444444)
+        else:
+            case.pilot(c, air, length=length)
+        if c == 0:
+            air.redraw()
+            case.pilot(c, air)
+        air.redraw()
+        case.pilot(c, air)
+        case.pair(c, air)
+    return case
+
+
 def det():
     case = Case("det", "determinant driven toward zero, full-scale inputs, matched-filter rounding ties")
     rng = random.Random(800)
@@ -775,7 +816,7 @@ def rst_core_after():
 
 
 def rst_fe():
-    case = Case("rst_fe", "front-end reset between reports, core traffic running on")
+    case = Case("rst_fe", "front-end reset inside a pilot with every link busy, a report and link items right after it")
     case.table_load(0, TABLE)
     case.frame_start(0, 0)
     case.barrier()
@@ -792,12 +833,15 @@ def rst_fe():
                          (lost, 8), (start, 6), (lost, 9), (start, 0), (start, 7)):
         case.report(0, event, frame)
     case.gap(0, 1000)
-    case.fe_reset(0, 10)
-    case.report(0, model.EVENT_LOCK_LOST, 0)
-    case.gap(0, 1000)
+
+    # The reset comes a few bins into the pilot of frame 7, while the last B bins of frame 0 are
+    # still in the equalizer. Its report, lock lost for frame 0, is lost.
+    case.pair(0, air)
+    air.redraw()
+    case.pilot_reset(0, air, at=8, cycles=10, event=lost, frame=0)
 
     # The reset leaves the numbering unknown. Frame 15 is then numbered by its report and frame 0
-    # by counting, so a replay of entry 2, lock lost for frame 0, would flag it.
+    # by counting, so a replay of entry 2, or the report above if kept, would flag it.
     case.pair(0, air)
     case.frame_start(0, 15)
     for _ in range(2):
@@ -807,11 +851,31 @@ def rst_fe():
     air.redraw()
     case.frame(0, air, pairs=1)
 
-    # Channels 1 and 2 are never numbered, so their bins are flagged on both sides of the reset
-    air = Aircraft(1001, 2 ** -8)
-    case.frame(1, air)
-    air = Aircraft(1002, 2 ** -8)
-    case.frame(2, air, pairs=1)
+    # Channels 1 to 3 are not numbered before the barrier, so their bins are flagged on both sides
+    # of the reset, and they carry pilots and data blocks through it. The gap on channel 3 puts its
+    # second pilot a few cycles behind the one on channel 0, so that it waits in the arbiter while
+    # fe_rst_n falls.
+    airs = [Aircraft(1004, 2 ** -8)] + [Aircraft(1000 + c, 2 ** -8) for c in range(1, 4)]
+    case.frame(1, airs[1], pairs=3)
+    case.gap(2, 1500)
+    case.frame(2, airs[2], pairs=1)
+    airs[2].redraw()
+    case.frame(2, airs[2], pairs=2)
+    case.gap(3, 3620)
+    case.frame(3, airs[3], pairs=2)
+    airs[3].redraw()
+    case.frame(3, airs[3], pairs=1)
+    case.barrier()
+
+    # Every partition is numbered again and sees a lock-lost report, so a late resync or event
+    # would show in its flags
+    for c, air in enumerate(airs):
+        air.redraw()
+        case.frame_start(c, 3 + c)
+        case.frame(c, air, pairs=1)
+        case.lock_lost(c, 4 + c)
+        case.frame(c, air, pairs=1)
+        case.frame(c, air, pairs=1)
     return case
 
 
@@ -1029,7 +1093,7 @@ def noise_race():
     return case
 
 
-BUILDERS = (workload, config, backpressure, malformed, lock, dropped, swap, pilots4, det,
+BUILDERS = (workload, config, backpressure, malformed, lock, dropped, swap, pilots4, pilot_queue, det,
             rst_core, rst_core_after, rst_fe, table_race,
             flat, short_load, pilot_invalid, frame_sync, noise_race)
 
