@@ -1,14 +1,21 @@
 #!/usr/bin/env bash
-# Sign-off of both levels and the project's own target scripts, after make has built them
+# Sign-off of both levels and the project's own target scripts: 'chan' while the top is still being built, then 'top'
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+stage=${1:-}
+if [ "$stage" != chan ] && [ "$stage" != top ]; then
+  echo "usage: $0 chan|top" >&2
+  exit 2
+fi
 
 out=build/signoff
 mkdir -p "$out/own"
 summary=$out/summary.txt
-: > "$summary"
-chan_results=build/fde_chan/results/ihp-sg13g2/fde_chan/base
-top_results=build/fde_top/results/ihp-sg13g2/fde_top/base
+chan_work=${CHAN_WORK:-build/fde_chan}
+top_work=${TOP_WORK:-build/fde_top}
+chan_results=$chan_work/results/ihp-sg13g2/fde_chan/base
+top_results=$top_work/results/ihp-sg13g2/fde_top/base
 
 # Runs one check into its log and records its verdict
 check() {
@@ -23,31 +30,55 @@ check() {
   fi
 }
 
-# The partition first, since the top's levels check needs its whole run. Only SIGNOFF
-# PASS counts; OPEN, with every failure on the pending list, is still a miss here.
-check signoff_fde_chan bash -c "signoff run signoff/fde_chan.toml -j 6 --out $out/fde_chan > $out/fde_chan.log 2>&1; tail -1 $out/fde_chan.log; grep -q 'SIGNOFF PASS' $out/fde_chan.log"
-check signoff_fde_top bash -c "signoff run signoff/fde_top.toml -j 6 --out $out/fde_top > $out/fde_top.log 2>&1; tail -1 $out/fde_top.log; grep -q 'SIGNOFF PASS' $out/fde_top.log"
+# Only SIGNOFF PASS counts; OPEN, with every failure on the pending list, is still a miss here
+signoff_level() {
+  local level=$1
+  shift
+  signoff run signoff/$level.toml -j 6 "$@" --out $out/$level > $out/$level.log 2>&1
+  tail -1 $out/$level.log
+  grep -q 'SIGNOFF PASS' $out/$level.log
+}
 
-# Scan chains of both levels
-check scan_shift_chan scripts/scan_shift.sh chan $chan_results/6_final.odb
-check scan_shift_top scripts/scan_shift.sh top $top_results/6_final.odb $chan_results/6_final.odb
+# The partition, as soon as it is routed
+if [ "$stage" = chan ]; then
+  : > "$summary"
+  check signoff_fde_chan signoff_level fde_chan -D chan_work=$chan_work
+  check scan_shift_chan scripts/scan_shift.sh chan $chan_results/6_final.odb
+  check utilization python3 scripts/check_targets.py utilization --odb $chan_results/6_final.odb
+  check rc_chan python3 scripts/check_targets.py rc --level chan --odb $chan_results/6_final.odb
+  exit 0
+fi
 
-# Four-state simulation after reset, on the RTL and on both final netlists
-check xstate_rtl bash scripts/check_xstate.sh --out build/xstate/rtl
-check xstate_gates bash scripts/check_xstate.sh --out build/xstate/gates --gates $top_results/6_final.v $chan_results/6_final.v
+# The top, once the partition's own run has ended, since its levels check reads that run
+if ! grep -q "signoff_fde_chan" "$summary" 2>/dev/null; then
+  echo "no partition sign-off in $summary: run '$0 chan' first" | tee -a "$summary"
+  exit 1
+fi
 
-# Flat timing across the hierarchy
-check flat_timing bash scripts/flat_timing.sh
+# Scripts that need only the layouts run beside the top's sign-off
+(
+  check scan_shift_top scripts/scan_shift.sh top $top_results/6_final.odb $chan_results/6_final.odb
+  check xstate_rtl bash scripts/check_xstate.sh --out build/xstate/rtl
+  check xstate_gates bash scripts/check_xstate.sh --out build/xstate/gates --gates $top_results/6_final.v $chan_results/6_final.v
+  check flat_timing bash scripts/flat_timing.sh
+  check estimator_latency python3 scripts/est_latency.py
+  check channels python3 scripts/check_targets.py channels --odb $top_results/6_final.odb
+  check rc_top python3 scripts/check_targets.py rc --level top --odb $top_results/6_final.odb
+) &
+layouts=$!
 
-# Targets that signoff does not measure
-check estimator_latency python3 scripts/est_latency.py
-check utilization python3 scripts/check_targets.py utilization --odb $chan_results/6_final.odb
-check channels python3 scripts/check_targets.py channels --odb $top_results/6_final.odb
+# Antennas on nets across the partitions' edges, which the kit's deck passes
+check antenna_strict bash scripts/antenna_strict.sh $top_results/6_final.gds fde_top &
+antennas=$!
+
+check signoff_fde_top signoff_level fde_top -D chan_work=$chan_work -D chan_views=$chan_work/views -D top_work=$top_work
+wait $layouts $antennas
+
+# Targets that read both levels' sign-off
 check ir_split python3 scripts/check_targets.py ir --chan $out/fde_chan --top $out/fde_top
 for level in chan top; do
   results=$chan_results
   [ $level = top ] && results=$top_results
-  check rc_$level python3 scripts/check_targets.py rc --level $level --odb $results/6_final.odb
   check grt_slack_$level python3 scripts/check_targets.py grt --level $level --grt $results/5_1_grt.odb --signoff $out/fde_$level
   check margins_$level python3 scripts/check_targets.py margins --level $level --grt $results/5_1_grt.odb --signoff $out/fde_$level
 done

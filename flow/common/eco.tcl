@@ -1,81 +1,207 @@
-# ECO on the routed database
-#
-# Runs through ORFS's 'run' target (RUN_SCRIPT), so the level's configuration is in the
-# environment. It reads the routed database with its fillers (5_3_fillcell.odb), times
-# it on parasitics extracted from its own wires, repairs slew, capacitance and hold
-# there, legalizes the new and resized cells, routes the design again from the global
-# route (see below), repairs antennas as the route stage does, fills the gaps and
-# writes 5_4_eco.odb, which the patch stage (eco_patch.tcl) takes up.
-#
-# The extraction is read at its nominal values at every corner, on the flow's SDC. With
-# the capacitance scaled for each corner and the level's SDC read again, as the patch
-# stage reads them, the rebuilt top started its hold repair from -0.311 ns on 222
-# endpoints, and the resizer's own incremental global route stopped on congestion
-# (GRT-0232, run 024). The patch stage then closes what that difference leaves.
-#
-# Why: the repair at global route meets hold on the global router's parasitics, and
-# every later step (the full global route, the detailed route) changes the wires and
-# the clock nets' delays under it. At the top, hold into P3 read +0.10 ns at the repair
-# and -0.18 ns in sign-off (run 017).
+# ECO on the routed database: the last slew and hold misses, every unchanged cell locked
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-
 source [file join [file dirname [file normalize [info script]]] eco_lib.tcl]
 set ::eco_stem 5_4_eco
 
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set dbu [$block getDbUnitsPerMicron]
+foreach setting {ECO_HOLD_MARGIN ECO_MAX_MOVE} {
+  if {![env_var_exists_and_non_empty $setting]} {
+    error "ECO: $setting is not set"
+  }
+}
+
+# Timing as sign-off sees it
+# Each corner reads the extraction with its capacitance scaled as sign-off scales it,
+# and the level's SDC is read again on the routed tree.
 eco_extract before
+eco_constraints before
 eco_report "before the repair, on extracted parasitics"
 
 set before [eco_net_signatures $block]
 set cells_before [eco_cell_places $block]
 
+# Pins over their slew limit, from the slew report
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_pins [eco_slew_violators]
+
 remove_fillers
 global_route -start_incremental
 
-# The repair's own parasitics
-# Nets that the repair makes or changes have no extracted values. Without a source for
-# them the resizer took wire-load models (EST-0027), and on run 017's database it then
-# split 1.4 mm nets with sg13g2_buf_1 and left setup at -1.84 ns after the ECO. So it
-# estimates every net from its global route, and the extracted values are then read
-# again over them: unchanged nets keep the extraction, changed nets get the global
-# route's estimate.
-estimate_parasitics -global_routing
+# Wide wires for nets whose own wire sets their slew
+# A net that crossed a partition found no TopMetal1 track free and wandered on Metal5
+# instead: in run 025 net9555 took 3.1 mm of Metal5 for 1.7 mm of distance, and its far
+# end kept 2.57 ns of slew against 2.507 ns behind an sg13g2_buf_8. Each net with a pin
+# over its slew limit gets double width and spacing on Metal2 to Metal5, which halves
+# the resistance of such a route. Its driver is disconnected and connected again, so
+# that the incremental global route routes it afresh under that rule.
+proc eco_wide_nets {block pins} {
+  set nets {}
+  foreach pin $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} {
+      error "ECO: unreadable pin name $pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ECO: no cell $inst_name for pin $pin"
+    }
+    set net [[$inst findITerm $mterm] getNet]
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  if {![llength $nets]} return
+  if {[$block findNonDefaultRule ECO_WIDE] eq "NULL"} {
+    create_ndr -name ECO_WIDE -width {Metal2:Metal5 *2 TopMetal1 *1} -spacing {Metal2:Metal5 *2 TopMetal1 *1}
+  }
+  foreach net $nets {
+    assign_ndr -ndr ECO_WIDE -net [$net getName]
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        incr drivers
+      }
+    }
+    if {$drivers != 1} {
+      error "ECO: net [$net getName] has $drivers drivers"
+    }
+    puts "ECO: [$net getName] routed again with double width and spacing on Metal2 to Metal5"
+  }
+}
+eco_wide_nets $block $slew_pins
+
+# Unchanged nets keep their extracted values, and the nets that the repair makes get
+# the placement's estimate. The global route's estimate stops on a routed database
+# whose guides the detailed route has left behind (RSZ-0074).
+estimate_parasitics -placement
 read_extracted before
 
-# Slew and capacitance, then hold, with the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Slew that repair_design leaves
+# repair_design judges a net by the pins that it times. An antenna diode at the far end
+# of a long net over a partition, where no buffer can stand, kept 2.58 ns at the slow
+# corner against 2.507 ns (run 023: antenna_diode_958, 1.6 mm from its sg13g2_buf_4).
+# The driver of each pin still over its limit goes up one size at a time until the pin
+# meets it. A net whose driver changed reads the placement's estimate here, so the
+# route's extraction has the last word.
+proc eco_slew_drivers {block} {
+  set sizes {1 2 4 8 16}
+  for {set round 0} {$round < [llength $sizes]} {incr round} {
+    set resized {}
+    foreach pin [eco_slew_violators] {
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm $mterm] getNet]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[lsearch -exact $resized [$driver getName]] >= 0} continue
+        if {![regexp {^(sg13g2_buf_)([0-9]+)$} [[$driver getMaster] getName] -> base size]} continue
+        set index [lsearch -exact $sizes $size]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        set bigger $base[lindex $sizes [expr {$index + 1}]]
+        puts "ECO: $pin over its slew limit, driver [$driver getName] from $base$size to $bigger"
+        replace_cell [$driver getName] $bigger
+        lappend resized [$driver getName]
+      }
+    }
+    if {![llength $resized]} break
+  }
+  set left [eco_slew_violators]
+  if {[llength $left]} {
+    puts "ECO: slew still over the limit at [llength $left] pins: $left"
+  }
+}
+eco_slew_drivers $block
+
+# Hold at every corner of the stage
 if {[env_var_exists_and_non_empty HOLD_CELLS]} {
   unset_dont_use $::env(HOLD_CELLS)
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 80
 if {[env_var_exists_and_non_empty HOLD_CELLS]} {
   set_dont_use $::env(HOLD_CELLS)
 }
 
-eco_report "after the repair, before legalization (changed nets on global-route estimates)"
+# The level's own step after the repair (ECO_POST_REPAIR_TCL), such as cells that a
+# split net needs
+if {[env_var_exists_and_non_empty ECO_POST_REPAIR_TCL]} {
+  source $::env(ECO_POST_REPAIR_TCL)
+}
+eco_report "after the repair, before legalization (new nets on placement estimates)"
 
-# New and resized cells are legalized as in the flow's repairs, and neighbours may
-# move. A moved cell's nets are routed again by the incremental global route, so an
-# unchanged net can change: in run 021 a P3 input net (u_est.rsp_addr[7]) lost a
-# detour of 0.3 pF, and hold went from +0.147 ns at the repair to -0.117 ns after it.
-# Locking every unchanged cell kept those nets, but then the legalizer moved some new
-# buffers up to 484 um from where the repair had put them (over a partition), the
-# incremental global route finished with congestion (GRT-0115), and after the antenna
-# repair the detailed router stopped on the congested guides ('DRT-0352 Input route
-# guides are congested', run 022). The patch stage (eco_patch.tcl) locks them, on a
-# repair that is small enough to place near its drivers.
+# Legalization of the changed cells
+# Every unchanged placed cell is locked, so that no net moves that the repair did not
+# change. When neighbours were free to move (run 021), a P3 input net lost a 0.3 pF
+# detour and its hold went from +0.147 ns at the repair to -0.117 ns after the route.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set wanted [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set wanted $name [$inst getLocation]
+  }
+}
+puts "ECO: [dict size $wanted] cells added, resized or moved by the repair, [llength $locked] locked"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# A buffer that the repair puts over a partition or an SRAM goes to the nearest free
+# site in a channel. A move over ECO_MAX_MOVE stops the stage before the route: run
+# 022 moved cells up to 484 um, and its global route then finished with congestion.
+set far {}
+dict for {name location} $wanted {
+  set inst [$block findInst $name]
+  lassign $location x0 y0
+  lassign [$inst getLocation] x1 y1
+  set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  puts [format "ECO: %-40s %-28s moved %8.1f um" $name [[$inst getMaster] getName] $move]
+  if {$move > $::env(ECO_MAX_MOVE)} {
+    lappend far $name
+  }
+}
+if {[llength $far]} {
+  error "ECO: [llength $far] cells moved more than $::env(ECO_MAX_MOVE) um in legalization: $far"
+}
 check_placement -verbose
-
 eco_count_changes $block $before $cells_before
-eco_route_and_finish $block $results/5_4_eco.odb -allow_congestion
 
-eco_extract after
-eco_report "after the repair, on extracted parasitics"
+# Route
+# No -allow_congestion: with the other cells in place, congestion here means a new
+# cell in a crowded spot, and the detailed router would stop on the guides (run 022).
+eco_route_and_finish $block $results/5_route.odb {}
+
+# The stage's figures come from a session of its own (eco_report.tcl): here the same
+# report crashed with signal 11 after the route (run 025).

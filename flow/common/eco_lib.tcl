@@ -1,6 +1,6 @@
-# Procedures shared by the ECO stages on the routed database (eco.tcl and eco_patch.tcl)
+# Procedures of the ECO on the routed database (eco.tcl) and its report (eco_report.tcl)
 #
-# ::eco_stem names a stage's files (5_4_eco, 5_5_patch): its SPEF in RESULTS_DIR, its
+# ::eco_stem names the stage's files (5_4_eco): its SPEF in RESULTS_DIR, its
 # router reports in REPORTS_DIR.
 
 # Parasitics from the routed wires, the same extraction as the final report's, read

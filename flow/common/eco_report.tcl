@@ -1,12 +1,6 @@
-# Timing report of an ECO stage's routed database, in a session of its own
-#
-# Runs through ORFS's 'run' target (RUN_SCRIPT) after the stage named by ECO_STEM
-# (5_5_patch), on the database that it wrote (ECO_ODB, in RESULTS_DIR). It extracts
-# the wires, reads the extraction at every corner in CORNERS as the stage did (each
-# corner's capacitance scaled by ECO_CAPACITANCE_SCALE) with the level's SDC read again,
-# and reports slack, slew and capacitance. In the stage's own session this report
-# crashed after the route (signal 11 in run 025, after the database was written), and
-# in a fresh session it did not.
+# Timing report of the ECO's routed database, in a session of its own
+# In the stage's own session this report crashed after the route (signal 11 in run 025,
+# after the database was written), and in a fresh session it did not.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) 5_1_grt.sdc

@@ -14,6 +14,10 @@ repair_design_helper
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper
 set_dont_use $::env(HOLD_CELLS)
+
+# Diodes for the nets that the repair split at the partitions' edges
+source [file join [file dirname [info script]] edge_diodes.tcl]
+edge_diodes
 detailed_placement
 global_connect
 check_placement -verbose

@@ -7,7 +7,7 @@ TOP_LOGS := $(TOP_WORK)/logs/$(PLATFORM)/fde_top/$(TOP_VARIANT)
 TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/fde_top/$(TOP_VARIANT)
 TOP_STAMPS := $(TOP_WORK)/stamps/$(TOP_VARIANT)
 TOP_SDC := constraints/fde_top.func.sdc
-TOP_CHAN_VIEWS ?= build/fde_chan/abstract
+TOP_CHAN_VIEWS ?= $(CHAN_WORK)/abstract
 TOP_CHAN_LEF = $(TOP_CHAN_VIEWS)/fde_chan.route.lef
 TOP_CHAN_FILES = $(TOP_CHAN_LEF) $(foreach corner,slow typ fast,$(TOP_CHAN_VIEWS)/fde_chan_$(corner).lib) \
   $(TOP_CHAN_VIEWS)/fde_chan_clock_slow.txt $(TOP_CHAN_VIEWS)/fde_chan_metal5.txt
@@ -19,20 +19,21 @@ TOP_VERILOG_FILES ?= $(filter-out rtl/fde_chan%,$(shell python3 -c 'import json,
 # The tree's views gave a lower clock latency than the routed partition's, and the top
 # balanced to them missed hold at the fast corner by 0.25 ns on the partitions' inputs
 # (run 011). The placement keeps the tree's views, so that the top can start early.
-TOP_CHAN_TIMING ?= build/fde_chan/views
+TOP_CHAN_TIMING ?= $(CHAN_WORK)/views
 TOP_CHAN_TIMING_FILES = $(foreach corner,slow typ fast,$(TOP_CHAN_TIMING)/fde_chan_$(corner).lib) \
   $(TOP_CHAN_TIMING)/fde_chan_clock_slow.txt $(TOP_CHAN_TIMING)/fde_chan.route.lef
 
 top_orfs = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk,$(TOP_CORES)) ROOT=$(ROOT) FLOW_VARIANT=$(TOP_VARIANT) \
-  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_CHAN_VIEWS=$(abspath $(1))
+  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_CHAN_VIEWS=$(abspath $(1)) CHAN_GDS=$(abspath $(CHAN_RESULTS)/6_final.gds)
 TOP_ORFS = $(call top_orfs,$(TOP_CHAN_VIEWS))
 TOP_ORFS_ROUTED = $(call top_orfs,$(TOP_CHAN_TIMING))
 TOP_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_top/config.mk $(SETUP_OUTPUTS)
 TOP_SLOW_LIBS = $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
 
-.PHONY: top-picture top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-eco top-patch top-final top-check top-check-selftest clean-top
+.PHONY: top-picture top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-eco top-final top-check top-check-selftest clean-top
 
-$(TOP_STAMPS)/synth.sha: $(SETUP_OUTPUTS) FORCE
+# The partition's views are built first: each views folder has a stamp of its name
+$(TOP_STAMPS)/synth.sha: $(SETUP_OUTPUTS) $(CHAN_STAMPS)/$(notdir $(TOP_CHAN_VIEWS)).done FORCE
 	@for file in $(TOP_CHAN_FILES); do test -f $$file || { echo "missing partition view $$file"; exit 1; }; done
 	$(call checksum,$(TOP_VERILOG_FILES) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_CHAN_LEF))
 
@@ -81,7 +82,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha
 	touch $@
 
 $(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.done FORCE
-	$(call checksum,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) flow/fde_top/route.mk flow/fde_top/grt_pre.tcl flow/fde_top/grt_post.tcl flow/fde_top/fastroute.tcl)
+	$(call checksum,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) flow/fde_top/route.mk flow/fde_top/grt_pre.tcl flow/fde_top/grt_post.tcl flow/fde_top/edge_diodes.tcl flow/fde_top/fastroute.tcl)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha
 	$(TOP_ORFS_ROUTED) do-5_1_grt
@@ -90,45 +91,34 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha
 $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/grt.done FORCE
 	$(call checksum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_SETTINGS) flow/fde_top/route.mk)
 
-# The route stage ends with the fillers (5_3_fillcell.odb); the ECO writes 5_4_eco.odb
-# and the patch stage 5_route.odb
+# The route stage ends with the fillers (5_3_fillcell.odb); the ECO writes 5_route.odb
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 	$(TOP_ORFS_ROUTED) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	touch $@
 
-# ECO on the routed database (flow/common/eco.tcl): slew, capacitance and hold on
-# extracted parasitics
+# ECO on the routed database (flow/common/eco.tcl): the last slew and hold misses, on the
+# extraction with each corner's capacitance scaled by the set-up's RC corners
+# (flow/setup/wires.py), as sign-off's corners scale theirs, and with every unchanged
+# cell locked. The hold margin covers the difference between the repair's estimate and
+# the routed result; the stage's report runs in a session of its own.
+ECO_RC_SCALE := $(shell cd flow/setup && python3 -c 'import wires; print(" ".join(f"{c} {s}" for c, s in wires.CORNER_CAPACITANCE.items()))')
+TOP_ECO = CORNERS="slow typ fast" ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=250 ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" \
+  ECO_POST_REPAIR_TCL=$(ROOT)/flow/fde_top/eco_repair.tcl
+
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.done FORCE
 	$(call checksum,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) \
-	  flow/fde_top/route.mk flow/common/eco.tcl flow/common/eco_lib.tcl)
+	  flow/fde_top/route.mk flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl \
+	  flow/fde_top/eco_repair.tcl flow/fde_top/edge_diodes.tcl,$(TOP_ECO))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
-	$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
-
-# The set-up's RC corners (flow/setup/wires.py), by which the patch stage scales each
-# corner's extracted capacitance, as sign-off's corners scale theirs
-ECO_RC_SCALE := $(shell cd flow/setup && python3 -c 'import wires; print(" ".join(f"{c} {s}" for c, s in wires.CORNER_CAPACITANCE.items()))')
-
-# Patch stage on the ECO's database (flow/common/eco_patch.tcl): the last hold and slew
-# misses on extracted parasitics at all three corners, with every unchanged cell locked.
-# The hold margin covers the difference between the repair's estimate and the routed
-# result; the ECO's margin (HOLD_SLACK_MARGIN) on global-route estimates left endpoints
-# from -0.12 to +0.10 ns after the route (run 023).
-TOP_PATCH = CORNERS="slow typ fast" PATCH_HOLD_MARGIN=0.06 PATCH_MAX_MOVE=250 ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)"
-$(TOP_STAMPS)/patch.sha: $(TOP_STAMPS)/eco.done FORCE
-	$(call checksum,$(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) \
-	  flow/fde_top/route.mk flow/common/eco_patch.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl,$(TOP_PATCH))
-
-$(TOP_STAMPS)/patch.done: $(TOP_STAMPS)/patch.sha
 	@test -n "$(ECO_RC_SCALE)" || { echo "no RC corners from flow/setup/wires.py"; exit 1; }
-	$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ROOT)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_5_patch $(TOP_PATCH)
-	$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ROOT)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_5_patch_report \
-	  ECO_ODB=5_route.odb ECO_STEM=5_5_patch $(TOP_PATCH)
+	$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO)
+	$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ROOT)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
+	  ECO_ODB=5_route.odb ECO_STEM=5_4_eco $(TOP_ECO)
 	touch $@
 
 # The partitions' GDS comes in at the merge
-$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/patch.done $(CHAN_STAMPS)/final.done FORCE
+$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/eco.done $(CHAN_STAMPS)/final.done FORCE
 	$(call checksum,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) flow/fde_top/route.mk flow/fde_top/final_pre.tcl flow/fde_top/metal5_listing.tcl \
 	  $(CHAN_RESULTS)/6_final.gds)
 
@@ -140,7 +130,6 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-eco: $(TOP_STAMPS)/eco.done
-top-patch: $(TOP_STAMPS)/patch.done
 top-final: $(TOP_STAMPS)/final.done
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
