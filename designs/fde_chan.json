@@ -19,34 +19,24 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "fde_top_tb",
-    "files": [
-      "rtl/fde_sync.sv",
-      "rtl/fde_fwd_arb.sv",
-      "rtl/fde_est.sv",
-      "rtl/fde_pilot_table.sv",
-      "rtl/fde_cfg_dec.sv",
-      "rtl/fde_fe_rpt.sv",
-      "rtl/fde_top.sv",
-      "tb/fde_top_tb.sv"
-    ],
+    "top": "fde_chan_tb",
+    "files": ["tb/fde_chan_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "instance": "dut.u_chan0",
-    "seconds": 16,
+    "seconds": 8,
     "plusargs": [
-      "+test=workload",
-      "+test=config,noise_race",
-      "+test=backpressure",
-      "+test=malformed,short_load",
-      "+test=lock,frame_sync,dropped",
-      "+test=swap,pilot_invalid",
-      "+test=pilots4",
-      "+test=det,flat",
-      "+test=rst_core",
-      "+test=rst_fe",
-      "+test=table_race",
-      "+test=malformed +rotate=1 +plays=3"
+      "+test=chan_workload +pressure=0",
+      "+test=chan_workload,chan_extreme +pressure=2 +seed=3",
+      "+test=chan_config",
+      "+test=chan_table",
+      "+test=chan_pilots",
+      "+test=chan_malformed,chan_extreme",
+      "+test=chan_frames,chan_dropped",
+      "+test=chan_race",
+      "+test=chan_reset_pilot,chan_after,chan_reset_block,chan_after,chan_reset_packet,chan_after,chan_reset_discard,chan_after_pilot",
+      "+test=chan_pilots,chan_race +pressure=0",
+      "+test=chan_config,chan_frames,chan_malformed +pressure=2 +seed=5",
+      "+test=chan_table,chan_race,chan_reset_block,chan_after +pressure=2 +seed=7 +latency=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,6 +29,7 @@ check setup make setup
 # Function: lock, design, bench and mutants, then the estimator latency
 (
   check function signoff run signoff/fde_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function
+  check chan_function signoff run signoff/fde_chan.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/ci_chan_function
   check est_latency python3 scripts/est_latency.py
   check model_self_check python3 model/fde_model.py --self-check
   check report_crossing_slip bash tests/sync_slip.sh

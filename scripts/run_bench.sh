@@ -1,16 +1,36 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench once with Verilator and plays the runs of the named tests (default: all)
+# Builds a testbench once with Verilator and plays the runs of the named tests (default: all)
+# Usage: scripts/run_bench.sh [--design designs/fde_chan.json] [test ...], with design.json by default
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench
+design=design.json
+if [ "${1:-}" = "--design" ]; then
+  design=$2
+  shift 2
+fi
+
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# Runs, sources and bench top as the design file lists them
+listed() {
+  python3 - "$design" "$@" <<'EOF'
+import json
+import sys
+value = json.load(open(sys.argv[1]))
+for key in sys.argv[2:]:
+    value = value[key]
+print("\n".join(value) if isinstance(value, list) else value)
+EOF
+}
+mapfile -t runs < <(listed bench plusargs)
+mapfile -t rtl < <(listed files)
+mapfile -t bench < <(listed bench files)
+top=$(listed bench top)
+out=build/bench/$top
 mkdir -p "$out"
 
-# Runs and sources as design.json lists them
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 if [ $# -gt 0 ]; then
   selected=()
   for test in "$@"; do
@@ -25,15 +45,15 @@ if [ $# -gt 0 ]; then
 fi
 
 # Build
-if ! verilator --binary --timing -Wno-fatal -j 4 -DFUNCTIONAL --top-module fde_top_tb \
-    -Mdir "$out/obj" -o fde_top_tb \
+if ! verilator --binary --timing -Wno-fatal -j "${JOBS:-4}" -DFUNCTIONAL --top-module "$top" \
+    -Mdir "$out/obj" -o "$top" \
     "${rtl[@]}" \
     "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$cells/sg13g2_stdcell.v" \
     "$cells/sg13g2_udp.v" \
-    tb/fde_top_tb.sv > "$out/build.log" 2>&1; then
+    "${bench[@]}" > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -20
   echo "build failed, see $out/build.log"
   echo "0 passed, ${#runs[@]} failed"
@@ -49,7 +69,7 @@ for run in "${runs[@]}"; do
   read -r -a plusargs <<< "$run"
   start=$(date +%s%N)
   status=0
-  "$out/obj/fde_top_tb" "${plusargs[@]}" +period_ns=8.333 > "$log" 2>&1 || status=$?
+  "$out/obj/$top" "${plusargs[@]}" +period_ns=8.333 > "$log" 2>&1 || status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
 
   # Verilator's closing report lines start with "- " and are not the bench's own
