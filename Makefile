@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 include flow/common/common.mk
 
-.PHONY: help handoff signoff ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-final chan-abstract-placed chan-views chan-abstract chan-trials chan-picture clean-chan FORCE
+.PHONY: help handoff signoff chan-signoff ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-final chan-abstract-placed chan-views chan-abstract chan-trials chan-picture clean-chan FORCE
 
 help:
 	@echo "make                  both levels to GDS, and the hand-off views in build/handoff"
@@ -19,8 +19,7 @@ help:
 	@echo "make chan-dplace      fde_chan through detailed placement, with its report"
 	@echo "make chan-abstract    placed LEF and Liberty of fde_chan"
 	@echo "make top-route        fde_top through detailed routing and fill"
-	@echo "make top-eco          ECO on the routed top: slew, capacitance and hold on extracted parasitics"
-	@echo "make top-patch        patch stage: the last hold and slew misses, every other cell locked"
+	@echo "make top-eco          ECO on the routed top: the last slew and hold misses, every other cell locked"
 	@echo "make top-final        fde_top's final database, reports and GDS"
 
 # Checks of every landing, as .ci/run calls them
@@ -155,14 +154,18 @@ abstract_libs = $(if $(filter slow,$(1)),$(CHAN_SLOW_LIBS),$(if $(filter typ,$(1
   $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_TYP)),$(STDCELL_LIB_FAST) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_FAST))))
 
 # $(1) views name, $(2) stamp it follows, $(3) database, $(4) parasitics (empty: estimated)
+# Each corner's view reads the extraction with its capacitance scaled as sign-off
+# scales it at that corner (flow/common/corner_spef.py).
 define chan_views
 $$(CHAN_STAMPS)/$(1).sha: $$(CHAN_STAMPS)/$(2).done FORCE
-	$$(call checksum,$$(CHAN_RESULTS)/$(3) $(if $(4),$$(CHAN_RESULTS)/$(4)) $$(CHAN_SDC) $$(SETUP_DIR)/layer_rc_chan.tcl flow/fde_chan/abstract.tcl)
+	$$(call checksum,$$(CHAN_RESULTS)/$(3) $(if $(4),$$(CHAN_RESULTS)/$(4)) $$(CHAN_SDC) $$(SETUP_DIR)/layer_rc_chan.tcl \
+	  flow/fde_chan/abstract.tcl flow/common/corner_spef.py)
 
 $$(CHAN_STAMPS)/$(1).done: $$(CHAN_STAMPS)/$(1).sha
 	mkdir -p $$(CHAN_WORK)/$(1)
+	$(if $(4),python3 flow/common/corner_spef.py $$(CHAN_RESULTS)/$(4) --out $$(CHAN_WORK)/$(1)/fde_chan)
 	$$(foreach corner,$$(ABSTRACT_CORNERS),ABSTRACT_CORNER=$$(corner) ABSTRACT_LIBERTY="$$(call abstract_libs,$$(corner))" \
-	  ABSTRACT_ODB=$$(CHAN_RESULTS)/$(3) ABSTRACT_SPEF=$(if $(4),$$(CHAN_RESULTS)/$(4)) ABSTRACT_SDC=$$(CHAN_SDC) \
+	  ABSTRACT_ODB=$$(CHAN_RESULTS)/$(3) ABSTRACT_SPEF=$(if $(4),$$(CHAN_WORK)/$(1)/fde_chan_$$(corner).spef) ABSTRACT_SDC=$$(CHAN_SDC) \
 	  ABSTRACT_RC=$$(SETUP_DIR)/layer_rc_chan.tcl ABSTRACT_OUT=$$(CHAN_WORK)/$(1) \
 	  openroad -no_init -threads $$(CHAN_CORES) -exit flow/fde_chan/abstract.tcl 2>&1 | tee $$(CHAN_LOGS)/$(1)_$$(corner).log;)
 	touch $$@
@@ -211,20 +214,23 @@ FORCE:
 # Top level
 include flow/fde_top/top.mk
 
-# Hand-off views of both levels: GDS, netlist, SPEF and SDC, and the partition's LEF
-# and Liberty
-HANDOFF := build/handoff
+# Hand-off views of both levels (flow/handoff.mk): GDS, netlists, SPEF at each corner and
+# SDC of each mode, and the partition's LEF and Liberty, each read back before it passes
+HANDOFF ?= build/handoff
+include flow/handoff.mk
 
 handoff: $(CHAN_STAMPS)/views.done $(TOP_STAMPS)/final.done
-	mkdir -p $(HANDOFF)/fde_chan $(HANDOFF)/fde_top
-	for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-	  cp $(CHAN_RESULTS)/$$file $(HANDOFF)/fde_chan/fde_chan.$${file#6_final.}; \
-	  cp $(TOP_RESULTS)/$$file $(HANDOFF)/fde_top/fde_top.$${file#6_final.}; \
-	done
-	cp $(CHAN_WORK)/views/fde_chan.lef $(CHAN_WORK)/views/fde_chan_*.lib $(HANDOFF)/fde_chan/
-	ls -l $(HANDOFF)/*
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-check
 
 # Sign-off of both levels and the project's own target scripts; failures are listed
-# in build/signoff/summary.txt and fail the target
-signoff: handoff
-	bash scripts/signoff_all.sh
+# in build/signoff/summary.txt and fail the target. The partition's route runs beside
+# the top's placement, and its sign-off beside the top's later stages, so the
+# partition's stages take 8 threads and the top's 6 at once.
+chan-signoff: $(CHAN_STAMPS)/views.done
+	bash scripts/signoff_all.sh chan
+
+signoff:
+	$(MAKE) --no-print-directory -j 3 chan-signoff top-final
+	$(MAKE) --no-print-directory handoff
+	bash scripts/signoff_all.sh top
