@@ -75,7 +75,7 @@ $(CHAN_STAMPS)/synth.done: $(CHAN_STAMPS)/synth.sha
 
 $(CHAN_STAMPS)/floorplan.sha: $(CHAN_STAMPS)/synth.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/1_2_yosys.v $(CHAN_SDC) $(CHAN_SETTINGS) flow/fde_chan/floorplan.tcl \
-	  flow/fde_chan/macros.tcl flow/fde_chan/rows.tcl flow/fde_chan/pdn.tcl \
+	  flow/fde_chan/macros.tcl flow/fde_chan/rows.tcl flow/fde_chan/link_anchors.tcl flow/fde_chan/pdn.tcl \
 	  flow/common/make_tracks.tcl flow/common/fastroute.tcl flow/common/check_stage.tcl)
 
 # Synthesis only needs the clock period, so later stages take the constraints afresh
@@ -86,7 +86,7 @@ $(CHAN_STAMPS)/floorplan.done: $(CHAN_STAMPS)/floorplan.sha
 	touch $@
 
 $(CHAN_STAMPS)/place.sha: $(CHAN_STAMPS)/floorplan.done FORCE
-	$(call checksum,$(CHAN_RESULTS)/2_floorplan.odb $(CHAN_SETTINGS) flow/common/supply.tcl)
+	$(call checksum,$(CHAN_RESULTS)/2_floorplan.odb $(CHAN_SETTINGS) flow/common/supply.tcl flow/fde_chan/place_release.tcl)
 
 $(CHAN_STAMPS)/place.done: $(CHAN_STAMPS)/place.sha
 	$(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

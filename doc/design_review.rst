@@ -161,5 +161,5 @@ The plan was reviewed before design work against the requirements alone, by read
    * - R30
      - high
      - With the link pins on the east edge, the placer put the registers behind them beside the forward port on the south edge, 900 um from the pins, and ``spec_ready`` missed setup by 0.21 ns after the tree.
-     - A fence beside the east pins holds the 82 registers that capture the spectrum inputs or drive the equalized outputs (``flow/fde_chan/floorplan.tcl``).
+     - The 82 registers that capture the spectrum inputs or drive the equalized outputs are set down in the rows beside the east pins and held through global placement, so the logic in front of them follows (``flow/fde_chan/link_anchors.tcl``). A fence did the same, but global placement then kept 8,400 more repair buffers.
      - run 027's partition timing

@@ -25,12 +25,9 @@ export PDN_TCL = $(CHAN_FLOW)/pdn.tcl
 export SUPPLY_LAYER = $(SETUP_CHAN_SUPPLY_LAYER)
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/supply.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHAN_FLOW)/place_release.tcl
 export POST_RESIZE_TCL = $(ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/detail_place.tcl
-# The detailed placer's improvement pass moved 8 registers out of the link fence
-# (flow/fde_chan/floorplan.tcl), and the placement check then failed on them (DPL-0033)
-export ENABLE_DPO = 0
 
 # Scan chains
 # fde_sync and fde_rst_sync name their first stage stage1.
