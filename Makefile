@@ -54,7 +54,8 @@ CHAN_SDC := constraints/fde_chan.func.sdc
 # Sources as the design file lists them
 CHAN_VERILOG_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fde_chan.json)
 
-CHAN_ORFS = $(call orfs,$(CHAN_WORK),flow/fde_chan/config.mk,$(CHAN_CORES)) ROOT=$(ROOT) \
+# The flow's own targets of one stage run in order, also under make -j
+CHAN_ORFS = $(call orfs,$(CHAN_WORK),flow/fde_chan/config.mk,$(CHAN_CORES)) -j1 ROOT=$(ROOT) \
   FLOW_VARIANT=$(CHAN_VARIANT) CHAN_VERILOG_FILES="$(CHAN_VERILOG_FILES)"
 CHAN_SYNTH_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_chan/synth.mk $(SETUP_DIR)/cells.mk $(SETUP_DIR)/margins.mk
 CHAN_SETTINGS := $(CHAN_SYNTH_SETTINGS) flow/fde_chan/config.mk $(SETUP_OUTPUTS)

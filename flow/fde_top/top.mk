@@ -23,7 +23,7 @@ TOP_CHAN_TIMING ?= $(CHAN_WORK)/views
 TOP_CHAN_TIMING_FILES = $(foreach corner,slow typ fast,$(TOP_CHAN_TIMING)/fde_chan_$(corner).lib) \
   $(TOP_CHAN_TIMING)/fde_chan_clock_slow.txt $(TOP_CHAN_TIMING)/fde_chan.route.lef
 
-top_orfs = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk,$(TOP_CORES)) ROOT=$(ROOT) FLOW_VARIANT=$(TOP_VARIANT) \
+top_orfs = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk,$(TOP_CORES)) -j1 ROOT=$(ROOT) FLOW_VARIANT=$(TOP_VARIANT) \
   TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_CHAN_VIEWS=$(abspath $(1)) CHAN_GDS=$(abspath $(CHAN_RESULTS)/6_final.gds)
 TOP_ORFS = $(call top_orfs,$(TOP_CHAN_VIEWS))
 TOP_ORFS_ROUTED = $(call top_orfs,$(TOP_CHAN_TIMING))
