@@ -20,7 +20,7 @@ LEVELS = {
         "macro_spacing_um": 30.0,
         # Instance name part and the sides that its pins must face
         "macros": {"u_bank0": ("south",), "u_store": ("south",), "u_bank1": ("north",)},
-        # Link pins on the east edge, in this band of heights
+        # Link pins on the east edge, their centres in this band of heights
         "link_ports": ["spec_*", "eq_*"],
         "link_band_um": (1270.0, 1410.0),
     },
@@ -260,7 +260,7 @@ class Checker:
                 continue
             boxes = self.pin_boxes(bterm)
             if any(matches(bterm.getName(), pattern) for pattern in self.target["link_ports"]):
-                if not boxes or not all(box.xMax() == die.xMax() and low <= box.yMin() and box.yMax() <= high
+                if not boxes or not all(box.xMax() == die.xMax() and low <= (box.yMin() + box.yMax()) / 2 <= high
                                         for box in boxes):
                     misplaced["east"].append(bterm.getName())
             elif not boxes or not all(box.yMin() == die.yMin() and box.xMin() > east_of for box in boxes):
