@@ -537,7 +537,8 @@ def selftest(odb_path, level, config, work):
     print("Damage: " + "; ".join(damage))
     failures = check(bad, level, config, [])
     expected = {"flipped": any(macro.getName() in text and "pins on" in text for text in failures),
-                "moved": any("pins not" in text and ("bottom edge" in text or "south edge" in text) for text in failures),
+                "moved": any("pins not" in text and ("bottom edge" in text or "south edge" in text or "east edge" in text)
+                             for text in failures),
                 "plain": any("plain flops" in text for text in failures)}
     missed = [name for name, seen in expected.items() if not seen]
     if missed:
