@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 include flow/common/common.mk
 
-.PHONY: help handoff signoff chan-signoff ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-final chan-abstract-placed chan-views chan-abstract chan-trials chan-picture clean-chan FORCE
+.PHONY: help handoff signoff chan-signoff ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-final chan-abstract-placed chan-views chan-abstract abstract-compare chan-trials chan-picture clean-chan FORCE
 
 help:
 	@echo "make                  both levels to GDS, and the hand-off views in build/handoff"
@@ -18,6 +18,7 @@ help:
 	@echo "make chan-place       fde_chan through global placement, with its checks"
 	@echo "make chan-dplace      fde_chan through detailed placement, with its report"
 	@echo "make chan-abstract    placed LEF and Liberty of fde_chan"
+	@echo "make abstract-compare fde_chan's routed views against its own timing at each corner"
 	@echo "make top-route        fde_top through detailed routing and fill"
 	@echo "make top-eco          ECO on the routed top: the last slew and hold misses, every other cell locked"
 	@echo "make top-final        fde_top's final database, reports and GDS"
@@ -179,6 +180,13 @@ $(eval $(call chan_views,views,final,6_final.odb,6_final.spef))
 chan-abstract-placed: $(CHAN_STAMPS)/abstract_placed.done
 chan-abstract: $(CHAN_STAMPS)/abstract.done
 chan-views: $(CHAN_STAMPS)/views.done
+
+# Routed views against the partition's own timing, one session for each corner on the
+# inputs that wrote the view. It reads the built views and builds nothing itself.
+ABSTRACT_COMPARE_WORK ?= $(CHAN_WORK)/abstract_compare
+abstract-compare:
+	python3 scripts/abstract_compare.py --odb $(CHAN_RESULTS)/6_final.odb --views $(CHAN_WORK)/views --sdc $(CHAN_SDC) \
+	  $(foreach corner,$(ABSTRACT_CORNERS),--liberty $(corner) $(call abstract_libs,$(corner))) --work $(ABSTRACT_COMPARE_WORK)
 
 # Size trials of CYCLES_PER_BIN: the package is copied with the value changed,
 # and each value is synthesized as its own variant

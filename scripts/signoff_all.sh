@@ -46,6 +46,7 @@ if [ "$stage" = chan ]; then
   check scan_shift_chan scripts/scan_shift.sh chan $chan_results/6_final.odb
   check utilization python3 scripts/check_targets.py utilization --odb $chan_results/6_final.odb
   check rc_chan python3 scripts/check_targets.py rc --level chan --odb $chan_results/6_final.odb
+  check abstract_compare make --no-print-directory abstract-compare CHAN_WORK=$chan_work
   exit 0
 fi
 
