@@ -6,7 +6,11 @@ SHELL := /bin/bash
 
 include flow/common/common.mk
 
-.PHONY: help handoff signoff chan-signoff ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-final chan-abstract-placed chan-views chan-abstract abstract-compare chan-trials chan-picture clean-chan FORCE
+# RC corners of the set-up (flow/setup/wires.py), as pairs of corner and capacitance
+# factor, for the ECO's extraction
+ECO_RC_SCALE := $(shell cd flow/setup && python3 -c 'import wires; print(" ".join(f"{c} {s}" for c, s in wires.CORNER_CAPACITANCE.items()))')
+
+.PHONY: help handoff signoff chan-signoff ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-eco chan-final chan-abstract-placed chan-views chan-abstract abstract-compare chan-trials chan-picture clean-chan FORCE
 
 help:
 	@echo "make                  both levels to GDS, and the hand-off views in build/handoff"
@@ -125,11 +129,28 @@ $(CHAN_STAMPS)/grt.done: $(CHAN_STAMPS)/grt.sha
 $(CHAN_STAMPS)/route.sha: $(CHAN_STAMPS)/grt.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/5_1_grt.odb $(CHAN_SETTINGS) flow/fde_chan/route.mk)
 
+# The route stage ends with the fillers (5_3_fillcell.odb); the ECO writes 5_route.odb
 $(CHAN_STAMPS)/route.done: $(CHAN_STAMPS)/route.sha
-	$(CHAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CHAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	touch $@
 
-$(CHAN_STAMPS)/final.sha: $(CHAN_STAMPS)/route.done FORCE
+# ECO on the routed database (flow/common/eco.tcl), as at the top: the last slew, setup
+# and hold misses on the extraction scaled for each corner, every unchanged cell locked
+CHAN_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=100 \
+  ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)"
+
+$(CHAN_STAMPS)/eco.sha: $(CHAN_STAMPS)/route.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/5_3_fillcell.odb $(CHAN_RESULTS)/5_1_grt.sdc $(CHAN_SETTINGS) flow/fde_chan/route.mk \
+	  flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl,$(CHAN_ECO))
+
+$(CHAN_STAMPS)/eco.done: $(CHAN_STAMPS)/eco.sha
+	@test -n "$(ECO_RC_SCALE)" || { echo "no RC corners from flow/setup/wires.py"; exit 1; }
+	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(CHAN_ECO)
+	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
+	  ECO_ODB=5_route.odb ECO_STEM=5_4_eco $(CHAN_ECO)
+	touch $@
+
+$(CHAN_STAMPS)/final.sha: $(CHAN_STAMPS)/eco.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/5_route.odb $(CHAN_SETTINGS))
 
 # The SRAMs' layout joins the partition's at the merge
@@ -145,6 +166,7 @@ chan-dplace: $(CHAN_STAMPS)/dplace.done
 chan-cts: $(CHAN_STAMPS)/cts.done
 chan-grt: $(CHAN_STAMPS)/grt.done
 chan-route: $(CHAN_STAMPS)/route.done
+chan-eco: $(CHAN_STAMPS)/eco.done
 chan-final: $(CHAN_STAMPS)/final.done
 
 # Partition views for the top level, one session for each corner

@@ -1,4 +1,4 @@
-# ECO on the routed database: the last slew and hold misses, every unchanged cell locked
+# ECO on the routed database: the last slew, setup and hold misses, every unchanged cell locked
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -135,11 +135,23 @@ proc eco_slew_drivers {block} {
 }
 eco_slew_drivers $block
 
+# Setup at every corner of the stage
+# Hold buffers that an input path got at the fast corner can cost it setup at the slow
+# one: run 028's partition missed by 0.074 ns from spec_data[20] behind three
+# sg13g2_buf_1 that the route stage's repair had put there.
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization 80
+}
+
 # Hold at every corner of the stage
 if {[env_var_exists_and_non_empty HOLD_CELLS]} {
   unset_dont_use $::env(HOLD_CELLS)
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 80
+set hold_args [list -hold_margin $::env(ECO_HOLD_MARGIN)]
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  lappend hold_args -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+repair_timing -hold {*}$hold_args -max_utilization 80
 if {[env_var_exists_and_non_empty HOLD_CELLS]} {
   set_dont_use $::env(HOLD_CELLS)
 }

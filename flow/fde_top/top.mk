@@ -101,8 +101,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 # (flow/setup/wires.py), as sign-off's corners scale theirs, and with every unchanged
 # cell locked. The hold margin covers the difference between the repair's estimate and
 # the routed result; the stage's report runs in a session of its own.
-ECO_RC_SCALE := $(shell cd flow/setup && python3 -c 'import wires; print(" ".join(f"{c} {s}" for c, s in wires.CORNER_CAPACITANCE.items()))')
-TOP_ECO = CORNERS="slow typ fast" ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=250 ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" \
+TOP_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=250 ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" \
   ECO_POST_REPAIR_TCL=$(ROOT)/flow/fde_top/eco_repair.tcl
 
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.done FORCE
