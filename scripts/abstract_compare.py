@@ -26,10 +26,18 @@ set clock_net [[ord::get_db_block] findNet clk]
 set ::clock_tree_built [expr {[llength [$clock_net getITerms]] <= 8}]
 if {!$::clock_tree_built} { error "clk drives [llength [$clock_net getITerms]] pins directly: the database has no clock tree" }
 
-# Constraints and parasitics in the view session's order
+# Constraints and parasitics as the view's session reads them, without the SDC's port
+# drivers and loads
+rename set_driving_cell sdc_set_driving_cell
+rename set_load sdc_set_load
+proc set_driving_cell {args} {}
+proc set_load {args} {}
 source $sdc
+rename set_driving_cell {}
+rename set_load {}
+rename sdc_set_driving_cell set_driving_cell
+rename sdc_set_load set_load
 read_spef $spef
-set_drive 0 [all_inputs]
 
 set out [open $facts w]
 proc emit {args} { puts $::out [join $args \t] }
@@ -330,7 +338,8 @@ def main():
                 raise Failure(f"{clock}: not one number")
 
         print(f"{args.views} against {args.odb} and {args.sdc}, view minus session, ns. Every figure counts from the pins: "
-              "inputs, clk included, keep the slew of the SDC's driving cell, which set_drive 0 leaves in place, without its delay.")
+              "the SDC's driving cells and output loads are left out, as the view leaves them out, and any delay on a port's own line "
+              "is taken off.")
         print(f"Clock-to-output is read at the session's total capacitance on the output net, times the top's cell derate ({early:g} "
               f"min, {late:g} max). Setup and hold are the view's scalars, which that derate leaves alone. The clk pin's tree arcs are "
               "not compared. A negative setup, hold or clock-to-output max difference is optimistic at the top, as is a positive "

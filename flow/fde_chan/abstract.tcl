@@ -12,16 +12,27 @@ read_db $::env(ABSTRACT_ODB)
 set clock_net [[ord::get_db_block] findNet clk]
 set clock_sinks [llength [$clock_net getITerms]]
 set ::clock_tree_built [expr {$clock_sinks <= 8}]
+# Port drivers and loads
+# The top times its own drivers and loads at the pins, so the view leaves out the SDC's.
+# Kept, the SDC's sg13g2_buf_2 added up to 0.25 ns to an input's arcs (rsp_data[46],
+# run 028), and its 10 fF output load was counted again at the top. set_drive 0 does
+# not take a driving cell off a port, so the two commands are skipped while the SDC is
+# read.
+rename set_driving_cell sdc_set_driving_cell
+rename set_load sdc_set_load
+proc set_driving_cell {args} {}
+proc set_load {args} {}
 source $::env(ABSTRACT_SDC)
+rename set_driving_cell {}
+rename set_load {}
+rename sdc_set_driving_cell set_driving_cell
+rename sdc_set_load set_load
 source $::env(ABSTRACT_RC)
 if {$::env(ABSTRACT_SPEF) ne ""} {
   read_spef $::env(ABSTRACT_SPEF)
 } else {
   estimate_parasitics -placement
 }
-
-# Input drivers would otherwise count into every arc of the view
-set_drive 0 [all_inputs]
 
 # Mean register latency, which the top's tree allows for at the clock pin
 set latency [expr {$::clock_tree_built ? [mean_clock_arrival clk] : 0.0}]
