@@ -30,11 +30,12 @@ check() {
   fi
 }
 
-# Only SIGNOFF PASS counts; OPEN, with every failure on the pending list, is still a miss here
+# Only SIGNOFF PASS counts; OPEN, with every failure on the pending list, is still a miss here.
+# The run writes its figures to runs/signoff.csv, which is committed with the run's record.
 signoff_level() {
   local level=$1
   shift
-  signoff run signoff/$level.toml -j 6 "$@" --out $out/$level > $out/$level.log 2>&1
+  signoff run signoff/$level.toml -j 6 --record "$@" --out $out/$level > $out/$level.log 2>&1
   tail -1 $out/$level.log
   grep -q 'SIGNOFF PASS' $out/$level.log
 }
