@@ -144,17 +144,29 @@ if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
 }
 
 # Hold at every corner of the stage
-if {[env_var_exists_and_non_empty HOLD_CELLS]} {
-  unset_dont_use $::env(HOLD_CELLS)
+proc eco_repair_hold {} {
+  if {[env_var_exists_and_non_empty HOLD_CELLS]} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
+  set hold_args [list -hold_margin $::env(ECO_HOLD_MARGIN)]
+  if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+    lappend hold_args -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  repair_timing -hold {*}$hold_args -max_utilization 80
+  if {[env_var_exists_and_non_empty HOLD_CELLS]} {
+    set_dont_use $::env(HOLD_CELLS)
+  }
 }
-set hold_args [list -hold_margin $::env(ECO_HOLD_MARGIN)]
-if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
-  lappend hold_args -setup_margin $::env(ECO_SETUP_MARGIN)
-}
-repair_timing -hold {*}$hold_args -max_utilization 80
-if {[env_var_exists_and_non_empty HOLD_CELLS]} {
-  set_dont_use $::env(HOLD_CELLS)
-}
+eco_repair_hold
+
+# Slew and capacitance behind the hold cells, then hold again
+# A hold cell can land at the driver of a long net and drive all of it: in run 028's
+# top, hold7243 (sg13g2_dlygate4sd3_1) drove 0.59 pF with 3.74 ns of slew against
+# 2.51 ns. The net is buffered again, which shortens its delay, so hold is repaired once
+# more on the buffered nets.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+eco_slew_drivers $block
+eco_repair_hold
 
 # The level's own step after the repair (ECO_POST_REPAIR_TCL), such as cells that a
 # split net needs
