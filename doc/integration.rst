@@ -135,15 +135,15 @@ Static IR drop is limited to 3% per rail, and since the drops of the two levels 
      - Static drop on the workload
    * - partition
      - 2.0%
-     - [figure: worst of VDD and VSS, % and mV (run 027)]
+     - 0.078% (0.94 mV), run 028
    * - top
      - 1.0%
-     - [figure: VDD and VSS, % and mV (run 027)]
+     - 0.638% (7.65 mV), the worse rail, run 028
    * - together
      - 3.0%
-     - [figure: sum of the two (run 027)]
+     - 0.716%, run 028
 
-The workload's power at 120 MHz is [figure: partition power, mW (run 027)] for one partition and [figure: top power, mW (run 027)] for ``fde_top``.
+The workload's power at 120 MHz is 38.7 mW for one partition and 164.4 mW with the four partitions (run 028) for ``fde_top``.
 
 Clocks
 ------
@@ -163,17 +163,17 @@ The partition's timing views write its mean register latency for each corner int
      - Partition clock-tree path, min to max (ns)
      - Top mean register latency of ``clk`` (ns)
    * - slow
-     - [figure: fde_chan_clock_slow.txt (run 027)]
-     - [figure: slow view, min and max clock tree path (run 027)]
-     - [figure: top sign-off, slow (run 027)]
+     - 2.083
+     - 1.041 to 2.403
+     - 3.576
    * - typical
-     - [figure: fde_chan_clock_typ.txt (run 027)]
-     - [figure: typical view, min and max clock tree path (run 027)]
-     - [figure: top sign-off, typical (run 027)]
+     - 1.320
+     - 0.672 to 1.514
+     - 2.210
    * - fast
-     - [figure: fde_chan_clock_fast.txt (run 027)]
-     - [figure: fast view, min and max clock tree path (run 027)]
-     - [figure: top sign-off, fast (run 027)]
+     - 0.893
+     - 0.470 to 1.016
+     - 1.451
 
 The top's port delays count from the mean clock arrival at its own registers, so the chip's clock must reach the transform engine's registers at about that latency for the link budgets below to hold.
 
@@ -196,7 +196,7 @@ The design has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. 
    * - Chains
      - Clock
      - Contents
-     - Flops in each (run 026)
+     - Flops in each (run 028)
    * - 0 to 7
      - ``clk``
      - chain ``2c + k`` is chain ``k`` of partition ``c``
@@ -204,7 +204,7 @@ The design has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. 
    * - 8, 9
      - ``clk``
      - the top's ``clk`` registers
-     - 544
+     - 547
    * - 10
      - ``fe_clk``
      - the top's ``fe_clk`` registers
@@ -253,7 +253,7 @@ At the partition's own ports, every input reaches a register within 1.5 ns of it
 Timing abstract
 ---------------
 
-The partition's LEF and Liberty views are written from the routed partition. Each corner is written in an OpenROAD session of its own, because with several corners loaded every view took the slow corner's clock-to-output, which hid hold misses at the top. Each session reads that corner's extraction, which is the routed partition's extraction with its capacitance scaled as sign-off scales it (1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast), and the functional constraints with the built clock tree. The inputs are left undriven, because an input driver would otherwise count into every arc of the view. The views cover the boundary arcs and the clock-tree path of ``clk``, not the partition's internal paths, which its own sign-off covers.
+The partition's LEF and Liberty views are written from the routed partition. Each corner is written in an OpenROAD session of its own, because with several corners loaded every view took the slow corner's clock-to-output, which hid hold misses at the top. Each session reads that corner's extraction, which is the routed partition's extraction with its capacitance scaled as sign-off scales it (1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast), and the functional constraints with the built clock tree. The SDC's driving cells and output loads are left out, since the top times its own drivers and loads at the pins. Kept in (run 028), the driving cell added up to 0.25 ns to an input's arcs and the output load was counted twice. The views cover the boundary arcs and the clock-tree path of ``clk``, not the partition's internal paths, which its own sign-off covers.
 
 .. list-table::
    :header-rows: 1
@@ -277,10 +277,7 @@ The top's sign-off times the partitions through these views. How far they agree 
 Open items
 ----------
 
-* Both levels gave SIGNOFF PASS on the previous floorplan (partition in run 019, top in run 026). Neither has been built or signed off on this floorplan yet, and run 027 is the first to do so. Every figure marked above comes from that run.
-* On the previous outline the routed partition filled 54.35% of its core against the specification's 53% (run 019). The 1,644 um outline would hold the same cells at 52.96%.
-* Per-layer RC and global-route slack did not correlate with sign-off within the specification's bounds in runs 019 and 026, and the set-up has been refitted since.
-* Hold at the fast corner was small in run 026: +0.033 ns in the top's sign-off and +0.015 ns in flat timing.
+* Neither level is signed off on this floorplan. Run 028, ``make signoff`` from a clean checkout, missed at the partition on one input path and one SRAM data pin, which the partition's ECO stage fixes (run 029), and at the top on delay cells that its ECO put at the drivers of long nets into P3. The README lists every figure.
+* The timing views carry no on-chip variation on their setup and hold arcs, so the top's sign-off on the views is somewhat optimistic at the partition's inputs. Flat timing of both netlists and extractions times the real paths.
+* Hold at the top's partition inputs needs up to about 1 ns of delay at the fast corner on the scan inputs, whose input delay is 0, and no cell can stand over P2 on the way to P3.
 * The kit's extra DRC rules are left out at both levels, as a release run of over 10,000 cells does. The main rules run in full.
-* ``make signoff`` has not yet run from a clean checkout in one go (about 7 hours by the measured stages).
-* The interface specification gives no minimum pulse width for ``rst_n`` and ``fe_rst_n`` yet.

@@ -1,0 +1,463 @@
+Flow set-up for IHP SG13G2
+==========================
+
+The flow set-up is what every SG13G2 block after Hornpipe-FDE inherits from it: a don't-use list, the layer limits of each level, per-layer RC for estimation and a setup margin for each stage. It is generated from the installed kit when a block is built, and it only removes cells, narrows layers and tightens margins, so the kit's own DRC, LVS and extraction decks still apply unchanged. Hornpipe-FDE uses it at two levels, a hardened partition (``fde_chan``) and a top level that places it (``fde_top``), and the set-up knows these two levels as ``chan`` and ``top``.
+
+Generation
+----------
+
+``make setup`` runs ``flow/setup/cells.tcl`` in OpenROAD and then ``flow/setup/wires.py``, and writes ``build/setup``. Every stage of both levels depends on its outputs. ``build/setup/inputs.sha`` holds the checksums of the kit files and of both generators, so a new kit release or a changed generator writes the set-up again, and the stages after it run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Output
+     - Read from
+     - Contents
+   * - ``cells.mk``
+     - the kit's slow Liberty (``sg13g2_stdcell_slow_1p08V_125C.lib``) and the platform's ``config.mk``
+     - ``SETUP_DONT_USE``, ``SETUP_HOLD_CELLS``, ``SETUP_CLOCK_DONT_USE``, ``SETUP_CLOCK_BUFFERS``
+   * - ``layers.mk``
+     - the technology LEF (``sg13g2_tech.lef``)
+     - signal and supply layers of each level
+   * - ``layer_rc_chan.tcl``, ``layer_rc_top.tcl``
+     - the technology LEF and the kit's OpenRCX rules (``IHP_rcx_patterns.rules``)
+     - ``set_layer_rc`` and ``set_wire_rc`` of each level, nominal and for the slow and fast corners
+   * - ``margins.mk``
+     - ``flow/setup/wires.py``
+     - ``SETUP_MARGIN_SYNTH`` to ``SETUP_MARGIN_GRT``
+
+Each output begins with a line that names its generator and its sources, and the RC files carry the checksums of the rules and the technology LEF.
+
+Don't-use list
+--------------
+
+The generator sorts the slow Liberty's cells by function. Buffers whose name holds ``dly`` are the delay cells, and the smallest plain buffer and inverter by area are the weakest. It keeps every cell that the platform already bars and adds the delay cells. It stops if it finds no platform list, because an empty list would let the platform's bars lapse without a word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Cells
+     - Barred from
+     - Reason
+   * - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
+     - synthesis and every repair except hold repair
+     - A delay cell only adds delay, so it serves hold and nothing else. Each hold repair lifts the bar while it runs (``HOLD_CELLS``) and sets it again after.
+   * - ``sg13g2_buf_1``, ``sg13g2_inv_1``
+     - clock nets
+     - The weakest buffer and inverter give the worst slew and the most variation on a clock net.
+   * - ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``, ``sg13g2_sighold``, ``sg13g2_dfrbp_2``
+     - synthesis and repair
+     - Kept from the platform's own list, which gives no reason. The set-up only adds to it.
+
+A bar stops synthesis and repair from choosing a cell, not a script or an RTL wrapper from placing it by name. The design's clock-gate wrapper instantiates ``sg13g2_slgcp_1``, and the clock scripts place ``sg13g2_dlygate4sd3_1`` ahead of the tree's root where the registers must run late against the early clock pins (the specification, Clocking and power).
+
+On clock nets the bar holds through the choice of cells rather than through a list. The tree builder gets ``sg13g2_buf_8`` alone (``CTS_BUF_LIST`` in each level's ``cts.mk``), and the clock scripts place ``sg13g2_buf_16``, ``sg13g2_buf_2`` and the delay cell by name. ``SETUP_CLOCK_DONT_USE`` and ``SETUP_CLOCK_BUFFERS`` are written for a block whose tree is built from a list, and no script of this design reads them.
+
+Layer limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 18 48
+
+   * - Level
+     - Signals
+     - Supply pins
+     - Note
+   * - ``chan``
+     - Metal2 to Metal4
+     - TopMetal1
+     - The specification allows Metal2 to Metal5. Metal5 is left to the partition's SRAM straps and the vias under its TopMetal1 straps, and to the top's wires, which change column on Metal5 over a partition's logic. With Metal5 the partition's, the top's global route did not converge (run 013).
+   * - ``top``
+     - Metal2 to TopMetal1
+     - TopMetal2
+     - TopMetal2 carries power only.
+
+The generator stops if a layer is not a routing layer of the kit, or if a level's signals reach its supply layer. The levels take the limits as ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER`` and ``SUPPLY_LAYER``. Sign-off holds each level to the specification's bars (``[routing]`` in its limits file), and the set-up stays inside them.
+
+Per-layer RC
+------------
+
+The flow estimates wires before extraction with one resistance and capacitance per um for each routing layer. ``flow/setup/wires.py`` derives them from the kit in four steps:
+
+1. It reads every routing layer's direction, pitch and width from the technology LEF, and each cut layer's resistance for the vias.
+2. It takes a minimum-width wire with every second track used. The tracks are the flow's own on Metal1 to Metal5 (0.48 um across rows and 0.42 um along them, on the cells' grid) and the LEF's pitch above, so the spacing is twice the pitch less the width.
+3. From the OpenRCX rules it takes the resistance (the ``RESOVER 0`` table) and the coupling plus fringe capacitance per side at that spacing, interpolated in the table with full planes on both neighbouring layers (``OVER n-1 UNDER n+1``), and counts both sides.
+4. It multiplies the capacitance by the level's fit (``CAPACITANCE_FIT``).
+
+No routed block has the full planes and half-used tracks of step 3, and against extraction the tables alone ran from 14% low to 71% high. Each fit is the capacitance per um that extraction gives for every wire segment on the layer, summed by length (``scripts/check_targets.py rc``), over the table's value. The partition's fit comes from run 019 and the top's from run 026, whose TopMetal1 carries the wires that cross the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 11 11 14 12 14 12 12
+
+   * - Layer
+     - Spacing (um)
+     - R (ohm/um)
+     - Table C (fF/um)
+     - ``chan`` fit
+     - ``chan`` C (fF/um)
+     - ``top`` fit
+     - ``top`` C (fF/um)
+   * - Metal1
+     - 0.68
+     - 0.688
+     - 0.1326
+     -
+     - 0.1326
+     -
+     - 0.1326
+   * - Metal2
+     - 0.76
+     - 0.440
+     - 0.1626
+     - 0.870
+     - 0.1415
+     - 1.080
+     - 0.1756
+   * - Metal3
+     - 0.64
+     - 0.440
+     - 0.1711
+     - 1.016
+     - 0.1739
+     - 1.138
+     - 0.1947
+   * - Metal4
+     - 0.76
+     - 0.440
+     - 0.1639
+     - 0.810
+     - 0.1328
+     - 1.166
+     - 0.1911
+   * - Metal5
+     - 0.64
+     - 0.440
+     - 0.1519
+     -
+     - 0.1519
+     - 0.946
+     - 0.1437
+   * - TopMetal1
+     - 2.92
+     - 0.011
+     - 0.2189
+     -
+     - 0.2189
+     - 0.584
+     - 0.1278
+   * - TopMetal2
+     - 6.00
+     - 0.0055
+     - 0.1144
+     -
+     - 0.1144
+     -
+     - 0.1144
+
+Vias take the LEF's cut resistance: 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. Nets that no layer has been assigned to yet take the mean of the level's signal layers (``set_wire_rc``). Note that the top's TopMetal1 tracks stand 3.28 um apart (``flow/fde_top/make_tracks.tcl``) while the generator spaces that layer by the LEF's 2.28 um pitch, so the top's TopMetal1 fit stands for the wider spacing too.
+
+Sign-off's slow corner takes the extraction with 1.12 times its capacitance and its fast corner with 0.88 times, while the typical corner stays nominal. The set-up uses the same factors (``CORNER_CAPACITANCE``) wherever the flow times one of those corners. The RC files set each layer's capacitance times the factor in any session that defines the ``slow`` or ``fast`` corner, ``flow/common/corner_spef.py`` writes the partition's timing views and the hand-off SPEF from the extraction scaled the same way, and the top's ECO reads its extraction scaled by them (``ECO_CAPACITANCE_SCALE``). Before the flow did this, run 016's partition lost 0.3 to 0.5 ns on long select nets between global route and sign-off.
+
+Stage margins
+-------------
+
+Each stage keeps a setup margin, so that what the later stages lose against it still leaves sign-off above zero. The margins stand in ``MARGINS_NS`` in ``flow/setup/wires.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Stage
+     - Margin (ns)
+     - Use and reason
+   * - synthesis
+     - 2.00
+     - ABC maps to the period less the margin (6.333 ns at 120 MHz). It sees neither wires nor derates, and mapped for area alone it left 34-bit ripple adders at 8.5 ns.
+   * - floorplan
+     - 1.00
+     - Recorded only. No step repairs against it.
+   * - placement
+     - 0.85
+     - The placement repair runs to zero slack, and the placed report counts the endpoints under the margin.
+   * - clock tree
+     - 0.75
+     - The repair after the tree keeps it (``SETUP_SLACK_MARGIN``), once the port budgets have been read again against the built tree.
+   * - global route
+     - 0.15
+     - The repair at global route keeps it. It is the specification's 150 ps bound between global-route and signed-off slack.
+
+The specification asks of the final run that no endpoint which met its global-route margin misses sign-off. ``scripts/check_targets.py margins`` checks it, and also prints the worst slack that the flow's metrics record for each stage.
+
+A new block
+-----------
+
+A new SG13G2 block takes ``flow/setup`` and ``flow/common`` as they are, with the Makefile's set-up rule, and includes ``common.mk`` and the generated files from its own configuration, as ``flow/fde_chan/config.mk`` does. It picks the level that it is (``chan`` for a block that another level places, ``top`` for the level that places blocks) and takes that level's layer limits and RC file. Everything that belongs to the design stays in its own folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - The block sets
+     - As in this design
+   * - outline, core and level
+     - ``DIE_AREA`` and ``CORE_AREA`` in ``config.mk``, with ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``, ``SUPPLY_LAYER``, ``DONT_USE_CELLS`` and ``LAYER_PARASITICS_FILE`` taken from the set-up
+   * - pins, macros, rows and grid
+     - hooks ``POST_FLOORPLAN_TCL``, ``MACRO_PLACEMENT_TCL``, ``TAPCELL_TCL`` and ``PDN_TCL`` (the top places its pins in ``POST_MACRO_PLACE_TCL``, after the partitions), each of which finds its objects by query
+   * - scan
+     - ``scan_replace`` and the scan pins' interim connections in the floorplan hook, ahead of the grid; ``SCAN_CHAINS``, ``SCAN_SYNC_STAGES`` and, at a level that places blocks, ``SCAN_BLOCK_CHAINS``
+   * - clock tree
+     - ``CLOCK_PORT``, ``EARLY_CLOCK_PINS``, ``LATE_CLOCK_CELLS`` and the tree builder's settings in ``cts.mk``
+   * - repair margins
+     - ``SLEW_MARGIN``, ``CAP_MARGIN`` and ``HOLD_SLACK_MARGIN``, each with the run that set it
+   * - constraints
+     - one SDC per mode, with port delays from the mean register clock arrival (``at_mean_arrival``) and the test controls held by case analysis only where sign-off sets ``SIGNOFF_MODE``
+   * - sign-off
+     - ``signoff/<block>.toml`` and its limits file
+
+The shared scripts in ``flow/common`` find a design's objects by query. These are the exceptions, where a shared file assumes a name, and a new block must follow or change them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Assumption
+   * - ``common.mk``
+     - names this design's two SRAM macros (``SRAM_STORE``, ``SRAM_BANK``) and the thread counts of its two levels (``CHAN_CORES``, ``TOP_CORES``)
+   * - ``synth.mk``
+     - reads ABC's period from the clock named ``clk`` in the level's SDC
+   * - ``scan_stitch.tcl``
+     - expects ports ``scan_in[k]``, ``scan_out[k]`` and ``scan_en``, and buffers each with ``sg13g2_buf_4``
+   * - ``cts_post.tcl``
+     - places ``sg13g2_buf_16``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd3_1`` by name, and finds the tree's trunk by the tree builder's ``clkbuf_*`` names
+   * - ``fastroute.tcl``
+     - written for a partition on Metal2 to Metal4, where Metal3 is the only horizontal signal layer; the top has its own
+   * - ``eco.tcl``, ``eco_lib.tcl``, ``place_repair.tcl``, ``cts_post.tcl``
+     - comments cite nets, pins and partitions of this design (``net9555``, ``A_DIN[12]``, P3) as the runs that called for each workaround
+
+Correlation record
+------------------
+
+Every figure names its run. Each level is judged against its own sign-off. Run 028 is the first on the present floorplan and on the refitted capacitance.
+
+Per-layer RC against extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_targets.py rc`` extracts the routed level with one resistor segment for every wire shape, sums the length, resistance and capacitance of every signal segment by layer, and compares the quotients with the set-up's values. The specification's bound is 5%. The error is the set-up's value against extraction, at nominal capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 12 18 18 16
+
+   * - Layer
+     - Level
+     - Wire (um)
+     - R error
+     - C error, set-up of the run
+     - C error, refitted set-up
+     - Run 028
+   * - Metal2
+     - ``chan``
+     - 660,891
+     - -3.99%
+     - -11.5%
+     - -0.03%
+     - R -3.80%, C +0.20%
+   * - Metal3
+     - ``chan``
+     - 743,903
+     - -2.49%
+     - +2.0%
+     - +0.01%
+     - R -2.42%, C +1.57%
+   * - Metal4
+     - ``chan``
+     - 493,697
+     - +1.15%
+     - +0.8%
+     - +0.07%
+     - R +0.94%, C -1.44%
+   * - Metal2
+     - ``top``
+     - 427,511
+     - -2.42%
+     - +8.0%
+     - -0.01%
+     - R -2.89%, C +3.24%
+   * - Metal3
+     - ``top``
+     - 600,127
+     - -1.52%
+     - +4.9%
+     - +0.01%
+     - R -1.52%, C +3.32%
+   * - Metal4
+     - ``top``
+     - 250,788
+     - -0.43%
+     - +1.4%
+     - -0.02%
+     - R -0.45%, C +2.76%
+   * - Metal5
+     - ``top``
+     - 483,384
+     - -0.41%
+     - +13.6%
+     - -0.07%
+     - R -0.34%, C -11.08%
+   * - TopMetal1
+     - ``top``
+     - 301,052
+     - -0.98%
+     - +71.3%
+     - +0.02%
+     - R -0.65%, C +8.23%
+
+The ``chan`` rows are run 019's partition and the ``top`` rows run 026's top. On the set-up that they were built with, four layers missed the bound: the partition's Metal2 and the top's Metal2, Metal5 and TopMetal1, which had no fit of its own. The refitted set-up matches these same extractions by construction, since each fit was taken from them, so its column shows only that the fits were entered right. Resistance comes straight from the rules and was within 4% on every layer. Run 028 is the first independent check of the refitted values: the partition's layers and the top's Metal2 to Metal4 hold within 3.3%, and the top's Metal5 (-11.1%) and TopMetal1 (+8.2%) do not, since the new floorplan uses half the Metal5 of run 026 and its TopMetal1 carries the crossings to P3.
+
+Global-route slack against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_targets.py grt`` times the level's global-route database at the slow corner on the set-up's RC and compares each of the 500 worst setup endpoints of sign-off with it. The difference is global-route slack less signed-off slack, so a positive difference means the global route was optimistic. The specification's bound is 150 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 26 10 12 16
+
+   * - Level, run
+     - Over 150 ps
+     - Worst
+     - Mean
+     - Standard deviation
+     - 5th to 95th percentile
+   * - ``chan``, run 019
+     - 49 of 500
+     - -345 ps (``u_eq.newton2_product[29]``)
+     - -2 ps
+     - 90 ps
+     - -186 to +126 ps
+   * - ``top``, run 026
+     - 427 of 500
+     - +1,541 ps (``u_chan3/scan_in[0]``)
+     - +21 ps
+     - 506 ps
+     - -671 to +866 ps
+   * - ``chan``, run 028
+     - 272 of 500
+     - -637 ps (``u_eq.newton2_product[28]``)
+     - -220 ps
+     - not printed
+     - not printed
+   * - ``top``, run 028
+     - 429 of 500
+     - +3,818 ps (``u_chan3/rsp_data[43]``)
+     - -265 ps
+     - not printed
+     - not printed
+
+The partition's global route errs slightly on the safe side on average, and its largest differences are pessimistic ones on the equalizer's product registers. The top's global route is that of run 021. Runs 023 and 026 then repaired the routed database in two stages, so the top's sign-off times a design that its global route never saw. Its 92 port endpoints among the 500 carry most of the optimism (89 over the bound, mean +684 ps), and its 408 inner endpoints err the other way (mean -129 ps). Both runs timed the global route on the set-up that they were built with, not on the refitted one. In run 028 the partition's global route is pessimistic by 0.22 ns on average, most on the equalizer's product registers, and the top's worst endpoints are partition inputs that its ECO gave delay cells after global route.
+
+Stage margins on the final run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Figure
+     - Margin (ns)
+     - ``chan``, run 019
+     - ``top``, run 026
+     - Run 028
+   * - endpoints that met the global-route margin and miss sign-off
+     - 0 allowed
+     - 0 of 5,871
+     - 0 of 3,151
+     - partition 0 of 5,789; top 1 of 3,151 (``u_chan3/scan_in[1]``)
+   * - floorplan, worst setup slack
+     - 1.00
+     - -5.433 ns
+     - -0.073 ns
+     - partition -5.433 ns; top -1.010 ns
+   * - placement, worst setup slack
+     - 0.85
+     - -0.238 ns
+     - +0.578 ns
+     - partition -0.150 ns; top +0.547 ns
+   * - clock tree, worst setup slack before its repair
+     - 0.75
+     - -3.487 ns
+     - -0.034 ns
+     - partition -3.332 ns; top +0.108 ns
+   * - global route, worst setup slack
+     - 0.15
+     - -0.219 ns
+     - -3.460 ns, before its repair
+     - partition -0.044 ns; top -0.260 ns
+   * - sign-off, worst setup slack at the slow corner
+     - 0
+     - +0.067 ns
+     - +0.513 ns
+     - partition -0.074 ns; top -0.024 ns
+
+The specification's rule held in runs 019 and 026 and failed at the top in run 028 on one endpoint, a scan input into P3 that the ECO slowed with a delay cell after global route. The stage figures are the worst slack that the flow's metrics record. Two of them are taken before the stage's repair: the tree's before the repair in ``flow/common/cts_post.tcl``, and the top's global route before the repair in ``flow/fde_top/grt_post.tcl`` (run 028: +0.09 ns after it). A stage margin is therefore not yet shown to hold stage by stage.
+
+Timing abstract against the partition's own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off times the partitions through their views. We compare the views with the partition's own sign-off in two ways: the mean register latency that the views write for each corner against the mean clock arrival that the partition's sign-off measures, and the top's sign-off on the views against flat timing of the whole design from both netlists and extractions (``scripts/flat_timing.sh``). Run 019's views were written from the nominal extraction. Run 028's are the first from each corner's scaled extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 24 14 24
+
+   * - Corner
+     - View latency, run 019 (ns)
+     - Partition sign-off mean, run 019 (ns)
+     - Difference
+     - Run 028: view, sign-off, difference
+   * - slow
+     - 2.085
+     - 2.125
+     - -40 ps
+     - 2.083, 2.083, 0 ps
+   * - typical
+     - 1.378
+     - 1.378
+     - 0 ps
+     - 1.320, 1.320, 0 ps
+   * - fast
+     - 0.979
+     - 0.958
+     - +21 ps
+     - 0.893, 0.893, 0 ps
+
+The slow and fast differences go the way that the unscaled capacitance predicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Check, run 026 on run 019
+     - Top sign-off on the views
+     - Flat timing
+     - Run 028: top sign-off, flat timing
+   * - setup, ``func``, slow
+     - +0.513 ns
+     - +0.067 ns, inside a partition (the partition's own sign-off: +0.067 ns)
+     - -0.024 ns, -0.606 ns (both through the ECO's delay cell on ``scan_in[7]`` into P3)
+   * - setup, ``shift``, slow
+     - +2.776 ns
+     - +0.855 ns
+     - +3.155 ns, +1.268 ns
+   * - hold, both modes, fast
+     - +0.033 ns (``u_est.rsp_data[58]`` into P0)
+     - +0.015 ns (``u_fwd_arb.slot1_q[112]`` to ``scan_out[9]``)
+     - +0.024 ns, +0.042 ns
+
+Flat timing passed in both modes at both corners, and where it finds a partition's path worst it agrees with the partition's own sign-off. The worst hold endpoints of the two differ, so these rows do not compare one path. In run 028 the views were no longer exact. ``scripts/abstract_compare.py`` times the partition's boundary paths in a session of its own on the view's own inputs, one corner at a time, and compares every arc of the view with them. Run 028's views differed by up to -0.311 ns at the slow corner, -0.177 ns at the typical and -0.110 ns at the fast (``rsp_data[46]`` hold, means -0.043, -0.026 and -0.017 ns), with the views optimistic for the top. Three causes were found: the SDC's driving cell at every input counted into the view's arcs, its 10 fF output load was counted again at the top, and the views carry no on-chip variation on their setup and hold arcs. The first two are fixed (``011b3ff``), and the third stays open. The latencies agree, since the partition's sign-off and the views both take the mean over the same registers.
