@@ -1,19 +1,19 @@
 name,figure,value
 fde_chan,bench_bin_cycles,6
 fde_chan,bench_eq_latency_cycles,34
-fde_chan,cell_area_um2,715139
-fde_chan,core_area_um2,2.01485e+06
-fde_chan,die_area_um2,2.048e+06
-fde_chan,excepted_endpoints,640
+fde_chan,cell_area_um2,707308
+fde_chan,core_area_um2,2.06762e+06
+fde_chan,die_area_um2,2.10432e+06
+fde_chan,excepted_endpoints,650
 fde_chan,exceptions,8
-fde_chan,hold_slack_ns,0.052374
+fde_chan,hold_slack_ns,0.069038
 fde_chan,max_delays_ns,8.333
 fde_chan,period_ns,8.333
-fde_chan,power_mw,40.0502
-fde_chan,setup_slack_ns,0.066544
+fde_chan,power_mw,38.6746
+fde_chan,setup_slack_ns,0.081503
 fde_chan,synth_cells,89074
-fde_chan,timed_endpoints,12359
-fde_chan,wire_length_um,1.8986e+06
+fde_chan,timed_endpoints,12364
+fde_chan,wire_length_um,1.97783e+06
 fde_top,bench_bin_cycles,6
 fde_top,bench_eq_latency_cycles,34
 fde_top,bench_queued_pilot_cycles,511

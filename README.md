@@ -2,46 +2,50 @@
 
 Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channel SOQPSK-TG telemetry receiver, built for IHP SG13G2 at 120 MHz. Each channel's transform engine link brings pilot and data spectra. A shared channel estimator in the top level turns each pilot spectrum into both antennas' responses, and four identical hardened channel partitions solve the 2x2 MMSE problem for every bin pair of an Alamouti-type coded block pair and return the equalized bins. The design has two levels: `fde_chan`, the channel partition with three SRAMs, placed four times from one master, and `fde_top`, with the estimator, the pilot-table SRAM, the configuration decoder and the front-end report crossing.
 
-![Routed top level](runs/fde_top_routed.png)
+![Routed top level, run 028](runs/fde_top_routed.png)
 
-Both levels give **SIGNOFF PASS**: the partition `fde_chan` in run 019, on the flow and set-up of `862014f`, and the top `fde_top` in run 026, on that partition and the flow of `c1ec112`, with 30 checks passed. The top closes timing on its routed database in two scripted stages, an ECO and a patch stage with every unchanged cell locked, whose repair reads the extraction scaled for each corner as sign-off scales it. Both levels reach GDS with `make`. What stays open is on the pending list and under Open items below: the project's own targets for partition utilization, per-layer RC and global-route correlation, and design questions from earlier runs.
+**Hornpipe-FDE is not signed off.** Run 028 built both levels from a clean checkout of `32abfef` with `make signoff` in 3 hours 39 minutes, on the present floorplan: the partition at 1,280 x 1,644 um with its link pins facing the transform engine, and the top as an L of 3,900 x 3,868 um. Both levels gave SIGNOFF FAIL, each on a handful of pins: the partition on one input path and one SRAM data pin, the top on delay cells that its ECO put at the drivers of long nets. Every other sign-off check passed at both levels, DRC, LVS, antennas (both decks) and IR drop included. The partition's routed database now closes on an ECO stage of its own (run 029), and the top's ECO repairs slew behind its delay cells; the next clean run carries both.
 
-**RTL freeze:** the RTL was frozen at commit `cbdffbc`. One change has landed since, with a failing test as its reason: `84661b4` writes word j's bank select in `fde_chan_eq.sv` as a two-way select, which Icarus elaborates (the four-state RTL run failed on it); equivalence, the bench, coverage and mutants pass on it. After freeze, an RTL change needs a reason from a report, a review or a failing test. Coverage (`signoff run --only coverage`) runs in CI with the function checks.
+**RTL freeze:** the RTL was frozen at commit `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` writes word j's bank select in `fde_chan_eq.sv` as a two-way select, which Icarus elaborates (the four-state RTL run failed on it), and `03e2498` makes the front-end reset reach the `clk` side of the report crossing through a synchronizer, so that the frame-event registers feeding the partitions change only on `clk` edges (design review, R21). Equivalence, the benches, coverage and mutants pass on both.
 
 ## Targets and measured results
 
-Each figure names its run (records in `runs/`) and the commit of the flow that made it. Timing is at the slow corner (1.08 V, 125 C) for setup and at the slow and fast (1.32 V, -40 C) corners for hold, with scan flops, clock gates, 5% OCV, 250 ps setup and 50 ps hold uncertainty, extracted parasitics and propagated clocks, as `signoff` reports them.
+Timing is at the slow corner (1.08 V, 125 C) for setup and at the slow, typical and fast (1.32 V, -40 C) corners for hold, with scan flops, clock gates, 5% OCV, 250 ps setup and 50 ps hold uncertainty, extracted parasitics and propagated clocks, as `signoff` reports them. Run 028 is `make signoff` at `32abfef`; run 029 is the partition's ECO stage on run 028's routed partition at `ca9950c`.
 
-| Target | Bound | Measured | Run, commit |
+| Target | Bound | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup, functional and shift modes | slack at least 0 | functional: +0.067 ns slow, +0.649 ns typical, +0.945 ns fast; shift: +0.127, +0.649 and +0.945 ns. Run 016, before the set-up's RC corners: -0.233 ns on 31 endpoints | run 019, `862014f` |
-| partition hold, both modes | slack at least 0 | +0.286 ns slow, +0.155 ns typical, +0.052 ns fast | run 019, `862014f` |
-| partition DRC, LVS, routing, antennas | none | DRC 0 (the kit's main rules), LVS clean, 0 router violations, no antenna violation | run 019, `862014f` |
-| partition electrical limits | Liberty's and the SDC's | slew, capacitance and fanout pass (the SRAM read-data pins at 55.7 fF at most against 64 fF; run 016: 77.34 fF); clock slew 42.65 ps against 150 ps | run 019, `862014f` |
-| partition static IR drop | 2.0% | 0.088% (1.05 mV) at the workload's power | run 019, `862014f` |
-| partition power on the workload | recorded | 40.1 mW at 120 MHz | run 019, `862014f` |
-| top setup | slack at least 0 | functional: +0.513 ns slow, +3.330 ns typical, +3.921 ns fast; shift: +2.776, +4.906 and +6.040 ns. Run 023: +0.513 ns | run 026, `c1ec112` |
-| top hold, both modes | slack at least 0 | functional: +0.374 ns slow, +0.201 ns typical, +0.033 ns fast (`u_est.rsp_data[58]` into P0); shift: +0.327, +0.183 and +0.033 ns. Run 023: -0.119 ns fast on 2 endpoints and -0.011 ns typical | run 026, `c1ec112` |
-| top routing, LVS, antennas | none | 0 router violations after the route stage, the ECO and the patch stage; sign-off's routing check clean, LVS clean, no antenna violation; global route 0 overflowing gcells, and the patch's incremental global route without congestion. Run 021: 9,901 minimum-area faults, the patches that the ECO's late database write lost | run 026, `c1ec112` |
-| top DRC | none | 0 (the kit's main rules; the whole sign-off run took 24 minutes at `-j 8`; the partitions are checked at their own level, where DRC passes). Run 021: 4 M2.b | run 026, `c1ec112` |
-| top electrical limits | Liberty's and the SDC's | slew, capacitance and fanout pass at every corner (worst slew at the slow corner the pilot SRAM's `A_DIN[9]`, 0.502 ns against 0.595 ns; worst capacitance 293.4 fF against 300 fF); clock slew 38.0 ps against 150 ps. Run 023: 4 slew pins, run 025: 1 (`antenna_diode_899/A`, 2.57 ns against 2.507 ns) | run 026, `c1ec112` |
-| top static IR drop, power on the workload | 1.0% | VDD 0.575% (6.9 mV), VSS 0.104%; 172.6 mW | run 026, `c1ec112` |
-| static IR drop split between the levels | 2.0% partition, 1.0% top | partition 0.088%, top 0.575%, together 0.663%: passes | runs 019 and 026 (`check_targets.py ir`) |
-| four-state simulation after reset (Icarus) | no control output unknown | RTL and both final netlists: 0 unknown on 20 control outputs over 1,883 to 1,884 `clk` edges | `scripts/check_xstate.sh`, RTL in run 017, netlists of runs 019 and 026 |
-| flat timing across the hierarchy, both modes, slow and fast | slack at least 0 | passes: setup functional +0.067 ns slow (the partition's own), shift +0.855 ns; hold +0.286 ns slow and +0.015 ns fast in both modes (`u_fwd_arb.slot1_q[112]` to `scan_out[9]`). Run 023: hold -0.094 ns fast | `scripts/flat_timing.sh` on runs 019 and 026 |
-| throughput, `FIGURE bin_cycles` | at most 6 | 6.00 | run 019 |
-| partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | run 019 |
-| estimator latency, first pilot bin to last response word | at most 530 on every channel | 523 on channels 0 to 3 | `scripts/est_latency.py` in `make ci` |
-| partition utilization, macros and cells over the core | 53% | 54.35% on the routed partition: missed (run 016: 53.71%) | run 019 (`check_targets.py utilization`) |
-| channels between partitions | at most 30 um | 29.60, 29.92 and 30.00 um: passes | run 026 (`check_targets.py channels`) |
-| per-layer RC against extraction | within 5% | partition: Metal2 -0.5%, Metal3 -1.2%, Metal4 +5.3% (missed by 0.3 points), resistance within 1.2%; top, on its own fit: Metal2 +8.8%, Metal5 -13.1% (missed), Metal3 +4.1%, Metal4 +1.2%, resistance within 1.3%, TopMetal1 9 nets, too few to judge | runs 019 and 026 (`check_targets.py rc`) |
-| global-route slack against sign-off slack, 500 worst setup endpoints | within 150 ps | partition: 49 of 500 over, worst 345 ps, mean -2 ps (run 016: 153); top: 427 of 500 over, worst 1,541 ps, mean +21 ps: missed | runs 019 and 026 (`check_targets.py grt`) |
-| no endpoint that met its global-route margin misses sign-off | none | partition: none (run 016: 27); top: none | runs 019 and 026 (`check_targets.py margins`) |
-| partition size at synthesis, `CYCLES_PER_BIN` = 6 | 34,000 cells locked, 1.5 times that at synthesis | 43,663 logic cells (89,077 with ABC's buffers) | run 016 |
-| mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | runs 019 and 026 |
-| RTL coverage by the benches | 90% of lines and of branches | partition 100% of lines, 99.6% of branches; top 100% and 99.7% | runs 019 and 026 |
-| scan chains | every chain shifts a pattern | partition: 2 chains of 1,396 flops; top: 11 chains, 12,338 flops with the partitions; all exact | `scripts/scan_shift.sh`, runs 019 and 026 |
-| sign-off | SIGNOFF PASS at both levels | partition: **SIGNOFF PASS**, 28 checks (run 019). Top: **SIGNOFF PASS**, 30 checks (run 026) | runs 019 and 026 |
+| partition setup, both modes | slack at least 0 | -0.074 ns slow (`spec_data[20]`, 1 endpoint), +0.563 typical, +0.921 fast: **missed**. After the ECO stage: +0.082 ns slow, +0.651 typical, +0.961 fast | 028; 029 |
+| partition hold, both modes | slack at least 0 | +0.245 ns slow, +0.138 typical, +0.067 fast. After the ECO stage: +0.249, +0.139 and +0.069 ns | 028; 029 |
+| partition slew, capacitance, fanout | Liberty's and the SDC's | bank 0's `A_DIN[14]` 0.622 ns against 0.595 ns: **missed**. After the ECO stage: passes | 028; 029 |
+| partition DRC, LVS, routing, antennas | none | DRC 0 (the kit's main rules), LVS clean, 0 router violations, no antenna violation | 028 |
+| partition IR drop, power on the workload | 2.0% | 0.078% (0.94 mV); 38.66 mW at 120 MHz | 028 |
+| partition outline (goal at RTL freeze) | 2,105,000 um2 | 2,104,320 um2 (1,280 x 1,644 um) | 028 |
+| partition utilization, macros and cells over the core | 53% | 52.57% (run 019: 54.35% on the old outline) | 028 (`check_targets.py utilization`) |
+| top setup, both modes | slack at least 0 | functional -0.024 ns slow (`scan_in[7]` into P3), +1.988 typical, +3.148 fast: **missed**; shift +3.155, +5.053, +6.122 ns | 028 |
+| top hold, both modes | slack at least 0 | +0.329 ns slow, +0.183 typical, +0.024 fast | 028 |
+| top slew and capacitance | Liberty's and the SDC's | 11 slew pins (worst `antenna_diode_891/A`, 4.07 ns against 2.51 ns) and 6 capacitance pins (worst `hold7243/X`, 595 fF against 300 fF), all on nets behind the ECO's delay cells: **missed** | 028 |
+| top DRC, LVS, routing, antennas | none | DRC 0, LVS clean, 0 router violations, no antenna violation | 028 |
+| strict antenna deck on the top's GDS | ratio at most 220 | 0 markers (run 026: ratios 1,533 and 370) | 028 (`scripts/antenna_strict.sh`) |
+| top IR drop, power on the workload | 1.0% | 0.638% (7.65 mV); 164.4 mW with four partitions | 028 |
+| IR drop of both levels together | 3.0% | 0.716% | 028 (`check_targets.py ir`) |
+| top outline (goal at RTL freeze) | 15,090,000 um2 | 15,085,200 um2 (3,900 x 3,868 um bounding box) | 028 |
+| channels between partitions | at most 30 um | passes | 028 (`check_targets.py channels`) |
+| flat timing across the hierarchy, both modes, slow and fast | slack at least 0 | setup -0.606 ns slow in `func` (`scan_in[7]` to `u_chan3/u_eq.z1_im[17]`, 2 endpoints): **missed**; shift +1.268 ns; hold +0.245 ns slow and +0.042 ns fast | 028 (`scripts/flat_timing.sh`) |
+| timing views against the partition's own timing | within 10 ps | run 028's views: up to -0.311 ns at the slow corner and -0.110 ns at the fast (`rsp_data[46]` hold), from the SDC's driver and load; run 029's views: clock-to-output and latency within 0.3 ps; setup and hold optimistic by a mean of 0.115 to 0.119 ns at the slow corner and 0.049 to 0.050 ns at the fast (worst hold -0.166 and -0.067 ns), the on-chip variation that the views leave out: **missed** | 028; 029 (`scripts/abstract_compare.py`) |
+| per-layer RC against extraction | within 5% | partition: C within 1.6%, R within 3.8%; top: Metal5 C -11.1% and TopMetal1 C +8.2% (**missed**), Metal2 to Metal4 within 3.3%, R within 2.9% | 028 (`check_targets.py rc`) |
+| global-route slack against sign-off, 500 worst setup endpoints | within 150 ps | partition 272 of 500 over, worst 637 ps, mean -220 ps; top 429 of 500, worst 3,818 ps, mean -265 ps: **missed** | 028 (`check_targets.py grt`) |
+| no endpoint that met its global-route margin misses sign-off | none | partition none; top 1 (`u_chan3/scan_in[1]`): **missed** | 028 (`check_targets.py margins`) |
+| four-state simulation after reset (Icarus) | no control output unknown | RTL and both final netlists pass | 028 (`scripts/check_xstate.sh`) |
+| scan chains | every chain shifts a pattern | both levels pass | 028 (`scripts/scan_shift.sh`) |
+| throughput, `FIGURE bin_cycles` | at most 6 | 6 | 028 |
+| partition latency, `FIGURE eq_latency_cycles` | at most 64 | 34 | 028 |
+| estimator latency, first pilot bin to last response word | at most 530 | 523 on every channel; a pilot queued behind its own link's pilot 530 (`FIGURE queued_pilot_cycles` 511) | 028 (`scripts/est_latency.py`) |
+| mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 28 of 30 and 18 of 20 | 028 |
+| RTL coverage by the benches | 90% of lines and of branches | partition 100% and 99.6%; top 100% and 99.7% | 028 |
+| cells | about 81,000 in the block (17,000 a partition, 13,000 the top) | placed: 55,327 a partition and 16,755 in the top, 238,063 in the block; at synthesis 43,658 logic cells a partition (89,074 with ABC's buffers) and 12,332 in the top | 028 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (028), then **SIGNOFF PASS** with 29 checks after its ECO stage (029); top SIGNOFF FAIL (028) | 028; 029 |
+
+The block has three times the estimated cells because the partition's datapath synthesized to 2.6 times its estimate (run 004), and placement adds a quarter again in repair buffers, the clock tree, scan and tie cells.
 
 ## Tools
 
@@ -63,13 +67,14 @@ The project needs these tools as installed on the build machine:
 
 | Command | What it does |
 | --- | --- |
-| `make` | both levels from synthesis to GDS, and the hand-off views in `build/handoff`: GDS, netlist, SPEF and SDC of each level, the partition's LEF and Liberty (slow, typical, fast) |
-| `make signoff` | the above, then `signoff run` on both levels and the project's own scripts (`scripts/signoff_all.sh`); every result is listed in `build/signoff/summary.txt` |
-| `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
-| `make chan-cts`, `chan-grt`, `chan-route`, `chan-final`, `chan-views` | the partition by stage, and its routed views |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-patch`, `top-final` | the top by stage: placement on the partition's tree views, the clock tree and later stages on its routed views. `top-eco` is the ECO on the routed database (`flow/common/eco.tcl`): it extracts the routed wires, repairs slew, capacitance and hold on them, and routes again from the global route. `top-patch` (`flow/common/eco_patch.tcl`) repairs what the ECO leaves, on the extraction scaled for each corner as sign-off scales it and on the level's SDC read again, with every unchanged cell locked, and routes again; `top-final` moves the top's copies of the partition's Metal5 obstruction into its master |
+| `make` | both levels from synthesis to GDS, and the hand-off views in `build/handoff`: GDS, netlists with and without supply pins, SPEF at each corner and stand-alone SDC of each mode for each level, the partition's LEF and Liberty at each corner; each view is read back by OpenROAD or KLayout, and a missing, empty or unreadable view fails the target |
+| `make signoff` | the above, then `signoff run --record` on both levels and the project's own scripts (`scripts/signoff_all.sh`); every result is listed in `build/signoff/summary.txt`, and each level's figures go to `runs/signoff.csv`. The partition's route runs beside the top's placement, and its sign-off beside the top's later stages. Run 028 took 3 hours 39 minutes |
+| `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only design,bench,coverage,mutants` on the partition, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
+| `make chan-cts`, `chan-grt`, `chan-route`, `chan-eco`, `chan-final`, `chan-views` | the partition by stage, and its routed views; `chan-eco` is the top's ECO stage on the partition |
+| `make abstract-compare` | the partition's timing views against its own timing at each corner, pin by pin (`scripts/abstract_compare.py`) |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage: placement on the partition's tree views, the clock tree and later stages on its routed views. The repair at global route reads the level's SDC again and the partition's views of each corner. `top-eco` (`flow/common/eco.tcl`) repairs the last slew, capacitance, setup and hold misses on the routed database, on the extraction scaled for each corner as sign-off scales it, with every unchanged cell locked, and routes again from the global route; `top-final` moves the top's copies of the partition's Metal5 obstruction into its master |
 | `make chan-picture`, `top-picture` | the routed pictures in `runs/` |
-| `bash scripts/run_bench.sh` | the testbench runs in Verilator |
+| `bash scripts/run_bench.sh` | the top's testbench runs in Verilator; `--design designs/fde_chan.json` runs the partition's |
 
 `build/` holds every result and is never committed. A stage is redone when the content of its inputs changes. The partition runs on 8 threads and the top on 6, pinned so that a run repeats.
 
@@ -77,7 +82,7 @@ The project needs these tools as installed on the build machine:
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface and the design review table |
+| `doc/` | specification, interface, integration notes (`integration.rst`), the flow set-up with its correlation record (`setup.rst`) and the design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | testbench, generated cases and their generator, and the harnesses of the own scripts |
 | `model/` | bit-exact Python model |
@@ -89,19 +94,14 @@ The project needs these tools as installed on the build machine:
 
 ## Open items
 
-* The top's flow closes timing in two stages on the routed database. The ECO (`flow/common/eco.tcl`) repairs slew, capacitance and hold on its own extraction at nominal capacitance, lets legalization move neighbours, and routes every signal net again from its guide; it left 2 hold misses and 4 slew pins (run 023). The patch stage (`flow/common/eco_patch.tcl`) then repairs on the extraction scaled for each corner as sign-off scales it (1.12 slow, 0.88 fast), on the level's SDC read again, at the slow, typical and fast corners, with every unchanged cell locked (run 026). The ECO itself on that extraction stopped on congestion in the resizer's own global route (GRT-0232, run 024), so the two stages stay apart; each routes the whole top again from its guides, about 50 and 60 minutes.
-* The patch stage gives nets that their own wire holds over the slew limit double width and spacing on Metal2 to Metal5. Such a net crosses P2 to P3 with no TopMetal1 track free and wanders on Metal5 (`net9555`: 3.1 mm of Metal5 for 1.7 mm of distance, 2.57 ns at its far end against 2.507 ns at normal width, run 025). The crossing is crowded on TopMetal1: the floorplan feeds P3 only across P2.
-* Top hold at the fast corner is +0.033 ns in sign-off and +0.015 ns in flat timing (`u_fwd_arb.slot1_q[112]` to `scan_out[9]`), run 026: small margins, on the patch stage's 0.06 ns repair margin.
-* The patch stage's report crashed with signal 11 in the stage's own session after the route, once the database was written (run 025), and runs in a session of its own since; the cause is not known.
-* The final stage moves the top's copies of the partition's Metal5 obstruction into the partition's master, so that the final database holds the hand-off LEF (run 026). The top routes with a run-time LEF without it, because FastRoute takes a block's Metal5 obstruction as blocking TopMetal1 (run 006), and with the same 19,595 rectangles of each copy as the top's own obstructions.
-* The partition's timing views are written from its nominal extraction (`6_final.spef`), while sign-off and the patch stage scale capacitance by corner; the top's sign-off times the partitions through those views.
-* The partition's signals use Metal2 to Metal4, inside the Metal2 to Metal5 that the requirements allow, so that the top can change column on Metal5 over a partition's logic (runs 013 and 017). The specification's floorplan section says so; a wire crossing a partition is no longer purely vertical.
-* Partition utilization is 54.35% against 53% (run 019); the repair at the slow RC corner added buffers.
-* Per-layer RC: the partition's Metal4 is 5.3% high (run 019); the top's Metal2 is 8.8% high and Metal5 13.1% low, and TopMetal1 has too few nets to judge (run 026). The top's fit came from run 014's extraction, before the ECO and the Metal5 routes over the partitions.
-* Global-route slack differs from sign-off by more than 150 ps on 49 of the partition's 500 worst endpoints (run 019) and on 427 of the top's (run 026; mean +21 ps, worst 1,541 ps).
-* `make signoff` has not yet run from a clean checkout in one go. Every stage ran from committed files, in several sessions, each restarting from the stage whose inputs changed. By the stage times measured (the partition's detailed route 34 minutes in run 019; the top's global route 43 and detailed route 39 minutes in run 021, its ECO 48 in run 023 and its patch stage 62 in run 026; the sign-off runs 17 and 24 minutes), the whole target takes about 7 hours.
+Each item names the run that shows it. The project's own rows stand in `signoff/pending`.
+
+* Sign-off at both levels (run 028). The partition's two misses are fixed by its ECO stage (run 029: SIGNOFF PASS, 29 checks). The top's misses come from the ECO's delay cells at the drivers of long nets into P3; the ECO now repairs slew and capacitance behind them and hold again, and has not yet run on the top.
+* The timing views carry no on-chip variation on their setup and hold arcs, which the partition's own sign-off applies, so the top's sign-off on the views is optimistic by about 5% of the data and clock delays inside the partition: at the fast corner a mean of 0.049 ns and at most 0.067 ns on hold (run 029, `scripts/abstract_compare.py`). Flat timing (`scripts/flat_timing.sh`) times the real paths and stands in for the views where they disagree.
+* Per-layer RC at the top: Metal5 -11.1% and TopMetal1 +8.2% (run 028). The fit came from run 026, whose Metal5 ran over the partitions in long jogs; on the present floorplan the top has half the Metal5 and its TopMetal1 wires are the crossings to P3. Two attempts so far (the fit of run 014, and the refit by length from runs 019 and 026); the next refits from run 028's extraction.
+* Global-route slack against sign-off: partition 272 of 500 over 150 ps, mean -220 ps; top 429 of 500, worst 3,818 ps (run 028). Two attempts so far (refit by length with the level's SDC at global route, and the partition views of each corner). At the partition the estimate is now pessimistic on the equalizer's products; at the top the worst endpoints are those the ECO changed after global route.
+* One endpoint of the top met its global-route margin and missed sign-off (`u_chan3/scan_in[1]`, run 028), through an ECO delay cell.
 * The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours (run 010).
-* `frm_valid`, `frm_drop` and `frm_number` are cleared asynchronously by either reset in the report crossing, while the partitions' input registers keep running; a front-end reset can make a partition sample them as they fall. No check covers it yet.
-* Mutants that survive the benches: at the top, the abort item's `last` bit in the link and two clock-gate enables; in the partition, two clock-gate enables. A probe of every top-level output in every cycle of all 12 runs showed that none of them changes what `fde_top`'s ports show. The clock-gate mutants only open a gate more often than the specification's clock gating intends. The abort item's `last` bit is read neither by the forward arbiter nor by the decoder, so only a bench of the partition alone, at its forward port, could catch it, and the sign-off design check allows no probe inside the design under test.
-* The interface specification bounds a pilot's acceptance to 520 cycles while no other link forwards, and does not say whether a pilot queued behind its own link's earlier pilot counts. The bench's `malformed` case leaves a gap after a padded pilot so that it doesn't.
-* The partition is 2.6 times the first estimate of 17,000 cells (run 004), which made it 1,280 x 1,600 um and the die an L of 3,900 x 3,780 um.
+* Mutants that survive the benches: in the partition, two clock-gate enables (no port shows a gate that opens more often than needed); at the top, the same kind twice, the test-mode reset bypass of a partition's reset synchronizer (scan mode only), and the abort item's `last` bit, which the partition's own bench catches at its forward port.
+* The global route of the top is no guide to its sign-off while the ECO adds delay cells after it. Hold at the top's partition inputs, especially the scan inputs into P3 (input delay 0 against the partition's clock latency), needs about 1 ns of delay at the fast corner, and there is no site over P2 to spread it along the net.
+* Sign-off does not judge reset-domain crossings. `fe_rst_n` into the `clk` domain now reaches only reset synchronizers (design review, R21), and the partitions' `rst_n` pins are covered by each partition's own synchronizer, not by a check.
