@@ -152,7 +152,7 @@ Clocks
 
 Each partition builds its tree from its ``clk`` pin, which stands on the south edge at x = 1,214.88 in the master's frame. A ``sg13g2_buf_16`` behind the pin drives the register tree, and each SRAM's ``A_CLK`` gets a branch of its own that runs 0.8 ns ahead of the mean register at the slow corner, for the macros' ``A_DIN`` hold. The top's tree feeds the corner's registers and the four partition pins, and each partition pin gets a branch that runs ahead of the top's registers by the partition's mean register latency at the slow corner. Registers on both sides of a partition port then see the clock together. The specification plans P3's clock across P2 on one TopMetal1 wire of about 1.7 mm, driven from the channel under P2, since no buffer can stand over P2.
 
-The partition's timing views write its mean register latency for each corner into ``fde_chan_clock_<corner>.txt``, and the Liberty view carries the clock-tree arcs of the ``clk`` pin:
+The partition's timing views write its mean register latency for each corner into ``fde_chan_clock_<corner>.txt``, and the Liberty view carries the clock-tree arcs of the ``clk`` pin (rising edge). The partition's figures are run 029's views, written without the SDC's driving cell on ``clk``, which had added 0.05 to 0.08 ns to run 028's.
 
 .. list-table::
    :header-rows: 1
@@ -163,17 +163,17 @@ The partition's timing views write its mean register latency for each corner int
      - Partition clock-tree path, min to max (ns)
      - Top mean register latency of ``clk`` (ns)
    * - slow
-     - 2.083
-     - 1.041 to 2.403
-     - 3.576
+     - 1.999
+     - 0.953 to 2.311
+     - 3.576 (run 028)
    * - typical
-     - 1.320
-     - 0.672 to 1.514
-     - 2.210
+     - 1.270
+     - 0.618 to 1.459
+     - 2.210 (run 028)
    * - fast
-     - 0.893
-     - 0.470 to 1.016
-     - 1.451
+     - 0.864
+     - 0.438 to 0.984
+     - 1.451 (run 028)
 
 The top's port delays count from the mean clock arrival at its own registers, so the chip's clock must reach the transform engine's registers at about that latency for the link budgets below to hold.
 
