@@ -152,7 +152,7 @@ Clocks
 
 Each partition builds its tree from its ``clk`` pin, which stands on the south edge at x = 1,214.88 in the master's frame. A ``sg13g2_buf_16`` behind the pin drives the register tree, and each SRAM's ``A_CLK`` gets a branch of its own that runs 0.8 ns ahead of the mean register at the slow corner, for the macros' ``A_DIN`` hold. The top's tree feeds the corner's registers and the four partition pins, and each partition pin gets a branch that runs ahead of the top's registers by the partition's mean register latency at the slow corner. Registers on both sides of a partition port then see the clock together. The specification plans P3's clock across P2 on one TopMetal1 wire of about 1.7 mm, driven from the channel under P2, since no buffer can stand over P2.
 
-The partition's timing views write its mean register latency for each corner into ``fde_chan_clock_<corner>.txt``, and the Liberty view carries the clock-tree arcs of the ``clk`` pin (rising edge). The partition's figures are run 029's views, written without the SDC's driving cell on ``clk``, which had added 0.05 to 0.08 ns to run 028's.
+The partition's timing views write its mean register latency for each corner into ``fde_chan_clock_<corner>.txt``, and the Liberty view carries the clock-tree arcs of the ``clk`` pin (rising edge). The partition's figures are run 029's views, written without the SDC's driving cell on ``clk``, which had added 0.03 to 0.08 ns to run 028's.
 
 .. list-table::
    :header-rows: 1
