@@ -4,7 +4,7 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 ![Routed top level, run 028](runs/fde_top_routed.png)
 
-**Hornpipe-FDE is not signed off.** Run 028 built both levels from a clean checkout of `32abfef` with `make signoff` in 3 hours 39 minutes, on the present floorplan: the partition at 1,280 x 1,644 um with its link pins facing the transform engine, and the top as an L of 3,900 x 3,868 um. Both levels gave SIGNOFF FAIL, each on a handful of pins: the partition on one input path and one SRAM data pin, the top on delay cells that its ECO put at the drivers of long nets. Every other sign-off check passed at both levels, DRC, LVS, antennas (both decks) and IR drop included. The partition's routed database now closes on an ECO stage of its own (run 029), and the top's ECO repairs slew behind its delay cells; the next clean run carries both.
+**Hornpipe-FDE is not signed off.** Run 028 built both levels from a clean checkout of `32abfef` with `make signoff` in 3 hours 39 minutes, on the present floorplan: the partition at 1,280 x 1,644 um with its link pins facing the transform engine, and the top as an L of 3,900 x 3,868 um. Both levels gave SIGNOFF FAIL, each on a handful of pins: the partition on one input path and one SRAM data pin, the top on delay cells that its ECO put at the drivers of long nets. Every other sign-off check passed at both levels, DRC, LVS, antennas (both decks) and IR drop included, apart from the partition's record check against run 019's figures. With an ECO stage of its own on run 028's route, the partition gives **SIGNOFF PASS** (run 029). The top's ECO now repairs slew behind its delay cells, and the top has not yet been signed off with it.
 
 **RTL freeze:** the RTL was frozen at commit `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` writes word j's bank select in `fde_chan_eq.sv` as a two-way select, which Icarus elaborates (the four-state RTL run failed on it), and `03e2498` makes the front-end reset reach the `clk` side of the report crossing through a synchronizer, so that the frame-event registers feeding the partitions change only on `clk` edges (design review, R21). Equivalence, the benches, coverage and mutants pass on both.
 
