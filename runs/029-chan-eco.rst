@@ -93,4 +93,16 @@ The top was then built again from placement on these views in the same build fol
 with the ECO of ``ca9950c``. Its global route ended at +0.10 ns setup and +0.03 ns
 hold after repair (run 028: +0.09 and -0.15 ns). Its ECO found hold under the 0.06 ns
 margin at 33 endpoints, none below 0 (run 028: 101 endpoints, worst -0.15 ns), and put
-in 34 delay cells, then buffered the nets behind them again.
+in 34 delay cells. Its first repair had added 30 buffers and resized 15 cells for slew
+and capacitance; 94 cells changed in all, with 16,560 locked. The route took about 35
+minutes to 0 violations, and the stage's report on its own extraction read:
+
+.. code-block:: text
+
+   ECO 5_4_eco: after the route, on extracted parasitics
+   worst slack max 0.46
+   worst slack min 0.01
+   tns max 0.00
+
+with no pin over its slew or capacitance limit (run 028: -0.02 ns, 11 slew pins). The
+hold figure is under the stage's 0.06 ns margin but positive.
