@@ -1,5 +1,5 @@
-Run 029: the partition's ECO stage on run 028's routed partition
-=================================================================
+Run 029: ECO stages on run 028's routes, and SIGNOFF PASS at both levels
+=========================================================================
 
 Run 028 left the partition 0.074 ns short of setup on one input and 0.027 ns over the
 slew limit at one SRAM data pin. Both are last-pin misses on a routed database, which
@@ -106,3 +106,44 @@ minutes to 0 violations, and the stage's report on its own extraction read:
 
 with no pin over its slew or capacitance limit (run 028: -0.02 ns, 11 slew pins). The
 hold figure is under the stage's 0.06 ns margin but positive.
+
+The top's sign-off (``signoff run signoff/fde_top.toml -j 8 --record``, 24 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS fde_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 028
+     - Run 029
+   * - setup, functional: slow, typical, fast
+     - -0.024, +1.988, +3.148 ns
+     - +0.460, +3.481, +3.938 ns
+   * - setup, shift: slow, typical, fast
+     - +3.155, +5.053, +6.122 ns
+     - +2.129, +4.715, +6.069 ns
+   * - hold, both modes: slow, typical, fast
+     - +0.329, +0.183, +0.024 ns
+     - +0.334, +0.140, +0.013 ns
+   * - slew and capacitance pins over
+     - 11 and 6
+     - 0
+   * - flat timing: setup slow, hold fast
+     - -0.606 ns, +0.042 ns
+     - +0.283 ns, +0.013 ns
+   * - IR drop, power
+     - 0.638%, 164.4 mW
+     - 0.638%, 164.4 mW
+
+A first sign-off of this top failed only on the pending rows for the top's slack,
+electrical limits and levels, which had nothing left under them; they came out of
+``signoff/pending`` and sign-off ran again in full. The strict antenna deck on this
+top's GDS had not finished when the record was written. The top's RC script missed on
+Metal5 (-17.3%), TopMetal1 (+8.7%) and Metal4 (+5.1%).
+
+Run 029 restarted from run 028's stages (the partition from its route, the top from
+placement), so it is not a clean ``make signoff``. Hold at the fast corner is small at
+the top (+0.013 ns in sign-off and in flat timing).

@@ -4,7 +4,7 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 ![Routed top level, run 028](runs/fde_top_routed.png)
 
-**Hornpipe-FDE is not signed off.** Run 028 built both levels from a clean checkout of `32abfef` with `make signoff` in 3 hours 39 minutes, on the present floorplan: the partition at 1,280 x 1,644 um with its link pins facing the transform engine, and the top as an L of 3,900 x 3,868 um. Both levels gave SIGNOFF FAIL, each on a handful of pins: the partition on one input path and one SRAM data pin, the top on delay cells that its ECO put at the drivers of long nets. Every other sign-off check passed at both levels, DRC, LVS, antennas (both decks) and IR drop included, apart from the partition's record check against run 019's figures. With an ECO stage of its own on run 028's route, the partition gives **SIGNOFF PASS** (run 029). The top's ECO now repairs slew behind its delay cells, and the top has not yet been signed off with it.
+**Hornpipe-FDE is not yet signed off by one clean run.** Run 028 built both levels from a clean checkout of `32abfef` with `make signoff` in 3 hours 39 minutes, on the present floorplan: the partition at 1,280 x 1,644 um with its link pins facing the transform engine, and the top as an L of 3,900 x 3,868 um. Both levels gave SIGNOFF FAIL on a few pins: the partition on one input path and one SRAM data pin, the top on delay cells that its ECO put at the drivers of long nets. Run 029 (`ca9950c`) then added an ECO stage to the partition on run 028's route, and rebuilt the top from placement on its views with an ECO that repairs setup and, behind its delay cells, slew: both levels give **SIGNOFF PASS** (partition 29 checks, top 30), and flat timing passes. Run 029 restarted from run 028's stages, so a clean `make signoff` at the present commit has still to confirm it, and the project's own targets for per-layer RC, global-route correlation and the timing views stay open.
 
 **RTL freeze:** the RTL was frozen at commit `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` writes word j's bank select in `fde_chan_eq.sv` as a two-way select, which Icarus elaborates (the four-state RTL run failed on it), and `03e2498` makes the front-end reset reach the `clk` side of the report crossing through a synchronizer, so that the frame-event registers feeding the partitions change only on `clk` edges (design review, R21). Equivalence, the benches, coverage and mutants pass on both.
 
@@ -21,12 +21,12 @@ Timing is at the slow corner (1.08 V, 125 C) for setup and at the slow, typical 
 | partition IR drop, power on the workload | 2.0% | 0.078% (0.94 mV); 38.66 mW at 120 MHz | 028 |
 | partition outline (goal at RTL freeze) | 2,105,000 um2 | 2,104,320 um2 (1,280 x 1,644 um) | 028 |
 | partition utilization, macros and cells over the core | 53% | 52.57% (run 019: 54.35% on the old outline) | 028 (`check_targets.py utilization`) |
-| top setup, both modes | slack at least 0 | functional -0.024 ns slow (`scan_in[7]` into P3), +1.988 typical, +3.148 fast: **missed**; shift +3.155, +5.053, +6.122 ns | 028 |
-| top hold, both modes | slack at least 0 | +0.329 ns slow, +0.183 typical, +0.024 fast | 028 |
-| top slew and capacitance | Liberty's and the SDC's | 11 slew pins (worst `antenna_diode_891/A`, 4.07 ns against 2.51 ns) and 6 capacitance pins (worst `hold7243/X`, 595 fF against 300 fF), all on nets behind the ECO's delay cells: **missed** | 028 |
-| top DRC, LVS, routing, antennas | none | DRC 0, LVS clean, 0 router violations, no antenna violation | 028 |
+| top setup, both modes | slack at least 0 | functional +0.460 ns slow, +3.481 typical, +3.938 fast; shift +2.129, +4.715, +6.069 ns. Run 028: -0.024 ns slow (`scan_in[7]` into P3) | 029 |
+| top hold, both modes | slack at least 0 | +0.334 ns slow, +0.140 typical, +0.013 fast | 029 |
+| top slew and capacitance | Liberty's and the SDC's | pass. Run 028: 11 slew pins (worst `antenna_diode_891/A`, 4.07 ns against 2.51 ns) and 6 capacitance pins, behind the ECO's delay cells | 029 |
+| top DRC, LVS, routing, antennas | none | DRC 0, LVS clean, 0 router violations, no antenna violation (also in run 028) | 029 |
 | strict antenna deck on the top's GDS | ratio at most 220 | 0 markers (run 026: ratios 1,533 and 370) | 028 (`scripts/antenna_strict.sh`) |
-| top IR drop, power on the workload | 1.0% | 0.638% (7.65 mV); 164.4 mW with four partitions | 028 |
+| top IR drop, power on the workload | 1.0% | 0.638% (7.65 mV); 164.4 mW with four partitions | 029 |
 | IR drop of both levels together | 3.0% | 0.716% | 028 (`check_targets.py ir`) |
 | top outline (goal at RTL freeze) | 15,090,000 um2 | 15,085,200 um2 (3,900 x 3,868 um bounding box) | 028 |
 | channels between partitions | at most 30 um | passes | 028 (`check_targets.py channels`) |
@@ -43,7 +43,7 @@ Timing is at the slow corner (1.08 V, 125 C) for setup and at the slow, typical 
 | mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 28 of 30 and 18 of 20 | 028 |
 | RTL coverage by the benches | 90% of lines and of branches | partition 100% and 99.6%; top 100% and 99.7% | 028 |
 | cells | about 81,000 in the block (17,000 a partition, 13,000 the top) | placed: 55,327 a partition and 16,755 in the top, 238,063 in the block; at synthesis 43,658 logic cells a partition (89,074 with ABC's buffers) and 12,332 in the top | 028 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (028), then **SIGNOFF PASS** with 29 checks after its ECO stage (029); top SIGNOFF FAIL (028) | 028; 029 |
+| sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS**, 29 checks; top **SIGNOFF PASS**, 30 checks (029). Run 028, the clean run: SIGNOFF FAIL at both levels | 029; 028 |
 
 The block has three times the estimated cells because the partition's datapath synthesized to 2.6 times its estimate (run 004), and placement adds a quarter again in repair buffers, the clock tree, scan and tie cells.
 
@@ -96,7 +96,7 @@ The project needs these tools as installed on the build machine:
 
 Each item names the run that shows it. The project's own rows stand in `signoff/pending`.
 
-* Sign-off at both levels (run 028). The partition's two misses are fixed by its ECO stage (run 029: SIGNOFF PASS, 29 checks). The top's misses come from the ECO's delay cells at the drivers of long nets into P3; the ECO now repairs slew and capacitance behind them and hold again, and has not yet run on the top.
+* Run 029 gives SIGNOFF PASS at both levels, but it restarted from run 028's stages. A clean `make signoff` at the present commit has to confirm it before the release.
 * The timing views carry no on-chip variation on their setup and hold arcs, which the partition's own sign-off applies, so the top's sign-off on the views is optimistic by about 5% of the data and clock delays inside the partition: at the fast corner a mean of 0.049 ns and at most 0.067 ns on hold (run 029, `scripts/abstract_compare.py`). Flat timing (`scripts/flat_timing.sh`) times the real paths and stands in for the views where they disagree.
 * Per-layer RC at the top: Metal5 -17.3%, TopMetal1 +8.7% and Metal4 +5.1% (run 029; run 028: -11.1%, +8.2% and +2.8%). The fit came from run 026, whose Metal5 ran over the partitions in long jogs; on the present floorplan the top has half the Metal5 and its TopMetal1 wires are the crossings to P3. Two attempts so far (the fit of run 014, and the refit by length from runs 019 and 026); the next refits from run 028's extraction.
 * Global-route slack against sign-off: partition 272 of 500 over 150 ps, mean -220 ps; top 429 of 500, worst 3,818 ps (run 028). Two attempts so far (refit by length with the level's SDC at global route, and the partition views of each corner). At the partition the estimate is now pessimistic on the equalizer's products; at the top the worst endpoints are those the ECO changed after global route.
