@@ -33,8 +33,8 @@ Timing is at the slow corner (1.08 V, 125 C) for setup and at the slow, typical 
 | flat timing across the hierarchy, both modes, slow and fast | slack at least 0 | setup +0.283 ns slow in `func`, +0.629 ns in `shift`; hold +0.249 ns slow and +0.013 ns fast in both modes: passes. Run 028: setup -0.606 ns (`scan_in[7]` into P3 through an ECO delay cell) | 029 (`scripts/flat_timing.sh`) |
 | timing views against the partition's own timing | within 10 ps | run 028's views: up to -0.311 ns at the slow corner and -0.110 ns at the fast (`rsp_data[46]` hold), from the SDC's driver and load; run 029's views: clock-to-output and latency within 0.3 ps; setup and hold optimistic by a mean of 0.115 to 0.119 ns at the slow corner and 0.049 to 0.050 ns at the fast (worst hold -0.166 and -0.067 ns), the on-chip variation that the views leave out: **missed** | 028; 029 (`scripts/abstract_compare.py`) |
 | per-layer RC against extraction | within 5% | partition: C within 1.6%, R within 3.8% (028); top: Metal5 C -17.3%, TopMetal1 C +8.7% and Metal4 C +5.1% (**missed**), Metal2 and Metal3 within 4.2%, R within 3.0% (029; run 028: -11.1%, +8.2%, +2.8%) | 028; 029 (`check_targets.py rc`) |
-| global-route slack against sign-off, 500 worst setup endpoints | within 150 ps | partition 272 of 500 over, worst 637 ps, mean -220 ps; top 429 of 500, worst 3,818 ps, mean -265 ps: **missed** | 028 (`check_targets.py grt`) |
-| no endpoint that met its global-route margin misses sign-off | none | partition none; top 1 (`u_chan3/scan_in[1]`): **missed** | 028 (`check_targets.py margins`) |
+| global-route slack against sign-off, 500 worst setup endpoints | within 150 ps | partition 264 of 500 over, worst 640 ps, mean -228 ps; top 414 of 500, worst 1,903 ps, mean -371 ps: **missed** (run 028: 272 and 429 over) | 029 (`check_targets.py grt`) |
+| no endpoint that met its global-route margin misses sign-off | none | partition none of 5,789; top none of 3,162 (run 028: 1, `u_chan3/scan_in[1]`) | 029 (`check_targets.py margins`) |
 | four-state simulation after reset (Icarus) | no control output unknown | RTL and both final netlists pass | 028 (`scripts/check_xstate.sh`) |
 | scan chains | every chain shifts a pattern | both levels pass | 028 (`scripts/scan_shift.sh`) |
 | throughput, `FIGURE bin_cycles` | at most 6 | 6 | 028 |
@@ -100,7 +100,6 @@ Each item names the run that shows it. The project's own rows stand in `signoff/
 * The timing views carry no on-chip variation on their setup and hold arcs, which the partition's own sign-off applies, so the top's sign-off on the views is optimistic by about 5% of the data and clock delays inside the partition: at the fast corner a mean of 0.049 ns and at most 0.067 ns on hold (run 029, `scripts/abstract_compare.py`). Flat timing (`scripts/flat_timing.sh`) times the real paths and stands in for the views where they disagree.
 * Per-layer RC at the top: Metal5 -17.3%, TopMetal1 +8.7% and Metal4 +5.1% (run 029; run 028: -11.1%, +8.2% and +2.8%). The fit came from run 026, whose Metal5 ran over the partitions in long jogs; on the present floorplan the top has half the Metal5 and its TopMetal1 wires are the crossings to P3. Two attempts so far (the fit of run 014, and the refit by length from runs 019 and 026); the next refits from run 028's extraction.
 * Global-route slack against sign-off: partition 272 of 500 over 150 ps, mean -220 ps; top 429 of 500, worst 3,818 ps (run 028). Two attempts so far (refit by length with the level's SDC at global route, and the partition views of each corner). At the partition the estimate is now pessimistic on the equalizer's products; at the top the worst endpoints are those the ECO changed after global route.
-* One endpoint of the top met its global-route margin and missed sign-off (`u_chan3/scan_in[1]`, run 028), through an ECO delay cell.
 * The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours (run 010).
 * Mutants that survive the benches: in the partition, two clock-gate enables (no port shows a gate that opens more often than needed); at the top, the same kind twice, the test-mode reset bypass of a partition's reset synchronizer (scan mode only), and the abort item's `last` bit, which the partition's own bench catches at its forward port.
 * The global route of the top is no guide to its sign-off while the ECO adds delay cells after it. Hold at the top's partition inputs, especially the scan inputs into P3 (input delay 0 against the partition's clock latency), needs about 1 ns of delay at the fast corner, and there is no site over P2 to spread it along the net.
