@@ -48,6 +48,79 @@ set text [read $file]
 close $file
 file delete $out/fde_chan_$corner.lib.raw
 
+# On-chip variation on the constraint arcs
+# write_timing_model leaves the SDC's derates out (the view came out the same with
+# them at 1.0), and the top's derates do not reach a view's setup and hold values.
+# Each input's values are moved by what the derates add to its worst check, once for
+# each data edge. A check counts from the pin, with the late derate on the data and
+# the early one on the capture clock for setup, the other way round for hold.
+proc input_checks {} {
+  set checks {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        foreach end [find_timing_paths -path_delay $delay -${edge}_from $port -group_path_count 100000000 -endpoint_path_count 1] {
+          set path [$end path]
+          set data [expr {[$end data_arrival_time] - [[$path start_path] arrival]}]
+          set capture [$end target_clk_delay]
+          if {$delay eq "max"} {
+            set value [expr {$data - $capture + [$end margin]}]
+          } else {
+            set value [expr {$capture - $data + [$end margin]}]
+          }
+          if {![dict exists $checks $name,$delay,$edge] || $value > [dict get $checks $name,$delay,$edge]} {
+            dict set checks $name,$delay,$edge $value
+          }
+        }
+      }
+    }
+  }
+  return $checks
+}
+
+set derated [input_checks]
+foreach type {cell_delay net_delay} {
+  set_timing_derate -early 1.0 -$type
+  set_timing_derate -late 1.0 -$type
+}
+set nominal [input_checks]
+set shifts {}
+dict for {key value} $derated {
+  if {[dict exists $nominal $key]} {
+    dict set shifts $key [expr {($value - [dict get $nominal $key]) * 1e9}]
+  }
+}
+
+set kept {}
+set pin ""
+set delay ""
+set edge ""
+set moved 0
+set largest 0.0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set delay ""
+  } elseif {[regexp {timing_type : (setup|recovery)_rising} $line]} {
+    set delay max
+  } elseif {[regexp {timing_type : (hold|removal)_rising} $line]} {
+    set delay min
+  } elseif {[regexp {timing_type : } $line]} {
+    set delay ""
+  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+  } elseif {$delay ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]
+            && [dict exists $shifts $pin,$delay,$edge]} {
+    set shift [dict get $shifts $pin,$delay,$edge]
+    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]
+    set line $head$numbers$tail
+    incr moved
+    set largest [expr {max($largest, $shift)}]
+  }
+  lappend kept $line
+}
+set text [join $kept "\n"]
+puts [format "On-chip variation: %d constraint values moved, by up to %.3f ns" $moved $largest]
+
 # Ideal clock before the tree
 # A placed database has no clock tree yet, so the model would time the bare clock
 # net to 2,700 sinks (about 1.7 pF and up to 11 ns) as the partition's insertion
