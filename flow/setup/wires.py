@@ -36,7 +36,9 @@ MARGINS_NS = {
 # The tables' context puts full planes on both neighbouring layers and every second
 # track used. Each factor is the extracted capacitance per um of every wire on the
 # layer, over the table's value (check_targets.py rc): the partition from run 019, the
-# top from run 026, where TopMetal1 carries the wires that cross the partitions.
+# top from runs 028 and 029 pooled by length. Metal5 over the partitions runs beside
+# their SRAM straps, so its capacitance moves with the route (0.162 fF/um in run 028,
+# 0.174 in run 029), and the fit sits between the two.
 CAPACITANCE_FIT = {
     "chan": {
         "Metal2": 0.870,
@@ -44,13 +46,24 @@ CAPACITANCE_FIT = {
         "Metal4": 0.810,
     },
     "top": {
-        "Metal2": 1.080,
-        "Metal3": 1.138,
-        "Metal4": 1.166,
-        "Metal5": 0.946,
-        "TopMetal1": 0.584,
+        "Metal2": 1.042,
+        "Metal3": 1.099,
+        "Metal4": 1.122,
+        "Metal5": 1.102,
+        "TopMetal1": 0.538,
     },
 }
+
+# Wire length at global route over the routed length, for each level
+# Global route takes every net through the centres of its GCells, so a short net is
+# longer there than once routed (run 029's partition: 2.74 m of global route for
+# 1.98 m of wire), and each gate on a path of short nets looks slower. The estimate at
+# global route scales resistance and capacitance per um by this factor, which is the
+# same as scaling every length. The partition's factor leaves its 500 worst endpoints
+# of run 029 with no mean error against sign-off (-228 ps at 1.0, +8 ps at 0.82). The
+# top keeps 1.0, since its worst differences come from cells that its ECO changes
+# after global route, and 0.84 moved its mean error only from -371 to +37 ps.
+GRT_LENGTH_FIT = {"chan": 0.82, "top": 1.0}
 
 
 def digest(path):
@@ -143,6 +156,42 @@ def layer_rc(layers, tables, tracks, fits):
     return values
 
 
+def rc_lines(banner, names, cuts, rc, signal, length):
+    """set_layer_rc commands of one level, with wire values scaled by a length factor."""
+    low, high = signal
+    used = names[names.index(low):names.index(high) + 1]
+    lines = [banner,
+             "# Minimum-width wire with every second track used, between the layers next to it.",
+             "# Resistance in kOhm/um, capacitance in pF/um, via resistance in kOhm per cut."]
+    if length != 1.0:
+        lines.append(f"# Global-route estimate: wire values scaled by the length fit x{length:.3f}")
+    wire = {name: (length * rc[name][0], length * rc[name][1]) for name in names}
+    for name in names:
+        resistance, capacitance = wire[name]
+        context, spacing = rc[name][2], rc[name][3]
+        lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5e} "
+                     f"-capacitance {capacitance:.5e}    ;# {context}, spacing {spacing:.2f}")
+    for via, ohms in cuts.items():
+        if via != "Cont":
+            lines.append(f"set_layer_rc -via {via} -resistance {ohms / 1000:.5e}")
+    mean_r = sum(wire[name][0] for name in used) / len(used)
+    mean_c = sum(wire[name][1] for name in used) / len(used)
+    lines.append(f"# Mean of {low} to {high}, for nets not yet assigned to a layer")
+    lines.append(f"set_wire_rc -signal -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
+    lines.append(f"set_wire_rc -clock -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
+    lines.append("# Capacitance of sign-off's RC corners, where a session has those corners")
+    for corner, scale in CORNER_CAPACITANCE.items():
+        lines.append(f"if {{[sta::find_scene {corner}] ne \"NULL\"}} {{")
+        for name in names:
+            resistance, capacitance = wire[name]
+            lines.append(f"  set_layer_rc -corner {corner} -layer {name} -resistance {resistance:.5e} "
+                         f"-capacitance {scale * capacitance:.5e}")
+        lines.append(f"  set_wire_rc -corner {corner} -signal -resistance {mean_r:.5e} -capacitance {scale * mean_c:.5e}")
+        lines.append(f"  set_wire_rc -corner {corner} -clock -resistance {mean_r:.5e} -capacitance {scale * mean_c:.5e}")
+        lines.append("}")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech-lef", type=Path, required=True)
@@ -182,37 +231,12 @@ def main():
                   f"SETUP_{key}_SUPPLY_LAYER := {limits['supply']}"]
     (args.out / "layers.mk").write_text("\n".join(lines) + "\n")
 
-    # Per-layer RC, one file for each level
+    # Per-layer RC, one file for each level, and one for its global route
     for level, limits in LEVELS.items():
-        low, high = limits["signal"]
         rc = layer_rc(layers, tables, tracks, CAPACITANCE_FIT[level])
-        used = names[names.index(low):names.index(high) + 1]
-        lines = [banner,
-                 "# Minimum-width wire with every second track used, between the layers next to it.",
-                 "# Resistance in kOhm/um, capacitance in pF/um, via resistance in kOhm per cut."]
-        for name in names:
-            resistance, capacitance, context, spacing = rc[name]
-            lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5e} "
-                         f"-capacitance {capacitance:.5e}    ;# {context}, spacing {spacing:.2f}")
-        for via, ohms in cuts.items():
-            if via != "Cont":
-                lines.append(f"set_layer_rc -via {via} -resistance {ohms / 1000:.5e}")
-        mean_r = sum(rc[name][0] for name in used) / len(used)
-        mean_c = sum(rc[name][1] for name in used) / len(used)
-        lines.append(f"# Mean of {low} to {high}, for nets not yet assigned to a layer")
-        lines.append(f"set_wire_rc -signal -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
-        lines.append(f"set_wire_rc -clock -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
-        lines.append("# Capacitance of sign-off's RC corners, where a session has those corners")
-        for corner, scale in CORNER_CAPACITANCE.items():
-            lines.append(f"if {{[sta::find_scene {corner}] ne \"NULL\"}} {{")
-            for name in names:
-                resistance, capacitance = rc[name][0], rc[name][1]
-                lines.append(f"  set_layer_rc -corner {corner} -layer {name} -resistance {resistance:.5e} "
-                             f"-capacitance {scale * capacitance:.5e}")
-            lines.append(f"  set_wire_rc -corner {corner} -signal -resistance {mean_r:.5e} -capacitance {scale * mean_c:.5e}")
-            lines.append(f"  set_wire_rc -corner {corner} -clock -resistance {mean_r:.5e} -capacitance {scale * mean_c:.5e}")
-            lines.append("}")
-        (args.out / f"layer_rc_{level}.tcl").write_text("\n".join(lines) + "\n")
+        (args.out / f"layer_rc_{level}.tcl").write_text(rc_lines(banner, names, cuts, rc, limits["signal"], 1.0))
+        (args.out / f"layer_rc_{level}_grt.tcl").write_text(
+            rc_lines(banner, names, cuts, rc, limits["signal"], GRT_LENGTH_FIT[level]))
 
     # Stage margins
     lines = ["# Generated by flow/setup/wires.py; do not edit",
