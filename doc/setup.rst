@@ -24,6 +24,9 @@ Generation
    * - ``layer_rc_chan.tcl``, ``layer_rc_top.tcl``
      - the technology LEF and the kit's OpenRCX rules (``IHP_rcx_patterns.rules``)
      - ``set_layer_rc`` and ``set_wire_rc`` of each level, nominal and for the slow and fast corners
+   * - ``layer_rc_chan_grt.tcl``, ``layer_rc_top_grt.tcl``
+     - the same
+     - the same values with the level's global-route length fit, for the estimate at global route
    * - ``margins.mk``
      - ``flow/setup/wires.py``
      - ``SETUP_MARGIN_SYNTH`` to ``SETUP_MARGIN_GRT``
@@ -88,7 +91,7 @@ The flow estimates wires before extraction with one resistance and capacitance p
 3. From the OpenRCX rules it takes the resistance (the ``RESOVER 0`` table) and the coupling plus fringe capacitance per side at that spacing, interpolated in the table with full planes on both neighbouring layers (``OVER n-1 UNDER n+1``), and counts both sides.
 4. It multiplies the capacitance by the level's fit (``CAPACITANCE_FIT``).
 
-No routed block has the full planes and half-used tracks of step 3, and against extraction the tables alone ran from 14% low to 71% high. Each fit is the capacitance per um that extraction gives for every wire segment on the layer, summed by length (``scripts/check_targets.py rc``), over the table's value. The partition's fit comes from run 019 and the top's from run 026, whose TopMetal1 carries the wires that cross the partitions.
+No routed block has the full planes and half-used tracks of step 3, and against extraction the tables alone ran from 14% low to 71% high. Each fit is the capacitance per um that extraction gives for every wire segment on the layer, summed by length (``scripts/check_targets.py rc``), over the table's value. The partition's fit comes from run 019. The top's comes from runs 028 and 029 pooled by length (``ff0c913``), the first two routes of the present floorplan. Its Metal5 runs over the partitions beside their SRAM straps and so moves with the route (0.162 fF/um in run 028 and 0.174 in run 029), and the pooled fit lies 3.6% from each. The table gives the fits in force; the top's earlier ones, from run 026, were 1.080, 1.138, 1.166, 0.946 and 0.584 on Metal2 to TopMetal1.
 
 .. list-table::
    :header-rows: 1
@@ -116,40 +119,40 @@ No routed block has the full planes and half-used tracks of step 3, and against 
      - 0.1626
      - 0.870
      - 0.1415
-     - 1.080
-     - 0.1756
+     - 1.042
+     - 0.1695
    * - Metal3
      - 0.64
      - 0.440
      - 0.1711
      - 1.016
      - 0.1739
-     - 1.138
-     - 0.1947
+     - 1.099
+     - 0.1881
    * - Metal4
      - 0.76
      - 0.440
      - 0.1639
      - 0.810
      - 0.1328
-     - 1.166
-     - 0.1911
+     - 1.122
+     - 0.1839
    * - Metal5
      - 0.64
      - 0.440
      - 0.1519
      -
      - 0.1519
-     - 0.946
-     - 0.1437
+     - 1.102
+     - 0.1674
    * - TopMetal1
      - 2.92
      - 0.011
      - 0.2189
      -
      - 0.2189
-     - 0.584
-     - 0.1278
+     - 0.538
+     - 0.1177
    * - TopMetal2
      - 6.00
      - 0.0055
@@ -160,6 +163,8 @@ No routed block has the full planes and half-used tracks of step 3, and against 
      - 0.1144
 
 Vias take the LEF's cut resistance: 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. Nets that no layer has been assigned to yet take the mean of the level's signal layers (``set_wire_rc``). Note that the top's TopMetal1 tracks stand 3.28 um apart (``flow/fde_top/make_tracks.tcl``) while the generator spaces that layer by the LEF's 2.28 um pitch, so the top's TopMetal1 fit stands for the wider spacing too.
+
+Global route takes every net through the centres of its GCells, so a short net is longer there than it is once routed. Run 029's partition had 2.74 m of global route for 1.98 m of routed wire, and on its critical paths, which are chains of short nets in the equalizer's multipliers, each gate's load came out 15 to 30% above extraction. The estimate at global route therefore reads a second RC file of each level (``layer_rc_<level>_grt.tcl``), whose wire resistance and capacitance per um are scaled by the level's length fit (``GRT_LENGTH_FIT``), the same as scaling every length. The partition's fit of 0.82 leaves the 500 worst endpoints of run 029 with no mean error against sign-off (-228 ps at 1.0, +8 ps at 0.82). The top keeps 1.0. A fit of 0.84 moved its mean error from -371 to +37 ps, but 271 of its 500 endpoints stayed over the bound, on both sides, and the worst (a scan input of P3, timed through the partition's view) at 1.36 ns, so one factor does not describe the top. The stage that repairs at global route and the ``grt`` and ``margins`` checks read this file.
 
 Sign-off's slow corner takes the extraction with 1.12 times its capacitance and its fast corner with 0.88 times, while the typical corner stays nominal. The set-up uses the same factors (``CORNER_CAPACITANCE``) wherever the flow times one of those corners. The RC files set each layer's capacitance times the factor in any session that defines the ``slow`` or ``fast`` corner, ``flow/common/corner_spef.py`` writes the partition's timing views and the hand-off SPEF from the extraction scaled the same way, and the top's ECO reads its extraction scaled by them (``ECO_CAPACITANCE_SCALE``). Before the flow did this, run 016's partition lost 0.3 to 0.5 ns on long select nets between global route and sign-off.
 
@@ -460,4 +465,6 @@ The slow and fast differences go the way that the unscaled capacitance predicts.
      - +0.015 ns (``u_fwd_arb.slot1_q[112]`` to ``scan_out[9]``)
      - +0.024 ns, +0.042 ns
 
-Flat timing passed in both modes at both corners, and where it finds a partition's path worst it agrees with the partition's own sign-off. The worst hold endpoints of the two differ, so these rows do not compare one path. In run 028 the views were no longer exact. ``scripts/abstract_compare.py`` times the partition's boundary paths in a session of its own on the view's own inputs, one corner at a time, and compares every arc of the view with them. Run 028's views differed by up to -0.311 ns at the slow corner, -0.177 ns at the typical and -0.110 ns at the fast (``rsp_data[46]`` hold, means -0.043, -0.026 and -0.017 ns), with the views optimistic for the top. Three causes were found: the SDC's driving cell at every input counted into the view's arcs, its 10 fF output load was counted again at the top, and the views carry no on-chip variation on their setup and hold arcs. The first two are fixed (``011b3ff``), and the third stays open. The latencies agree, since the partition's sign-off and the views both take the mean over the same registers.
+Flat timing passed in both modes at both corners, and where it finds a partition's path worst it agrees with the partition's own sign-off. The worst hold endpoints of the two differ, so these rows do not compare one path. In run 028 the views were no longer exact. ``scripts/abstract_compare.py`` times the partition's boundary paths in a session of its own on the view's own inputs, one corner at a time, and compares every arc of the view with them. Run 028's views differed by up to -0.311 ns at the slow corner, -0.177 ns at the typical and -0.110 ns at the fast (``rsp_data[46]`` hold, means -0.043, -0.026 and -0.017 ns), with the views optimistic for the top. Three causes were found: the SDC's driving cell at every input counted into the view's arcs, its 10 fF output load was counted again at the top, and the views carry no on-chip variation on their setup and hold arcs. The first two are fixed (``011b3ff``). On run 029's views, clock-to-output and latency agreed within 0.3 ps, and setup and hold stayed optimistic by the missing on-chip variation: a mean of 0.115 to 0.119 ns at the slow corner and 0.049 to 0.050 ns at the fast, worst -0.269 ns (``rst_n`` setup, slow). The latencies agree, since the partition's sign-off and the views both take the mean over the same registers.
+
+OpenSTA's ``write_timing_model`` leaves the derates out altogether: the slow view came out byte for byte the same with them at 1.0. Since ``5bded51`` the view's session moves each input's setup and hold values by what the derates add to its worst check, counted from the pin, one data edge at a time. On run 029's partition the shifts reach 0.269 ns at the slow corner and 0.098 ns at the fast, and ``scripts/abstract_compare.py`` then passes at every corner, every arc within 0.3 ps. That comparison now shares its method with the correction, so it shows that the correction is applied as meant rather than that it is right. The top's sign-off on run 029's top with these views fails hold at the fast corner by 0.010 ns on ``u_est.rsp_data[26]`` into P3, where flat timing gives +0.036 ns on the same path. The view takes every input at a sharp edge, while the top drives that pin with a 0.171 ns slew, which slows the first gate inside the partition. The views with on-chip variation are therefore pessimistic for hold wherever the top's edge is slow, and the top that they are used for has to repair that margin.

@@ -61,8 +61,8 @@ CAPACITANCE_FIT = {
 # global route scales resistance and capacitance per um by this factor, which is the
 # same as scaling every length. The partition's factor leaves its 500 worst endpoints
 # of run 029 with no mean error against sign-off (-228 ps at 1.0, +8 ps at 0.82). The
-# top keeps 1.0, since its worst differences come from cells that its ECO changes
-# after global route, and 0.84 moved its mean error only from -371 to +37 ps.
+# top keeps 1.0: 0.84 moved its mean error from -371 to +37 ps, but left 271 of its
+# 500 endpoints over 150 ps on both sides.
 GRT_LENGTH_FIT = {"chan": 0.82, "top": 1.0}
 
 
