@@ -24,9 +24,6 @@ Generation
    * - ``layer_rc_chan.tcl``, ``layer_rc_top.tcl``
      - the technology LEF and the kit's OpenRCX rules (``IHP_rcx_patterns.rules``)
      - ``set_layer_rc`` and ``set_wire_rc`` of each level, nominal and for the slow and fast corners
-   * - ``layer_rc_chan_grt.tcl``, ``layer_rc_top_grt.tcl``
-     - the same
-     - the same values with the level's global-route length fit, for the estimate at global route
    * - ``margins.mk``
      - ``flow/setup/wires.py``
      - ``SETUP_MARGIN_SYNTH`` to ``SETUP_MARGIN_GRT``
@@ -164,7 +161,7 @@ No routed block has the full planes and half-used tracks of step 3, and against 
 
 Vias take the LEF's cut resistance: 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. Nets that no layer has been assigned to yet take the mean of the level's signal layers (``set_wire_rc``). Note that the top's TopMetal1 tracks stand 3.28 um apart (``flow/fde_top/make_tracks.tcl``) while the generator spaces that layer by the LEF's 2.28 um pitch, so the top's TopMetal1 fit stands for the wider spacing too.
 
-Global route takes every net through the centres of its GCells, so a short net is longer there than it is once routed. Run 029's partition had 2.74 m of global route for 1.98 m of routed wire, and on its critical paths, which are chains of short nets in the equalizer's multipliers, each gate's load came out 15 to 30% above extraction. The estimate at global route therefore reads a second RC file of each level (``layer_rc_<level>_grt.tcl``), whose wire resistance and capacitance per um are scaled by the level's length fit (``GRT_LENGTH_FIT``), the same as scaling every length. The partition's fit of 0.82 leaves the 500 worst endpoints of run 029 with no mean error against sign-off (-228 ps at 1.0, +8 ps at 0.82). The top keeps 1.0. A fit of 0.84 moved its mean error from -371 to +37 ps, but 271 of its 500 endpoints stayed over the bound, on both sides, and the worst (a scan input of P3, timed through the partition's view) at 1.36 ns, so one factor does not describe the top. The stage that repairs at global route and the ``grt`` and ``margins`` checks read this file.
+Global route takes every net through the centres of its GCells, so a short net is longer there than it is once routed. Run 029's partition had 2.74 m of global route for 1.98 m of routed wire, and on its critical paths, which are chains of short nets in the equalizer's multipliers, each gate's load came out 15 to 30% above extraction. Run 031 timed the partition's global route with its wire RC scaled by 0.82 (``ff0c913``), the same as scaling every length. The 500 worst endpoints came within 150 ps of sign-off on all but 73 (mean +15 ps, worst 367 ps, against 264 over at 1.0), but the stage repaired far less, and after its ECO the partition missed setup at sign-off by 0.040 ns. The set-up therefore times global route on the values above, unscaled, and the correlation target stays open (run 031).
 
 Sign-off's slow corner takes the extraction with 1.12 times its capacitance and its fast corner with 0.88 times, while the typical corner stays nominal. The set-up uses the same factors (``CORNER_CAPACITANCE``) wherever the flow times one of those corners. The RC files set each layer's capacitance times the factor in any session that defines the ``slow`` or ``fast`` corner, ``flow/common/corner_spef.py`` writes the partition's timing views and the hand-off SPEF from the extraction scaled the same way, and the top's ECO reads its extraction scaled by them (``ECO_CAPACITANCE_SCALE``). Before the flow did this, run 016's partition lost 0.3 to 0.5 ns on long select nets between global route and sign-off.
 

@@ -479,7 +479,7 @@ def grt_slacks(args):
             if not lib.exists():
                 raise Miss(f"no Liberty file at {lib}")
         sdc = args.sdc or [str(ROOT / f"constraints/fde_{args.level}.func.sdc")]
-        rc_file = args.rc or str(ROOT / f"build/setup/layer_rc_{args.level}_grt.tcl")
+        rc_file = args.rc or str(ROOT / f"build/setup/layer_rc_{args.level}.tcl")
         script = work / f"grt_{args.level}.tcl"
         script.write_text(GRT_TCL.format(libs=" ".join(map(str, libs)), odb=odb, sdc=" ".join(sdc),
                                          rc=rc_file, table=table))

@@ -75,7 +75,6 @@ ifneq ($(filter do-4_1_cts,$(MAKECMDGOALS)),)
 endif
 ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
   export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_GRT)
-  export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc_top_grt.tcl
 endif
 
 # Later stages
