@@ -135,15 +135,15 @@ Static IR drop is limited to 3% per rail, and since the drops of the two levels 
      - Static drop on the workload
    * - partition
      - 2.0%
-     - 0.078% (0.94 mV), run 028
+     - 0.078% (0.94 mV), run 030
    * - top
      - 1.0%
-     - 0.638% (7.65 mV), the worse rail, run 028
+     - 0.638% (7.65 mV), the worse rail, run 030
    * - together
      - 3.0%
-     - 0.716%, run 028
+     - 0.716%, run 030
 
-The workload's power at 120 MHz is 38.7 mW for one partition and 164.4 mW with the four partitions (run 028) for ``fde_top``.
+The workload's power at 120 MHz is 38.7 mW for one partition and 164.4 mW with the four partitions (run 030) for ``fde_top``.
 
 Clocks
 ------
@@ -152,7 +152,7 @@ Clocks
 
 Each partition builds its tree from its ``clk`` pin, which stands on the south edge at x = 1,214.88 in the master's frame. A ``sg13g2_buf_16`` behind the pin drives the register tree, and each SRAM's ``A_CLK`` gets a branch of its own that runs 0.8 ns ahead of the mean register at the slow corner, for the macros' ``A_DIN`` hold. The top's tree feeds the corner's registers and the four partition pins, and each partition pin gets a branch that runs ahead of the top's registers by the partition's mean register latency at the slow corner. Registers on both sides of a partition port then see the clock together. The specification plans P3's clock across P2 on one TopMetal1 wire of about 1.7 mm, driven from the channel under P2, since no buffer can stand over P2.
 
-The partition's timing views write its mean register latency for each corner into ``fde_chan_clock_<corner>.txt``, and the Liberty view carries the clock-tree arcs of the ``clk`` pin (rising edge). The partition's figures are run 029's views, written without the SDC's driving cell on ``clk``, which had added 0.03 to 0.08 ns to run 028's.
+The partition's timing views write its mean register latency for each corner into ``fde_chan_clock_<corner>.txt``, and the Liberty view carries the clock-tree arcs of the ``clk`` pin (rising edge). The partition's figures are release 1.0's views (run 030, the same files as run 029's), written without the SDC's driving cell on ``clk``, which had added 0.03 to 0.08 ns to run 028's.
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +165,15 @@ The partition's timing views write its mean register latency for each corner int
    * - slow
      - 1.999
      - 0.953 to 2.311
-     - 3.576 (run 028)
+     - 3.673 (run 030)
    * - typical
      - 1.270
      - 0.618 to 1.459
-     - 2.210 (run 028)
+     - 2.265 (run 030)
    * - fast
      - 0.864
      - 0.438 to 0.984
-     - 1.451 (run 028)
+     - 1.482 (run 030)
 
 The top's port delays count from the mean clock arrival at its own registers, so the chip's clock must reach the transform engine's registers at about that latency for the link budgets below to hold.
 
@@ -274,10 +274,12 @@ The partition's LEF and Liberty views are written from the routed partition. Eac
 
 The top's sign-off times the partitions through these views. How far they agree with the partition's own timing is given in the correlation record of the flow set-up.
 
+Release 1.0's views carry no on-chip variation on their setup and hold values, because OpenSTA's ``write_timing_model`` ignores the SDC's derates, and the top's derates do not reach a view's constraint values. Against the partition's own timing they are optimistic by a mean of 0.119 ns (setup) and 0.115 ns (hold) at the slow corner and 0.050 and 0.049 ns at the fast, worst 0.269 ns on ``rst_n`` at the slow corner (run 030). A top that places these views should time its paths into the partition with that much more margin, or use flat timing of both netlists, which the release passes. The flow writes the derates into the views from ``5bded51`` on. The views also take every input at a sharp edge, so for hold they are pessimistic where the top's edge is slow (0.046 ns on ``rsp_data[26]`` into P3 in run 029, against flat timing).
+
 Open items
 ----------
 
-* Neither level is signed off on this floorplan. Run 028, ``make signoff`` from a clean checkout, missed at the partition on one input path and one SRAM data pin, which the partition's ECO stage fixes (run 029), and at the top on delay cells that its ECO put at the drivers of long nets into P3. The README lists every figure.
-* The timing views carry no on-chip variation on their setup and hold arcs, so the top's sign-off on the views is somewhat optimistic at the partition's inputs. Flat timing of both netlists and extractions times the real paths.
+* Hornpipe-FDE is not signed off. Release 1.0 gives SIGNOFF PASS at both levels, also with the release bars, but three of the project's own targets miss: per-layer RC at the top, global-route slack against sign-off, and the views against the partition's own timing. The README and the release notes give the figures.
+* The views' setup and hold values leave out on-chip variation, as described under Timing abstract. Flat timing of both netlists and extractions times the real paths.
 * Hold at the top's partition inputs needs up to about 1 ns of delay at the fast corner on the scan inputs, whose input delay is 0, and no cell can stand over P2 on the way to P3.
 * The kit's extra DRC rules are left out at both levels, as a release run of over 10,000 cells does. The main rules run in full.
