@@ -1,0 +1,155 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``0d858e0``. Run 030 built it with ``make signoff`` from a clean
+checkout and an empty build folder on 2026-12-21, from 16:31 to 21:28 UTC
+(4 hours 56 minutes), with the partition on 8 threads and the top on 6. Every figure in the
+README's table of targets comes from that run, and ``runs/signoff.csv`` holds the
+figures that ``signoff run --record`` wrote for both levels. The run is recorded in
+``runs/030-release-run.rst``.
+
+What it signs off
+~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` passed on both levels of run 030's build:
+
+.. code-block:: text
+
+   signoff run signoff/fde_chan.toml --release
+   SIGNOFF PASS fde_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/fde_top.toml --release
+   SIGNOFF PASS fde_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both levels pass every check of ``signoff``: the testbench on RTL and netlists, coverage
+and mutants, equivalence, clock-domain crossings, setup and hold in both modes at every
+corner, port budgets, slew, capacitance and fanout, placement, routing, antennas, the
+power grid and static IR drop, DRC (the kit's main rules) and LVS.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Hornpipe-FDE is not signed off, since three of the project's own scripts fail on run 030.
+Each is listed in ``signoff/pending`` with its best figure and cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - Run 030
+     - Attempts
+   * - per-layer RC within 5% of extraction
+     - top Metal5 C -17.3%, TopMetal1 +8.7%, Metal4 +5.1%; partition within 1.6%
+     - fit of run 014; refit by length from runs 019 and 026; fit pooled from runs 028 and 029 (``ff0c913``), not yet on a full run
+   * - global-route slack within 150 ps of sign-off
+     - partition 264 of 500 over 150 ps (mean -228 ps), top 414 (mean -371 ps)
+     - refit with the level's SDC at global route; views of each corner; the partition's global route timed at 0.82 of the wire RC (run 031: 73 of 500 over, but setup -0.040 ns after the ECO, so taken out again in ``1ac43f9``)
+   * - timing views against the partition's own timing
+     - setup and hold optimistic by a mean of 0.119 and 0.115 ns at the slow corner, worst 0.269 ns (``rst_n``)
+     - views without the SDC's driver and load (``011b3ff``); the SDC's on-chip variation in the views' setup and hold values (``5bded51``), not yet on a full run
+
+Also open: the kit's extra DRC rules, which a release of over 10,000 cells leaves out,
+the surviving mutants listed in the README, and reset-domain crossings, which
+``signoff`` does not judge.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` wrote the 20 views below into ``build/handoff`` from run 030's final
+databases and read each back (OpenROAD for LEF, Liberty, netlists, SPEF and SDC,
+KLayout for GDS): 20 passed, 0 failed. The SPEF of each corner is the extraction with
+its capacitance scaled as sign-off scales it, and each SDC stands alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 16
+
+   * - Level
+     - View
+     - Size
+   * - ``fde_chan``
+     - ``fde_chan.func.sdc``
+     - 97 kB
+   * - ``fde_chan``
+     - ``fde_chan.gds``
+     - 63.4 MB
+   * - ``fde_chan``
+     - ``fde_chan.lef``
+     - 966 kB
+   * - ``fde_chan``
+     - ``fde_chan.pg.v``
+     - 22.6 MB
+   * - ``fde_chan``
+     - ``fde_chan.shift.sdc``
+     - 96 kB
+   * - ``fde_chan``
+     - ``fde_chan.v``
+     - 5.7 MB
+   * - ``fde_chan``
+     - ``fde_chan_fast.lib``
+     - 171 kB
+   * - ``fde_chan``
+     - ``fde_chan_fast.spef``
+     - 50.4 MB
+   * - ``fde_chan``
+     - ``fde_chan_slow.lib``
+     - 171 kB
+   * - ``fde_chan``
+     - ``fde_chan_slow.spef``
+     - 50.4 MB
+   * - ``fde_chan``
+     - ``fde_chan_typ.lib``
+     - 171 kB
+   * - ``fde_chan``
+     - ``fde_chan_typ.spef``
+     - 50.4 MB
+   * - ``fde_top``
+     - ``fde_top.func.sdc``
+     - 156 kB
+   * - ``fde_top``
+     - ``fde_top.gds``
+     - 95.2 MB
+   * - ``fde_top``
+     - ``fde_top.pg.v``
+     - 14.3 MB
+   * - ``fde_top``
+     - ``fde_top.shift.sdc``
+     - 156 kB
+   * - ``fde_top``
+     - ``fde_top.v``
+     - 1.7 MB
+   * - ``fde_top``
+     - ``fde_top_fast.spef``
+     - 19.8 MB
+   * - ``fde_top``
+     - ``fde_top_slow.spef``
+     - 19.8 MB
+   * - ``fde_top``
+     - ``fde_top_typ.spef``
+     - 19.8 MB
+
+The partition's Liberty views of release 1.0 carry no on-chip variation on their setup
+and hold values (see the integration notes, Timing abstract). The flow writes it into
+them from ``5bded51`` on.
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+These commits change the flow after ``0d858e0``. Run 031 built the partition alone on
+them; no full run has used them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Commit
+     - Change
+   * - ``5bded51``
+     - The partition's views carry the SDC's on-chip variation on their setup and hold values.
+   * - ``ff0c913``
+     - The top's capacitance fit pooled from runs 028 and 029, and the partition's global route timed at 0.82 of the wire RC.
+   * - ``1ac43f9``
+     - The global-route fit taken out again, after run 031's partition missed setup by 0.040 ns.
