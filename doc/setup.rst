@@ -320,7 +320,7 @@ Per-layer RC against extraction
      - +0.02%
      - R -0.65%, C +8.23%
 
-The ``chan`` rows are run 019's partition and the ``top`` rows run 026's top. On the set-up that they were built with, four layers missed the bound: the partition's Metal2 and the top's Metal2, Metal5 and TopMetal1, which had no fit of its own. The refitted set-up matches these same extractions by construction, since each fit was taken from them, so its column shows only that the fits were entered right. Resistance comes straight from the rules and was within 4% on every layer. Run 028 is the first independent check of the refitted values: the partition's layers and the top's Metal2 to Metal4 hold within 3.3%, and the top's Metal5 (-11.1%) and TopMetal1 (+8.2%) do not, since the new floorplan uses half the Metal5 of run 026 and its TopMetal1 carries the crossings to P3.
+The ``chan`` rows are run 019's partition and the ``top`` rows run 026's top. On the set-up that they were built with, four layers missed the bound: the partition's Metal2 and the top's Metal2, Metal5 and TopMetal1, which had no fit of its own. The refitted set-up matches these same extractions by construction, since each fit was taken from them, so its column shows only that the fits were entered right. Resistance comes straight from the rules and was within 4% on every layer. Run 028 is the first independent check of the refitted values: the partition's layers and the top's Metal2 to Metal4 hold within 3.3%, and the top's Metal5 (-11.1%) and TopMetal1 (+8.2%) do not, since the new floorplan uses half the Metal5 of run 026 and its TopMetal1 carries the crossings to P3. Release 1.0 (run 030, the same layout as run 029) gives the partition within 1.6% (C) and 3.8% (R), and the top Metal2 +4.2%, Metal3 +3.8%, Metal4 +5.1%, Metal5 -17.3% and TopMetal1 +8.7% (C), R within 3.0%. The top's fit from runs 028 and 029 (``ff0c913``) came after the release, and no top has yet been routed on it.
 
 Global-route slack against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +362,7 @@ Global-route slack against sign-off
      - not printed
      - not printed
 
-The partition's global route errs slightly on the safe side on average, and its largest differences are pessimistic ones on the equalizer's product registers. The top's global route is that of run 021. Runs 023 and 026 then repaired the routed database in two stages, so the top's sign-off times a design that its global route never saw. Its 92 port endpoints among the 500 carry most of the optimism (89 over the bound, mean +684 ps), and its 408 inner endpoints err the other way (mean -129 ps). Both runs timed the global route on the set-up that they were built with, not on the refitted one. In run 028 the partition's global route is pessimistic by 0.22 ns on average, most on the equalizer's product registers, and the top's worst endpoints are partition inputs that its ECO gave delay cells after global route.
+The partition's global route errs slightly on the safe side on average, and its largest differences are pessimistic ones on the equalizer's product registers. The top's global route is that of run 021. Runs 023 and 026 then repaired the routed database in two stages, so the top's sign-off times a design that its global route never saw. Its 92 port endpoints among the 500 carry most of the optimism (89 over the bound, mean +684 ps), and its 408 inner endpoints err the other way (mean -129 ps). Both runs timed the global route on the set-up that they were built with, not on the refitted one. In run 028 the partition's global route is pessimistic by 0.22 ns on average, most on the equalizer's product registers, and the top's worst endpoints are partition inputs that its ECO gave delay cells after global route. Release 1.0 (run 030) gives the partition 264 of 500 over (worst 640 ps, mean -228 ps) and the top 414 (worst 1,903 ps on ``u_chan3/scan_in[0]``, mean -371 ps), both pessimistic on the whole. The partition's excess is the length that global route gives short nets (see Per-layer RC). Timed at 0.82 of the wire RC, run 031's partition came to 73 over (mean +15 ps), but the stage then repaired too little and sign-off missed by 0.040 ns after the ECO.
 
 Stage margins on the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +407,7 @@ Stage margins on the final run
      - +0.513 ns
      - partition -0.074 ns; top -0.024 ns
 
-The specification's rule held in runs 019 and 026 and failed at the top in run 028 on one endpoint, a scan input into P3 that the ECO slowed with a delay cell after global route. The stage figures are the worst slack that the flow's metrics record. Two of them are taken before the stage's repair: the tree's before the repair in ``flow/common/cts_post.tcl``, and the top's global route before the repair in ``flow/fde_top/grt_post.tcl`` (run 028: +0.09 ns after it). A stage margin is therefore not yet shown to hold stage by stage.
+The specification's rule held in runs 019 and 026 and failed at the top in run 028 on one endpoint, a scan input into P3 that the ECO slowed with a delay cell after global route. The stage figures are the worst slack that the flow's metrics record. Two of them are taken before the stage's repair: the tree's before the repair in ``flow/common/cts_post.tcl``, and the top's global route before the repair in ``flow/fde_top/grt_post.tcl`` (run 028: +0.09 ns after it). A stage margin is therefore not yet shown to hold stage by stage. In release 1.0 (run 030) the rule holds at both levels: 0 of 5,789 partition endpoints and 0 of 3,162 top endpoints that met the global-route margin miss sign-off, with sign-off's worst setup slack +0.082 ns at the partition and +0.460 ns at the top.
 
 Timing abstract against the partition's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
