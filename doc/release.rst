@@ -31,7 +31,7 @@ power grid and static IR drop, DRC (the kit's main rules) and LVS.
 What stays open
 ~~~~~~~~~~~~~~~
 
-Hornpipe-FDE is not signed off, since three of the project's own scripts fail on run 030.
+Hornpipe-FDE is not signed off, since the project's own scripts find three targets missed on run 030.
 Each is listed in ``signoff/pending`` with its best figure and cause.
 
 .. list-table::
@@ -49,7 +49,7 @@ Each is listed in ``signoff/pending`` with its best figure and cause.
      - refit with the level's SDC at global route; views of each corner; the partition's global route timed at 0.82 of the wire RC (run 031: 73 of 500 over, but setup -0.040 ns after the ECO, so taken out again in ``1ac43f9``)
    * - timing views against the partition's own timing
      - setup and hold optimistic by a mean of 0.119 and 0.115 ns at the slow corner, worst 0.269 ns (``rst_n``)
-     - views without the SDC's driver and load (``011b3ff``); the SDC's on-chip variation in the views' setup and hold values (``5bded51``), not yet on a full run
+     - each corner from its scaled extraction (run 028); views without the SDC's driver and load (``011b3ff``); the SDC's on-chip variation in the views' setup and hold values (``5bded51``), not yet on a full run
 
 Also open: the kit's extra DRC rules, which a release of over 10,000 cells leaves out,
 the surviving mutants listed in the README, and reset-domain crossings, which
