@@ -63,7 +63,7 @@ CHAN_VERILOG_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.
 CHAN_ORFS = $(call orfs,$(CHAN_WORK),flow/fde_chan/config.mk,$(CHAN_CORES)) -j1 ROOT=$(ROOT) \
   FLOW_VARIANT=$(CHAN_VARIANT) CHAN_VERILOG_FILES="$(CHAN_VERILOG_FILES)"
 CHAN_SYNTH_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_chan/synth.mk $(SETUP_DIR)/cells.mk $(SETUP_DIR)/margins.mk
-CHAN_SETTINGS := $(CHAN_SYNTH_SETTINGS) flow/fde_chan/config.mk $(SETUP_OUTPUTS)
+CHAN_SETTINGS := $(CHAN_SYNTH_SETTINGS) flow/fde_chan/config.mk $(SETUP_CHAN)
 CHAN_SLOW_LIBS := $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_SLOW))
 
 chan_check = CHECK_STAGE=$(1) CHECK_ASYNC_PORTS=rst_n CHECK_ODB=$(CHAN_RESULTS)/$(2) CHECK_SDC=$(CHAN_SDC) \

@@ -32,6 +32,11 @@ SRAM_FAST := fast_1p32V_m55C
 SETUP_DIR := $(ROOT)/build/setup
 SETUP_OUTPUTS := $(SETUP_DIR)/cells.mk $(SETUP_DIR)/layers.mk $(SETUP_DIR)/margins.mk \
   $(SETUP_DIR)/layer_rc_chan.tcl $(SETUP_DIR)/layer_rc_top.tcl
+# What each level's stages read of it: a refit of one level's RC reruns only that level
+# (the top follows the partition's views in any case)
+SETUP_SHARED := $(SETUP_DIR)/cells.mk $(SETUP_DIR)/layers.mk $(SETUP_DIR)/margins.mk
+SETUP_CHAN := $(SETUP_SHARED) $(SETUP_DIR)/layer_rc_chan.tcl
+SETUP_TOP := $(SETUP_SHARED) $(SETUP_DIR)/layer_rc_top.tcl
 
 # A level's ORFS make, from the project's root
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -39,9 +44,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 # Rewrite a checksum file of files and settings only when the content changed, so
 # that make sees dates move only with content
+# (paths are written from the checkout's root, so that a checkout laid anew elsewhere
+# keeps its build folder's stages)
 # (the temporary file is unique, since parallel makes may check the same stamp)
 define checksum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.$$$$.new; \
+	@{ sha256sum $(1) | sed 's| $(ROOT)/| |'; echo "$(2)"; } > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; echo "changed: $@"; fi
 endef

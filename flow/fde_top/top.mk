@@ -27,7 +27,7 @@ top_orfs = $(call orfs,$(TOP_WORK),flow/fde_top/config.mk,$(TOP_CORES)) -j1 ROOT
   TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_CHAN_VIEWS=$(abspath $(1)) CHAN_GDS=$(abspath $(CHAN_RESULTS)/6_final.gds)
 TOP_ORFS = $(call top_orfs,$(TOP_CHAN_VIEWS))
 TOP_ORFS_ROUTED = $(call top_orfs,$(TOP_CHAN_TIMING))
-TOP_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_top/config.mk $(SETUP_OUTPUTS)
+TOP_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_top/config.mk $(SETUP_TOP)
 TOP_SLOW_LIBS = $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE),$(SRAM_SLOW)) $(TOP_CHAN_VIEWS)/fde_chan_slow.lib
 
 .PHONY: top-picture top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-eco top-final top-check top-check-selftest clean-top
