@@ -31,8 +31,9 @@ power grid and static IR drop, DRC (the kit's main rules) and LVS.
 What stays open
 ~~~~~~~~~~~~~~~
 
-Hornpipe-FDE is not signed off, since the project's own scripts find three targets missed on run 030.
-Each is listed in ``signoff/pending`` with its best figure and cause.
+Hornpipe-FDE is not signed off, since the project's own scripts found three targets missed on run 030.
+Run 032 met two of them after the release; global-route slack stays listed in
+``signoff/pending`` with its best figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +44,13 @@ Each is listed in ``signoff/pending`` with its best figure and cause.
      - Attempts
    * - per-layer RC within 5% of extraction
      - top Metal5 C -17.3%, TopMetal1 +8.7%, Metal4 +5.1%; partition within 1.6%
-     - fit of run 014; refit by length from runs 019 and 026; fit pooled from runs 028 and 029 (``ff0c913``), not yet on a full run
+     - fit of run 014; refit by length from runs 019 and 026; fit pooled from runs 028 and 029 (``ff0c913``): met in run 032, capacitance within 2.1% and resistance within 2.9% on every layer
    * - global-route slack within 150 ps of sign-off
      - partition 264 of 500 over 150 ps (mean -228 ps), top 414 (mean -371 ps)
-     - refit with the level's SDC at global route; views of each corner; the partition's global route timed at 0.82 of the wire RC (run 031: 73 of 500 over, but setup -0.040 ns after the ECO, so taken out again in ``1ac43f9``)
+     - refit with the level's SDC at global route; views of each corner; the partition's global route timed at 0.82 of the wire RC (run 031: 73 of 500 over, but setup -0.040 ns after the ECO, so taken out again in ``1ac43f9``); still missed in run 032 (top 411 over, mean -236 ps)
    * - timing views against the partition's own timing
      - setup and hold optimistic by a mean of 0.119 and 0.115 ns at the slow corner, worst 0.269 ns (``rst_n``)
-     - each corner from its scaled extraction (run 028); views without the SDC's driver and load (``011b3ff``); the SDC's on-chip variation in the views' setup and hold values (``5bded51``), not yet on a full run
+     - each corner from its scaled extraction (run 028); views without the SDC's driver and load (``011b3ff``); the SDC's on-chip variation in the views' setup and hold values (``5bded51``): met in run 032, every arc within 0.3 ps
 
 Also open: the kit's extra DRC rules, which a release of over 10,000 cells leaves out,
 the surviving mutants listed in the README, and reset-domain crossings, which
@@ -139,7 +140,11 @@ After the release
 ~~~~~~~~~~~~~~~~~
 
 These commits change the flow after ``0d858e0``. Run 031 built the partition alone on
-them; no full run has used them yet.
+the first two. Run 032 built ``026f7a5`` with ``make signoff`` from a clean checkout in
+4 hours 26 minutes: SIGNOFF PASS at both levels, the views within 0.3 ps of the
+partition's own timing and the top's RC within 2.1% of extraction, so those two targets
+are met; global-route slack still misses. ``ff465ba`` changes only which files a stage's
+checksum reads, not what a stage does.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +158,5 @@ them; no full run has used them yet.
      - The top's capacitance fit pooled from runs 028 and 029, and the partition's global route timed at 0.82 of the wire RC.
    * - ``1ac43f9``
      - The global-route fit taken out again, after run 031's partition missed setup by 0.040 ns.
+   * - ``ff465ba``
+     - Each level's stage checksums name only the set-up outputs it reads, with paths from the checkout's root.

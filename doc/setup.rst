@@ -320,7 +320,7 @@ Per-layer RC against extraction
      - +0.02%
      - R -0.65%, C +8.23%
 
-The ``chan`` rows are run 019's partition and the ``top`` rows run 026's top. On the set-up that they were built with, four layers missed the bound: the partition's Metal2 and the top's Metal2, Metal5 and TopMetal1, which had no fit of its own. The refitted set-up matches these same extractions by construction, since each fit was taken from them, so its column shows only that the fits were entered right. Resistance comes straight from the rules and was within 4% on every layer. Run 028 is the first independent check of the refitted values: the partition's layers and the top's Metal2 to Metal4 hold within 3.3%, and the top's Metal5 (-11.1%) and TopMetal1 (+8.2%) do not, since the new floorplan uses half the Metal5 of run 026 and its TopMetal1 carries the crossings to P3. Release 1.0 (run 030, the same layout as run 029) gives the partition within 1.6% (C) and 3.8% (R), and the top Metal2 +4.2%, Metal3 +3.8%, Metal4 +5.1%, Metal5 -17.3% and TopMetal1 +8.7% (C), R within 3.0%. The top's fit from runs 028 and 029 (``ff0c913``) came after the release, and no top has yet been routed on it.
+The ``chan`` rows are run 019's partition and the ``top`` rows run 026's top. On the set-up that they were built with, four layers missed the bound: the partition's Metal2 and the top's Metal2, Metal5 and TopMetal1, which had no fit of its own. The refitted set-up matches these same extractions by construction, since each fit was taken from them, so its column shows only that the fits were entered right. Resistance comes straight from the rules and was within 4% on every layer. Run 028 is the first independent check of the refitted values: the partition's layers and the top's Metal2 to Metal4 hold within 3.3%, and the top's Metal5 (-11.1%) and TopMetal1 (+8.2%) do not, since the new floorplan uses half the Metal5 of run 026 and its TopMetal1 carries the crossings to P3. Release 1.0 (run 030, the same layout as run 029) gives the partition within 1.6% (C) and 3.8% (R), and the top Metal2 +4.2%, Metal3 +3.8%, Metal4 +5.1%, Metal5 -17.3% and TopMetal1 +8.7% (C), R within 3.0%. The top's fit from runs 028 and 029 (``ff0c913``) came after the release. Run 032 routed the first top on it: capacitance Metal2 -1.07%, Metal3 -0.29%, Metal4 -0.29%, Metal5 +1.67% and TopMetal1 -2.08%, resistance within 2.93% on every layer, by length of every signal wire, so both levels now meet the 5% bound. That is one run on a fit that two earlier runs of the same floorplan gave; a floorplan that moves Metal5 over the partitions will need a refit.
 
 Global-route slack against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,7 +362,7 @@ Global-route slack against sign-off
      - not printed
      - not printed
 
-The partition's global route errs slightly on the safe side on average, and its largest differences are pessimistic ones on the equalizer's product registers. The top's global route is that of run 021. Runs 023 and 026 then repaired the routed database in two stages, so the top's sign-off times a design that its global route never saw. Its 92 port endpoints among the 500 carry most of the optimism (89 over the bound, mean +684 ps), and its 408 inner endpoints err the other way (mean -129 ps). Both runs timed the global route on the set-up that they were built with, not on the refitted one. In run 028 the partition's global route is pessimistic by 0.22 ns on average, most on the equalizer's product registers, and the top's worst endpoints are partition inputs that its ECO gave delay cells after global route. Release 1.0 (run 030) gives the partition 264 of 500 over (worst 640 ps, mean -228 ps) and the top 414 (worst 1,903 ps on ``u_chan3/scan_in[0]``, mean -371 ps), both pessimistic on the whole. The partition's excess is the length that global route gives short nets (see Per-layer RC). Timed at 0.82 of the wire RC, run 031's partition came to 73 over (mean +15 ps), but the stage then repaired too little and sign-off missed by 0.040 ns after the ECO.
+The partition's global route errs slightly on the safe side on average, and its largest differences are pessimistic ones on the equalizer's product registers. The top's global route is that of run 021. Runs 023 and 026 then repaired the routed database in two stages, so the top's sign-off times a design that its global route never saw. Its 92 port endpoints among the 500 carry most of the optimism (89 over the bound, mean +684 ps), and its 408 inner endpoints err the other way (mean -129 ps). Both runs timed the global route on the set-up that they were built with, not on the refitted one. In run 028 the partition's global route is pessimistic by 0.22 ns on average, most on the equalizer's product registers, and the top's worst endpoints are partition inputs that its ECO gave delay cells after global route. Release 1.0 (run 030) gives the partition 264 of 500 over (worst 640 ps, mean -228 ps) and the top 414 (worst 1,903 ps on ``u_chan3/scan_in[0]``, mean -371 ps), both pessimistic on the whole. The partition's excess is the length that global route gives short nets (see Per-layer RC). Timed at 0.82 of the wire RC, run 031's partition came to 73 over (mean +15 ps), but the stage then repaired too little and sign-off missed by 0.040 ns after the ECO. Run 032 (``026f7a5``, the same partition as run 030) gives the top 411 over (mean -236 ps), worst 2,813 ps on ``u_chan3/scan_in[0]``: its global route ends with hold repair, whose delay cells on that scan input into P3 it times at -0.828 ns, where sign-off gives +1.985 ns. The estimator's ``estimate_q`` registers follow, about 1.2 ns pessimistic. The target stays open after three attempts.
 
 Stage margins on the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +407,7 @@ Stage margins on the final run
      - +0.513 ns
      - partition -0.074 ns; top -0.024 ns
 
-The specification's rule held in runs 019 and 026 and failed at the top in run 028 on one endpoint, a scan input into P3 that the ECO slowed with a delay cell after global route. The stage figures are the worst slack that the flow's metrics record. Two of them are taken before the stage's repair: the tree's before the repair in ``flow/common/cts_post.tcl``, and the top's global route before the repair in ``flow/fde_top/grt_post.tcl`` (run 028: +0.09 ns after it). A stage margin is therefore not yet shown to hold stage by stage. In release 1.0 (run 030) the rule holds at both levels: 0 of 5,789 partition endpoints and 0 of 3,162 top endpoints that met the global-route margin miss sign-off, with sign-off's worst setup slack +0.082 ns at the partition and +0.460 ns at the top.
+The specification's rule held in runs 019 and 026 and failed at the top in run 028 on one endpoint, a scan input into P3 that the ECO slowed with a delay cell after global route. The stage figures are the worst slack that the flow's metrics record. Two of them are taken before the stage's repair: the tree's before the repair in ``flow/common/cts_post.tcl``, and the top's global route before the repair in ``flow/fde_top/grt_post.tcl`` (run 028: +0.09 ns after it). A stage margin is therefore not yet shown to hold stage by stage. In release 1.0 (run 030) the rule holds at both levels: 0 of 5,789 partition endpoints and 0 of 3,162 top endpoints that met the global-route margin miss sign-off, with sign-off's worst setup slack +0.082 ns at the partition and +0.460 ns at the top. Run 032 gives 0 of 5,789 and 0 of 3,161, with +0.082 and +0.279 ns.
 
 Timing abstract against the partition's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,4 +464,4 @@ The slow and fast differences go the way that the unscaled capacitance predicts.
 
 Flat timing passed in both modes at both corners, and where it finds a partition's path worst it agrees with the partition's own sign-off. The worst hold endpoints of the two differ, so these rows do not compare one path. In run 028 the views were no longer exact. ``scripts/abstract_compare.py`` times the partition's boundary paths in a session of its own on the view's own inputs, one corner at a time, and compares every arc of the view with them. Run 028's views differed by up to -0.311 ns at the slow corner, -0.177 ns at the typical and -0.110 ns at the fast (``rsp_data[46]`` hold, means -0.043, -0.026 and -0.017 ns), with the views optimistic for the top. Three causes were found: the SDC's driving cell at every input counted into the view's arcs, its 10 fF output load was counted again at the top, and the views carry no on-chip variation on their setup and hold arcs. The first two are fixed (``011b3ff``). On run 029's views, clock-to-output and latency agreed within 0.3 ps, and setup and hold stayed optimistic by the missing on-chip variation: a mean of 0.115 to 0.119 ns at the slow corner and 0.049 to 0.050 ns at the fast, worst -0.269 ns (``rst_n`` setup, slow). The latencies agree, since the partition's sign-off and the views both take the mean over the same registers.
 
-OpenSTA's ``write_timing_model`` leaves the derates out altogether: the slow view came out byte for byte the same with them at 1.0. Since ``5bded51`` the view's session moves each input's setup and hold values by what the derates add to its worst check, counted from the pin, one data edge at a time. On run 029's partition the shifts reach 0.269 ns at the slow corner and 0.098 ns at the fast, and ``scripts/abstract_compare.py`` then passes at every corner, every arc within 0.3 ps. That comparison now shares its method with the correction, so it shows that the correction is applied as meant rather than that it is right. The top's sign-off on run 029's top with these views fails hold at the fast corner by 0.010 ns on ``u_est.rsp_data[26]`` into P3, where flat timing gives +0.036 ns on the same path. The view takes every input at a sharp edge, while the top drives that pin with a 0.171 ns slew, which slows the first gate inside the partition. The views with on-chip variation are therefore pessimistic for hold wherever the top's edge is slow, and the top that they are used for has to repair that margin.
+OpenSTA's ``write_timing_model`` leaves the derates out altogether: the slow view came out byte for byte the same with them at 1.0. Since ``5bded51`` the view's session moves each input's setup and hold values by what the derates add to its worst check, counted from the pin, one data edge at a time. On run 029's partition the shifts reach 0.269 ns at the slow corner and 0.098 ns at the fast, and ``scripts/abstract_compare.py`` then passes at every corner, every arc within 0.3 ps. That comparison now shares its method with the correction, so it shows that the correction is applied as meant rather than that it is right. The top's sign-off on run 029's top with these views fails hold at the fast corner by 0.010 ns on ``u_est.rsp_data[26]`` into P3, where flat timing gives +0.036 ns on the same path. The view takes every input at a sharp edge, while the top drives that pin with a 0.171 ns slew, which slows the first gate inside the partition. The views with on-chip variation are therefore pessimistic for hold wherever the top's edge is slow, and the top that they are used for has to repair that margin. Run 032 is the first full run on these views: ``scripts/abstract_compare.py`` passes at every corner (every arc within 0.3 ps), the top's ECO found hold at -0.05 ns on the routed database and added 61 hold buffers (run 030: 34), and the top's sign-off on the views and flat timing agree on both worst paths: setup +0.279 ns on the same path inside the top, hold +0.039 ns on the views (``spec1_valid`` into P1, ``shift``) against +0.041 ns flat (the pilot SRAM's address, which sign-off also gives at +0.041 ns in ``func``).

@@ -17,16 +17,16 @@ fde_chan,wire_length_um,1.97783e+06
 fde_top,bench_bin_cycles,6
 fde_top,bench_eq_latency_cycles,34
 fde_top,bench_queued_pilot_cycles,511
-fde_top,cell_area_um2,218461
+fde_top,cell_area_um2,220600
 fde_top,core_area_um2,1.50663e+07
 fde_top,die_area_um2,1.50852e+07
-fde_top,excepted_endpoints,868
+fde_top,excepted_endpoints,872
 fde_top,exceptions,16
-fde_top,hold_slack_ns,0.013313
+fde_top,hold_slack_ns,0.038595
 fde_top,max_delays_ns,8
 fde_top,period_ns,8.333
-fde_top,power_mw,164.357
-fde_top,setup_slack_ns,0.460004
+fde_top,power_mw,164.599
+fde_top,setup_slack_ns,0.278924
 fde_top,synth_cells,13235
-fde_top,timed_endpoints,7015
-fde_top,wire_length_um,1.3249e+06
+fde_top,timed_endpoints,7017
+fde_top,wire_length_um,1.35259e+06

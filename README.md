@@ -2,43 +2,43 @@
 
 Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channel SOQPSK-TG telemetry receiver, built for IHP SG13G2 at 120 MHz. Each channel's transform engine link brings pilot and data spectra. A shared channel estimator in the top level turns each pilot spectrum into both antennas' responses, and four identical hardened channel partitions solve the 2x2 MMSE problem for every bin pair of an Alamouti-type coded block pair and return the equalized bins. The design has two levels: `fde_chan`, the channel partition with three SRAMs, placed four times from one master, and `fde_top`, with the estimator, the pilot-table SRAM, the configuration decoder and the front-end report crossing.
 
-![Routed top level, run 030](runs/fde_top_routed.png)
+![Routed top level, run 032](runs/fde_top_routed.png)
 
-**Release 1.0** is commit `0d858e0`. Run 030 built it with `make signoff` from a clean checkout in 4 hours 56 minutes, and both levels give **SIGNOFF PASS**, also with `signoff run --release` (see the release notes in `doc/`). **Hornpipe-FDE is not signed off**, because three of the project's own targets still miss: per-layer RC at the top, global-route slack against sign-off at both levels, and the partition's timing views against its own timing. Each has had a third attempt since the release (run 031): the global-route fit cost the partition its setup and was taken out again, and the top has not yet been built on the other two.
+**Release 1.0** is commit `0d858e0` (run 030, `make signoff` from a clean checkout in 4 hours 56 minutes, SIGNOFF PASS at both levels, also with `signoff run --release`; see the release notes in `doc/`). Run 032 built `026f7a5`, whose partition views carry on-chip variation and whose top RC is refitted, with `make signoff` from a clean checkout in 4 hours 26 minutes: both levels give **SIGNOFF PASS**, and every project target script passes except global-route slack against sign-off at both levels, which has had three attempts and stays open. **Hornpipe-FDE is therefore not signed off.** `signoff run --release` was not run on run 032's build.
 
 The RTL was frozen at `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` (a bank select that Icarus elaborates) and `03e2498` (the front-end reset reaches the partitions' inputs only through a `clk` synchronizer, design review R21).
 
 ## Targets and measured results
 
-Every figure is run 030 (`0d858e0`) unless marked. Timing is `signoff`'s: setup at the slow corner (1.08 V, 125 C), hold at slow, typical and fast (1.32 V, -40 C), with scan flops, clock gates, 5% OCV, 250 ps setup and 50 ps hold uncertainty, extracted parasitics and propagated clocks.
+Every figure is run 032 (`026f7a5`, `make signoff` from a clean checkout) unless marked; the partition's database there is the same file as release 1.0's (run 030). Timing is `signoff`'s: setup at the slow corner (1.08 V, 125 C), hold at slow, typical and fast (1.32 V, -40 C), with scan flops, clock gates, 5% OCV, 250 ps setup and 50 ps hold uncertainty, extracted parasitics and propagated clocks.
 
 | Target | Bound | Measured |
 | --- | --- | --- |
-| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top PASS, 30 checks; `--release` PASS at both |
+| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top PASS, 30 checks; `--release` PASS at both in run 030 (release 1.0), not run in run 032 |
 | partition setup, both modes | slack at least 0 | +0.082 ns slow, +0.651 typical, +0.961 fast |
 | partition hold, both modes | slack at least 0 | +0.249 ns slow, +0.139 typical, +0.069 fast |
-| top setup, both modes | slack at least 0 | functional +0.460 ns slow, +3.481 typical, +3.938 fast; shift +2.129, +4.715, +6.069 |
-| top hold, both modes | slack at least 0 | +0.334 ns slow, +0.140 typical, +0.013 fast |
+| top setup, both modes | slack at least 0 | functional +0.279 ns slow, +2.803 typical, +3.680 fast; shift +1.894, +4.473, +5.862 |
+| top hold, both modes | slack at least 0 | +0.346 ns slow, +0.186 typical, +0.039 fast |
 | slew, capacitance, fanout | Liberty's and the SDC's | no pin over at either level |
 | DRC, LVS, routing, antennas (kit deck) | none | DRC 0 (main rules), LVS clean, 0 router violations, no antenna violation, both levels |
-| strict antenna deck on the top's GDS | ratio at most 220 | 0 markers (`scripts/antenna_strict.sh`) |
-| IR drop, power on the workload | partition 2.0%, top 1.0%, both 3.0% | 0.078% (0.94 mV), 0.638% (7.65 mV), together 0.716%; 38.7 mW a partition, 164.4 mW in all |
+| strict antenna deck on the top's GDS | ratio at most 220 | 8 markers on 2 gates, ratio 200.3, which may stand (`scripts/antenna_strict.sh`; run 030: 0) |
+| IR drop, power on the workload | partition 2.0%, top 1.0%, both 3.0% | 0.078% (0.94 mV), 0.644% (7.73 mV), together 0.722%; 38.7 mW a partition, 164.6 mW in all |
 | partition outline, goal at RTL freeze | 2,105,000 um2 | 2,104,320 um2 (1,280 x 1,644 um) |
 | top outline, goal at RTL freeze | 15,090,000 um2 | 15,085,200 um2 (3,900 x 3,868 um bounding box of the L) |
 | partition utilization | 53% | 52.58% |
 | channels between partitions | at most 30 um | pass |
-| flat timing across the hierarchy | slack at least 0 | setup +0.283 ns slow in `func`, +0.629 ns in `shift`; hold +0.249 ns slow and +0.013 ns fast in both modes |
-| no endpoint that met its global-route margin misses sign-off | none | partition none of 5,789; top none of 3,162 |
-| per-layer RC against extraction | within 5% | partition: C within 1.6%, R within 3.8%; top: Metal5 C -17.3%, TopMetal1 C +8.7%, Metal4 C +5.1% (**missed**), Metal2 and Metal3 C within 4.2%, R within 3.0% |
-| global-route slack against sign-off, 500 worst setup endpoints | within 150 ps | partition 264 of 500 over, worst 640 ps, mean -228 ps; top 414 of 500, worst 1,903 ps, mean -371 ps: **missed** |
-| timing views against the partition's own timing | within 10 ps | clock-to-output and latency within 0.3 ps; setup and hold optimistic by a mean of 0.119 and 0.115 ns at the slow corner and 0.050 and 0.049 ns at the fast, worst 0.269 ns (`rst_n` setup, slow): **missed** |
+| flat timing across the hierarchy | slack at least 0 | setup +0.279 ns slow in `func`, +0.696 ns in `shift`; hold +0.249 ns slow and +0.041 ns fast in both modes |
+| no endpoint that met its global-route margin misses sign-off | none | partition none of 5,789; top none of 3,161 |
+| per-layer RC against extraction | within 5% | partition: C within 1.6%, R within 3.8%; top: C within 2.1% (Metal5 +1.67%, TopMetal1 -2.08%), R within 2.9%, on the fit pooled from runs 028 and 029 (run 030 on the older fit: Metal5 C -17.3%, missed) |
+| global-route slack against sign-off, 500 worst setup endpoints | within 150 ps | partition 264 of 500 over, worst 640 ps, mean -228 ps; top 411 of 500, worst 2,813 ps, mean -236 ps: **missed** |
+| timing views against the partition's own timing | within 10 ps | every arc within 0.3 ps at each corner, with the derates in the setup and hold values (run 030 without them: a mean of 0.12 ns optimistic at the slow corner, missed) |
 | four-state simulation after reset (Icarus) | no control output unknown | RTL and both netlists pass |
 | scan chains | every chain shifts a pattern | both levels pass |
 | throughput, partition latency | at most 6 cycles a bin, 64 cycles | 6, 34 |
 | estimator latency, first pilot bin to last response word | at most 530 cycles | 523 on every channel; 530 for a pilot queued behind its own link's pilot |
 | mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 28 of 30 and 18 of 20 |
 | RTL line and branch coverage | 90% | partition 100% and 99.6%; top 100% and 99.7% |
-| cells | about 81,000 (17,000 a partition, 13,000 the top) | placed: 55,341 a partition and 16,667 in the top, 238,031 in the block |
+| cells | about 81,000 (17,000 a partition, 13,000 the top) | placed: 55,341 a partition and 16,809 in the top, 238,173 in the block |
 
 The block has three times the estimated cells because the partition's datapath synthesized to 2.6 times its estimate (run 004), and placement adds a quarter again in repair buffers, the clock tree, scan and tie cells.
 
@@ -46,9 +46,9 @@ The block has three times the estimated cells because the partition's datapath s
 
 The project's own rows stand in `signoff/pending`, each with its attempts.
 
-* Per-layer RC at the top: Metal5 capacitance -17.3%, TopMetal1 +8.7% and Metal4 +5.1% against extraction (run 030). Metal5 runs over the partitions beside their SRAM straps, so its capacitance moves with the route. Third attempt: a fit pooled from runs 028 and 029 (`ff0c913`), within 3.6% on both.
-* Global-route slack: partition 264 of 500 endpoints over 150 ps (mean -228 ps, worst 640 ps), top 414 (mean -371 ps, worst 1,903 ps) in run 030. Global route takes each net through GCell centres, so short nets look longer than routed, most on the multipliers' paths. Third attempt (run 031): the partition's global route timed at 0.82 of the wire RC came to 73 of 500 over (mean +15 ps), but it repaired a fifth as much and the partition then missed setup by 0.040 ns after its ECO, so the fit was taken out again (`1ac43f9`). At the top one factor does not fit (0.84: 271 over).
-* Timing views: setup and hold values optimistic by a mean of 0.12 ns at the slow corner and 0.05 ns at the fast, worst 0.269 ns (run 030). `write_timing_model` ignores derates. Third attempt: the views' setup and hold values carry the derates (`5bded51`); with them, the top's sign-off on run 029 misses hold at the fast corner by 0.010 ns on `u_chan3/rsp_data[26]` (flat timing +0.036 ns), since the views take every input at a sharp edge.
+* Global-route slack: partition 264 of 500 endpoints over 150 ps (mean -228 ps, worst 640 ps), top 411 (mean -236 ps, worst 2,813 ps on `u_chan3/scan_in[0]`) in run 032. Global route takes each net through GCell centres, so short nets look longer than routed, most on the multipliers' paths; at the top, the hold repair's delay cells on the scan input into P3 sit on a net that global route times far more slowly than sign-off. Three attempts, the last (run 031) a global route timed at 0.82 of the wire RC, which cost the partition its setup and was taken out again (`1ac43f9`). The stage margins hold at both levels all the same.
+* The partition's views now carry on-chip variation, but they take every input at a sharp edge, so for hold they are pessimistic where the top's edge is slow. The top's ECO in run 032 added 61 hold buffers against run 030's 34 for it. The comparison script shares its timing method with the views' correction; the independent check is the top's sign-off against flat timing, which agree on both worst paths.
+* The top's global-route stage printed -0.75 ns setup at its end in run 032 (+0.10 in run 030); most likely the scan input into P3 after hold repair, not confirmed (see the run 032 record).
 * The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours (run 010).
 * Surviving mutants: two clock-gate enables in the partition (no port shows a gate that opens more often than needed); at the top, the same kind twice, the test-mode reset bypass of a partition's reset synchronizer, and the abort item's `last` bit, which the partition's own bench catches at its forward port.
 * Sign-off does not judge reset-domain crossings. The partitions' `rst_n` pins are covered by each partition's own synchronizer, not by a check.
@@ -58,7 +58,7 @@ The project's own rows stand in `signoff/pending`, each with its attempts.
 | Command | What it does |
 | --- | --- |
 | `make` | both levels from synthesis to GDS, and the hand-off views in `build/handoff` (GDS, netlists with and without supply pins, SPEF at each corner and stand-alone SDC of each mode for each level, the partition's LEF and Liberty at each corner), each read back by OpenROAD or KLayout |
-| `make signoff` | the above, then `signoff run --record` on both levels and the project's own scripts (`scripts/signoff_all.sh`), listed in `build/signoff/summary.txt`; run 030 took 4 hours 56 minutes |
+| `make signoff` | the above, then `signoff run --record` on both levels and the project's own scripts (`scripts/signoff_all.sh`), listed in `build/signoff/summary.txt`; run 032 took 4 hours 26 minutes, run 030 (release 1.0) 4 hours 56 |
 | `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only design,bench,coverage,mutants` on the partition, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
 | `make chan-cts`, `chan-grt`, `chan-route`, `chan-eco`, `chan-final`, `chan-views` | the partition by stage, and its routed views |
 | `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage; `top-eco` (`flow/common/eco.tcl`) repairs the last slew, capacitance, setup and hold misses on the routed database |
