@@ -43,7 +43,7 @@ Run 032 met two of them after the release; global-route slack stays listed in
      - Run 030
      - Attempts
    * - per-layer RC within 5% of extraction
-     - top Metal5 C -17.3%, TopMetal1 +8.7%, Metal4 +5.1%; partition within 1.6%
+     - top Metal5 C -17.3%, TopMetal1 +8.7%, Metal4 +5.1%; partition within 1.8%
      - fit of run 014; refit by length from runs 019 and 026; fit pooled from runs 028 and 029 (``ff0c913``): met in run 032, capacitance within 2.1% and resistance within 2.9% on every layer
    * - global-route slack within 150 ps of sign-off
      - partition 264 of 500 over 150 ps (mean -228 ps), top 414 (mean -371 ps)

@@ -320,7 +320,7 @@ Per-layer RC against extraction
      - +0.02%
      - R -0.65%, C +8.23%
 
-The ``chan`` rows are run 019's partition and the ``top`` rows run 026's top. On the set-up that they were built with, four layers missed the bound: the partition's Metal2 and the top's Metal2, Metal5 and TopMetal1, which had no fit of its own. The refitted set-up matches these same extractions by construction, since each fit was taken from them, so its column shows only that the fits were entered right. Resistance comes straight from the rules and was within 4% on every layer. Run 028 is the first independent check of the refitted values: the partition's layers and the top's Metal2 to Metal4 hold within 3.3%, and the top's Metal5 (-11.1%) and TopMetal1 (+8.2%) do not, since the new floorplan uses half the Metal5 of run 026 and its TopMetal1 carries the crossings to P3. Release 1.0 (run 030, the same layout as run 029) gives the partition within 1.6% (C) and 3.8% (R), and the top Metal2 +4.2%, Metal3 +3.8%, Metal4 +5.1%, Metal5 -17.3% and TopMetal1 +8.7% (C), R within 3.0%. The top's fit from runs 028 and 029 (``ff0c913``) came after the release. Run 032 routed the first top on it: capacitance Metal2 -1.07%, Metal3 -0.29%, Metal4 -0.29%, Metal5 +1.67% and TopMetal1 -2.08%, resistance within 2.93% on every layer, by length of every signal wire, so both levels now meet the 5% bound. That is one run on a fit that two earlier runs of the same floorplan gave; a floorplan that moves Metal5 over the partitions will need a refit.
+The ``chan`` rows are run 019's partition and the ``top`` rows run 026's top. On the set-up that they were built with, four layers missed the bound: the partition's Metal2 and the top's Metal2, Metal5 and TopMetal1, which had no fit of its own. The refitted set-up matches these same extractions by construction, since each fit was taken from them, so its column shows only that the fits were entered right. Resistance comes straight from the rules and was within 4% on every layer. Run 028 is the first independent check of the refitted values: the partition's layers and the top's Metal2 to Metal4 hold within 3.3%, and the top's Metal5 (-11.1%) and TopMetal1 (+8.2%) do not, since the new floorplan uses half the Metal5 of run 026 and its TopMetal1 carries the crossings to P3. Release 1.0 (run 030, the same layout as run 029) gives the partition within 1.8% (C) and 3.8% (R), and the top Metal2 +4.2%, Metal3 +3.8%, Metal4 +5.1%, Metal5 -17.3% and TopMetal1 +8.7% (C), R within 3.0%. The top's fit from runs 028 and 029 (``ff0c913``) came after the release. Run 032 routed the first top on it: capacitance Metal2 -1.07%, Metal3 -0.29%, Metal4 -0.29%, Metal5 +1.67% and TopMetal1 -2.08%, resistance within 2.93% on every layer, by length of every signal wire, so both levels now meet the 5% bound. That is one run on a fit that two earlier runs of the same floorplan gave; a floorplan that moves Metal5 over the partitions will need a refit.
 
 Global-route slack against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

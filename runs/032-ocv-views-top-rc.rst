@@ -165,7 +165,7 @@ flat timing above, which agree on both worst paths.
 Per-layer RC at the top, on the fit pooled from runs 028 and 029 (``rc_top``, every
 signal wire by length): capacitance Metal2 -1.07%, Metal3 -0.29%, Metal4 -0.29%,
 Metal5 +1.67%, TopMetal1 -2.08%; resistance within 2.93% on every layer. The partition's
-(``rc_chan``) are release 1.0's: capacitance within 1.6%, resistance within 3.8%.
+(``rc_chan``) are release 1.0's: capacitance within 1.8% (Metal4 -1.81%), resistance within 3.8%.
 
 Global-route slack against sign-off (500 worst setup endpoints, bound 150 ps) missed
 again: partition 264 over, worst 640 ps, mean -228 ps (release 1.0's figures, since the

@@ -29,7 +29,7 @@ Every figure is run 032 (`026f7a5`, `make signoff` from a clean checkout) unless
 | channels between partitions | at most 30 um | pass |
 | flat timing across the hierarchy | slack at least 0 | setup +0.279 ns slow in `func`, +0.696 ns in `shift`; hold +0.249 ns slow and +0.041 ns fast in both modes |
 | no endpoint that met its global-route margin misses sign-off | none | partition none of 5,789; top none of 3,161 |
-| per-layer RC against extraction | within 5% | partition: C within 1.6%, R within 3.8%; top: C within 2.1% (Metal5 +1.67%, TopMetal1 -2.08%), R within 2.9%, on the fit pooled from runs 028 and 029 (run 030 on the older fit: Metal5 C -17.3%, missed) |
+| per-layer RC against extraction | within 5% | partition: C within 1.8%, R within 3.8%; top: C within 2.1% (Metal5 +1.67%, TopMetal1 -2.08%), R within 2.9%, on the fit pooled from runs 028 and 029 (run 030 on the older fit: Metal5 C -17.3%, missed) |
 | global-route slack against sign-off, 500 worst setup endpoints | within 150 ps | partition 264 of 500 over, worst 640 ps, mean -228 ps; top 411 of 500, worst 2,813 ps, mean -236 ps: **missed** |
 | timing views against the partition's own timing | within 10 ps | every arc within 0.3 ps at each corner, with the derates in the setup and hold values (run 030 without them: a mean of 0.12 ns optimistic at the slow corner, missed) |
 | four-state simulation after reset (Icarus) | no control output unknown | RTL and both netlists pass |
