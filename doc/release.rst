@@ -141,7 +141,7 @@ After the release
 
 These commits change the flow after ``0d858e0``. Run 031 built the partition alone on
 the first two. Run 032 built ``026f7a5`` with ``make signoff`` from a clean checkout in
-4 hours 26 minutes: SIGNOFF PASS at both levels, the views within 0.3 ps of the
+4 hours 26 minutes: SIGNOFF PASS at both levels, also with ``--release``, the views within 0.3 ps of the
 partition's own timing and the top's RC within 2.1% of extraction, so those two targets
 are met; global-route slack still misses. ``ff465ba`` changes only which files a stage's
 checksum reads, not what a stage does.

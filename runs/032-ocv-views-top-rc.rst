@@ -11,7 +11,7 @@ the partition's flow is release 1.0's. A CI dry run of ``ff465ba`` shared the ma
 from 23:16 to 23:43, while the top waited for the partition's routed views.
 
 The target took 4 hours 26 minutes to its last own script (22:19 to 02:45 UTC) and
-gave SIGNOFF PASS at both levels. Every own script passed except the global-route
+gave SIGNOFF PASS at both levels, also with ``--release`` afterwards. Every own script passed except the global-route
 slack at both levels (24 passed, 2 failed).
 
 Stage times
@@ -82,7 +82,13 @@ Sign-off
    SIGNOFF PASS fde_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS fde_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-``signoff run --release`` was not run on this build.
+   signoff run signoff/fde_chan.toml --release
+   SIGNOFF PASS fde_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/fde_top.toml --release
+   SIGNOFF PASS fde_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release runs (4 threads each, side by side, 02:47 to 03:22 UTC) compared the figures
+with the ``runs/signoff.csv`` that the ``make signoff`` run had recorded.
 
 .. list-table::
    :header-rows: 1

@@ -371,7 +371,7 @@ Every run that decided something, with its record. Slack is at the slow corner w
    * - 032
      - ``026f7a5``
      - fde_chan
-     - full sign-off, ``make signoff`` from a clean checkout, views with on-chip variation: SIGNOFF PASS
+     - full sign-off, ``make signoff`` from a clean checkout, views with on-chip variation, and ``--release``: SIGNOFF PASS
      - +0.082 (sign-off, slow)
      - 0
      - +0.069 at the fast corner
@@ -381,7 +381,7 @@ Every run that decided something, with its record. Slack is at the slow corner w
    * - 032
      - ``026f7a5``
      - fde_top
-     - full sign-off, ``make signoff`` from a clean checkout, RC refit from runs 028 and 029: SIGNOFF PASS
+     - full sign-off, ``make signoff`` from a clean checkout, RC refit from runs 028 and 029, and ``--release``: SIGNOFF PASS
      - +0.279 (sign-off, slow)
      - 0
      - +0.039 at the fast corner

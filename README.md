@@ -4,7 +4,7 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 ![Routed top level, run 032](runs/fde_top_routed.png)
 
-**Release 1.0** is commit `0d858e0` (run 030, `make signoff` from a clean checkout in 4 hours 56 minutes, SIGNOFF PASS at both levels, also with `signoff run --release`; see the release notes in `doc/`). Run 032 built `026f7a5`, whose partition views carry on-chip variation and whose top RC is refitted, with `make signoff` from a clean checkout in 4 hours 26 minutes: both levels give **SIGNOFF PASS**, and every project target script passes except global-route slack against sign-off at both levels, which has had three attempts and stays open. **Hornpipe-FDE is therefore not signed off.** `signoff run --release` was not run on run 032's build.
+**Release 1.0** is commit `0d858e0` (run 030, `make signoff` from a clean checkout in 4 hours 56 minutes, SIGNOFF PASS at both levels, also with `signoff run --release`; see the release notes in `doc/`). Run 032 built `026f7a5`, whose partition views carry on-chip variation and whose top RC is refitted, with `make signoff` from a clean checkout in 4 hours 26 minutes: both levels give **SIGNOFF PASS**, and every project target script passes except global-route slack against sign-off at both levels, which has had three attempts and stays open. `signoff run --release` on the same build passes at both levels too. **Hornpipe-FDE is therefore not signed off**: its own global-route target still misses.
 
 The RTL was frozen at `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` (a bank select that Icarus elaborates) and `03e2498` (the front-end reset reaches the partitions' inputs only through a `clk` synchronizer, design review R21).
 
@@ -14,7 +14,7 @@ Every figure is run 032 (`026f7a5`, `make signoff` from a clean checkout) unless
 
 | Target | Bound | Measured |
 | --- | --- | --- |
-| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top PASS, 30 checks; `--release` PASS at both in run 030 (release 1.0), not run in run 032 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top PASS, 30 checks; `--release` PASS at both (partition 30 checks, top 31) |
 | partition setup, both modes | slack at least 0 | +0.082 ns slow, +0.651 typical, +0.961 fast |
 | partition hold, both modes | slack at least 0 | +0.249 ns slow, +0.139 typical, +0.069 fast |
 | top setup, both modes | slack at least 0 | functional +0.279 ns slow, +2.803 typical, +3.680 fast; shift +1.894, +4.473, +5.862 |
