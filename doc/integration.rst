@@ -274,7 +274,7 @@ The partition's LEF and Liberty views are written from the routed partition. Eac
 
 The top's sign-off times the partitions through these views. How far they agree with the partition's own timing is given in the correlation record of the flow set-up.
 
-Release 1.0's views carry no on-chip variation on their setup and hold values, because OpenSTA's ``write_timing_model`` ignores the SDC's derates, and the top's derates do not reach a view's constraint values. Against the partition's own timing they are optimistic by a mean of 0.119 ns (setup) and 0.115 ns (hold) at the slow corner and 0.050 and 0.049 ns at the fast, worst 0.269 ns on ``rst_n`` at the slow corner (run 030). A top that places these views should time its paths into the partition with that much more margin, or use flat timing of both netlists, which the release passes. The flow writes the derates into the views from ``5bded51`` on. Run 032's views (``026f7a5``) carry them: 574 setup and hold values moved, by up to 0.269 ns at the slow corner and 0.098 ns at the fast, and every arc agrees with the partition's own timing within 0.3 ps. The views also take every input at a sharp edge, so for hold they are pessimistic where the top's edge is slow (0.046 ns on ``rsp_data[26]`` into P3 in run 029, against flat timing). Run 032's top repaired that margin in its ECO (61 hold buffers against run 030's 34); its sign-off on the views gives hold +0.039 ns at the fast corner and flat timing +0.041 ns.
+Release 1.0's views carry no on-chip variation on their setup and hold values, because OpenSTA's ``write_timing_model`` ignores the SDC's derates, and the top's derates do not reach a view's constraint values. Against the partition's own timing they are optimistic by a mean of 0.119 ns (setup) and 0.115 ns (hold) at the slow corner and 0.050 and 0.049 ns at the fast, worst 0.269 ns on ``rst_n`` at the slow corner (run 030). A top that places these views should time its paths into the partition with that much more margin, or use flat timing of both netlists, which the release passes. The flow writes the derates into the views from ``5bded51`` on. Run 032's views (``026f7a5``) carry them: 574 setup and hold values moved, by up to 0.269 ns at the slow corner and 0.098 ns at the fast, and every arc agrees with the partition's own timing within 0.3 ps. The views also take every input at a sharp edge, so for hold they are pessimistic where the top's edge is slow (0.046 ns on ``rsp_data[26]`` into P3 in run 029, against flat timing). Run 032's top repaired such misses in its ECO (61 hold buffers against run 030's 34, the worst on the partition input ``u_chan3/cfg_noise[0]``); its sign-off on the views gives hold +0.039 ns at the fast corner and flat timing +0.041 ns.
 
 Open items
 ----------

@@ -58,8 +58,10 @@ wire loads that repair sees. Its global route repair added 108 buffers for slew 
 capacitance, 16 for setup and 115 hold buffers (run 030: 112, 7 and 95). Its ECO found
 setup +0.36 ns and hold -0.05 ns on the extracted routed database (run 030: +0.31 and
 +0.03), and added 37 buffers and 61 hold buffers (run 030: 30 and 34), so that hold
-came to +0.06 ns before legalization. The hold misses that the ECO mended are the
-partition inputs that the views now time with on-chip variation.
+came to +0.06 ns before legalization. Its worst hold miss was a partition input timed
+through the views (``u_chan3/cfg_noise[0]``, -0.045 ns); the log names no other of the
+54 endpoints below the hold margin, so how many of them are partition inputs was not
+counted.
 
 The top's global-route stage printed a worst setup slack of -0.75 ns at its end
 (``flow/fde_top/grt_post.tcl``, after hold repair and antenna repair), where run 030

@@ -47,7 +47,7 @@ The block has three times the estimated cells because the partition's datapath s
 The project's own rows stand in `signoff/pending`, each with its attempts.
 
 * Global-route slack: partition 264 of 500 endpoints over 150 ps (mean -228 ps, worst 640 ps), top 411 (mean -236 ps, worst 2,813 ps on `u_chan3/scan_in[0]`) in run 032. Global route takes each net through GCell centres, so short nets look longer than routed, most on the multipliers' paths; at the top, the hold repair's delay cells on the scan input into P3 sit on a net that global route times far more slowly than sign-off. Three attempts, the last (run 031) a global route timed at 0.82 of the wire RC, which cost the partition its setup and was taken out again (`1ac43f9`). The stage margins hold at both levels all the same.
-* The partition's views now carry on-chip variation, but they take every input at a sharp edge, so for hold they are pessimistic where the top's edge is slow. The top's ECO in run 032 added 61 hold buffers against run 030's 34 for it. The comparison script shares its timing method with the views' correction; the independent check is the top's sign-off against flat timing, which agree on both worst paths.
+* The partition's views now carry on-chip variation, but they take every input at a sharp edge, so for hold they are pessimistic where the top's edge is slow. The top's ECO in run 032 added 61 hold buffers against run 030's 34, its worst miss a partition input (`u_chan3/cfg_noise[0]`). The comparison script shares its timing method with the views' correction; the independent check is the top's sign-off against flat timing, which agree on both worst paths.
 * The top's global-route stage printed -0.75 ns setup at its end in run 032 (+0.10 in run 030); most likely the scan input into P3 after hold repair, not confirmed (see the run 032 record).
 * The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours (run 010).
 * Surviving mutants: two clock-gate enables in the partition (no port shows a gate that opens more often than needed); at the top, the same kind twice, the test-mode reset bypass of a partition's reset synchronizer, and the abort item's `last` bit, which the partition's own bench catches at its forward port.
