@@ -195,9 +195,14 @@ $$(CHAN_STAMPS)/$(1).done: $$(CHAN_STAMPS)/$(1).sha
 	touch $$@
 endef
 
+# Release 1.1's partition takes its views from the ECO's final stage (flow/eco/eco.mk)
+ifneq ($(CHAN_VARIANT),eco)
 $(eval $(call chan_views,abstract_placed,dplace,3_place.odb,))
 $(eval $(call chan_views,abstract,cts,4_cts.odb,))
 $(eval $(call chan_views,views,final,6_final.odb,6_final.spef))
+else
+$(eval $(call chan_views,views,eco_final,6_final.odb,6_final.spef))
+endif
 
 chan-abstract-placed: $(CHAN_STAMPS)/abstract_placed.done
 chan-abstract: $(CHAN_STAMPS)/abstract.done
@@ -244,6 +249,9 @@ FORCE:
 
 # Top level
 include flow/fde_top/top.mk
+
+# Release 1.1's ECO
+include flow/eco/eco.mk
 
 # Hand-off views of both levels (flow/handoff.mk): GDS, netlists, SPEF at each corner and
 # SDC of each mode, and the partition's LEF and Liberty, each read back before it passes

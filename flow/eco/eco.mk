@@ -1,0 +1,124 @@
+# Release 1.1: the functional ECO on release 1.0's routed databases, included by the Makefile
+
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREES := rtl model tests tb
+ECO_VARIANT := eco
+ECO_CHAN_WORK := $(ECO_DIR)/fde_chan
+ECO_TOP_WORK := $(ECO_DIR)/fde_top
+ECO_CHAN_RESULTS := $(ECO_CHAN_WORK)/results/$(PLATFORM)/fde_chan/$(ECO_VARIANT)
+ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/$(PLATFORM)/fde_top/$(ECO_VARIANT)
+RELEASE_CHAN_WORK ?= build/fde_chan
+RELEASE_TOP_WORK ?= build/fde_top
+RELEASE_CHAN_RESULTS := $(RELEASE_CHAN_WORK)/results/$(PLATFORM)/fde_chan/base
+RELEASE_TOP_RESULTS := $(RELEASE_TOP_WORK)/results/$(PLATFORM)/fde_top/base
+
+.PHONY: eco-src eco-chan-synth eco-edits eco-chan eco-top eco eco-handoff eco-picture
+
+# Patched copy of the released sources
+# The checkout's own rtl/, model/, tests/ and tb/ stay as released, so that make still
+# rebuilds release 1.0 unchanged.
+$(ECO_DIR)/src.sha: FORCE
+	$(call checksum,$(ECO_PATCHES) $(shell git ls-files $(ECO_TREES) 2>/dev/null || find $(ECO_TREES) -type f))
+
+$(ECO_DIR)/src.done: $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(patch);)
+	touch $@
+
+eco-src: $(ECO_DIR)/src.done
+
+# Every ECO stage runs in a make of its own, with the partition and the top on their
+# ECO work folders and the patched sources
+ECO_CHAN_FILES = $(foreach file,$(CHAN_VERILOG_FILES),$(if $(filter rtl/%,$(file)),$(ECO_SRC)/$(file),$(file)))
+eco_make = $(MAKE) --no-print-directory CHAN_WORK=$(ECO_CHAN_WORK) CHAN_VARIANT=$(ECO_VARIANT) \
+  TOP_WORK=$(ECO_TOP_WORK) TOP_VARIANT=$(ECO_VARIANT) CHAN_VERILOG_FILES="$(ECO_CHAN_FILES)"
+
+# Partition synthesis of the patched RTL, with the release's settings
+eco-chan-synth: $(ECO_DIR)/src.done
+	$(eco_make) chan-synth
+
+# Cells to add and endpoints to move: the changed registers' fan-in cones of the patched
+# synthesis, cut at every net that the released partition already carries
+ECO_EDITS := $(ECO_DIR)/edits
+ECO_CHAN_LEFS := $(TECH_LEF_FILE) $(KIT_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(SRAM_STORE) $(SRAM_BANK))
+
+$(ECO_EDITS)/edits.sha: $(CHAN_STAMPS)/final.done eco-chan-synth FORCE
+	$(call checksum,$(RELEASE_CHAN_RESULTS)/6_final.odb $(ECO_CHAN_RESULTS)/1_2_yosys.v $(CHAN_SLOW_LIBS) \
+	  flow/eco/netlist_dump.tcl flow/eco/eco_cones.py)
+
+$(ECO_EDITS)/edits.done: $(ECO_EDITS)/edits.sha
+	NETLIST_ODB=$(RELEASE_CHAN_RESULTS)/6_final.odb NETLIST_OUT=$(ECO_EDITS)/release.json \
+	  openroad -no_init -exit flow/eco/netlist_dump.tcl > $(ECO_EDITS)/release_dump.log 2>&1
+	NETLIST_VERILOG=$(ECO_CHAN_RESULTS)/1_2_yosys.v NETLIST_LEFS="$(ECO_CHAN_LEFS)" NETLIST_TOP=fde_chan \
+	  NETLIST_OUT=$(ECO_EDITS)/patched.json openroad -no_init -exit flow/eco/netlist_dump.tcl > $(ECO_EDITS)/patched_dump.log 2>&1
+	python3 flow/eco/eco_cones.py --old $(ECO_EDITS)/release.json --new $(ECO_EDITS)/patched.json \
+	  --liberty $(CHAN_SLOW_LIBS) --out $(ECO_EDITS)/edits.json 2>&1 | tee $(ECO_EDITS)/edits.log
+	touch $@
+
+eco-edits: $(ECO_EDITS)/edits.done
+
+# Partition ECO on release 1.0's routed database: the cones placed with every other cell
+# locked, only the touched nets routed again, on Metal2 to Metal4 (flow/eco/eco_chan.tcl)
+ECO_CHAN = CORNERS="slow typ fast" ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" ECO_EDITS_FILE=$(ROOT)/$(ECO_EDITS)/edits.json \
+  ECO_SIGNAL_LAYERS=Metal2-Metal4 ECO_FILLER_WINDOW=3
+
+eco-chan: eco-edits
+	$(eco_make) eco-chan-views
+
+ifeq ($(CHAN_VARIANT),$(ECO_VARIANT))
+$(CHAN_STAMPS)/eco_function.sha: FORCE
+	$(call checksum,$(ECO_EDITS)/edits.json $(RELEASE_CHAN_RESULTS)/6_final.odb $(RELEASE_CHAN_RESULTS)/6_final.sdc \
+	  $(CHAN_SETTINGS) flow/eco/eco_chan.tcl flow/eco/eco_apply.tcl flow/common/eco_lib.tcl,$(ECO_CHAN))
+
+$(CHAN_STAMPS)/eco_function.done: $(CHAN_STAMPS)/eco_function.sha
+	mkdir -p $(CHAN_RESULTS) $(CHAN_LOGS)
+	cp $(RELEASE_CHAN_RESULTS)/6_final.odb $(CHAN_RESULTS)/6_0_release.odb
+	cp $(RELEASE_CHAN_RESULTS)/6_final.sdc $(CHAN_RESULTS)/6_0_release.sdc
+	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/eco_chan.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_CHAN)
+	cp $(CHAN_RESULTS)/6_0_release.sdc $(CHAN_RESULTS)/6_1_fill.sdc
+	touch $@
+
+$(CHAN_STAMPS)/eco_final.sha: $(CHAN_STAMPS)/eco_function.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/6_1_fill.odb $(CHAN_RESULTS)/6_1_fill.sdc $(CHAN_SETTINGS))
+
+# Final report and GDS as in release 1.0's final stage, then the timing report
+$(CHAN_STAMPS)/eco_final.done: $(CHAN_STAMPS)/eco_final.sha
+	$(CHAN_ORFS) ADDITIONAL_GDS="$(foreach macro,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_DIR)/gds/$(macro).gds)" \
+	  do-6_final.sdc do-6_report do-gds
+	cp $(CHAN_RESULTS)/6_final.sdc $(CHAN_RESULTS)/5_1_grt.sdc
+	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=6_2_eco_report \
+	  ECO_ODB=6_final.odb ECO_STEM=6_2_eco $(ECO_CHAN)
+	touch $@
+
+.PHONY: eco-chan-views
+eco-chan-views: $(CHAN_STAMPS)/views.done
+endif
+
+# The top's database stays release 1.0's. Its final files are copied, and its GDS is
+# merged again with the ECO'd partition's.
+eco-top: eco-chan $(TOP_STAMPS)/final.done
+	$(eco_make) eco-top-gds
+
+ifeq ($(TOP_VARIANT),$(ECO_VARIANT))
+ECO_TOP_FINAL := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+$(TOP_STAMPS)/eco_gds.sha: FORCE
+	$(call checksum,$(addprefix $(RELEASE_TOP_RESULTS)/,$(ECO_TOP_FINAL)) $(CHAN_RESULTS)/6_final.gds $(TOP_SETTINGS) \
+	  flow/fde_top/route.mk $(TOP_CHAN_TIMING_FILES))
+
+$(TOP_STAMPS)/eco_gds.done: $(TOP_STAMPS)/eco_gds.sha
+	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
+	cp $(addprefix $(RELEASE_TOP_RESULTS)/,$(ECO_TOP_FINAL)) $(TOP_RESULTS)/
+	$(TOP_ORFS_ROUTED) do-gds
+	touch $@
+
+.PHONY: eco-top-gds
+eco-top-gds: $(TOP_STAMPS)/eco_gds.done
+endif
+
+# Release 1.1's databases and views of both levels
+eco: eco-top
