@@ -192,6 +192,8 @@ For every bin ``j`` of a B block, the partition sends two items on ``eq<c>``: fi
 
 ``eq_data`` is unspecified when no bank has been swapped in since reset, and when store word ``i`` was not written by the A block before this B block (a short A block). Otherwise it is the equalized value of the specification's function, with the active response bank's contents, also when ``eq_err`` is 1.
 
+From release 1.1 on, both 16-bit parts of ``eq_data`` lie in [-32767, 32767] and never take the value -32768 (``sat16s`` in the specification, Function). A release 1.0 partition can still send -32768 in a saturated part.
+
 The noise loading, the enable and the dropped flags in force in the cycle a B bin is accepted apply to that bin, whatever changes while it is in the pipeline.
 
 Response banks

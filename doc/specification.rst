@@ -41,6 +41,8 @@ Bin values, responses and outputs are signed Q1.15 (an integer ``v`` stands for 
      - ``floor((v + 2^(k-1)) / 2^k)``, round half up
    * - ``sat16(v)``
      - ``v`` limited to [-32768, 32767]
+   * - ``sat16s(v)``
+     - ``v`` limited to [-32767, 32767], from release 1.1
    * - ``sat22(v)``
      - ``v`` limited to [-2^21, 2^21 - 1]
    * - ``avg(a, b)``
@@ -106,10 +108,12 @@ The reciprocal of D comes from normalization, a seed table and two Newton steps.
 
    V  = sat22(floor(U 2^(14-p)))                          for U1r, U1i, U2r, U2i
    W  = rnd(V R2, 16)
-   X1(i) = (sat16(W1r), sat16(W1i))
-   X2(j) = (sat16(W2r), sat16(-W2i))
+   X1(i) = (sat16s(W1r), sat16s(W1i))
+   X2(j) = (sat16s(W2r), sat16s(-W2i))
 
 so that ``W`` is ``U / D`` in Q1.15. The limit on V only acts where the output saturates anyway.
+
+The equalized bins saturate symmetrically from release 1.1 on. The detector forms ``conj(X)`` and ``-X`` of every bin in 16 bits, and -32768 has no positive counterpart there, so its negation wraps back to -32768. Release 1.0 used ``sat16`` for X1 and X2 and can still put out -32768 on any of the four parts (W1r, W1i, W2r and -W2i). Only X1 and X2 changed: Q(k) keeps ``sat16``, and V keeps ``sat22``.
 
 The bit-exact model in ``model/fde_model.py`` follows this section line by line, and the test vectors in ``tests/cases`` are written by it. Its self-test (``--self-check``) also compares the outputs with a floating-point inverse of G on random pairs and on flat channels. G^-1 magnifies the Q1.15 rounding of the Gram and matched-filter terms by up to 1/lambda, lambda being the smallest eigenvalue of G, so the test holds the error times lambda within 3 LSB rather than the error itself. The model measures at most 2.1 LSB, against 1,930 LSB when D is formed from G11 and G22.
 
