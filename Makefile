@@ -14,7 +14,9 @@ ECO_RC_SCALE := $(shell cd flow/setup && python3 -c 'import wires; print(" ".joi
 
 help:
 	@echo "make                  both levels to GDS, and the hand-off views in build/handoff"
-	@echo "make signoff          everything from a clean checkout, then signoff and the project's own target scripts"
+	@echo "make signoff          everything from a clean checkout, both releases, then signoff and the project's own target scripts"
+	@echo "make eco              release 1.1: the saturation ECO on release 1.0's routed partition, and the top's GDS merged again"
+	@echo "make eco-signoff      release 1.1's hand-off views, sign-off of both ECO levels and the own target scripts"
 	@echo "make ci               checks of every landing (function, partition placement, early sign-off)"
 	@echo "make setup            kit set-up in build/setup"
 	@echo "make chan-synth       synthesis of fde_chan"
@@ -269,7 +271,10 @@ handoff: $(CHAN_STAMPS)/views.done $(TOP_STAMPS)/final.done
 chan-signoff: $(CHAN_STAMPS)/views.done
 	bash scripts/signoff_all.sh chan
 
+# Release 1.1's ECO starts once the partition is routed, and its sign-off follows
+# release 1.0's; a failure in either fails the target.
 signoff:
-	$(MAKE) --no-print-directory -j 3 chan-signoff top-final
+	$(MAKE) --no-print-directory -j 3 chan-signoff top-final eco-chan
 	$(MAKE) --no-print-directory handoff
-	bash scripts/signoff_all.sh top
+	status=0; bash scripts/signoff_all.sh top || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status

@@ -14,7 +14,7 @@ RELEASE_TOP_WORK ?= build/fde_top
 RELEASE_CHAN_RESULTS := $(RELEASE_CHAN_WORK)/results/$(PLATFORM)/fde_chan/base
 RELEASE_TOP_RESULTS := $(RELEASE_TOP_WORK)/results/$(PLATFORM)/fde_top/base
 
-.PHONY: eco-src eco-chan-synth eco-edits eco-chan eco-top eco eco-handoff eco-picture
+.PHONY: eco-src eco-chan-synth eco-edits eco-chan eco-top eco eco-handoff eco-signoff
 
 # Patched copy of the released sources
 # The checkout's own rtl/, model/, tests/ and tb/ stay as released, so that make still
@@ -47,16 +47,16 @@ ECO_EDITS := $(ECO_DIR)/edits
 ECO_CHAN_LEFS := $(TECH_LEF_FILE) $(KIT_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(SRAM_STORE) $(SRAM_BANK))
 
 $(ECO_EDITS)/edits.sha: $(CHAN_STAMPS)/final.done eco-chan-synth FORCE
-	$(call checksum,$(RELEASE_CHAN_RESULTS)/6_final.odb $(ECO_CHAN_RESULTS)/1_2_yosys.v $(CHAN_SLOW_LIBS) \
-	  flow/eco/netlist_dump.tcl flow/eco/eco_cones.py)
+	$(call checksum,$(RELEASE_CHAN_RESULTS)/6_final.odb $(ECO_CHAN_RESULTS)/1_2_yosys.v $(STDCELL_LIB_SLOW) \
+	  flow/eco/netlist_dump.tcl flow/eco/eco_apply.tcl flow/eco/eco_cones.py)
 
 $(ECO_EDITS)/edits.done: $(ECO_EDITS)/edits.sha
-	NETLIST_ODB=$(RELEASE_CHAN_RESULTS)/6_final.odb NETLIST_OUT=$(ECO_EDITS)/release.json \
+	NETLIST_INPUT=$(RELEASE_CHAN_RESULTS)/6_final.odb NETLIST_DUMP=$(ECO_EDITS)/release.dump \
 	  openroad -no_init -exit flow/eco/netlist_dump.tcl > $(ECO_EDITS)/release_dump.log 2>&1
-	NETLIST_VERILOG=$(ECO_CHAN_RESULTS)/1_2_yosys.v NETLIST_LEFS="$(ECO_CHAN_LEFS)" NETLIST_TOP=fde_chan \
-	  NETLIST_OUT=$(ECO_EDITS)/patched.json openroad -no_init -exit flow/eco/netlist_dump.tcl > $(ECO_EDITS)/patched_dump.log 2>&1
-	python3 flow/eco/eco_cones.py --old $(ECO_EDITS)/release.json --new $(ECO_EDITS)/patched.json \
-	  --liberty $(CHAN_SLOW_LIBS) --out $(ECO_EDITS)/edits.json 2>&1 | tee $(ECO_EDITS)/edits.log
+	NETLIST_INPUT=$(ECO_CHAN_RESULTS)/1_2_yosys.v NETLIST_LEFS="$(ECO_CHAN_LEFS)" NETLIST_TOP=fde_chan \
+	  NETLIST_DUMP=$(ECO_EDITS)/patched.dump openroad -no_init -exit flow/eco/netlist_dump.tcl > $(ECO_EDITS)/patched_dump.log 2>&1
+	python3 flow/eco/eco_cones.py --old $(ECO_EDITS)/release.dump --new $(ECO_EDITS)/patched.dump \
+	  --liberty $(STDCELL_LIB_SLOW) --edits $(ECO_EDITS)/edits.json 2>&1 | tee $(ECO_EDITS)/edits.log
 	touch $@
 
 eco-edits: $(ECO_EDITS)/edits.done
@@ -64,7 +64,7 @@ eco-edits: $(ECO_EDITS)/edits.done
 # Partition ECO on release 1.0's routed database: the cones placed with every other cell
 # locked, only the touched nets routed again, on Metal2 to Metal4 (flow/eco/eco_chan.tcl)
 ECO_CHAN = CORNERS="slow typ fast" ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" ECO_EDITS_FILE=$(ROOT)/$(ECO_EDITS)/edits.json \
-  ECO_SIGNAL_LAYERS=Metal2-Metal4 ECO_FILLER_WINDOW=3
+  ECO_SIGNAL_LAYERS=Metal2-Metal4 ECO_FILLER_WINDOW=1
 
 eco-chan: eco-edits
 	$(eco_make) eco-chan-views
@@ -122,3 +122,15 @@ endif
 
 # Release 1.1's databases and views of both levels
 eco: eco-top
+
+# Release 1.1's hand-off views beside release 1.0's, each read back as release 1.0's are
+ECO_HANDOFF ?= build/handoff-1.1
+
+eco-handoff: eco
+	$(eco_make) HANDOFF=$(ECO_HANDOFF) handoff-views
+	$(eco_make) HANDOFF=$(ECO_HANDOFF) handoff-check
+
+# Sign-off of release 1.1 and the project's own target scripts on it
+eco-signoff: eco-handoff
+	bash scripts/signoff_all.sh chan --release 1.1
+	bash scripts/signoff_all.sh top --release 1.1

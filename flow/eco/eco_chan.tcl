@@ -32,7 +32,7 @@ global_route -start_incremental
 # Cones of the patched synthesis
 set changes [eco_apply_edits $block $::env(ECO_EDITS_FILE)]
 set added [dict get $changes added]
-set removed [dict get $changes removed]
+set removed [concat [dict get $changes removed] [dict get $changes diodes]]
 puts "ECO: [llength $added] cells added, [llength $removed] cells removed"
 
 # Placement of the new cells
@@ -146,6 +146,34 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [llength $touched] nets routed again: [lsort $touched]"
+
+# The detailed router can't read back its own wires that end in an explicit extension
+# (DRT-1010, 'Unsupported non-orthogonal wire', on untouched nets at the ports and SRAM
+# pins of release 1.0's partition), so those nets are routed again as well.
+proc eco_extension_nets {block} {
+  set names {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+set extended [eco_extension_nets $block]
+foreach name $extended {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+puts "ECO: [llength $extended] more nets routed again, whose wires end in an explicit extension: [lsort $extended]"
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt \
