@@ -21,26 +21,31 @@ RULES = FLOW_HOME / "platforms/ihp-sg13g2/IHP_rcx_patterns.rules"
 SLOW_CELLS = FLOW_HOME / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 
-# Work folder of a level, as the Makefile's CHAN_WORK and TOP_WORK give it
+# Work folder and variant of a level, as the Makefile's CHAN_WORK, CHAN_VARIANT, TOP_WORK
+# and TOP_VARIANT give them
 def work(level):
     return ROOT / os.environ.get(f"{level.upper()}_WORK", f"build/fde_{level}")
 
 
+def variant(level):
+    return os.environ.get(f"{level.upper()}_VARIANT", "base")
+
+
 def results(level):
-    return work(level) / f"results/ihp-sg13g2/fde_{level}/base"
+    return work(level) / f"results/ihp-sg13g2/fde_{level}/{variant(level)}"
 
 
 def logs(level):
-    return work(level) / f"logs/ihp-sg13g2/fde_{level}/base"
+    return work(level) / f"logs/ihp-sg13g2/fde_{level}/{variant(level)}"
 
 
-def slow_libs(level):
+def slow_libs(level, chan_views=None):
     srams = ["RM_IHPSG13_1P_512x32_c2_bm_bist"]
     if level == "chan":
         srams.append("RM_IHPSG13_1P_512x64_c2_bm_bist")
     libs = [SLOW_CELLS] + [PDK / f"sg13g2_sram/lib/{name}_slow_1p08V_125C.lib" for name in srams]
     if level == "top":
-        libs.append(work("chan") / "views/fde_chan_slow.lib")
+        libs.append(Path(chan_views or work("chan") / "views") / "fde_chan_slow.lib")
     return libs
 
 
@@ -474,7 +479,7 @@ def grt_slacks(args):
         odb = Path(args.grt)
         if not odb.exists():
             raise Miss(f"no global-route database at {odb}")
-        libs = [Path(lib) for lib in (args.lib or slow_libs(args.level))]
+        libs = [Path(lib) for lib in (args.lib or slow_libs(args.level, args.chan_views))]
         for lib in libs:
             if not lib.exists():
                 raise Miss(f"no Liberty file at {lib}")
@@ -706,6 +711,8 @@ def parser():
         command.add_argument("--grt", help="global-route database")
         command.add_argument("--signoff", help="sign-off output folder")
         command.add_argument("--lib", action="append", help="slow-corner Liberty file, in place of the level's own")
+        command.add_argument("--chan-views", help="folder of the partition's views that the top reads, "
+                             "in place of the partition work folder's")
         command.add_argument("--sdc", action="append", help="functional SDC, in place of the level's own")
         command.add_argument("--rc", help="set_layer_rc file, in place of the level's own")
         command.add_argument("--grt-table", help="endpoint slacks already written by an earlier run")

@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # Four-state simulation of fde_top: no control output unknown after reset
-#   scripts/check_xstate.sh [--out DIR] [--gates TOP.v CHAN.v] [--idle-unknown] [--selftest]
+#   scripts/check_xstate.sh [--out DIR] [--design FILE] [--gates TOP.v CHAN.v] [--idle-unknown] [--selftest]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/xstate
+design=design.json
 gates=()
 plusargs=()
 selftest=0
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --gates) gates=("$2" "$3"); shift 3 ;;
     --idle-unknown) plusargs+=(+idle_unknown); shift ;;
     --selftest) selftest=1; shift ;;
@@ -27,7 +29,17 @@ models=(
   "$cells/sg13g2_stdcell.v"
   "$cells/sg13g2_udp.v"
 )
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+# RTL as the design file lists it
+if [ ! -f "$design" ]; then
+  echo "FAIL: no design file at $design"
+  exit 1
+fi
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+if [ ${#rtl[@]} -eq 0 ]; then
+  echo "FAIL: $design lists no RTL files"
+  exit 1
+fi
 mkdir -p "$out"
 
 passed=0

@@ -23,10 +23,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--spacing", type=int, default=1)
     parser.add_argument("--build", default="build/est_latency")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     args = parser.parse_args()
 
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-    design = json.loads((ROOT / "design.json").read_text())
+    design_file = ROOT / args.design
+    if not design_file.is_file():
+        print(f"EST_LATENCY FAIL: no design file at {design_file}")
+        return 1
+    design = json.loads(design_file.read_text())
     sources = [str(ROOT / name) for name in design["files"]]
     models = [
         pdk / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",

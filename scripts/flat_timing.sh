@@ -12,13 +12,17 @@ threads=4
 # Options
 # --estimate takes the netlists and placement estimates from any two databases. It
 # serves development before the final layouts exist, and never passes.
+# --final names the final databases in place of those in the build folders.
 out=build/flat_timing
 estimate=0
+top_db=""
+chan_db=""
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
     --estimate) estimate=1; top_db=$2; chan_db=$3; shift 3 ;;
-    *) echo "usage: $0 [--estimate TOP_ODB CHAN_ODB] [--out DIR]"; exit 2 ;;
+    --final) estimate=0; top_db=$2; chan_db=$3; shift 3 ;;
+    *) echo "usage: $0 [--estimate TOP_ODB CHAN_ODB | --final TOP_ODB CHAN_ODB] [--out DIR]"; exit 2 ;;
   esac
 done
 mkdir -p "$out/parasitics" "$out/netlists" "$out/timing"
@@ -26,14 +30,14 @@ kind="FLAT TIMING"
 [ $estimate = 1 ] && kind="FLAT TIMING ESTIMATE"
 
 # Sources
-top_results=${TOP_WORK:-build/fde_top}/results/ihp-sg13g2/fde_top/base
-chan_results=${CHAN_WORK:-build/fde_chan}/results/ihp-sg13g2/fde_chan/base
+top_results=${TOP_WORK:-build/fde_top}/results/ihp-sg13g2/fde_top/${TOP_VARIANT:-base}
+chan_results=${CHAN_WORK:-build/fde_chan}/results/ihp-sg13g2/fde_chan/${CHAN_VARIANT:-base}
 # Both netlists are written again from the databases, with the antenna diodes
 top_netlist=$out/netlists/fde_top.v
 chan_netlist=$out/netlists/fde_chan.v
 if [ $estimate = 0 ]; then
-  top_db=$top_results/6_final.odb
-  chan_db=$chan_results/6_final.odb
+  top_db=${top_db:-$top_results/6_final.odb}
+  chan_db=${chan_db:-$chan_results/6_final.odb}
 fi
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib

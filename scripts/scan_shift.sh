@@ -10,17 +10,19 @@ fail() {
 
 selftest=0
 lengths=""
+work=""
 while [ $# -gt 0 ]; do
   case $1 in
     --selftest) selftest=1; shift ;;
     --lengths) lengths=$2; shift 2 ;;
+    --work) work=$2; shift 2 ;;
     *) break ;;
   esac
 done
 level=${1:-}
 case $level in
-  chan) [ $# -eq 2 ] || fail "usage: $0 [--selftest] [--lengths LIST] chan CHAN.odb"; databases=("$2") ;;
-  top) [ $# -eq 3 ] || fail "usage: $0 [--selftest] [--lengths LIST] top TOP.odb CHAN.odb"; databases=("$2" "$3") ;;
+  chan) [ $# -eq 2 ] || fail "usage: $0 [--selftest] [--lengths LIST] [--work DIR] chan CHAN.odb"; databases=("$2") ;;
+  top) [ $# -eq 3 ] || fail "usage: $0 [--selftest] [--lengths LIST] [--work DIR] top TOP.odb CHAN.odb"; databases=("$2" "$3") ;;
   *) fail "level must be chan or top" ;;
 esac
 for tool in openroad verilator; do
@@ -30,7 +32,7 @@ for database in "${databases[@]}"; do
   [ -f "$database" ] || fail "no database at $database"
 done
 
-work=${SCAN_SHIFT_WORK:-build/scan_shift/$level}
+work=${work:-${SCAN_SHIFT_WORK:-build/scan_shift/$level}}
 [ $selftest -eq 1 ] && work=$work/selftest
 mkdir -p "$work"
 start=$(date +%s)
