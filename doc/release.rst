@@ -160,3 +160,14 @@ checksum reads, not what a stage does.
      - The global-route fit taken out again, after run 031's partition missed setup by 0.040 ns.
    * - ``ff465ba``
      - Each level's stage checksums name only the set-up outputs it reads, with paths from the checkout's root.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule: both equalized bins saturate to [-32767, 32767]
+(``sat16s``, see the specification, Function). It is made as an ECO on release 1.0's routed
+partition, and the top's own database stays release 1.0's. It has not been built yet: the
+partition ECO's incremental route stops in the detailed router (run 033), so release 1.1
+has no commit and no figures. ``make eco`` builds its databases, ``make eco-handoff`` its
+hand-off views in ``build/handoff-1.1``, and ``make eco-signoff`` runs both ECO
+configurations and the own scripts; ``make signoff`` runs both releases.

@@ -6,6 +6,8 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 **Release 1.0** is commit `0d858e0` (run 030, `make signoff` from a clean checkout in 4 hours 56 minutes, SIGNOFF PASS at both levels, also with `signoff run --release`; see the release notes in `doc/`). Run 032 built `026f7a5`, whose partition views carry on-chip variation and whose top RC is refitted, with `make signoff` from a clean checkout in 4 hours 26 minutes: both levels give **SIGNOFF PASS**, and every project target script passes except global-route slack against sign-off at both levels, which has had three attempts and stays open. `signoff run --release` on the same build passes at both levels too. **Hornpipe-FDE is therefore not signed off**: its own global-route target still misses.
 
+**Release 1.1** (symmetric saturation of the equalized bins, `sat16s`) is a functional ECO on release 1.0's routed partition and is not built yet. Its RTL, model, cases and benches are patches in `eco/`, which `make` applies to a copy in `build/eco/src`, so that `make` still rebuilds release 1.0 unchanged (run 033 did, in 4 hours 3 minutes, with the same figures as run 032). The ECO's cones are found and proved (19 cells added, 15 removed), but its incremental route stops in the detailed router (run 033), so neither ECO configuration (`signoff/fde_chan_eco.toml`, `signoff/fde_top_eco.toml`) has been run past its function checks.
+
 The RTL was frozen at `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` (a bank select that Icarus elaborates) and `03e2498` (the front-end reset reaches the partitions' inputs only through a `clk` synchronizer, design review R21).
 
 ## Targets and measured results
@@ -43,6 +45,9 @@ Every figure is run 032 (`026f7a5`, `make signoff` from a clean checkout) unless
 The block has three times the estimated cells because the partition's datapath synthesized to 2.6 times its estimate (run 004), and placement adds a quarter again in repair buffers, the clock tree, scan and tie cells.
 
 ## Open items
+
+* Release 1.1: the partition ECO's incremental route stops. The router cannot read back its own wires that end in an explicit extension (DRT-1010 on 1,074 untouched nets), and with those nets routed again as well it stopped in its connectivity check (DRT-0206) (run 033). No ECO database, views, LEF comparison, ECO sign-off, own-script run or hand-off of release 1.1 exists yet. The `[frozen]` tables have no `except` list yet, since the removed cells are known only once the route ends.
+* Release 1.1's function checks run on the patched RTL only through `signoff run ... --only design,bench,coverage,mutants` (both pass) and CI's `scripts/eco_bench.sh`; gate simulation waits for the ECO netlists. The mutant draw has no mutant on the changed saturators.
 
 The project's own rows stand in `signoff/pending`, each with its attempts.
 
