@@ -62,23 +62,67 @@ $(ECO_EDITS)/edits.done: $(ECO_EDITS)/edits.sha
 eco-edits: $(ECO_EDITS)/edits.done
 
 # Partition ECO on release 1.0's routed database: the cones placed with every other cell
-# locked, only the touched nets routed again, on Metal2 to Metal4 (flow/eco/eco_chan.tcl)
+# locked (eco_chan.tcl), only the touched nets routed again, on the partition's signal
+# layers Metal2 to Metal4, with every other wire held (eco_route.py), then checked and
+# filled (eco_finish.tcl)
 ECO_CHAN = CORNERS="slow typ fast" ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" ECO_EDITS_FILE=$(ROOT)/$(ECO_EDITS)/edits.json \
-  ECO_SIGNAL_LAYERS=Metal2-Metal4 ECO_FILLER_WINDOW=1
+  ECO_FILLER_WINDOW=1
+
+# The ECO'd partition's LEF (pins and obstructions) and its Metal5 listing must equal
+# release 1.0's, since the top's own database is release 1.0's and reads them
+ECO_SAME_VIEWS := fde_chan.lef fde_chan_metal5.txt
 
 eco-chan: eco-edits
 	$(eco_make) eco-chan-views
+	for view in $(ECO_SAME_VIEWS); do \
+	  if cmp -s $(RELEASE_CHAN_WORK)/views/$$view $(ECO_CHAN_WORK)/views/$$view; then \
+	    echo "same as release 1.0: $$view"; \
+	  else \
+	    echo "differs from release 1.0: $$view"; diff $(RELEASE_CHAN_WORK)/views/$$view $(ECO_CHAN_WORK)/views/$$view | head -20; \
+	  fi; \
+	done | tee $(ECO_DIR)/views_compare.txt
+	! grep -q '^differs' $(ECO_DIR)/views_compare.txt
 
 ifeq ($(CHAN_VARIANT),$(ECO_VARIANT))
-$(CHAN_STAMPS)/eco_function.sha: FORCE
+# Edits and placement of the new cells (eco_chan.tcl)
+$(CHAN_STAMPS)/eco_place.sha: FORCE
 	$(call checksum,$(ECO_EDITS)/edits.json $(RELEASE_CHAN_RESULTS)/6_final.odb $(RELEASE_CHAN_RESULTS)/6_final.sdc \
 	  $(CHAN_SETTINGS) flow/eco/eco_chan.tcl flow/eco/eco_apply.tcl flow/common/eco_lib.tcl,$(ECO_CHAN))
 
-$(CHAN_STAMPS)/eco_function.done: $(CHAN_STAMPS)/eco_function.sha
+$(CHAN_STAMPS)/eco_place.done: $(CHAN_STAMPS)/eco_place.sha
 	mkdir -p $(CHAN_RESULTS) $(CHAN_LOGS)
 	cp $(RELEASE_CHAN_RESULTS)/6_final.odb $(CHAN_RESULTS)/6_0_release.odb
 	cp $(RELEASE_CHAN_RESULTS)/6_final.sdc $(CHAN_RESULTS)/6_0_release.sdc
 	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/eco_chan.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_CHAN)
+	touch $@
+
+# Route of the touched nets in a scratch session, every other wire held (eco_route.py).
+# Its wire copy is first tried on every signal wire of release 1.0's partition.
+eco_chan_layer = $$(sed -n 's/^SETUP_CHAN_$(1)_LAYER := //p' $(SETUP_DIR)/layers.mk)
+ECO_ROUTE = ECO_ROUTE_LEFS="$(ECO_CHAN_LEFS)" ECO_ROUTE_DEF=$(CHAN_RESULTS)/6_0_eco_placed.def \
+  ECO_ROUTE_ODB=$(CHAN_RESULTS)/6_0_eco_placed.odb ECO_ROUTE_NETS=$(CHAN_RESULTS)/6_0_eco_nets.txt \
+  ECO_ROUTE_LAYERS=$(call eco_chan_layer,MIN)-$(call eco_chan_layer,MAX) ECO_ROUTE_TCL=flow/common/fastroute.tcl \
+  MIN_ROUTING_LAYER=$(call eco_chan_layer,MIN) MAX_ROUTING_LAYER=$(call eco_chan_layer,MAX) \
+  ECO_ROUTE_THREADS=$(CHAN_CORES) ECO_ROUTE_OUT=$(CHAN_RESULTS)/6_0_eco_routed.odb \
+  ECO_ROUTE_REPORTS=$(CHAN_WORK)/reports/$(PLATFORM)/fde_chan/$(CHAN_VARIANT)/eco_route
+
+$(CHAN_STAMPS)/eco_route.sha: $(CHAN_STAMPS)/eco_place.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/6_0_eco_placed.odb $(CHAN_RESULTS)/6_0_eco_placed.def $(CHAN_RESULTS)/6_0_eco_nets.txt \
+	  $(ECO_CHAN_LEFS) flow/eco/eco_route.py flow/common/fastroute.tcl,$(ECO_ROUTE))
+
+$(CHAN_STAMPS)/eco_route.done: $(CHAN_STAMPS)/eco_route.sha
+	ECO_ROUTE_SELFTEST=$(RELEASE_CHAN_RESULTS)/6_final.odb openroad -python -exit flow/eco/eco_route.py 2>&1 \
+	  | tee $(CHAN_LOGS)/6_0_eco_route_selftest.log
+	$(ECO_ROUTE) openroad -python -exit flow/eco/eco_route.py 2>&1 | tee $(CHAN_LOGS)/6_0_eco_route.log
+	touch $@
+
+# Checks, fill and timing of the routed ECO (eco_finish.tcl)
+$(CHAN_STAMPS)/eco_function.sha: $(CHAN_STAMPS)/eco_route.done FORCE
+	$(call checksum,$(CHAN_RESULTS)/6_0_eco_routed.odb $(CHAN_RESULTS)/6_0_eco_before.tcl $(CHAN_SETTINGS) \
+	  flow/eco/eco_finish.tcl flow/common/eco_lib.tcl,$(ECO_CHAN))
+
+$(CHAN_STAMPS)/eco_function.done: $(CHAN_STAMPS)/eco_function.sha
+	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish $(ECO_CHAN)
 	cp $(CHAN_RESULTS)/6_0_release.sdc $(CHAN_RESULTS)/6_1_fill.sdc
 	touch $@
 

@@ -1,33 +1,33 @@
-# Release 1.1's saturation change on release 1.0's routed partition
+# Release 1.1's saturation change on release 1.0's routed partition: the edits and the
+# placement of the new cells. The touched nets are routed in a scratch session of their
+# own (eco_route.py), and eco_finish.tcl fills and checks the result.
+#
+# Nothing here extracts parasitics: extraction drops the wires' patches from the
+# database (run 021), and this database's wires are the release's.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_release.odb 6_0_release.sdc
-set_propagated_clock [all_clocks]
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. common eco_lib.tcl]
 source [file join $flow_dir eco_apply.tcl]
-set ::eco_stem 6_0_eco
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach setting {ECO_EDITS_FILE ECO_SIGNAL_LAYERS ECO_FILLER_WINDOW} {
+foreach setting {ECO_EDITS_FILE ECO_FILLER_WINDOW} {
   if {![env_var_exists_and_non_empty $setting]} {
     error "ECO: $setting is not set"
   }
 }
 
-# Release 1.0's timing
-eco_extract before
-eco_constraints before
-eco_report "release 1.0, on extracted parasitics"
-
+# Release 1.0's nets and cells, for the counts at the end (eco_finish.tcl)
 set nets_before [eco_net_signatures $block]
 set cells_before [eco_cell_places $block]
-
-# New wiring stays below Metal5, which the top routes over the partition
-set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS)
-global_route -start_incremental
+set out [open $::env(RESULTS_DIR)/6_0_eco_before.tcl w]
+puts $out "# Release 1.0's signal nets and cells, written by flow/eco/eco_chan.tcl"
+puts $out [list set nets_before $nets_before]
+puts $out [list set cells_before $cells_before]
+close $out
 
 # Cones of the patched synthesis
 set changes [eco_apply_edits $block $::env(ECO_EDITS_FILE)]
@@ -128,72 +128,30 @@ foreach name $added {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Timing with the new nets on the placement's estimate
-estimate_parasitics -placement
-read_extracted before
-eco_report "after the edits, new nets on placement estimates"
-
-# Incremental route of the touched nets
+# Nets whose pins are new or changed lose their wires; the scratch session routes those
+# with two pins or more
 set touched {}
+set single {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} continue
-  lappend touched $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-puts "ECO: [llength $touched] nets routed again: [lsort $touched]"
-
-# The detailed router can't read back its own wires that end in an explicit extension
-# (DRT-1010, 'Unsupported non-orthogonal wire', on untouched nets at the ports and SRAM
-# pins of release 1.0's partition), so those nets are routed again as well.
-proc eco_extension_nets {block} {
-  set names {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lappend names [$net getName]
-        break
-      }
-    }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    lappend single $name
+  } else {
+    lappend touched $name
   }
-  return $names
 }
-set extended [eco_extension_nets $block]
-foreach name $extended {
-  odb::dbWire_destroy [[$block findNet $name] getWire]
-}
-puts "ECO: [llength $extended] more nets routed again, whose wires end in an explicit extension: [lsort $extended]"
-global_route -end_incremental
+set touched [lsort $touched]
+puts "ECO: [llength $touched] nets to route: $touched"
+puts "ECO: [llength $single] changed nets left with one pin or none, without wires: [lsort $single]"
+set out [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+puts $out [join $touched \n]
+close $out
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/${::eco_stem}_maze.log -verbose 1]
-detailed_route {*}$route_args
-
-set iterations 0
-while {[check_antennas] && $iterations < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr iterations
-}
-check_antennas -report_file $::env(REPORTS_DIR)/${::eco_stem}_antennas.log
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-
-# Fill, supplies and the database
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-eco_count_changes $block $nets_before $cells_before
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_def $::env(RESULTS_DIR)/6_0_eco_placed.def
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
