@@ -84,16 +84,25 @@ eco-chan: eco-edits
 	! grep -q '^differs' $(ECO_DIR)/views_compare.txt
 
 ifeq ($(CHAN_VARIANT),$(ECO_VARIANT))
-# Edits and placement of the new cells (eco_chan.tcl)
+# Edits and placement of the new cells (eco_chan.tcl), then the pin-access screen
+# against the wires that stay (eco_access.py, first tried on a pin covered on purpose)
+ECO_ACCESS = ECO_ACCESS_IN=$(CHAN_RESULTS)/6_0_eco_edited.odb ECO_ACCESS_ADDED=$(CHAN_RESULTS)/6_0_eco_added.txt \
+  ECO_ACCESS_FILLERS="$$(sed -n 's/^export FILL_CELLS = //p' flow/fde_chan/route.mk)" ECO_ACCESS_OUT=$(CHAN_RESULTS)/6_0_eco_placed.odb \
+  ECO_ACCESS_DEF=$(CHAN_RESULTS)/6_0_eco_placed.def
+
 $(CHAN_STAMPS)/eco_place.sha: FORCE
 	$(call checksum,$(ECO_EDITS)/edits.json $(RELEASE_CHAN_RESULTS)/6_final.odb $(RELEASE_CHAN_RESULTS)/6_final.sdc \
-	  $(CHAN_SETTINGS) flow/eco/eco_chan.tcl flow/eco/eco_apply.tcl flow/common/eco_lib.tcl,$(ECO_CHAN))
+	  $(CHAN_SETTINGS) flow/eco/eco_chan.tcl flow/eco/eco_apply.tcl flow/common/eco_lib.tcl flow/eco/eco_access.py \
+	  flow/eco/eco_route.py,$(ECO_CHAN) $(ECO_ACCESS))
 
 $(CHAN_STAMPS)/eco_place.done: $(CHAN_STAMPS)/eco_place.sha
 	mkdir -p $(CHAN_RESULTS) $(CHAN_LOGS)
 	cp $(RELEASE_CHAN_RESULTS)/6_final.odb $(CHAN_RESULTS)/6_0_release.odb
 	cp $(RELEASE_CHAN_RESULTS)/6_final.sdc $(CHAN_RESULTS)/6_0_release.sdc
 	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/eco_chan.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_CHAN)
+	$(ECO_ACCESS) ECO_ACCESS_SELFTEST=1 openroad -python -exit flow/eco/eco_access.py 2>&1 \
+	  | tee $(CHAN_LOGS)/6_0_eco_access_selftest.log
+	$(ECO_ACCESS) openroad -python -exit flow/eco/eco_access.py 2>&1 | tee $(CHAN_LOGS)/6_0_eco_access.log
 	touch $@
 
 # Route of the touched nets in a scratch session, every other wire held (eco_route.py).
@@ -131,6 +140,7 @@ $(CHAN_STAMPS)/eco_final.sha: $(CHAN_STAMPS)/eco_function.done FORCE
 
 # Final report and GDS as in release 1.0's final stage, then the timing report
 $(CHAN_STAMPS)/eco_final.done: $(CHAN_STAMPS)/eco_final.sha
+	cp $(CHAN_RESULTS)/6_1_fill.sdc $(CHAN_RESULTS)/5_route.sdc
 	$(CHAN_ORFS) ADDITIONAL_GDS="$(foreach macro,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_DIR)/gds/$(macro).gds)" \
 	  do-6_final.sdc do-6_report do-gds
 	cp $(CHAN_RESULTS)/6_final.sdc $(CHAN_RESULTS)/5_1_grt.sdc

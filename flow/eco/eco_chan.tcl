@@ -1,6 +1,7 @@
 # Release 1.1's saturation change on release 1.0's routed partition: the edits and the
-# placement of the new cells. The touched nets are routed in a scratch session of their
-# own (eco_route.py), and eco_finish.tcl fills and checks the result.
+# placement of the new cells. eco_access.py moves those whose pins lie under wires that
+# stay, the touched nets are routed in a scratch session of their own (eco_route.py),
+# and eco_finish.tcl fills and checks the result.
 #
 # Nothing here extracts parasitics: extraction drops the wires' patches from the
 # database (run 021), and this database's wires are the release's.
@@ -153,5 +154,10 @@ set out [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
 puts $out [join $touched \n]
 close $out
 
-write_def $::env(RESULTS_DIR)/6_0_eco_placed.def
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+set out [open $::env(RESULTS_DIR)/6_0_eco_added.txt w]
+puts $out [join $added \n]
+close $out
+
+# eco_access.py then moves new cells whose pins lie under held wires, and writes the
+# placed database with its DEF
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_edited.odb

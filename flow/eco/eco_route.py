@@ -346,7 +346,8 @@ def route_round():
 # without regard to the held wires, so an access can end up too close to a held wire
 # that the router may not move. A held net that a violation names is then routed again
 # in the next round, from release 1.0's DEF, beside the touched ones; each such net is
-# listed. The last round runs the router to its end and must leave no violation.
+# listed. The last round, or the first that has no held net to add, runs the router to
+# its end and must leave no violation.
 ROUNDS = 4
 EARLY_END_ITERATION = 3
 
@@ -376,35 +377,44 @@ def main():
             fail(f"net {name} still carries a wire in the placed database")
 
     neighbours = []
-    for round_number in range(1, ROUNDS + 1):
+    round_number = 0
+    final = False
+    while True:
+        round_number += 1
+        final = final or round_number == ROUNDS
         folder = os.path.join(reports, f"eco_route_round{round_number}")
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "nets.txt"), "w") as handle:
             handle.write("\n".join(touched + neighbours) + "\n")
-        last = round_number == ROUNDS
         command = ["openroad", "-python", "-exit", os.path.abspath(__file__)]
         round_env = dict(os.environ, ECO_ROUTE_ROUND_DIR=folder)
-        if not last:
+        if not final:
             round_env["ECO_ROUTE_END_ITERATION"] = str(EARLY_END_ITERATION)
         with open(os.path.join(folder, "route.log"), "w") as log:
             status = subprocess.run(command, env=round_env, stdout=log, stderr=subprocess.STDOUT).returncode
         if status:
             fail(f"round {round_number} failed (exit {status}), see {folder}/route.log")
         found = violations(os.path.join(folder, "drc.rpt"))
-        print(f"ECO route: round {round_number}, {len(touched)} touched and {len(neighbours)} neighbour nets: "
-              f"{len(found)} violations", flush=True)
+        print(f"ECO route: round {round_number}{' (to the end)' if final else ''}, {len(touched)} touched and "
+              f"{len(neighbours)} neighbour nets: {len(found)} violations", flush=True)
         if not found:
             break
-        routed = set(touched + neighbours)
-        more = sorted({name for names in found for name in names} - routed)
-        clocks = [name for name in more if target_block.findNet(name).getSigType() == "CLOCK"]
-        if clocks:
-            fail(f"round {round_number}: violations against clock nets {clocks}, which stay as built")
-        if last or not more:
+        if final:
             fail(f"{len(found)} routing violations left after round {round_number} ({folder}/drc.rpt)")
-        print(f"ECO route: held nets routed again as neighbours from round {round_number + 1}: {' '.join(more)}",
-              flush=True)
-        neighbours += more
+        routed = set(touched + neighbours)
+        named = sorted({name for names in found for name in names} - routed)
+        # The clock tree's wires stay as built: a violation against one is left to the
+        # router in the next round
+        clocks = [name for name in named if target_block.findNet(name).getSigType() == "CLOCK"]
+        more = [name for name in named if name not in clocks]
+        if clocks:
+            print(f"ECO route: clock nets named, not routed again: {' '.join(clocks)}", flush=True)
+        if more:
+            print(f"ECO route: held nets routed again as neighbours from round {round_number + 1}: "
+                  f"{' '.join(more)}", flush=True)
+            neighbours += more
+        else:
+            final = True
 
     # The wires into the placed ECO database
     scratch = odb.dbDatabase.create()
@@ -435,4 +445,5 @@ def main():
           f"rounds, copied into {env('ECO_ROUTE_OUT')}", flush=True)
 
 
-main()
+if __name__ == "__main__":
+    main()
