@@ -233,14 +233,16 @@ def main():
                       overlaps(inst_box(other), target)]
             if any(other.getMaster().getName() not in fillers for other in inside):
                 continue
-            inst.setLocation(x, y)
+            # The orientation first: odb keeps the origin when it turns a cell, so the
+            # place set before it would move
             inst.setOrient(orient)
+            inst.setLocation(x, y)
             if not screen.cell_free(inst):
                 spot = (x, y, orient, inside)
                 break
         if spot is None:
-            inst.setLocation(x0, y0)
             inst.setOrient(orient0)
+            inst.setLocation(x0, y0)
             fail(f"{inst.getName()}: pins {blocked} have no free via spot, and no place nearby has")
         x, y, orient, inside = spot
         for other in inside:
@@ -249,6 +251,11 @@ def main():
             odb.dbInst.destroy(other)
         moved.append(f"{inst.getName()} ({' '.join(blocked)} blocked) from {x0 / 1000:.2f} {y0 / 1000:.2f} "
                      f"to {x / 1000:.2f} {y / 1000:.2f} um {orient}")
+    for inst in cells:
+        box = inst_box(inst)
+        row = next((row for row in rows if row.getBBox().yMin() == box[1]), None)
+        if row is None or row.getOrient() != inst.getOrient():
+            fail(f"{inst.getName()} at {box} doesn't sit in a row of its orientation")
     for line in moved:
         print(f"ECO access: moved {line}", flush=True)
     print(f"ECO access: {len(moved)} new cells moved, {len(taken_out)} more fillers taken out: "
