@@ -19,7 +19,11 @@ gds = "$eco_work/results/ihp-sg13g2/fde_chan/eco/6_final.gds"
 [frozen]
 start = "$chan_work/results/ihp-sg13g2/fde_chan/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the saturation change is made on the routed partition; the top places and routes against its pins, outline and clock latency"
+reason = "the saturation change is made on the routed partition; the top places and routes against its pins, outline and clock latency. The cells under except are the ECO's dead gates, which the patched synthesis no longer reads and the ECO removes"
+# The ECO's dead gates: the patched synthesis no longer reads them, so
+# flow/eco/eco_cones.py lists them and flow/eco/eco_apply.tcl removes them
+# (build/eco/edits/edits.json, 'dead'); placement counts a removed cell as changed
+except = ["_162699_", "_162701_", "_162703_", "_162704_", "_162715_", "_166363_", "_166364_", "_166556_", "_167476_", "_170153_", "_171177_", "rebuffer25913", "rebuffer25914", "rebuffer25915", "rebuffer25916"]
 
 [[goal]]
 figure = "cells_added"

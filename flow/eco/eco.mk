@@ -66,7 +66,8 @@ eco-edits: $(ECO_EDITS)/edits.done
 # layers Metal2 to Metal4, with every other wire held (eco_route.py), then checked and
 # filled (eco_finish.tcl)
 ECO_CHAN = CORNERS="slow typ fast" ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" ECO_EDITS_FILE=$(ROOT)/$(ECO_EDITS)/edits.json \
-  ECO_FILLER_WINDOW=1
+  ECO_FILLER_WINDOW=1 ECO_MAX_FANOUT=$$(sed -nE 's/^ *default_max_fanout *: *([0-9]+) *;.*/\1/p' $(STDCELL_LIB_SLOW)) \
+  ECO_FANOUT_BUFFER=sg13g2_buf_2
 
 # The ECO'd partition's LEF (pins and obstructions) and its Metal5 listing must equal
 # release 1.0's, since the top's own database is release 1.0's and reads them

@@ -15,7 +15,7 @@ source [file join $flow_dir eco_apply.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-foreach setting {ECO_EDITS_FILE ECO_FILLER_WINDOW} {
+foreach setting {ECO_EDITS_FILE ECO_FILLER_WINDOW ECO_MAX_FANOUT ECO_FANOUT_BUFFER} {
   if {![env_var_exists_and_non_empty $setting]} {
     error "ECO: $setting is not set"
   }
@@ -35,6 +35,80 @@ set changes [eco_apply_edits $block $::env(ECO_EDITS_FILE)]
 set added [dict get $changes added]
 set removed [concat [dict get $changes removed] [dict get $changes diodes]]
 puts "ECO: [llength $added] cells added, [llength $removed] cells removed"
+
+# Fanout: a net that the cones read may already carry the Liberty's limit of loads
+# (default_max_fanout, ECO_MAX_FANOUT), and sign-off's electrical check counts each load
+# over it. The new loads, and as many more as the limit needs, move behind a new
+# buffer: the new loads first, then the existing ones with the most setup slack (on the
+# release's timing without wires), so that no path that binds gets the buffer's delay.
+proc eco_load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![eco_is_diode [$iterm getInst]]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+proc eco_fanout_buffers {block added limit master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no buffer $master_name"
+  }
+  set buffers {}
+  set nets {}
+  foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$iterm isInputSignal]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  foreach net_name [lsort -unique $nets] {
+    set net [$block findNet $net_name]
+    set loads [eco_load_count $net]
+    if {$loads <= $limit} continue
+    set new {}
+    set old {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [eco_is_diode [$iterm getInst]]} continue
+      if {[lsearch -exact $added [[$iterm getInst] getName]] >= 0} {
+        lappend new $iterm
+      } else {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend old [list $iterm [get_property $pin slack_max]]
+      }
+    }
+    set moving $new
+    foreach pair [lsort -real -decreasing -index 1 $old] {
+      if {$loads - [llength $moving] + 1 <= $limit} break
+      lappend moving [lindex $pair 0]
+    }
+    if {$loads - [llength $moving] + 1 > $limit} {
+      error "ECO: net $net_name keeps [expr {$loads - [llength $moving] + 1}] loads"
+    }
+    set index [expr {[llength $buffers] + 1}]
+    set buffer [odb::dbInst_create $block $master eco_fanout_buf_$index]
+    set buffered [odb::dbNet_create $block eco_fanout_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set moved {}
+    foreach iterm $moving {
+      $iterm disconnect
+      $iterm connect $buffered
+      lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    puts "ECO: $net_name had $loads loads; eco_fanout_buf_$index drives $moved"
+    lappend buffers eco_fanout_buf_$index
+  }
+  return $buffers
+}
+
+set buffers [eco_fanout_buffers $block $added $::env(ECO_MAX_FANOUT) $::env(ECO_FANOUT_BUFFER)]
+lappend added {*}$buffers
+puts "ECO: [llength $buffers] fanout buffers added"
 
 # Placement of the new cells
 # Each new cell starts at the median of the cells that share its nets, placed ones
