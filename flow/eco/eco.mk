@@ -14,7 +14,7 @@ RELEASE_TOP_WORK ?= build/fde_top
 RELEASE_CHAN_RESULTS := $(RELEASE_CHAN_WORK)/results/$(PLATFORM)/fde_chan/base
 RELEASE_TOP_RESULTS := $(RELEASE_TOP_WORK)/results/$(PLATFORM)/fde_top/base
 
-.PHONY: eco-src eco-chan-synth eco-edits eco-chan eco-top eco eco-handoff eco-signoff
+.PHONY: eco-src eco-chan-synth eco-edits eco-chan eco-top eco eco-handoff eco-signoff eco-picture
 
 # Patched copy of the released sources
 # The checkout's own rtl/, model/, tests/ and tb/ stay as released, so that make still
@@ -177,6 +177,12 @@ endif
 
 # Release 1.1's databases and views of both levels
 eco: eco-top
+
+# Picture of the partition ECO's window for runs/: the new cells and their new nets
+# highlighted, the other wires hidden
+ECO_PICTURE_AREA := 1120 1100 1270 1190
+eco-picture:
+	PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_HIGHLIGHT="eco_*" $(call picture,$(ECO_CHAN_RESULTS)/6_final.odb,runs/fde_chan_eco_window.png,0.1)
 
 # Release 1.1's hand-off views beside release 1.0's, each read back as release 1.0's are
 ECO_HANDOFF ?= build/handoff-1.1
