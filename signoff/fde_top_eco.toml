@@ -13,11 +13,12 @@ eco_top_work = "build/eco/fde_top"
 chan_views = "build/eco/fde_chan/views"
 top_variant = "base"
 
-# The top's own database is release 1.0's; only its GDS is merged again with the ECO'd
-# partition's
+# The top's own database is release 1.0's, copied into the ECO's folder (sign-off's
+# frozen check compares the copy with the release's file); only its GDS is merged again
+# with the ECO'd partition's
 [files]
 synth = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/1_2_yosys.v"
-odb = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/6_final.odb"
+odb = "$eco_top_work/results/ihp-sg13g2/fde_top/eco/6_final.odb"
 gds = "$eco_top_work/results/ihp-sg13g2/fde_top/eco/6_final.gds"
 
 [frozen]
