@@ -166,8 +166,42 @@ Release 1.1
 
 Release 1.1 changes one rule: both equalized bins saturate to [-32767, 32767]
 (``sat16s``, see the specification, Function). It is made as an ECO on release 1.0's routed
-partition, and the top's own database stays release 1.0's. It has not been built yet: the
-partition ECO's incremental route stops in the detailed router (run 033), so release 1.1
-has no commit and no figures. ``make eco`` builds its databases, ``make eco-handoff`` its
-hand-off views in ``build/handoff-1.1``, and ``make eco-signoff`` runs both ECO
-configurations and the own scripts; ``make signoff`` runs both releases.
+partition, and the top's own database stays release 1.0's. Run 034 built it on commit
+``d798cba`` (the top's sign-off configuration and the stand-in check on ``0b2df8b``); the
+record is ``runs/034-release-1.1-eco.rst``.
+
+``make eco`` builds its databases, ``make eco-handoff`` its hand-off views in
+``build/handoff-1.1`` (20 views, each read back), and ``make eco-signoff`` runs both ECO
+configurations and the own scripts; ``make signoff`` runs both releases. Run 034 ran these
+steps one by one in a build folder that started empty in the same session; the single
+``make signoff`` from a clean checkout has not been run for release 1.1.
+
+What it signs off
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   signoff run signoff/fde_chan_eco.toml --record
+   SIGNOFF PASS fde_chan_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff run signoff/fde_chan_eco.toml --release
+   SIGNOFF PASS fde_chan_eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff run signoff/fde_top_eco.toml --record
+   SIGNOFF OPEN fde_top_eco (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, faults, record
+   signoff run signoff/fde_top_eco.toml --release
+   SIGNOFF FAIL fde_top_eco (not signed off): 30 passed; failed: frozen, goals; not applicable: rebuilt, faults
+
+The partition's ECO adds 21 cells (the 19 of the patched synthesis's cones and 2 buffers
+for the Liberty's fanout limit), removes 15 dead gates, moves no other cell and keeps its
+pins, pin order, outline and clock tree (signoff's ``frozen`` check, the removed gates
+listed under ``except``). Its LEF and Metal5 listing are byte-equal to release 1.0's.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* signoff refuses the top's ``frozen`` check, since the top's database is release 1.0's
+  byte for byte ('frozen.start is the final layout itself'). The check and its three goal
+  figures are ``tool:`` rows in ``signoff/pending``; ``top_unchanged`` in
+  ``scripts/signoff_all.sh`` (a byte comparison) stands in and passes. The top's ECO
+  configuration is therefore SIGNOFF OPEN, and fails ``--release`` on the open items.
+* Release 1.1 has not been built by one ``make`` from a clean checkout.
+* Global-route slack has no new global route to judge in an ECO; release 1.0's miss stands.

@@ -14,6 +14,21 @@ fde_chan,setup_slack_ns,0.081503
 fde_chan,synth_cells,89074
 fde_chan,timed_endpoints,12364
 fde_chan,wire_length_um,1.97783e+06
+fde_chan_eco,bench_bin_cycles,6
+fde_chan_eco,bench_eq_latency_cycles,34
+fde_chan_eco,cell_area_um2,707342
+fde_chan_eco,core_area_um2,2.06762e+06
+fde_chan_eco,die_area_um2,2.10432e+06
+fde_chan_eco,excepted_endpoints,650
+fde_chan_eco,exceptions,8
+fde_chan_eco,hold_slack_ns,0.069025
+fde_chan_eco,max_delays_ns,8.333
+fde_chan_eco,period_ns,8.333
+fde_chan_eco,power_mw,38.6786
+fde_chan_eco,setup_slack_ns,0.080725
+fde_chan_eco,synth_cells,89732
+fde_chan_eco,timed_endpoints,12364
+fde_chan_eco,wire_length_um,1.97855e+06
 fde_top,bench_bin_cycles,6
 fde_top,bench_eq_latency_cycles,34
 fde_top,bench_queued_pilot_cycles,511
@@ -30,3 +45,19 @@ fde_top,setup_slack_ns,0.278924
 fde_top,synth_cells,13235
 fde_top,timed_endpoints,7017
 fde_top,wire_length_um,1.35259e+06
+fde_top_eco,bench_bin_cycles,6
+fde_top_eco,bench_eq_latency_cycles,34
+fde_top_eco,bench_queued_pilot_cycles,511
+fde_top_eco,cell_area_um2,220600
+fde_top_eco,core_area_um2,1.50663e+07
+fde_top_eco,die_area_um2,1.50852e+07
+fde_top_eco,excepted_endpoints,872
+fde_top_eco,exceptions,16
+fde_top_eco,hold_slack_ns,0.038645
+fde_top_eco,max_delays_ns,8
+fde_top_eco,period_ns,8.333
+fde_top_eco,power_mw,164.616
+fde_top_eco,setup_slack_ns,0.278924
+fde_top_eco,synth_cells,13235
+fde_top_eco,timed_endpoints,7017
+fde_top_eco,wire_length_um,1.35259e+06

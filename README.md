@@ -6,48 +6,52 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 **Release 1.0** is commit `0d858e0` (run 030, `make signoff` from a clean checkout in 4 hours 56 minutes, SIGNOFF PASS at both levels, also with `signoff run --release`; see the release notes in `doc/`). Run 032 built `026f7a5`, whose partition views carry on-chip variation and whose top RC is refitted, with `make signoff` from a clean checkout in 4 hours 26 minutes: both levels give **SIGNOFF PASS**, and every project target script passes except global-route slack against sign-off at both levels, which has had three attempts and stays open. `signoff run --release` on the same build passes at both levels too. **Hornpipe-FDE is therefore not signed off**: its own global-route target still misses.
 
-**Release 1.1** (symmetric saturation of the equalized bins, `sat16s`) is a functional ECO on release 1.0's routed partition and is not built yet. Its RTL, model, cases and benches are patches in `eco/`, which `make` applies to a copy in `build/eco/src`, so that `make` still rebuilds release 1.0 unchanged (run 033 did, in 4 hours 3 minutes, with the same figures as run 032). The ECO's cones are found and proved (19 cells added, 15 removed), but its incremental route stops in the detailed router (run 033), so neither ECO configuration (`signoff/fde_chan_eco.toml`, `signoff/fde_top_eco.toml`) has been run past its function checks.
+**Release 1.1** (symmetric saturation of the equalized bins, `sat16s`) is a functional ECO on release 1.0's routed partition (run 034). Its RTL, model, cases and benches are patches in `eco/`, which `make` applies to a copy in `build/eco/src`, so that `make` still rebuilds release 1.0 unchanged. The ECO adds 21 cells and removes 15 on the routed partition, moves none, and routes 59 nets again in a scratch session with every other wire held; the partition's LEF is byte-equal to release 1.0's. The partition's ECO configuration (`signoff/fde_chan_eco.toml`) gives **SIGNOFF PASS**, also with `--release`. The top's (`signoff/fde_top_eco.toml`) passes every check that signoff runs but `frozen` and the three goals on its figures: signoff refuses to compare a layout with an equal start, and the top's database is release 1.0's, so these stand as `tool:` rows in `signoff/pending` with a byte comparison standing in, and the top gives SIGNOFF OPEN. Release 1.1 has not yet been built by one `make` from a clean checkout.
 
 The RTL was frozen at `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` (a bank select that Icarus elaborates) and `03e2498` (the front-end reset reaches the partitions' inputs only through a `clk` synchronizer, design review R21).
 
 ## Targets and measured results
 
-Every figure is run 032 (`026f7a5`, `make signoff` from a clean checkout) unless marked; the partition's database there is the same file as release 1.0's (run 030). Timing is `signoff`'s: setup at the slow corner (1.08 V, 125 C), hold at slow, typical and fast (1.32 V, -40 C), with scan flops, clock gates, 5% OCV, 250 ps setup and 50 ps hold uncertainty, extracted parasitics and propagated clocks.
+Release 1.0's figures are run 032's (`026f7a5`, `make signoff` from a clean checkout) unless marked; the partition's database there is the same file as release 1.0's (run 030). Release 1.1's are run 034's (`d798cba` for the databases, `0b2df8b` for the top's sign-off configuration), on the ECO'd partition and release 1.0's top. Timing is `signoff`'s: setup at the slow corner (1.08 V, 125 C), hold at slow, typical and fast (1.32 V, -40 C), with scan flops, clock gates, 5% OCV, 250 ps setup and 50 ps hold uncertainty, extracted parasitics and propagated clocks.
 
-| Target | Bound | Measured |
-| --- | --- | --- |
-| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top PASS, 30 checks; `--release` PASS at both (partition 30 checks, top 31) |
-| partition setup, both modes | slack at least 0 | +0.082 ns slow, +0.651 typical, +0.961 fast |
-| partition hold, both modes | slack at least 0 | +0.249 ns slow, +0.139 typical, +0.069 fast |
-| top setup, both modes | slack at least 0 | functional +0.279 ns slow, +2.803 typical, +3.680 fast; shift +1.894, +4.473, +5.862 |
-| top hold, both modes | slack at least 0 | +0.346 ns slow, +0.186 typical, +0.039 fast |
-| slew, capacitance, fanout | Liberty's and the SDC's | no pin over at either level |
-| DRC, LVS, routing, antennas (kit deck) | none | DRC 0 (main rules), LVS clean, 0 router violations, no antenna violation, both levels |
-| strict antenna deck on the top's GDS | ratio at most 220 | 8 markers on 2 gates, ratio 200.3, which may stand (`scripts/antenna_strict.sh`; run 030: 0) |
-| IR drop, power on the workload | partition 2.0%, top 1.0%, both 3.0% | 0.078% (0.94 mV), 0.644% (7.73 mV), together 0.722%; 38.7 mW a partition, 164.6 mW in all |
-| partition outline, goal at RTL freeze | 2,105,000 um2 | 2,104,320 um2 (1,280 x 1,644 um) |
-| top outline, goal at RTL freeze | 15,090,000 um2 | 15,085,200 um2 (3,900 x 3,868 um bounding box of the L) |
-| partition utilization | 53% | 52.58% |
-| channels between partitions | at most 30 um | pass |
-| flat timing across the hierarchy | slack at least 0 | setup +0.279 ns slow in `func`, +0.696 ns in `shift`; hold +0.249 ns slow and +0.041 ns fast in both modes |
-| no endpoint that met its global-route margin misses sign-off | none | partition none of 5,789; top none of 3,161 |
-| per-layer RC against extraction | within 5% | partition: C within 1.8%, R within 3.8%; top: C within 2.1% (Metal5 +1.67%, TopMetal1 -2.08%), R within 2.9%, on the fit pooled from runs 028 and 029 (run 030 on the older fit: Metal5 C -17.3%, missed) |
-| global-route slack against sign-off, 500 worst setup endpoints | within 150 ps | partition 264 of 500 over, worst 640 ps, mean -228 ps; top 411 of 500, worst 2,813 ps, mean -236 ps: **missed** |
-| timing views against the partition's own timing | within 10 ps | every arc within 0.3 ps at each corner, with the derates in the setup and hold values (run 030 without them: a mean of 0.12 ns optimistic at the slow corner, missed) |
-| four-state simulation after reset (Icarus) | no control output unknown | RTL and both netlists pass |
-| scan chains | every chain shifts a pattern | both levels pass |
-| throughput, partition latency | at most 6 cycles a bin, 64 cycles | 6, 34 |
-| estimator latency, first pilot bin to last response word | at most 530 cycles | 523 on every channel; 530 for a pilot queued behind its own link's pilot |
-| mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 28 of 30 and 18 of 20 |
-| RTL line and branch coverage | 90% | partition 100% and 99.6%; top 100% and 99.7% |
-| cells | about 81,000 (17,000 a partition, 13,000 the top) | placed: 55,341 a partition and 16,809 in the top, 238,173 in the block |
+| Target | Bound | Release 1.0 (run 032) | Release 1.1 (run 034) |
+| --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top PASS, 30 checks; `--release` PASS at both (partition 30 checks, top 31) | partition PASS, 30 checks, and `--release` PASS, 31; top SIGNOFF OPEN, 29 checks passed, `frozen` and three goals open as `tool:` rows (see Open items); `--release` FAIL on the same two open items, 30 checks passed |
+| partition setup, both modes | slack at least 0 | +0.082 ns slow, +0.651 typical, +0.961 fast | +0.081 ns slow, +0.651 typical, +0.961 fast |
+| partition hold, both modes | slack at least 0 | +0.249 ns slow, +0.139 typical, +0.069 fast | +0.249 ns slow, +0.139 typical, +0.069 fast |
+| top setup, both modes | slack at least 0 | functional +0.279 ns slow, +2.803 typical, +3.680 fast; shift +1.894, +4.473, +5.862 | the same, to the figures shown |
+| top hold, both modes | slack at least 0 | +0.346 ns slow, +0.186 typical, +0.039 fast | +0.346 ns slow, +0.186 typical, +0.039 fast |
+| ECO: cells added, moved; nets rerouted | partition at most 200 added and none moved; top none of the three | | partition 21 added (19 of the cones, 2 fanout buffers), 15 removed, 0 resized, 0 moved, 72 nets rerouted; top: byte-equal to release 1.0's database (own stand-in, since signoff refuses the comparison) |
+| partition LEF (pins, obstructions) and Metal5 listing | release 1.0's | | byte-equal |
+| slew, capacitance, fanout | Liberty's and the SDC's | no pin over at either level | no pin over at either level |
+| DRC, LVS, routing, antennas (kit deck) | none | DRC 0 (main rules), LVS clean, 0 router violations, no antenna violation, both levels | the same at both levels |
+| strict antenna deck on the top's GDS | ratio at most 220 | 8 markers on 2 gates, ratio 200.3, which may stand (`scripts/antenna_strict.sh`; run 030: 0) | 8 markers on 2 gates, ratio 200.3, which may stand |
+| IR drop, power on the workload | partition 2.0%, top 1.0%, both 3.0% | 0.078% (0.94 mV), 0.644% (7.73 mV), together 0.722%; 38.7 mW a partition, 164.6 mW in all | 0.078% (0.93 mV), 0.645% (7.74 mV), together 0.722%; 38.7 mW a partition, 164.6 mW in all |
+| partition outline, goal at RTL freeze | 2,105,000 um2 | 2,104,320 um2 (1,280 x 1,644 um) | unchanged |
+| top outline, goal at RTL freeze | 15,090,000 um2 | 15,085,200 um2 (3,900 x 3,868 um bounding box of the L) | unchanged |
+| partition utilization | 53% | 52.58% | 52.59% |
+| channels between partitions | at most 30 um | pass | pass |
+| flat timing across the hierarchy | slack at least 0 | setup +0.279 ns slow in `func`, +0.696 ns in `shift`; hold +0.249 ns slow and +0.041 ns fast in both modes | the same |
+| no endpoint that met its global-route margin misses sign-off | none | partition none of 5,789; top none of 3,161 | partition none of 5,789; top none of 3,161 (release 1.0's global route against release 1.1's sign-off) |
+| per-layer RC against extraction | within 5% | partition: C within 1.8%, R within 3.8%; top: C within 2.1% (Metal5 +1.67%, TopMetal1 -2.08%), R within 2.9%, on the fit pooled from runs 028 and 029 (run 030 on the older fit: Metal5 C -17.3%, missed) | partition: C within 1.9%, R within 3.8%; top: the same as release 1.0 (its database) |
+| global-route slack against sign-off, 500 worst setup endpoints | within 150 ps | partition 264 of 500 over, worst 640 ps, mean -228 ps; top 411 of 500, worst 2,813 ps, mean -236 ps: **missed** | not run: an ECO has no new global route to judge; both levels' last global route is release 1.0's, so release 1.0's miss stands |
+| timing views against the partition's own timing | within 10 ps | every arc within 0.3 ps at each corner, with the derates in the setup and hold values (run 030 without them: a mean of 0.12 ns optimistic at the slow corner, missed) | every arc and the register latency within 0.01 ns at each corner |
+| four-state simulation after reset (Icarus) | no control output unknown | RTL and both netlists pass | RTL and both netlists pass |
+| scan chains | every chain shifts a pattern | both levels pass | both levels pass |
+| throughput, partition latency | at most 6 cycles a bin, 64 cycles | 6, 34 | 6, 34 |
+| estimator latency, first pilot bin to last response word | at most 530 cycles | 523 on every channel; 530 for a pilot queued behind its own link's pilot | 523 on every channel |
+| mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 28 of 30 and 18 of 20 | partition 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 (the draw follows the patched RTL) |
+| RTL line and branch coverage | 90% | partition 100% and 99.6%; top 100% and 99.7% | partition 100% and 99.6%; top 100% and 99.7% |
+| cells | about 81,000 (17,000 a partition, 13,000 the top) | placed: 55,341 a partition and 16,809 in the top, 238,173 in the block | placed: 55,347 a partition and 16,809 in the top, 238,197 in the block |
 
 The block has three times the estimated cells because the partition's datapath synthesized to 2.6 times its estimate (run 004), and placement adds a quarter again in repair buffers, the clock tree, scan and tie cells.
 
 ## Open items
 
-* Release 1.1: the partition ECO's incremental route stops. The router cannot read back its own wires that end in an explicit extension (DRT-1010 on 1,074 untouched nets), and with those nets routed again as well it stopped in its connectivity check (DRT-0206) (run 033). No ECO database, views, LEF comparison, ECO sign-off, own-script run or hand-off of release 1.1 exists yet. The `[frozen]` tables have no `except` list yet, since the removed cells are known only once the route ends.
-* Release 1.1's function checks run on the patched RTL only through `signoff run ... --only design,bench,coverage,mutants` (both pass) and CI's `scripts/eco_bench.sh`; gate simulation waits for the ECO netlists. The mutant draw has no mutant on the changed saturators.
+* Release 1.1's top: signoff's `frozen` check stops with 'frozen.start is the final layout itself', since the ECO leaves the top's database byte-equal to release 1.0's; the check and its goal figures (cells added, moved, nets rerouted) are `tool:` rows in `signoff/pending`, and `scripts/signoff_all.sh`'s `top_unchanged` (a byte comparison, whose self-test fails on a copy with one byte changed) stands in. The top's ECO configuration is therefore SIGNOFF OPEN, not PASS, and its `--release` run fails on the open items.
+* Release 1.1 has not been built from a clean checkout by one `make` target (`make signoff` builds release 1.0, signs it off, applies the ECO and signs off release 1.1). Run 034 built release 1.0 by stages and the ECO by `make eco-chan`, `eco-top` and `eco-handoff` in one build folder, and ran the sign-offs and own scripts by `scripts/signoff_all.sh`. From the stages' times of runs 033 and 034, the one-target run would take five to six hours, which did not fit in the session after the ECO's route was mended.
+* The partition ECO's route needs rounds: the router picks pin access without regard to held wires, so held nets that a violation names are routed again as neighbours (5 in run 034), and a new cell whose pin lies under a held wire is moved first (4). A clock net is never routed again; were one to block a pin that no nearby place frees, the ECO would stop.
+* The mutant draw of release 1.1 has no mutant on the changed saturators; five hand mutants were caught by `chan_saturation` (run 033), which is not a sign-off figure.
 
 The project's own rows stand in `signoff/pending`, each with its attempts.
 
@@ -67,6 +71,7 @@ The project's own rows stand in `signoff/pending`, each with its attempts.
 | `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only design,bench,coverage,mutants` on the partition, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
 | `make chan-cts`, `chan-grt`, `chan-route`, `chan-eco`, `chan-final`, `chan-views` | the partition by stage, and its routed views |
 | `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage; `top-eco` (`flow/common/eco.tcl`) repairs the last slew, capacitance, setup and hold misses on the routed database |
+| `make eco`, `eco-handoff`, `eco-signoff`, `eco-picture` | release 1.1: the partition ECO (`flow/eco/`: edits, pin access, scratch route, finish) and the top's GDS merged again; its hand-off views in `build/handoff-1.1`; both ECO sign-offs and the own scripts; the picture of the ECO's window in `runs/` |
 | `make abstract-compare` | the partition's views against its own timing at each corner |
 | `make chan-picture`, `top-picture` | the routed pictures in `runs/` |
 | `bash scripts/run_bench.sh` | the top's testbench in Verilator; `--design designs/fde_chan.json` runs the partition's |
