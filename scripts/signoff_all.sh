@@ -168,28 +168,6 @@ if [ $dry_run = 0 ] && ! grep -q "signoff_$chan_level" "$summary" 2>/dev/null; t
   exit 1
 fi
 
-# Release 1.1 leaves the top's own database as released, and signoff refuses its frozen
-# check on a database equal to its start (signoff/pending). This stands in: the top's
-# database is byte-equal to release 1.0's, so no cell is added, moved or removed and no
-# net is rerouted. Its self-test changes one byte of a copy, which must fail it.
-top_unchanged() {
-  cmp "$1" "$2" && echo "$2 equals $1: no cell added, moved or removed, no net rerouted"
-}
-top_unchanged_selftest() {
-  local damaged=$1
-  shift
-  mkdir -p "$(dirname "$damaged")"
-  cp "$2" "$damaged"
-  local size
-  size=$(stat -c %s "$damaged")
-  printf '\xff' | dd of="$damaged" bs=1 seek=$((size / 2)) conv=notrunc status=none
-  if cmp -s "$1" "$damaged"; then
-    echo "a damaged copy still compares equal"
-    return 1
-  fi
-  echo "a copy with one byte changed at $((size / 2)) fails the comparison"
-}
-
 # Scripts that need only the layouts run beside the top's sign-off
 (
   check scan_shift_top scripts/scan_shift.sh $scan_top top $top_final/6_final.odb $chan_final/6_final.odb
@@ -210,9 +188,6 @@ antennas=$!
 
 check signoff_$top_level signoff_level $top_level $top_defines
 wait $layouts $antennas
-if [ "$release" = 1.1 ]; then
-  check top_unchanged top_unchanged $top_results/6_final.odb $top_final/6_final.odb
-fi
 
 # Targets that read both levels' sign-off
 # Each level's last global route is release 1.0's in both releases.
@@ -242,9 +217,6 @@ done
 for target in rc grt margins; do
   check selftest_$target python3 scripts/check_targets.py $target --level chan --selftest ${selftest_inputs[$target]}
 done
-if [ "$release" = 1.1 ]; then
-  check selftest_top_unchanged top_unchanged_selftest build/targets/eco/top_damaged.odb $top_results/6_final.odb $top_final/6_final.odb
-fi
 [ $dry_run = 1 ] && exit 0
 
 passed=$(grep -c "^PASS" "$summary")

@@ -13,16 +13,20 @@ eco_top_work = "build/eco/fde_top"
 chan_views = "build/eco/fde_chan/views"
 top_variant = "base"
 
-# The top's own database is release 1.0's, copied into the ECO's folder (sign-off's
-# frozen check compares the copy with the release's file); only its GDS is merged again
-# with the ECO'd partition's
+# The top's own database is release 1.0's, copied into the ECO's folder; only its GDS is
+# merged again with the ECO'd partition's
 [files]
 synth = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/1_2_yosys.v"
 odb = "$eco_top_work/results/ihp-sg13g2/fde_top/eco/6_final.odb"
 gds = "$eco_top_work/results/ihp-sg13g2/fde_top/eco/6_final.gds"
 
+# The start is release 1.0's final layout in the DEF that the flow wrote from it in the
+# same session as its database (routing obstructions left out). signoff refuses a start
+# database that is byte-equal to the final one ('frozen.start is the final layout
+# itself'), which release 1.1's top is by design; from the DEF it compares every kept
+# item.
 [frozen]
-start = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/6_final.odb"
+start = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "netlist", "base_layers"]
 reason = "the saturation change lies inside the partitions, whose pins, outline and timing arcs the top was built against"
 
