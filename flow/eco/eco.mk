@@ -91,10 +91,12 @@ ECO_ACCESS = ECO_ACCESS_IN=$(CHAN_RESULTS)/6_0_eco_edited.odb ECO_ACCESS_ADDED=$
   ECO_ACCESS_FILLERS="$$(sed -n 's/^export FILL_CELLS = //p' flow/fde_chan/route.mk)" ECO_ACCESS_OUT=$(CHAN_RESULTS)/6_0_eco_placed.odb \
   ECO_ACCESS_DEF=$(CHAN_RESULTS)/6_0_eco_placed.def
 
+# The settings' paths are keyed from the checkout's root, as the files' are, so that a
+# checkout laid anew at another path keeps the ECO's stages (run 035 found them absolute)
 $(CHAN_STAMPS)/eco_place.sha: FORCE
 	$(call checksum,$(ECO_EDITS)/edits.json $(RELEASE_CHAN_RESULTS)/6_final.odb $(RELEASE_CHAN_RESULTS)/6_final.sdc \
 	  $(CHAN_SETTINGS) flow/eco/eco_chan.tcl flow/eco/eco_apply.tcl flow/common/eco_lib.tcl flow/eco/eco_access.py \
-	  flow/eco/eco_route.py,$(ECO_CHAN) $(ECO_ACCESS))
+	  flow/eco/eco_route.py,$(subst $(ROOT)/,,$(ECO_CHAN) $(ECO_ACCESS)))
 
 $(CHAN_STAMPS)/eco_place.done: $(CHAN_STAMPS)/eco_place.sha
 	mkdir -p $(CHAN_RESULTS) $(CHAN_LOGS)
@@ -129,7 +131,7 @@ $(CHAN_STAMPS)/eco_route.done: $(CHAN_STAMPS)/eco_route.sha
 # Checks, fill and timing of the routed ECO (eco_finish.tcl)
 $(CHAN_STAMPS)/eco_function.sha: $(CHAN_STAMPS)/eco_route.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/6_0_eco_routed.odb $(CHAN_RESULTS)/6_0_eco_before.tcl $(CHAN_SETTINGS) \
-	  flow/eco/eco_finish.tcl flow/common/eco_lib.tcl,$(ECO_CHAN))
+	  flow/eco/eco_finish.tcl flow/common/eco_lib.tcl,$(subst $(ROOT)/,,$(ECO_CHAN)))
 
 $(CHAN_STAMPS)/eco_function.done: $(CHAN_STAMPS)/eco_function.sha
 	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish $(ECO_CHAN)

@@ -104,10 +104,12 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 TOP_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=250 ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" \
   ECO_POST_REPAIR_TCL=$(ROOT)/flow/fde_top/eco_repair.tcl
 
+# The settings' paths are keyed from the checkout's root, as the files' are, so that a
+# checkout laid anew at another path keeps the stage (run 035 found them absolute)
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.done FORCE
 	$(call checksum,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) \
 	  flow/fde_top/route.mk flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl \
-	  flow/fde_top/eco_repair.tcl flow/fde_top/edge_diodes.tcl,$(TOP_ECO))
+	  flow/fde_top/eco_repair.tcl flow/fde_top/edge_diodes.tcl,$(subst $(ROOT)/,,$(TOP_ECO)))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	@test -n "$(ECO_RC_SCALE)" || { echo "no RC corners from flow/setup/wires.py"; exit 1; }
