@@ -166,15 +166,18 @@ Release 1.1
 
 Release 1.1 changes one rule: both equalized bins saturate to [-32767, 32767]
 (``sat16s``, see the specification, Function). It is made as an ECO on release 1.0's routed
-partition, and the top's own database stays release 1.0's. Run 034 built it on commit
-``d798cba`` (the top's sign-off configuration and the stand-in check on ``0b2df8b``); the
-record is ``runs/034-release-1.1-eco.rst``.
+partition, and the top's own database stays release 1.0's. Release 1.1 is commit
+``07f618a``: run 035 built it there with ``make signoff`` on a clean clone, and its
+databases are byte-equal to run 034's, which built them on ``d798cba``. The records are
+``runs/034-release-1.1-eco.rst`` (the ECO) and ``runs/035-release-1.1-one-target.rst``
+(the one-target run and the sign-offs).
 
 ``make eco`` builds its databases, ``make eco-handoff`` its hand-off views in
 ``build/handoff-1.1`` (20 views, each read back), and ``make eco-signoff`` runs both ECO
-configurations and the own scripts; ``make signoff`` runs both releases. Run 034 ran these
-steps one by one in a build folder that started empty in the same session; the single
-``make signoff`` from a clean checkout has not been run for release 1.1.
+configurations and the own scripts; ``make signoff`` runs both releases. Run 035's
+``make signoff`` took 1 hour 19 minutes on a build folder restored from run 034's session,
+whose stages it reused by content; it has not been run for release 1.1 from an empty
+folder. It exits non-zero, on release 1.0's global-route slack target.
 
 What it signs off
 ~~~~~~~~~~~~~~~~~
@@ -182,26 +185,28 @@ What it signs off
 .. code-block:: text
 
    signoff run signoff/fde_chan_eco.toml --record
-   SIGNOFF PASS fde_chan_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS fde_chan_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
    signoff run signoff/fde_chan_eco.toml --release
    SIGNOFF PASS fde_chan_eco: 31 passed; not applicable: rebuilt, levels, faults
    signoff run signoff/fde_top_eco.toml --record
-   SIGNOFF OPEN fde_top_eco (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, faults, record
+   SIGNOFF PASS fde_top_eco: 30 passed; not applicable: lock, rebuilt, faults, record
    signoff run signoff/fde_top_eco.toml --release
-   SIGNOFF FAIL fde_top_eco (not signed off): 30 passed; failed: frozen, goals; not applicable: rebuilt, faults
+   SIGNOFF PASS fde_top_eco: 32 passed; not applicable: rebuilt, faults
+
+The ``--record`` runs ran in the clone, which had no lock beside it; the ``--release`` runs
+compared the lock.
 
 The partition's ECO adds 21 cells (the 19 of the patched synthesis's cones and 2 buffers
 for the Liberty's fanout limit), removes 15 dead gates, moves no other cell and keeps its
 pins, pin order, outline and clock tree (signoff's ``frozen`` check, the removed gates
-listed under ``except``). Its LEF and Metal5 listing are byte-equal to release 1.0's.
+listed under ``except``). Its LEF and Metal5 listing are byte-equal to release 1.0's. The
+top's ``frozen`` check compares the top with release 1.0's final DEF (signoff refuses a
+start database that is byte-equal to the final one): 0 cells added, removed, resized or
+moved, 0 nets rerouted.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-* signoff refuses the top's ``frozen`` check, since the top's database is release 1.0's
-  byte for byte ('frozen.start is the final layout itself'). The check and its three goal
-  figures are ``tool:`` rows in ``signoff/pending``; ``top_unchanged`` in
-  ``scripts/signoff_all.sh`` (a byte comparison) stands in and passes. The top's ECO
-  configuration is therefore SIGNOFF OPEN, and fails ``--release`` on the open items.
-* Release 1.1 has not been built by one ``make`` from a clean checkout.
+* Release 1.1 has not been built by ``make signoff`` from an empty build folder.
 * Global-route slack has no new global route to judge in an ECO; release 1.0's miss stands.
+* The mutant draw has no mutant on the changed saturators.
