@@ -35,6 +35,7 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload",
+      "+test=workload +test_mode=1",
       "+test=config,noise_race",
       "+test=backpressure",
       "+test=malformed,short_load",

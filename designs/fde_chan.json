@@ -26,6 +26,7 @@
     "seconds": 8,
     "plusargs": [
       "+test=chan_workload +pressure=0",
+      "+test=chan_workload +pressure=0 +test_mode=1",
       "+test=chan_workload,chan_extreme +pressure=2 +seed=3",
       "+test=chan_config",
       "+test=chan_table",

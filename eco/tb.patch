@@ -1,7 +1,7 @@
 diff -ruN a/tb/fde_chan_tb.sv b/tb/fde_chan_tb.sv
 --- a/tb/fde_chan_tb.sv
 +++ b/tb/fde_chan_tb.sv
-@@ -238,8 +238,21 @@
+@@ -247,8 +247,21 @@
      end
    endfunction
  
@@ -24,7 +24,7 @@ diff -ruN a/tb/fde_chan_tb.sv b/tb/fde_chan_tb.sv
      int fd = $fopen(path, "r");
      if (fd == 0)
        abort_run({"cannot open ", path});
-@@ -997,6 +1010,11 @@
+@@ -1006,6 +1019,11 @@
          || (want.known && got.data != want.data))
        fail($sformatf("output %0d: expected %s, got %s", index, show(want), show(got)));
  
@@ -39,7 +39,7 @@ diff -ruN a/tb/fde_chan_tb.sv b/tb/fde_chan_tb.sv
 diff -ruN a/tb/fde_top_tb.sv b/tb/fde_top_tb.sv
 --- a/tb/fde_top_tb.sv
 +++ b/tb/fde_top_tb.sv
-@@ -188,6 +188,19 @@
+@@ -197,6 +197,19 @@
    endfunction
  
    // Case files
@@ -59,7 +59,7 @@ diff -ruN a/tb/fde_top_tb.sv b/tb/fde_top_tb.sv
    function automatic stim_t make_stim(byte op, int kind, int last, logic [31:0] value);
      stim_t s;
      s.op = op;
-@@ -284,8 +297,8 @@
+@@ -293,8 +306,8 @@
      end
      for (int c = 0; c < CHANNELS; c++) begin
        int link = (c + rotate) % CHANNELS;
@@ -70,7 +70,7 @@ diff -ruN a/tb/fde_top_tb.sv b/tb/fde_top_tb.sv
      end
      for (int c = 0; c < CHANNELS; c++) begin
        barriers[c] = 0;
-@@ -571,6 +584,11 @@
+@@ -580,6 +593,11 @@
          || (want.known && got.data != want.data))
        fail($sformatf("channel %0d item %0d: expected %s, got %s", c, index, show(want), show(got)));
  

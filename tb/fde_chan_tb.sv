@@ -104,11 +104,20 @@ module fde_chan_tb;
   logic frm_resync = 0;
   logic [1:0] scan_out;
 
+  // Test mode: +test_mode=1 runs a test with test_mode at 1 and scan_en at 0 (a capture
+  // cycle's setting), where every reset synchronizer passes rst_n straight through
+  logic test_mode = 0;
+
+  initial begin
+    int value;
+    if ($value$plusargs("test_mode=%d", value)) test_mode = (value != 0);
+  end
+
   fde_chan dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (2'b00),
     .scan_out  (scan_out),
     .spec_valid(spec_valid),
@@ -1039,8 +1048,12 @@ module fde_chan_tb;
     end else if (reset_seen && !ending) begin
       // Edges counted from the first after the release
       after = cycle - release_cycle;
-      if (after <= 2 && spec_ready)
+      // test_mode passes rst_n straight to the registers, so the release takes effect at
+      // once, two edges earlier than through the synchronizer
+      if (!test_mode && after <= 2 && spec_ready)
         fail($sformatf("spec_ready 1 at clk edge %0d after reset", after));
+      if (test_mode && after == 2 && !spec_taken && !spec_ready)
+        fail("test mode: link neither ready nor taken by the second clk edge after reset");
       if (after == 4 && !spec_taken && !spec_ready)
         fail("link neither ready nor taken by the fourth clk edge after reset");
 

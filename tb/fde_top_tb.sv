@@ -81,6 +81,15 @@ module fde_top_tb;
     .eq``c``_valid(eq_valid[c]), .eq``c``_ready(eq_ready[c]), .eq``c``_data(eq_data[c]), \
     .eq``c``_bin(eq_bin[c]), .eq``c``_sel(eq_sel[c]), .eq``c``_last(eq_last[c]), .eq``c``_err(eq_err[c]),
 
+  // Test mode: +test_mode=1 runs a test with test_mode at 1 and scan_en at 0 (a capture
+  // cycle's setting), where every reset synchronizer passes rst_n straight through
+  logic test_mode = 0;
+
+  initial begin
+    int value;
+    if ($value$plusargs("test_mode=%d", value)) test_mode = (value != 0);
+  end
+
   fde_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -93,7 +102,7 @@ module fde_top_tb;
     .fe_rpt_valid(fe_rpt_valid),
     .fe_rpt_data(fe_rpt_data),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(11'd0),
     .scan_out(scan_out)
   );
@@ -599,8 +608,12 @@ module fde_top_tb;
       end
 
       // Edges counted from the one that released rst_n
-      if (cycle - release_cycle <= 2 && spec_ready[c])
+      // test_mode passes rst_n straight to the registers, so the release takes effect at
+      // once, two edges earlier than through the synchronizers
+      if (!test_mode && cycle - release_cycle <= 2 && spec_ready[c])
         fail($sformatf("channel %0d: spec_ready 1 before the second clk edge after reset", c));
+      if (test_mode && cycle - release_cycle == 3 && !started[c] && !spec_valid[c] && !spec_ready[c])
+        fail($sformatf("channel %0d: test mode: idle link not ready by the second clk edge after reset", c));
       if (cycle - release_cycle == 5 && !started[c] && !spec_valid[c] && !spec_ready[c])
         fail($sformatf("channel %0d: idle link not ready by the fourth clk edge after reset", c));
 
