@@ -35,7 +35,6 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload",
-      "+test=workload +test_mode=1",
       "+test=config,noise_race",
       "+test=backpressure",
       "+test=malformed,short_load",
@@ -46,7 +45,7 @@
       "+test=rst_core",
       "+test=rst_fe",
       "+test=table_race",
-      "+test=malformed +rotate=1 +plays=3"
+      "+test=malformed +rotate=1 +plays=3 +test_mode=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,7 +38,6 @@
     "seconds": 8,
     "plusargs": [
       "+test=chan_workload +pressure=0",
-      "+test=chan_workload +pressure=0 +test_mode=1",
       "+test=chan_workload,chan_extreme +pressure=2 +seed=3",
       "+test=chan_config",
       "+test=chan_table",
@@ -47,7 +46,7 @@
       "+test=chan_frames,chan_dropped",
       "+test=chan_race,chan_saturation",
       "+test=chan_reset_pilot,chan_after,chan_reset_block,chan_after,chan_reset_packet,chan_after,chan_reset_discard,chan_after_pilot",
-      "+test=chan_pilots,chan_race +pressure=0",
+      "+test=chan_pilots,chan_race +pressure=0 +test_mode=1",
       "+test=chan_config,chan_frames,chan_malformed +pressure=2 +seed=5",
       "+test=chan_table,chan_race,chan_reset_block,chan_after +pressure=2 +seed=7 +latency=10"
     ]

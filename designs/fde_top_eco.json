@@ -57,7 +57,6 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload",
-      "+test=workload +test_mode=1",
       "+test=config,noise_race",
       "+test=backpressure",
       "+test=malformed,short_load",
@@ -68,7 +67,7 @@
       "+test=rst_core",
       "+test=rst_fe",
       "+test=table_race,saturation",
-      "+test=malformed +rotate=1 +plays=3"
+      "+test=malformed +rotate=1 +plays=3 +test_mode=1"
     ]
   },
   "spec": "doc/specification.rst",
