@@ -167,20 +167,25 @@ Release 1.1
 Release 1.1 changes one rule: both equalized bins saturate to [-32767, 32767]
 (``sat16s``, see the specification, Function). It is made as an ECO on release 1.0's routed
 partition, and the top's own database stays release 1.0's. Release 1.1 is commit
-``07f618a``: run 035 built it there with ``make signoff`` on a clean clone, and its
-databases are byte-equal to run 034's, which built them on ``d798cba``. The records are
-``runs/034-release-1.1-eco.rst`` (the ECO) and ``runs/035-release-1.1-one-target.rst``
-(the one-target run and the sign-offs).
+``938d2f1``: run 036 signed it off there with ``make signoff`` on a clean clone, as run 035
+had on ``07f618a`` before the benches gained their test-mode runs, and its databases are
+byte-equal to run 034's, which built them on ``d798cba``. The records are
+``runs/034-release-1.1-eco.rst`` (the ECO), ``runs/035-release-1.1-one-target.rst`` (the
+one-target run) and ``runs/036-test-mode-runs.rst`` (the benches in test mode and the
+sign-offs on them).
 
 ``make eco`` builds its databases, ``make eco-handoff`` its hand-off views in
 ``build/handoff-1.1`` (20 views, each read back), and ``make eco-signoff`` runs both ECO
 configurations and the own scripts; ``make signoff`` runs both releases. Run 035's
 ``make signoff`` took 1 hour 19 minutes on a build folder restored from run 034's session,
-whose stages it reused by content; it has not been run for release 1.1 from an empty
-folder. It exits non-zero, on release 1.0's global-route slack target.
+whose stages it reused by content, and run 036's 1 hour 24 minutes on the same folder; it has not been
+run for release 1.1 from an empty folder. It exits non-zero, on release 1.0's global-route
+slack target.
 
 What it signs off
 ~~~~~~~~~~~~~~~~~
+
+Run 036, on ``938d2f1``:
 
 .. code-block:: text
 
@@ -210,3 +215,4 @@ What stays open
 * Release 1.1 has not been built by ``make signoff`` from an empty build folder.
 * Global-route slack has no new global route to judge in an ECO; release 1.0's miss stands.
 * The mutant draw has no mutant on the changed saturators.
+* Surviving mutants are listed in the README, each with its reason.

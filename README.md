@@ -6,20 +6,20 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 **Release 1.0** is commit `0d858e0` (run 030, `make signoff` from a clean checkout in 4 hours 56 minutes, SIGNOFF PASS at both levels, also with `signoff run --release`; see the release notes in `doc/`). Run 032 built `026f7a5`, whose partition views carry on-chip variation and whose top RC is refitted, with `make signoff` from a clean checkout in 4 hours 26 minutes: both levels give **SIGNOFF PASS**, and every project target script passes except global-route slack against sign-off at both levels, which has had three attempts and stays open. `signoff run --release` on the same build passes at both levels too. **Hornpipe-FDE is therefore not signed off**: its own global-route target still misses.
 
-**Release 1.1** (symmetric saturation of the equalized bins, `sat16s`) is a functional ECO on release 1.0's routed partition (run 034). Its RTL, model, cases and benches are patches in `eco/`, which `make` applies to a copy in `build/eco/src`, so that `make` still rebuilds release 1.0 unchanged. The ECO adds 21 cells and removes 15 on the routed partition, moves none, and routes 59 nets again in a scratch session with every other wire held; the partition's LEF is byte-equal to release 1.0's. Run 035 ran the one target, `make signoff`, on a clean clone of `07f618a` in 1 hour 19 minutes, on a build folder restored from run 034's session (release 1.0's and the ECO's stages reused by content; from an empty folder it has not been run for release 1.1). Both ECO configurations, `signoff/fde_chan_eco.toml` and `signoff/fde_top_eco.toml`, give **SIGNOFF PASS**, also with `--release`. The top's `frozen` check reads release 1.0's final DEF as its start, since signoff refuses a start database byte-equal to the final one. `make signoff` still exits non-zero, on release 1.0's global-route slack target.
+**Release 1.1** (symmetric saturation of the equalized bins, `sat16s`) is a functional ECO on release 1.0's routed partition (run 034). Its RTL, model, cases and benches are patches in `eco/`, which `make` applies to a copy in `build/eco/src`, so that `make` still rebuilds release 1.0 unchanged. The ECO adds 21 cells and removes 15 on the routed partition, moves none, and routes 59 nets again in a scratch session with every other wire held; the partition's LEF is byte-equal to release 1.0's. Run 035 ran the one target, `make signoff`, on a clean clone of `07f618a` in 1 hour 19 minutes, on a build folder restored from run 034's session (release 1.0's and the ECO's stages reused by content; from an empty folder it has not been run for release 1.1). Both ECO configurations, `signoff/fde_chan_eco.toml` and `signoff/fde_top_eco.toml`, give **SIGNOFF PASS**, also with `--release`; run 036 signed both releases off again on `938d2f1`, whose benches add a run in test mode at each level. The top's `frozen` check reads release 1.0's final DEF as its start, since signoff refuses a start database byte-equal to the final one. `make signoff` still exits non-zero, on release 1.0's global-route slack target.
 
 The RTL was frozen at `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` (a bank select that Icarus elaborates) and `03e2498` (the front-end reset reaches the partitions' inputs only through a `clk` synchronizer, design review R21).
 
 ## Targets and measured results
 
-Release 1.0's figures are run 032's (`026f7a5`, `make signoff` from a clean checkout) unless marked; the partition's database there is the same file as release 1.0's (run 030). Release 1.1's are run 035's (`07f618a`, `make signoff` on a restored build folder; the databases are run 034's, byte for byte), on the ECO'd partition and release 1.0's top. Timing is `signoff`'s: setup at the slow corner (1.08 V, 125 C), hold at slow, typical and fast (1.32 V, -40 C), with scan flops, clock gates, 5% OCV, 250 ps setup and 50 ps hold uncertainty, extracted parasitics and propagated clocks.
+Release 1.0's figures are run 032's (`026f7a5`, `make signoff` from a clean checkout) unless marked; the partition's database there is the same file as release 1.0's (run 030). Release 1.1's are run 036's (`938d2f1`, `make signoff` on a restored build folder; the databases are run 034's, byte for byte, and runs 035 and 036 measured the same figures), on the ECO'd partition and release 1.0's top. Timing is `signoff`'s: setup at the slow corner (1.08 V, 125 C), hold at slow, typical and fast (1.32 V, -40 C), with scan flops, clock gates, 5% OCV, 250 ps setup and 50 ps hold uncertainty, extracted parasitics and propagated clocks.
 
-| Target | Bound | Release 1.0 (run 032) | Release 1.1 (run 035) |
+| Target | Bound | Release 1.0 (run 032) | Release 1.1 (run 036) |
 | --- | --- | --- | --- |
 | sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top PASS, 30 checks; `--release` PASS at both (partition 30 checks, top 31) | partition PASS, 29 checks, and `--release` PASS, 31; top PASS, 30 checks, and `--release` PASS, 32 (`--record` in a clone with no lock beside it, so `lock` not applicable there; `--release` compared it) |
 | partition setup, both modes | slack at least 0 | +0.082 ns slow, +0.651 typical, +0.961 fast | +0.081 ns slow, +0.651 typical, +0.961 fast |
 | partition hold, both modes | slack at least 0 | +0.249 ns slow, +0.139 typical, +0.069 fast | +0.249 ns slow, +0.139 typical, +0.069 fast |
-| top setup, both modes | slack at least 0 | functional +0.279 ns slow, +2.803 typical, +3.680 fast; shift +1.894, +4.473, +5.862 | the same, to the figures shown (run 035) |
+| top setup, both modes | slack at least 0 | functional +0.279 ns slow, +2.803 typical, +3.680 fast; shift +1.894, +4.473, +5.862 | the same, to the figures shown |
 | top hold, both modes | slack at least 0 | +0.346 ns slow, +0.186 typical, +0.039 fast | +0.346 ns slow, +0.186 typical, +0.039 fast |
 | ECO: cells added, moved; nets rerouted | partition at most 200 added and none moved; top none of the three | | partition 21 added (19 of the cones, 2 fanout buffers), 15 removed, 0 resized, 0 moved, 72 nets rerouted; top 0 added, 0 moved, 0 rerouted (`frozen` against release 1.0's final DEF) |
 | partition LEF (pins, obstructions) and Metal5 listing | release 1.0's | | byte-equal |
@@ -40,20 +40,20 @@ Release 1.0's figures are run 032's (`026f7a5`, `make signoff` from a clean chec
 | scan chains | every chain shifts a pattern | both levels pass | both levels pass |
 | throughput, partition latency | at most 6 cycles a bin, 64 cycles | 6, 34 | 6, 34 |
 | estimator latency, first pilot bin to last response word | at most 530 cycles | 523 on every channel; 530 for a pilot queued behind its own link's pilot | 523 on every channel |
-| mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 28 of 30 and 18 of 20 | partition 30 of 30 and 18 of 20; top 28 of 30 and 19 of 20 (the draw follows the patched RTL) |
-| RTL line and branch coverage | 90% | partition 100% and 99.6%; top 100% and 99.7% | partition 100% and 99.6%; top 100% and 99.7% |
+| mutants caught | 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 29 of 30 and 19 of 20 (run 036, on the benches with test-mode runs; run 032: top 28 and 18) | partition 30 of 30 and 18 of 20; top 29 of 30 and 19 of 20 (the draw follows the patched RTL) |
+| RTL line and branch coverage | 90% | partition 100% and 100%; top 100% and 100% (run 036; run 032: 99.6% and 99.7% of branches, the test-mode bypass missed) | partition 100% and 100%; top 100% and 100% |
 | cells | about 81,000 (17,000 a partition, 13,000 the top) | placed: 55,341 a partition and 16,809 in the top, 238,173 in the block | placed: 55,347 a partition and 16,809 in the top, 238,197 in the block |
 
 The block has three times the estimated cells because the partition's datapath synthesized to 2.6 times its estimate (run 004), and placement adds a quarter again in repair buffers, the clock tree, scan and tie cells.
 
 ## Open items
 
-* Release 1.1 has been built by one `make signoff` only on a build folder restored from run 034's session (run 035, 1 hour 19 minutes; the make redid three stages whose keys had held the checkout's absolute path, and their databases came out byte-equal). From an empty folder the target would take about five hours ten minutes by the stages' times of runs 032 and 034, and has not been run for release 1.1.
+* Release 1.1 has been built by one `make signoff` only on a build folder restored from run 034's session (run 035, 1 hour 19 minutes, and run 036, 1 hour 24 minutes with nothing redone; in run 035 the make redid three stages whose keys had held the checkout's absolute path, and their databases came out byte-equal). From an empty folder the target would take about five hours ten minutes by the stages' times of runs 032 and 034, and has not been run for release 1.1.
 * `make signoff` exits non-zero while release 1.0's global-route slack target misses (below); release 1.1's own scripts list that target as not run.
 * Release 1.1's top: signoff refuses its `frozen` check on a start database byte-equal to the final one ('frozen.start is the final layout itself', runs 034 and 035, signoff 1.6d), which is what the ECO leaves at the top. The start is therefore release 1.0's final DEF, which the flow writes from the database in the same session with routing obstructions left out; obstructions are none of the kept items.
 * The partition ECO's route needs rounds: the router picks pin access without regard to held wires, so held nets that a violation names are routed again as neighbours (5 in run 034), and a new cell whose pin lies under a held wire is moved first (4). A clock net is never routed again; were one to block a pin that no nearby place frees, the ECO would stop.
 * The mutant draw of release 1.1 has no mutant on the changed saturators, nor had two more draws of the partition (seeds 2 and 3, run 035); five hand mutants were caught by `chan_saturation` (run 033), which is not a sign-off figure.
-* Those two draws passed the bars but left five survivors with no better test yet (run 035 record): two clock-gate enables, the test-mode reset bypass, a read during a write in the store's memory model, and bit 9 of the second Newton step's product.
+* Those two draws passed the bars. Of the five survivors that run 035 listed, the test-mode reset bypass now fails a test-mode run of each bench, and on a machine with nothing else running a clock-gate enable was proved equivalent and the store's read during a write set aside (run 036): signoff gives each proof about a minute, so its verdicts depend on the load. Two stay: a clock-gate enable (`busy`), with no test, and bit 9 of the second Newton step's product, which changes no output (the register is read only as (p + 2^15) >> 16 and (p + 2^17) >> 18, where bits 0 to 14 never count; run 036 record) but which signoff cannot prove and counts.
 
 The project's own rows stand in `signoff/pending`, each with its attempts.
 
@@ -61,7 +61,7 @@ The project's own rows stand in `signoff/pending`, each with its attempts.
 * The partition's views now carry on-chip variation, but they take every input at a sharp edge, so for hold they are pessimistic where the top's edge is slow. The top's ECO in run 032 added 61 hold buffers against run 030's 34, its worst miss a partition input (`u_chan3/cfg_noise[0]`). The comparison script shares its timing method with the views' correction; the independent check is the top's sign-off against flat timing, which agree on both worst paths.
 * The top's global-route stage printed -0.75 ns setup at its end in run 032 (+0.10 in run 030); most likely the scan input into P3 after hold repair, not confirmed (see the run 032 record).
 * The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours (run 010).
-* Surviving mutants: two clock-gate enables in the partition (no port shows a gate that opens more often than needed); at the top, the same kind twice, the test-mode reset bypass of a partition's reset synchronizer, and the abort item's `last` bit, which the partition's own bench catches at its forward port.
+* Surviving mutants of the sign-off draws (run 036): two clock-gate enables in the partition (no port shows a gate that opens more often than needed); at the top, the reset term of a clock gate's enable and the abort item's `last` bit, which the partition's own bench catches at its forward port. The test-mode reset bypass, a survivor at the top until run 032, fails a test-mode run since run 036.
 * Sign-off does not judge reset-domain crossings. The partitions' `rst_n` pins are covered by each partition's own synchronizer, not by a check.
 
 ## Building
@@ -69,7 +69,7 @@ The project's own rows stand in `signoff/pending`, each with its attempts.
 | Command | What it does |
 | --- | --- |
 | `make` | both levels from synthesis to GDS, and the hand-off views in `build/handoff` (GDS, netlists with and without supply pins, SPEF at each corner and stand-alone SDC of each mode for each level, the partition's LEF and Liberty at each corner), each read back by OpenROAD or KLayout |
-| `make signoff` | the above, then `signoff run --record` on both levels and the project's own scripts (`scripts/signoff_all.sh`), listed in `build/signoff/summary.txt`, and release 1.1 as `make eco-signoff` does, listed in `build/signoff/eco/summary.txt`; fails if either list has a failure; run 032 took 4 hours 26 minutes (before release 1.1 was added), run 030 (release 1.0) 4 hours 56, run 035 1 hour 19 minutes on a restored build folder |
+| `make signoff` | the above, then `signoff run --record` on both levels and the project's own scripts (`scripts/signoff_all.sh`), listed in `build/signoff/summary.txt`, and release 1.1 as `make eco-signoff` does, listed in `build/signoff/eco/summary.txt`; fails if either list has a failure; run 032 took 4 hours 26 minutes (before release 1.1 was added), run 030 (release 1.0) 4 hours 56, run 035 1 hour 19 minutes and run 036 1 hour 24 minutes on a restored build folder |
 | `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only design,bench,coverage,mutants` on the partition, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
 | `make chan-cts`, `chan-grt`, `chan-route`, `chan-eco`, `chan-final`, `chan-views` | the partition by stage, and its routed views |
 | `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage; `top-eco` (`flow/common/eco.tcl`) repairs the last slew, capacitance, setup and hold misses on the routed database |
