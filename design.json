@@ -44,7 +44,7 @@
       "+test=det,flat",
       "+test=rst_core",
       "+test=rst_fe",
-      "+test=table_race",
+      "+test=table_race,saturation",
       "+test=malformed +rotate=1 +plays=3 +test_mode=1"
     ]
   },

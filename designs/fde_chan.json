@@ -32,7 +32,7 @@
       "+test=chan_pilots",
       "+test=chan_malformed,chan_extreme",
       "+test=chan_frames,chan_dropped",
-      "+test=chan_race",
+      "+test=chan_race,chan_saturation",
       "+test=chan_reset_pilot,chan_after,chan_reset_block,chan_after,chan_reset_packet,chan_after,chan_reset_discard,chan_after_pilot",
       "+test=chan_pilots,chan_race +pressure=0 +test_mode=1",
       "+test=chan_config,chan_frames,chan_malformed +pressure=2 +seed=5",

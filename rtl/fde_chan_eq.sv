@@ -836,13 +836,15 @@ module fde_chan_eq
                 : (u_shifted < -53'sd2097152) ? -22'sd2097152
                 : 22'(u_shifted);
 
+  // Both equalized bins saturate symmetrically to [-32767, 32767], so that the
+  // detector's conj(X) and -X of a saturated bin never wrap
   assign w_value = 25'((scale_product + 41'sd32768) >>> 16);
   assign w_negated = -w_value;
   assign x_sat = (w_value > 25'sd32767) ? 16'sd32767
-               : (w_value < -25'sd32768) ? -16'sd32768
+               : (w_value < -25'sd32767) ? -16'sd32767
                : 16'(w_value);
   assign x_sat_negated = (w_negated > 25'sd32767) ? 16'sd32767
-                       : (w_negated < -25'sd32768) ? -16'sd32768
+                       : (w_negated < -25'sd32767) ? -16'sd32767
                        : 16'(w_negated);
 
   fde_clock_gate u_gate_scale (

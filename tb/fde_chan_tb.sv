@@ -247,8 +247,21 @@ module fde_chan_tb;
     end
   endfunction
 
+  // Cases are read from the tree that holds this file, so that a patched copy of the sources plays
+  // its own patched cases
+  function automatic string case_folder();
+    string bench = `__FILE__;
+    int cut = bench.len() - 1;
+    for (int level = 0; level < 2; level++) begin
+      cut--;
+      while (cut >= 0 && bench.getc(cut) != "/")
+        cut--;
+    end
+    return cut < 0 ? "tests/cases" : {bench.substr(0, cut), "tests/cases"};
+  endfunction
+
   function automatic int open_file(string name, string stem);
-    string path = $sformatf("tests/cases/%s/%s.txt", name, stem);
+    string path = $sformatf("%s/%s/%s.txt", case_folder(), name, stem);
     int fd = $fopen(path, "r");
     if (fd == 0)
       abort_run({"cannot open ", path});
@@ -1005,6 +1018,11 @@ module fde_chan_tb;
     if (got.bin != want.bin || got.sel != want.sel || got.last != want.last || got.err != want.err
         || (want.known && got.data != want.data))
       fail($sformatf("output %0d: expected %s, got %s", index, show(want), show(got)));
+
+    // Both parts of an equalized bin saturate to [-32767, 32767]
+    if (want.known && (got.data[31:16] == 16'h8000 || got.data[15:0] == 16'h8000))
+      fail($sformatf("output %0d: X%0d of bin %03h holds -32768, outside [-32767, 32767]", index, got.sel + 1,
+                     got.bin));
 
     if (measuring() && got.sel) begin
       b_bin_t bin = b_bins.size() > 0 ? b_bins.pop_front() : '{-1, '0};

@@ -8,6 +8,7 @@ outputs always come from the model.
 """
 
 import cmath
+import itertools
 import math
 import random
 import shutil
@@ -764,6 +765,97 @@ def tie_blocks(words, noise, rng):
     return block_a, block_b
 
 
+# Values of W1r, W1i, W2r and -W2i in the saturation cases: the negative limit and beyond, where
+# sat16s gives -32767, and the positive limit
+SATURATION_TARGETS = (-32766, -32767, -32768, -32769, -32770, -40000, 32767, 32768)
+
+# B bins in the saturation cases, four of each part and target
+SATURATION_BINS = 128
+
+
+def output_parts(a, b, c, e, y1, y2, noise):
+    """W1r, W1i, W2r and -W2i, the values that the equalizer saturates into X1(i) and X2(j)."""
+    trace = {}
+    model.equalize(a, b, c, e, y1, y2, noise, trace)
+    return (trace["W1"][0], trace["W1"][1], trace["W2"][0], -trace["W2"][1])
+
+
+def saturation_blocks(words, noise, rng):
+    """Blocks A and B whose bin j puts output part j % 4 exactly on a value of SATURATION_TARGETS.
+
+    W = rnd(V R2, 16) steps by R2 / 2^16, between 1 and 2, as V steps by one. So a bin can meet
+    only those targets that lie on its own steps, which depend on D and not on the received values,
+    and each bin takes the least used target that it can meet. The outputs wanted, the target on
+    one part and small values on the other three, are sent through M in floating point, and the
+    received values are then stepped by a few LSB each, in the order of the error that the
+    floating-point gains predict, until the model's W meets the target.
+    """
+    steps = sorted(itertools.product(range(-3, 4), repeat=4), key=lambda step: sum(map(abs, step)))
+    used = {(part, target): 0 for part in range(4) for target in SATURATION_TARGETS}
+    block_a = [None] * BINS
+    block_b = [None] * SATURATION_BINS
+    for j in range(SATURATION_BINS):
+        i = -j % BINS
+        a, b = words[i]
+        c, e = words[j]
+        part = j % 4
+        h = [complex(*p) / FULL for p in (a, b, c, e)]
+        trace = {}
+        model.equalize(a, b, c, e, (0, 0), (0, 0), noise, trace)
+        R2 = trace["R2"]
+
+        # Received values A(i) and B(j) as (Ar, Ai, Br, Bi), for y1 = A(i) and y2 = conj(B(j))
+        def part_of(values):
+            return output_parts(a, b, c, e, (values[0], values[1]), (values[2], -values[3]), noise)[part]
+
+        def float_part(values):
+            y1 = complex(values[0], values[1]) / FULL
+            y2 = complex(values[2], -values[3]) / FULL
+            x1, x2 = float_equalize(*h, y1, y2, noise / FULL)
+            return (x1.real, x1.imag, x2.real, x2.imag)[part] * FULL
+
+        def search(target):
+            for _ in range(20):
+                wanted = [rng.uniform(-0.25, 0.25) for _ in range(4)]
+                wanted[part] = target / FULL
+                x1 = complex(wanted[0], wanted[1])
+                x2 = complex(wanted[2], wanted[3])
+                y1 = h[0] * x1 - h[1] * x2.conjugate()
+                y2 = h[3].conjugate() * x1 + h[2].conjugate() * x2.conjugate()
+                values = [round(y1.real * FULL), round(y1.imag * FULL), round(y2.real * FULL), round(-y2.imag * FULL)]
+                miss = target - part_of(values)
+                for step in steps:
+                    if abs(sum(g * s for g, s in zip(gains, step)) - miss) >= 2.5:
+                        continue
+                    trial = [v + s for v, s in zip(values, step)]
+                    if all(-32768 <= v <= 32767 for v in trial) and part_of(trial) == target:
+                        return trial
+            return None
+
+        gains = [float_part([int(k == n) for k in range(4)]) for n in range(4)]
+        found = None
+        for target in sorted(SATURATION_TARGETS, key=lambda target: used[part, target]):
+            # Smallest V that reaches the target, which must then round onto it
+            low = -((-(target << 16) + (1 << 15)) // R2)
+            if model.rnd(low * R2, 16) == target:
+                found = search(target)
+            if found:
+                used[part, target] += 1
+                break
+        assert found, f"bin {j}: no target met on part {part}"
+        block_a[i] = (found[0], found[1])
+        block_b[j] = (found[2], found[3])
+
+    missed = [key for key, count in used.items() if count == 0]
+    assert not missed, f"parts and targets never met: {missed}"
+
+    # A bins that no B bin of the short block uses
+    for k in range(BINS):
+        if block_a[k] is None:
+            block_a[k] = (rng.randint(-12000, 12000), rng.randint(-12000, 12000))
+    return block_a, block_b
+
+
 def rst_core():
     case = Case("rst_core", "traffic with configuration and reports, interrupted by a core reset")
     case.table_load(0, TABLE)
@@ -1093,9 +1185,28 @@ def noise_race():
     return case
 
 
+def saturation():
+    case = Case("saturation", "each output part at the negative limit and beyond, and at the positive limit")
+    unit = [(1 << 14, 0)] * BINS
+    case.table_load(0, unit)
+    case.number_frames()
+    case.barrier()
+
+    # The B block ends early, so its last bin is flagged while its value is still specified
+    rng = random.Random(1900)
+    for c in range(4):
+        air = Aircraft(1900 + c, 0)
+        q = [quantize(0.7 * air.h[k % 2][k]) for k in range(BINS)]
+        block_a, block_b = saturation_blocks(model.estimate(q, unit), 1, rng)
+        case.block(c, model.KIND_PILOT, q)
+        case.block(c, model.KIND_DATA, block_a)
+        case.block(c, model.KIND_DATA, block_b)
+    return case
+
+
 BUILDERS = (workload, config, backpressure, malformed, lock, dropped, swap, pilots4, pilot_queue, det,
             rst_core, rst_core_after, rst_fe, table_race,
-            flat, short_load, pilot_invalid, frame_sync, noise_race)
+            flat, short_load, pilot_invalid, frame_sync, noise_race, saturation)
 
 
 def main():

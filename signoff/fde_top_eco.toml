@@ -1,128 +1,0 @@
-# Top-level sign-off configuration, release 1.1: release 1.0's top over the ECO'd partition
-include = "signoff/fde_top_eco.limits.toml"
-# Tool time-outs scaled for the level's size
-patience = 4
-
-design = "designs/fde_top_eco.json"
-
-[vars]
-chan_work = "build/fde_chan"
-top_work = "build/fde_top"
-eco_chan_work = "build/eco/fde_chan"
-eco_top_work = "build/eco/fde_top"
-chan_views = "build/eco/fde_chan/views"
-top_variant = "base"
-
-# The top's own database is release 1.0's, copied into the ECO's folder; only its GDS is
-# merged again with the ECO'd partition's
-[files]
-synth = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/1_2_yosys.v"
-odb = "$eco_top_work/results/ihp-sg13g2/fde_top/eco/6_final.odb"
-gds = "$eco_top_work/results/ihp-sg13g2/fde_top/eco/6_final.gds"
-
-# The start is release 1.0's final layout in the DEF that the flow wrote from it in the
-# same session as its database (routing obstructions left out). signoff refuses a start
-# database that is byte-equal to the final one ('frozen.start is the final layout
-# itself'), which release 1.1's top is by design; from the DEF it compares every kept
-# item.
-[frozen]
-start = "$top_work/results/ihp-sg13g2/fde_top/$top_variant/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "netlist", "base_layers"]
-reason = "the saturation change lies inside the partitions, whose pins, outline and timing arcs the top was built against"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fde_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fde_top.shift.sdc"]
-
-# Port budgets that the specification leaves open: the scan ports in the functional mode,
-# and every port in the shift mode, where the tester's timing is not yet known
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# The kit's extra DRC rules would run for hours on a die of 9.3 mm2. A release run of
-# over 10,000 cells leaves them out too, and the main rules run in full.
-[decks]
-extra_rules = false
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "fde_chan"
-lef = "$chan_views/fde_chan.lef"
-gds = "$eco_chan_work/results/ihp-sg13g2/fde_chan/eco/6_final.gds"
-lib = { slow = "$chan_views/fde_chan_slow.lib", typical = "$chan_views/fde_chan_typ.lib", fast = "$chan_views/fde_chan_fast.lib" }
-
-# The front end's frame number has 12 bits, of which the partitions take the lower 4
-[[allow]]
-what = "unread_input"
-names = ["fe_rpt_data[4]", "fe_rpt_data[5]", "fe_rpt_data[6]", "fe_rpt_data[7]",
-         "fe_rpt_data[8]", "fe_rpt_data[9]", "fe_rpt_data[10]", "fe_rpt_data[11]"]
-reason = "bits 11 to 4 of the frame number in a front-end report, which the partitions do not use (Interface, front-end reports)"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the functional ones and the chains are stitched in the layout; the RTL ties the top's scan_out bits low"
-
-# Report FIFO between fe_clk and clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fe_rpt.write_gray_q", "u_fe_rpt.read_gray_q"]
-reason = "Gray-coded FIFO pointers, one bit changes per write or read, each through a two-flop fde_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fe_rpt.entry_q"]
-reason = "FIFO words are written on fe_clk and read on clk only once the synchronized write pointer has passed them, and stay still until then"
-
-# Resets
-# Inside each partition, rst_n reaches only its own fde_rst_sync, which the partition's
-# own sign-off judges.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_chan0", "u_chan1", "u_chan2", "u_chan3"]
-modes = ["func"]
-reason = "raw reset into the hardened partitions, each of which releases it through its own fde_rst_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "fe_rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion; each domain releases through its own fde_rst_sync, the partitions' own included"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "fe_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the raw resets straight to every register so that scan can load them"
