@@ -14,9 +14,7 @@ ECO_RC_SCALE := $(shell cd flow/setup && python3 -c 'import wires; print(" ".joi
 
 help:
 	@echo "make                  both levels to GDS, and the hand-off views in build/handoff"
-	@echo "make signoff          everything from a clean checkout, both releases, then signoff and the project's own target scripts"
-	@echo "make eco              release 1.1: the saturation ECO on release 1.0's routed partition, and the top's GDS merged again"
-	@echo "make eco-signoff      release 1.1's hand-off views, sign-off of both ECO levels and the own target scripts"
+	@echo "make signoff          everything from a clean checkout, then signoff and the project's own target scripts"
 	@echo "make ci               checks of every landing (function, partition placement, early sign-off)"
 	@echo "make setup            kit set-up in build/setup"
 	@echo "make chan-synth       synthesis of fde_chan"
@@ -28,6 +26,8 @@ help:
 	@echo "make top-route        fde_top through detailed routing and fill"
 	@echo "make top-eco          ECO on the routed top: the last slew and hold misses, every other cell locked"
 	@echo "make top-final        fde_top's final database, reports and GDS"
+	@echo "make eco              the patches in eco/ as an ECO on the routed partition, and the top's GDS merged again"
+	@echo "make eco-handoff      the ECO's hand-off views in build/eco/handoff"
 
 # Checks of every landing, as .ci/run calls them
 ci:
@@ -197,7 +197,7 @@ $$(CHAN_STAMPS)/$(1).done: $$(CHAN_STAMPS)/$(1).sha
 	touch $$@
 endef
 
-# Release 1.1's partition takes its views from the ECO's final stage (flow/eco/eco.mk)
+# An ECO's partition takes its views from the ECO's final stage (flow/eco/eco.mk)
 ifneq ($(CHAN_VARIANT),eco)
 $(eval $(call chan_views,abstract_placed,dplace,3_place.odb,))
 $(eval $(call chan_views,abstract,cts,4_cts.odb,))
@@ -252,7 +252,7 @@ FORCE:
 # Top level
 include flow/fde_top/top.mk
 
-# Release 1.1's ECO
+# ECO from the patches in eco/, run only by its own targets
 include flow/eco/eco.mk
 
 # Hand-off views of both levels (flow/handoff.mk): GDS, netlists, SPEF at each corner and
@@ -271,10 +271,7 @@ handoff: $(CHAN_STAMPS)/views.done $(TOP_STAMPS)/final.done
 chan-signoff: $(CHAN_STAMPS)/views.done
 	bash scripts/signoff_all.sh chan
 
-# Release 1.1's ECO starts once the partition is routed, and its sign-off follows
-# release 1.0's; a failure in either fails the target.
 signoff:
-	$(MAKE) --no-print-directory -j 3 chan-signoff top-final eco-chan
+	$(MAKE) --no-print-directory -j 3 chan-signoff top-final
 	$(MAKE) --no-print-directory handoff
-	status=0; bash scripts/signoff_all.sh top || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	bash scripts/signoff_all.sh top

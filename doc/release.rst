@@ -9,7 +9,8 @@ checkout and an empty build folder on 2026-12-21, from 16:31 to 21:28 UTC
 (4 hours 56 minutes), with the partition on 8 threads and the top on 6. Every figure in the
 README's table of targets comes from that run, and ``runs/signoff.csv`` holds the
 figures that ``signoff run --record`` wrote for both levels. The run is recorded in
-``runs/030-release-run.rst``.
+``runs/030-release-run.rst``. To rebuild release 1.0, check out ``0d858e0`` into a clean
+folder and run ``make signoff`` there.
 
 What it signs off
 ~~~~~~~~~~~~~~~~~
@@ -32,8 +33,9 @@ What stays open
 ~~~~~~~~~~~~~~~
 
 Hornpipe-FDE is not signed off, since the project's own scripts found three targets missed on run 030.
-Run 032 met two of them after the release; global-route slack stays listed in
-``signoff/pending`` with its best figure and cause.
+Run 032 met two of them after the release; global-route slack stays on the pending list
+(``signoff/pending`` in the release's commit, ``tb/pending`` in later ones) with its best
+figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -167,16 +169,21 @@ Release 1.1
 Release 1.1 changes one rule: both equalized bins saturate to [-32767, 32767]
 (``sat16s``, see the specification, Function). It is made as an ECO on release 1.0's routed
 partition, and the top's own database stays release 1.0's. Release 1.1 is commit
-``938d2f1``: run 036 signed it off there with ``make signoff`` on a clean clone, as run 035
-had on ``07f618a`` before the benches gained their test-mode runs, and its databases are
-byte-equal to run 034's, which built them on ``d798cba``. The records are
+``d86d576``, which adds run 036's record to ``938d2f1``. Run 036 signed it off on
+``938d2f1`` with ``make signoff`` on a clean clone, as run 035 had on ``07f618a`` before
+the benches gained their test-mode runs, and its databases are byte-equal to run 034's,
+which built them on ``d798cba``. The records are
 ``runs/034-release-1.1-eco.rst`` (the ECO), ``runs/035-release-1.1-one-target.rst`` (the
 one-target run) and ``runs/036-test-mode-runs.rst`` (the benches in test mode and the
 sign-offs on them).
 
-``make eco`` builds its databases, ``make eco-handoff`` its hand-off views in
+In that commit, ``make eco`` builds its databases, ``make eco-handoff`` its hand-off views in
 ``build/handoff-1.1`` (20 views, each read back), and ``make eco-signoff`` runs both ECO
-configurations and the own scripts; ``make signoff`` runs both releases. Run 035's
+configurations and the own scripts; ``make signoff`` runs both releases. To rebuild
+release 1.1, check out ``d86d576`` into a clean folder and run ``make signoff`` there. It
+rebuilds release 1.0's stages, then the ECO, and signs off both releases. Later commits
+carry the saturation in the sources themselves and have neither the ECO's patches nor its
+sign-off configurations, so release 1.1 is rebuilt only from its own commit. Run 035's
 ``make signoff`` took 1 hour 19 minutes on a build folder restored from run 034's session,
 whose stages it reused by content, and run 036's 1 hour 24 minutes on the same folder; it has not been
 run for release 1.1 from an empty folder. It exits non-zero, on release 1.0's global-route

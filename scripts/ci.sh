@@ -24,11 +24,6 @@ check_fails() {
   ! "$@"
 }
 
-fails_by_saturation() {
-  "$@"
-  [ $? -eq 1 ]
-}
-
 check setup make setup
 
 # Function: lock, design, bench and mutants, then the estimator latency
@@ -39,14 +34,6 @@ check setup make setup
   check model_self_check python3 model/fde_model.py --self-check
   check report_crossing_slip bash tests/sync_slip.sh
   check est_latency_bad_input check_fails python3 scripts/est_latency.py --spacing 2 --build build/est_latency_bad
-
-  # Release 1.1: the patched benches pass on the patched RTL and fail on the released
-  # RTL by outputs of -32768 alone (exit 1; exit 2 is any other failure)
-  check eco_bench_chan scripts/eco_bench.sh patched chan
-  check eco_bench_top scripts/eco_bench.sh patched top
-  check eco_bench_chan_released fails_by_saturation scripts/eco_bench.sh released chan
-  check eco_bench_top_released fails_by_saturation scripts/eco_bench.sh released top
-  check eco_model_self_check python3 build/eco/src/model/fde_model.py --self-check
 ) &
 function_job=$!
 

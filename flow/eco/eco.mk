@@ -1,4 +1,4 @@
-# Release 1.1: the functional ECO on release 1.0's routed databases, included by the Makefile
+# Functional ECO on the released routed partition, from the patches in eco/, included by the Makefile
 
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -9,16 +9,28 @@ ECO_CHAN_WORK := $(ECO_DIR)/fde_chan
 ECO_TOP_WORK := $(ECO_DIR)/fde_top
 ECO_CHAN_RESULTS := $(ECO_CHAN_WORK)/results/$(PLATFORM)/fde_chan/$(ECO_VARIANT)
 ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/$(PLATFORM)/fde_top/$(ECO_VARIANT)
+
+# Released base layout, as this checkout builds it
 RELEASE_CHAN_WORK ?= build/fde_chan
 RELEASE_TOP_WORK ?= build/fde_top
 RELEASE_CHAN_RESULTS := $(RELEASE_CHAN_WORK)/results/$(PLATFORM)/fde_chan/base
 RELEASE_TOP_RESULTS := $(RELEASE_TOP_WORK)/results/$(PLATFORM)/fde_top/base
 
-.PHONY: eco-src eco-chan-synth eco-edits eco-chan eco-top eco eco-handoff eco-signoff eco-picture
+ECO_GOALS := eco-src eco-chan-synth eco-edits eco-chan eco-chan-views eco-top eco-top-gds eco eco-handoff eco-picture
+.PHONY: $(ECO_GOALS)
+
+# No patch, no ECO
+# The check runs before any prerequisite, since the edits' stage would otherwise first
+# bring the released layout up to date.
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCHES),)
+$(error no ECO to build: eco/ holds no patch (eco/*.patch))
+endif
+endif
 
 # Patched copy of the released sources
 # The checkout's own rtl/, model/, tests/ and tb/ stay as released, so that make still
-# rebuilds release 1.0 unchanged.
+# rebuilds the released layout unchanged.
 $(ECO_DIR)/src.sha: FORCE
 	$(call checksum,$(ECO_PATCHES) $(shell git ls-files $(ECO_TREES) 2>/dev/null || find $(ECO_TREES) -type f))
 
@@ -37,7 +49,7 @@ ECO_CHAN_FILES = $(foreach file,$(CHAN_VERILOG_FILES),$(if $(filter rtl/%,$(file
 eco_make = $(MAKE) --no-print-directory CHAN_WORK=$(ECO_CHAN_WORK) CHAN_VARIANT=$(ECO_VARIANT) \
   TOP_WORK=$(ECO_TOP_WORK) TOP_VARIANT=$(ECO_VARIANT) CHAN_VERILOG_FILES="$(ECO_CHAN_FILES)"
 
-# Partition synthesis of the patched RTL, with the release's settings
+# Partition synthesis of the patched RTL, with the released layout's settings
 eco-chan-synth: $(ECO_DIR)/src.done
 	$(eco_make) chan-synth
 
@@ -61,7 +73,7 @@ $(ECO_EDITS)/edits.done: $(ECO_EDITS)/edits.sha
 
 eco-edits: $(ECO_EDITS)/edits.done
 
-# Partition ECO on release 1.0's routed database: the cones placed with every other cell
+# Partition ECO on the released routed database: the cones placed with every other cell
 # locked (eco_chan.tcl), only the touched nets routed again, on the partition's signal
 # layers Metal2 to Metal4, with every other wire held (eco_route.py), then checked and
 # filled (eco_finish.tcl)
@@ -70,16 +82,16 @@ ECO_CHAN = CORNERS="slow typ fast" ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" ECO_E
   ECO_FANOUT_BUFFER=sg13g2_buf_2
 
 # The ECO'd partition's LEF (pins and obstructions) and its Metal5 listing must equal
-# release 1.0's, since the top's own database is release 1.0's and reads them
+# the released ones, since the top's database stays the released one and reads them
 ECO_SAME_VIEWS := fde_chan.lef fde_chan_metal5.txt
 
 eco-chan: eco-edits
 	$(eco_make) eco-chan-views
 	for view in $(ECO_SAME_VIEWS); do \
 	  if cmp -s $(RELEASE_CHAN_WORK)/views/$$view $(ECO_CHAN_WORK)/views/$$view; then \
-	    echo "same as release 1.0: $$view"; \
+	    echo "same as released: $$view"; \
 	  else \
-	    echo "differs from release 1.0: $$view"; diff $(RELEASE_CHAN_WORK)/views/$$view $(ECO_CHAN_WORK)/views/$$view | head -20; \
+	    echo "differs from released: $$view"; diff $(RELEASE_CHAN_WORK)/views/$$view $(ECO_CHAN_WORK)/views/$$view | head -20; \
 	  fi; \
 	done | tee $(ECO_DIR)/views_compare.txt
 	! grep -q '^differs' $(ECO_DIR)/views_compare.txt
@@ -109,7 +121,7 @@ $(CHAN_STAMPS)/eco_place.done: $(CHAN_STAMPS)/eco_place.sha
 	touch $@
 
 # Route of the touched nets in a scratch session, every other wire held (eco_route.py).
-# Its wire copy is first tried on every signal wire of release 1.0's partition.
+# Its wire copy is first tried on every signal wire of the released partition.
 eco_chan_layer = $$(sed -n 's/^SETUP_CHAN_$(1)_LAYER := //p' $(SETUP_DIR)/layers.mk)
 ECO_ROUTE = ECO_ROUTE_LEFS="$(ECO_CHAN_LEFS)" ECO_ROUTE_DEF=$(CHAN_RESULTS)/6_0_eco_placed.def \
   ECO_ROUTE_ODB=$(CHAN_RESULTS)/6_0_eco_placed.odb ECO_ROUTE_NETS=$(CHAN_RESULTS)/6_0_eco_nets.txt \
@@ -141,7 +153,7 @@ $(CHAN_STAMPS)/eco_function.done: $(CHAN_STAMPS)/eco_function.sha
 $(CHAN_STAMPS)/eco_final.sha: $(CHAN_STAMPS)/eco_function.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/6_1_fill.odb $(CHAN_RESULTS)/6_1_fill.sdc $(CHAN_SETTINGS))
 
-# Final report and GDS as in release 1.0's final stage, then the timing report
+# Final report and GDS as in the released partition's final stage, then the timing report
 $(CHAN_STAMPS)/eco_final.done: $(CHAN_STAMPS)/eco_final.sha
 	cp $(CHAN_RESULTS)/6_1_fill.sdc $(CHAN_RESULTS)/5_route.sdc
 	$(CHAN_ORFS) ADDITIONAL_GDS="$(foreach macro,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_DIR)/gds/$(macro).gds)" \
@@ -151,12 +163,11 @@ $(CHAN_STAMPS)/eco_final.done: $(CHAN_STAMPS)/eco_final.sha
 	  ECO_ODB=6_final.odb ECO_STEM=6_2_eco $(ECO_CHAN)
 	touch $@
 
-.PHONY: eco-chan-views
 eco-chan-views: $(CHAN_STAMPS)/views.done
 endif
 
-# The top's database stays release 1.0's. Its final files are copied, and its GDS is
-# merged again with the ECO'd partition's.
+# The ECO changes the partition alone. The top's database stays the released one: its
+# final files are copied, and its GDS is merged again with the ECO'd partition's.
 eco-top: eco-chan $(TOP_STAMPS)/final.done
 	$(eco_make) eco-top-gds
 
@@ -173,27 +184,22 @@ $(TOP_STAMPS)/eco_gds.done: $(TOP_STAMPS)/eco_gds.sha
 	$(TOP_ORFS_ROUTED) do-gds
 	touch $@
 
-.PHONY: eco-top-gds
 eco-top-gds: $(TOP_STAMPS)/eco_gds.done
 endif
 
-# Release 1.1's databases and views of both levels
+# The ECO's databases and views of both levels
 eco: eco-top
 
-# Picture of the partition ECO's window for runs/: the new cells and their new nets
-# highlighted, the other wires hidden
-ECO_PICTURE_AREA := 1120 1100 1270 1190
+# Picture of the partition ECO's window: the new cells and their new nets highlighted,
+# the other wires hidden. The window is given in um as x0 y0 x1 y1.
+ECO_PICTURE ?= $(ECO_DIR)/fde_chan_eco_window.png
 eco-picture:
-	PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_HIGHLIGHT="eco_*" $(call picture,$(ECO_CHAN_RESULTS)/6_final.odb,runs/fde_chan_eco_window.png,0.1)
+	@test -n "$(ECO_PICTURE_AREA)" || { echo "ECO_PICTURE_AREA is not set (x0 y0 x1 y1 in um)"; exit 1; }
+	PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_HIGHLIGHT="eco_*" $(call picture,$(ECO_CHAN_RESULTS)/6_final.odb,$(ECO_PICTURE),0.1)
 
-# Release 1.1's hand-off views beside release 1.0's, each read back as release 1.0's are
-ECO_HANDOFF ?= build/handoff-1.1
+# The ECO's hand-off views beside the released ones, each read back in the same way
+ECO_HANDOFF ?= $(ECO_DIR)/handoff
 
 eco-handoff: eco
 	$(eco_make) HANDOFF=$(ECO_HANDOFF) handoff-views
 	$(eco_make) HANDOFF=$(ECO_HANDOFF) handoff-check
-
-# Sign-off of release 1.1 and the project's own target scripts on it
-eco-signoff: eco-handoff
-	bash scripts/signoff_all.sh chan --release 1.1
-	bash scripts/signoff_all.sh top --release 1.1

@@ -1,11 +1,12 @@
 """Pin access of a partition ECO's new cells against the wires that stay.
 
-The new cells take the place of fillers, under release 1.0's wiring. A pin that has no
-free spot for a via up to Metal2, because a wire that is held (eco_route.py), such as a
-clock net's, runs over it, can't be routed: the router met one (eco_cell_11's C under
-a clock net) in every round. Each new cell whose signal pin has no such spot moves to
-the nearest place in its row or the rows around it, over fillers only, where every pin
-has one. The fillers there are taken out; the finish stage fills the gaps again.
+The new cells take the place of fillers, under the released partition's wiring. A pin
+that has no free spot for a via up to Metal2, because a wire that is held
+(eco_route.py), such as a clock net's, runs over it, can't be routed: a new cell's
+input under a clock net failed every round of the route until the cell was moved. Each
+new cell whose signal pin has no such spot moves to the nearest place in its row or
+the rows around it, over fillers only, where every pin has one. The fillers there are
+taken out; the finish stage fills the gaps again.
 
 A spot is free where a via's Metal2 pad, centred on a Metal2 track over the pin's
 Metal1, keeps the layer's spacing from every Metal2 shape of another net: signal wires

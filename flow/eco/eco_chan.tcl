@@ -1,10 +1,10 @@
-# Release 1.1's saturation change on release 1.0's routed partition: the edits and the
-# placement of the new cells. eco_access.py moves those whose pins lie under wires that
+# Partition ECO on the released routed partition: the edit list of eco_cones.py applied
+# and the new cells placed. eco_access.py moves those whose pins lie under wires that
 # stay, the touched nets are routed in a scratch session of their own (eco_route.py),
 # and eco_finish.tcl fills and checks the result.
 #
 # Nothing here extracts parasitics: extraction drops the wires' patches from the
-# database (run 021), and this database's wires are the release's.
+# database (run 021), and this database's wires are the released ones.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_release.odb 6_0_release.sdc
@@ -21,11 +21,11 @@ foreach setting {ECO_EDITS_FILE ECO_FILLER_WINDOW ECO_MAX_FANOUT ECO_FANOUT_BUFF
   }
 }
 
-# Release 1.0's nets and cells, for the counts at the end (eco_finish.tcl)
+# Released nets and cells, for the counts at the end (eco_finish.tcl)
 set nets_before [eco_net_signatures $block]
 set cells_before [eco_cell_places $block]
 set out [open $::env(RESULTS_DIR)/6_0_eco_before.tcl w]
-puts $out "# Release 1.0's signal nets and cells, written by flow/eco/eco_chan.tcl"
+puts $out "# Signal nets and cells of the released partition, written by flow/eco/eco_chan.tcl"
 puts $out [list set nets_before $nets_before]
 puts $out [list set cells_before $cells_before]
 close $out
@@ -40,7 +40,7 @@ puts "ECO: [llength $added] cells added, [llength $removed] cells removed"
 # (default_max_fanout, ECO_MAX_FANOUT), and sign-off's electrical check counts each load
 # over it. The new loads, and as many more as the limit needs, move behind a new
 # buffer: the new loads first, then the existing ones with the most setup slack (on the
-# release's timing without wires), so that no path that binds gets the buffer's delay.
+# released timing without wires), so that no path that binds gets the buffer's delay.
 proc eco_load_count {net} {
   set loads 0
   foreach iterm [$net getITerms] {

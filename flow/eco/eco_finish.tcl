@@ -1,6 +1,6 @@
-# Release 1.1's partition ECO after its scratch route (eco_route.py): checks of the
-# routed database, fill, supplies, the counts against release 1.0, and timing on the
-# ECO's own extraction.
+# Partition ECO after its scratch route (eco_route.py): checks of the routed database,
+# fill, supplies, the counts against the released partition, and timing on the ECO's
+# own extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_routed.odb 6_0_release.sdc
@@ -49,4 +49,4 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 set_propagated_clock [all_clocks]
 eco_extract after
 eco_constraints after
-eco_report "release 1.1, on extracted parasitics"
+eco_report "partition, on extracted parasitics"

@@ -1,6 +1,6 @@
 """Routing of a partition ECO's touched nets, with every other wire held as it is.
 
-The detailed router can't be told to leave a routed net alone: on release 1.0's
+The detailed router can't be told to leave a routed net alone: on the released
 partition it stops reading back its own wires that end in an explicit extension
 (DRT-1010), and once those nets are routed again too it moves them. So the touched
 nets are routed in a scratch session of their own:
@@ -323,7 +323,7 @@ def route_round():
     missing = [name for name in touched if not block.findNet(name)]
     if missing:
         fail(f"touched nets not in the DEF: {missing}")
-    # Neighbours added in an earlier round still carry their release wires here
+    # Neighbours added in an earlier round still carry their released wires here
     for name in touched:
         wire = block.findNet(name).getWire()
         if wire:
@@ -345,9 +345,9 @@ def route_round():
 # Rounds of the scratch route. The router chooses each pin's access before it routes,
 # without regard to the held wires, so an access can end up too close to a held wire
 # that the router may not move. A held net that a violation names is then routed again
-# in the next round, from release 1.0's DEF, beside the touched ones; each such net is
-# listed. The last round, or the first that has no held net to add, runs the router to
-# its end and must leave no violation.
+# in the next round, from the placed database's DEF, beside the touched ones; each such
+# net is listed. The last round, or the first that has no held net to add, runs the
+# router to its end and must leave no violation.
 ROUNDS = 4
 EARLY_END_ITERATION = 3
 
