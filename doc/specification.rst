@@ -190,10 +190,12 @@ The equalizer is a chain of steps driven by a one-hot slot counter of ``CYCLES_P
 
 The pool of a step with ``K`` multiplies has ``ceil(K / C)`` multipliers: 7, 3, 1, 1 and 1 at C = 6. The noise loading is registered with each item in the link register and then moves with the bin's tags, so G and D of one bin always use the value in force when the bin was accepted, whatever the decoder changes meanwhile. The adjugate step forms D as DET\ :sub:`r`\ :sup:`2` + DET\ :sub:`i`\ :sup:`2` + S (A11 + A22 + S), which is exactly the D above with one product fewer. The chain stops only at slot 0, and only while the output buffer cannot take the two items that the coming period will push, so backpressure never stops a step inside a period. The output buffer holds four items, the first in the port register.
 
+While no bin is in the equalizer and the link offers none, the slot counter and its copies wait at the entry slot C - 1. The operand selects of every multiplier pool then hold, and so do the operand registers, so the pools do not keep multiplying stale operands between blocks. Before this change the pools worked on stale operands for the 53% of the workload in which no bin was in flight, which was about a third of a partition's combinational power. A bin offered while the counter waits enters at once, and the counter starts from there. The counter leaves C - 1 in the cycle in which the bin enters.
+
 Latency
 ~~~~~~~
 
-The X1 item of a bin is pushed into the output buffer C + 18 cycles after the bin enters the equalizer and the X2 item two cycles later. With the link's input register and the wait for the next period's entry slot, a B bin accepted at ``spec_data`` has its X2 item transferred at ``eq_data`` 30 to 34 cycles later at C = 4 to 6, against the bound of 64. The testbench measures it and prints ``FIGURE eq_latency_cycles`` (34 at C = 6).
+The X1 item of a bin is pushed into the output buffer C + 18 cycles after the bin enters the equalizer and the X2 item two cycles later. With the link's input register and the wait for the next period's entry slot, a B bin accepted at ``spec_data`` has its X2 item transferred at ``eq_data`` at most 30 to 34 cycles later at C = 4 to 6, against the bound of 64. A bin that finds the slot counter waiting at the entry slot skips the wait and comes out up to C - 1 cycles sooner. The testbench measures it and prints ``FIGURE eq_latency_cycles`` (34 at C = 6).
 
 Top level
 ---------
@@ -356,6 +358,100 @@ Delay cells (about 1 ns each at the slow corner) and then buffers go in ahead of
 The tree builder places clock gates near the root, so a gate's clock arrives well ahead of the registers. For the output ports' gates, whose enables come from ``eq_ready`` and ``fwd_ready`` through a few gates, the gating check would then keep only about 0.7 ns of the 1.5 ns input budget. Buffers ahead of those two gates' clock pins move them, with their registers, later in the tree.
 
 Scan chains are stitched by location after detailed placement, in a serpentine over horizontal bands, with a buffer at each scan port. The partition has two chains of ``clk`` registers. The top's chains 8 and 9 hold its ``clk`` registers and chain 10 its ``fe_clk`` registers, and chains 0 to 7 pass through the partitions. No chain ends on a synchronizer's first stage.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every group of registers that does not load in most cycles sits behind a clock gate, whose enable is exactly the group's load condition. A gate is open in a cycle only when that condition holds, and during reset, when every gate is open so that the registers behind it take their reset. ``scan_en`` opens every gate during shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Gate
+     - Registers
+     - Open when
+   * - ``u_eq.u_gate_slot``
+     - slot counter and its copies
+     - the counter advances: not stalled, and not waiting at slot C - 1
+   * - ``u_eq.u_gate_entry``
+     - entry register
+     - slot C - 1 and a bin offered
+   * - ``u_eq.u_gate_operand``
+     - Gram operands
+     - slot 2, not stalled, and an equalized bin in the entry register
+   * - ``u_eq.u_gate_tag``
+     - tags
+     - slot 3 and not stalled
+   * - ``u_eq.u_gate_gram``
+     - Gram products and sums
+     - not stalled, and an equalized bin in the entry register or tag stage 0
+   * - ``u_eq.u_gate_gram_out``
+     - Gram results
+     - slot 3, not stalled, and a bin in tag stage 0
+   * - ``u_eq.u_gate_adjugate``
+     - adjugate products and U sums
+     - not stalled, and a bin in the entry register or a tag stage
+   * - ``u_eq.u_gate_adjugate_out``
+     - U values
+     - slot 4, not stalled, and a bin in tag stage 2
+   * - ``u_eq.u_gate_reciprocal``, ``u_eq.u_gate_scale``
+     - reciprocal and scale steps
+     - not stalled, and a bin in the entry register or a tag stage
+   * - ``u_link.g_entry[n].u_gate_entry``
+     - link buffer entry n
+     - the buffer is written at entry n
+   * - ``u_link.u_gate_spare``
+     - spare forward item
+     - an item is pushed towards the forward port
+   * - ``u_link.u_gate_forward``
+     - forward port register
+     - the port register advances and an item is waiting or pushed
+   * - ``u_out.g_queue[n].u_gate_queue``
+     - output queue item n
+     - an item is pushed into the queue at item n
+   * - ``u_out.u_gate_port``
+     - ``eq`` port register
+     - the port register loads
+   * - ``u_resp.g_capture[b].u_gate_capture_i``, ``_j``
+     - words ``i`` and ``j`` read from bank b
+     - the read of that word from bank b returns
+   * - ``u_store_blk.u_gate_capture``
+     - store read data
+     - a store read returns
+   * - ``u_fwd_arb.g_slot[c].u_gate_slot0``, ``u_gate_slot1``
+     - forward buffer item 0 or 1 of channel c
+     - channel c pushes an item into that place
+   * - ``u_est.u_datapath_gate``
+     - estimator datapath
+     - a pilot bin arrives or an estimate is in progress
+   * - ``u_est.u_response_gate``
+     - response write register
+     - a response word is written
+
+Power budget
+~~~~~~~~~~~~
+
+Workload power is what sign-off's power check reports for the partition's and the top's workload runs, at the typical corner on their own activity. Each level's budget is 15% below release 1.1's figure. The top counts each partition at the partition's own figure, so the four partitions take most of the top's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Release 1.1
+     - Budget
+     - Of which
+   * - ``fde_chan``
+     - 38.68 mW
+     - 32.8 mW
+     - equalizer about 23 mW, clock tree about 6 mW
+   * - ``fde_top``
+     - 164.62 mW
+     - 139.9 mW
+     - four partitions at their budget leave 8.7 mW for the top's own cells and the pilot table (9.9 mW in release 1.1)
+
+The partition's logic is a bin pipeline that works about half of the workload, so most of the recovery comes from holding its datapath and its clocks still while no bin is in flight. Release 1.1's breakdown by group and unit is in the runs' records.
 
 The partition's grid has Metal1 rails, TopMetal1 straps and Metal5 straps over the macros, whose ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run on Metal4. The top uses TopMetal2 for power only. The 3% static drop is split as 2.0% in a partition and 1.0% at the top.
 

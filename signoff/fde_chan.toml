@@ -40,6 +40,12 @@ output_ns = [0.0, 38.25]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# Workload power of release 2.0: 15% below release 1.1's 38.68 mW a partition, on the same
+# workload run, corner and activity
+[[goal]]
+figure = "power_mw"
+max = 32.8
+
 # The kit's extra DRC rules had run for almost two hours on the partition without an
 # end (run 010). A release run of over 10,000 cells leaves them out too, and the
 # main rules run in full.

@@ -38,6 +38,12 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Workload power of release 2.0: 15% below release 1.1's 164.62 mW, on the same
+# workload run, corner and activity
+[[goal]]
+figure = "power_mw"
+max = 139.9
+
 # The kit's extra DRC rules would run for hours on a die of 9.3 mm2. A release run of
 # over 10,000 cells leaves them out too, and the main rules run in full.
 [decks]
