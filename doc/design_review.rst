@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by readings that each hunted one kind of failure: ordinary operation, limits with errors and mode changes, and the area, timing and power budgets. Every finding came with a failing case, and the plan was changed for each. The table keeps the result and names what covers each finding in this project. The change of the partition's outline after the first placement (R12 to R14) was reviewed in the same way by one independent reading. A run named in the last column is a case of the testbench (``+test=NAME``, where one run may chain several cases) or a script or flow run recorded in ``runs/``. R15 to R20 come from a second reading of the plan, whose cases were each run against the design as it stood. R21 to R29 come from an independent reading of the reworked floorplan and pin plan and of the report crossing's new front-end reset, against the requirements and the specification alone. R30 was found by the first placement on the new pin plan.
+The plan was reviewed before design work against the requirements alone, by readings that each hunted one kind of failure: ordinary operation, limits with errors and mode changes, and the area, timing and power budgets. Every finding came with a failing case, and the plan was changed for each. The table keeps the result and names what covers each finding in this project. The change of the partition's outline after the first placement (R12 to R14) was reviewed in the same way by one independent reading. A run named in the last column is a case of the testbench (``+test=NAME``, where one run may chain several cases) or a script or flow run recorded in ``runs/``. R15 to R20 come from a second reading of the plan, whose cases were each run against the design as it stood. R21 to R29 come from an independent reading of the reworked floorplan and pin plan and of the report crossing's new front-end reset, against the requirements and the specification alone. R30 was found by the first placement on the new pin plan. R31 to R35 come from an independent reading of release 2.0's power changes (the waiting slot counter, the new clock gates and the power budget), against the requirements and the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,28 @@ The plan was reviewed before design work against the requirements alone, by read
      - With the link pins on the east edge, the placer put the registers behind them beside the forward port on the south edge, 900 um from the pins, and ``spec_ready`` missed setup by 0.21 ns after the tree.
      - The 82 registers that capture the spectrum inputs or drive the equalized outputs are set down in the rows beside the east pins and held through global placement, so the logic in front of them follows (``flow/fde_chan/link_anchors.tcl``). A fence did the same, but global placement then kept 8,400 more repair buffers.
      - run 027's partition timing
+   * - R31
+     - medium
+     - A gate that opens only when its group takes a new item never clears a valid flag kept in that group. Pilot bin 511 waits in the spare forward item while another channel holds ``fwd_ready`` low, then moves to the port register with nothing behind it, and the spare still reads full, so the bin is forwarded twice.
+     - Only item data sits behind the new gates. Valid flags, pointers and counts stay on the free clock (specification, Clock gating).
+     - the pilot cases of both benches (two links' pilots at once, then idle) and the clock-gate checks
+   * - R32
+     - medium
+     - A bins enter at slot C - 1 every 6 cycles too, so a counter that waits only while no bin at all is offered never waits during A blocks. Those take 6,144 of a frame's 12,800 cycles, and the saving would shrink to the pilots' share, about 8% of what was planned.
+     - The counter keeps turning. Its copies, which select the pools' operands, wait at C - 1 unless an equalized bin is offered, in the entry register or in a tag stage, and they leave C - 1 with the counter when one enters.
+     - sign-off's power check on the partition's workload run, and the copies' equality with the counter asserted whenever a B bin is in flight
+   * - R33
+     - medium
+     - The gate table names slots 2, 3 and 4, which are right only at C = 6. At C = 4 a gate on slot 4 would never open.
+     - The specification states that slots are numbered as at C = 6 and taken modulo C, as the RTL writes them.
+     - not covered by a run, since the benches run at C = 6 only
+   * - R34
+     - low
+     - A counter that waits for the first bin of a block makes every later bin find the entry slot without waiting, so the workload would no longer show the 34-cycle latency that the specification gives.
+     - Moot after R32's fix: the counter keeps turning and bins enter at the same slots as before.
+     - ``FIGURE eq_latency_cycles`` of both benches' workload runs (34)
+   * - R35
+     - low
+     - The top's own cells and the pilot table must fall from 9.9 to 8.7 mW, but the gates on the forward buffer recover about 1.1 mW at best.
+     - The power budget says that the partitions carry the rest, about 0.1 mW each under their own budget.
+     - sign-off's power check on the top's workload run

@@ -190,12 +190,12 @@ The equalizer is a chain of steps driven by a one-hot slot counter of ``CYCLES_P
 
 The pool of a step with ``K`` multiplies has ``ceil(K / C)`` multipliers: 7, 3, 1, 1 and 1 at C = 6. The noise loading is registered with each item in the link register and then moves with the bin's tags, so G and D of one bin always use the value in force when the bin was accepted, whatever the decoder changes meanwhile. The adjugate step forms D as DET\ :sub:`r`\ :sup:`2` + DET\ :sub:`i`\ :sup:`2` + S (A11 + A22 + S), which is exactly the D above with one product fewer. The chain stops only at slot 0, and only while the output buffer cannot take the two items that the coming period will push, so backpressure never stops a step inside a period. The output buffer holds four items, the first in the port register.
 
-While no bin is in the equalizer and the link offers none, the slot counter and its copies wait at the entry slot C - 1. The operand selects of every multiplier pool then hold, and so do the operand registers, so the pools do not keep multiplying stale operands between blocks. Before this change the pools worked on stale operands for the 53% of the workload in which no bin was in flight, which was about a third of a partition's combinational power. A bin offered while the counter waits enters at once, and the counter starts from there. The counter leaves C - 1 in the cycle in which the bin enters.
+The slot counter itself turns in every cycle, because A bins enter at its slot C - 1 too. Its copies, which select the multipliers' operands, wait at slot C - 1 while no equalized bin is in the entry register or a tag stage and none is offered. The operand selects of every pool then hold, and so do the operand registers, so the pools do not keep multiplying stale operands during pilots and A blocks. Before this change the pools worked on stale operands for the 53% of the workload in which no B bin was in flight. When an equalized bin enters at slot C - 1, the copies leave C - 1 with the counter, so they are in step whenever a B bin uses them. Bins enter at the same slots as before, so latency and throughput do not change.
 
 Latency
 ~~~~~~~
 
-The X1 item of a bin is pushed into the output buffer C + 18 cycles after the bin enters the equalizer and the X2 item two cycles later. With the link's input register and the wait for the next period's entry slot, a B bin accepted at ``spec_data`` has its X2 item transferred at ``eq_data`` at most 30 to 34 cycles later at C = 4 to 6, against the bound of 64. A bin that finds the slot counter waiting at the entry slot skips the wait and comes out up to C - 1 cycles sooner. The testbench measures it and prints ``FIGURE eq_latency_cycles`` (34 at C = 6).
+The X1 item of a bin is pushed into the output buffer C + 18 cycles after the bin enters the equalizer and the X2 item two cycles later. With the link's input register and the wait for the next period's entry slot, a B bin accepted at ``spec_data`` has its X2 item transferred at ``eq_data`` 30 to 34 cycles later at C = 4 to 6, against the bound of 64. The testbench measures it and prints ``FIGURE eq_latency_cycles`` (34 at C = 6).
 
 Top level
 ---------
@@ -362,7 +362,7 @@ Scan chains are stitched by location after detailed placement, in a serpentine o
 Clock gating
 ~~~~~~~~~~~~
 
-Every group of registers that does not load in most cycles sits behind a clock gate, whose enable is exactly the group's load condition. A gate is open in a cycle only when that condition holds, and during reset, when every gate is open so that the registers behind it take their reset. ``scan_en`` opens every gate during shift.
+Every group of registers that does not load in most cycles sits behind a clock gate, whose enable is exactly the group's load condition. A gate is open in a cycle only when that condition holds, and during reset, when every gate is open so that the registers behind it take their reset. ``scan_en`` opens every gate during shift. Only item data sits behind the new gates. Valid flags, pointers and counts stay on the free clock, because they must also clear when their group empties, in a cycle in which no new item is loaded. Slots are numbered as at C = 6 and taken modulo C, so slot 4 is slot 0 at C = 4.
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +372,8 @@ Every group of registers that does not load in most cycles sits behind a clock g
      - Registers
      - Open when
    * - ``u_eq.u_gate_slot``
-     - slot counter and its copies
-     - the counter advances: not stalled, and not waiting at slot C - 1
+     - copies of the slot counter
+     - the copies advance: not stalled, and not waiting at slot C - 1
    * - ``u_eq.u_gate_entry``
      - entry register
      - slot C - 1 and a bin offered
@@ -451,7 +451,7 @@ Workload power is what sign-off's power check reports for the partition's and th
      - 139.9 mW
      - four partitions at their budget leave 8.7 mW for the top's own cells and the pilot table (9.9 mW in release 1.1)
 
-The partition's logic is a bin pipeline that works about half of the workload, so most of the recovery comes from holding its datapath and its clocks still while no bin is in flight. Release 1.1's breakdown by group and unit is in the runs' records.
+The partition's logic is a bin pipeline whose multiplier pools work only for B bins, about half of the workload, so most of the recovery comes from holding its datapath and its clocks still while no B bin is in flight. The top's own cells gain about 1 mW from the gates on the forward buffer, which leaves them short of 8.7 mW, so the partitions must come in under their budget by about 0.1 mW each to carry the rest. Release 1.1's breakdown by group and unit is in the runs' records.
 
 The partition's grid has Metal1 rails, TopMetal1 straps and Metal5 straps over the macros, whose ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run on Metal4. The top uses TopMetal2 for power only. The 3% static drop is split as 2.0% in a partition and 1.0% at the top.
 

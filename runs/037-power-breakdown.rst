@@ -108,10 +108,10 @@ Changes chosen, with their expected gains
    * - Change
      - Reason in the breakdown
      - Expected gain
-   * - The slot counter and its copies wait at the entry slot while no bin is in flight or offered, so the pools' operand selects hold
+   * - The slot counter's copies wait at the entry slot while no B bin is in flight or offered, so the pools' operand selects hold (the counter itself keeps turning for A bins, design review R32)
      - stale switching in the Gram, adjugate, reciprocal and scale pools (20.3 mW combinational)
      - 6 to 8 mW a partition
-   * - Clock gates on the link buffer's entries, the spare forward item, the output queue's items and the slot counter
+   * - Clock gates on the data of the link buffer's entries, the spare forward item and the output queue's items, and on the slot counter's copies
      - 2.0 mW of registers on the free clock that load in few cycles, with their leaf buffers
      - 1.2 to 1.6 mW a partition
    * - Clock gates on the forward arbiter's buffer places at the top

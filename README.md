@@ -55,7 +55,7 @@ The block has three times the estimated cells because the partition's datapath s
 * The mutant draw of release 1.1 has no mutant on the changed saturators, nor had two more draws of the partition (seeds 2 and 3, run 035); five hand mutants were caught by `chan_saturation` (run 033), which is not a sign-off figure.
 * Those two draws passed the bars. Of the five survivors that run 035 listed, the test-mode reset bypass now fails a test-mode run of each bench, and on a machine with nothing else running a clock-gate enable was proved equivalent and the store's read during a write set aside (run 036): signoff gives each proof about a minute, so its verdicts depend on the load. Two stay: a clock-gate enable (`busy`), with no test, and bit 9 of the second Newton step's product, which changes no output (the register is read only as (p + 2^15) >> 16 and (p + 2^17) >> 18, where bits 0 to 14 never count; run 036 record) but which signoff cannot prove and counts.
 
-The project's own rows stand in `signoff/pending`, each with its attempts.
+The project's own rows stand in `tb/pending`, each with its attempts.
 
 * Global-route slack: partition 264 of 500 endpoints over 150 ps (mean -228 ps, worst 640 ps), top 411 (mean -236 ps, worst 2,813 ps on `u_chan3/scan_in[0]`) in run 032. Global route takes each net through GCell centres, so short nets look longer than routed, most on the multipliers' paths; at the top, the hold repair's delay cells on the scan input into P3 sit on a net that global route times far more slowly than sign-off. Three attempts, the last (run 031) a global route timed at 0.82 of the wire RC, which cost the partition its setup and was taken out again (`1ac43f9`). The stage margins hold at both levels all the same.
 * The partition's views now carry on-chip variation, but they take every input at a sharp edge, so for hold they are pessimistic where the top's edge is slow. The top's ECO in run 032 added 61 hold buffers against run 030's 34, its worst miss a partition input (`u_chan3/cfg_noise[0]`). The comparison script shares its timing method with the views' correction; the independent check is the top's sign-off against flat timing, which agree on both worst paths.
@@ -69,11 +69,11 @@ The project's own rows stand in `signoff/pending`, each with its attempts.
 | Command | What it does |
 | --- | --- |
 | `make` | both levels from synthesis to GDS, and the hand-off views in `build/handoff` (GDS, netlists with and without supply pins, SPEF at each corner and stand-alone SDC of each mode for each level, the partition's LEF and Liberty at each corner), each read back by OpenROAD or KLayout |
-| `make signoff` | the above, then `signoff run --record` on both levels and the project's own scripts (`scripts/signoff_all.sh`), listed in `build/signoff/summary.txt`, and release 1.1 as `make eco-signoff` does, listed in `build/signoff/eco/summary.txt`; fails if either list has a failure; run 032 took 4 hours 26 minutes (before release 1.1 was added), run 030 (release 1.0) 4 hours 56, run 035 1 hour 19 minutes and run 036 1 hour 24 minutes on a restored build folder |
+| `make signoff` | the above, then `signoff run --record` on both levels and the project's own scripts (`scripts/signoff_all.sh`), listed in `build/signoff/summary.txt`; fails if the list has a failure; run 032 took 4 hours 26 minutes, run 030 (release 1.0) 4 hours 56 |
 | `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only design,bench,coverage,mutants` on the partition, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
 | `make chan-cts`, `chan-grt`, `chan-route`, `chan-eco`, `chan-final`, `chan-views` | the partition by stage, and its routed views |
 | `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage; `top-eco` (`flow/common/eco.tcl`) repairs the last slew, capacitance, setup and hold misses on the routed database |
-| `make eco`, `eco-handoff`, `eco-signoff`, `eco-picture` | release 1.1: the partition ECO (`flow/eco/`: edits, pin access, scratch route, finish) and the top's GDS merged again; its hand-off views in `build/handoff-1.1`; both ECO sign-offs and the own scripts; the picture of the ECO's window in `runs/` |
+| `make eco`, `eco-handoff`, `eco-picture` | an ECO from the patches in `eco/` on the routed partition (`flow/eco/`: edits, pin access, scratch route, finish) and the top's GDS merged again; its hand-off views in `build/eco/handoff`; the picture of its window (`ECO_PICTURE_AREA`); each stops when `eco/` holds no patch |
 | `make abstract-compare` | the partition's views against its own timing at each corner |
 | `make chan-picture`, `top-picture` | the routed pictures in `runs/` |
 | `bash scripts/run_bench.sh` | the top's testbench in Verilator; `--design designs/fde_chan.json` runs the partition's |
@@ -84,7 +84,7 @@ The project's own rows stand in `signoff/pending`, each with its attempts.
 
 | Tool | Used for |
 | --- | --- |
-| `signoff` | the project's sign-off: `signoff run signoff/fde_chan.toml` and `signoff/fde_top.toml` for release 1.0, `signoff/fde_chan_eco.toml` and `signoff/fde_top_eco.toml` for release 1.1; only SIGNOFF PASS is signed off |
+| `signoff` | the project's sign-off: `signoff run signoff/fde_chan.toml` and `signoff/fde_top.toml`; only SIGNOFF PASS is signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang` | synthesis, floorplan, placement, clock trees, routing, extraction and the flow's checks |
 | KLayout | GDS merge and the strict antenna deck |
 | IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) | cells, SRAM macros, technology and extraction rules |
@@ -100,10 +100,10 @@ The project's own rows stand in `signoff/pending`, each with its attempts.
 | --- | --- |
 | `doc/` | specification, interface, integration notes, the flow set-up with its correlation record, the design review table and the release notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | testbench, generated cases and their generator, and the harnesses of the own scripts |
+| `tb/`, `tests/` | testbench, the pending list, generated cases and their generator, and the harnesses of the own scripts |
 | `model/` | bit-exact Python model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | set-up generator, shared and per-level flow settings and Tcl hooks |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | CI, bench runner and the project's own checks |
 | `runs/` | run records, the runs table, `signoff.csv` and layout pictures |
