@@ -190,7 +190,7 @@ The equalizer is a chain of steps driven by a one-hot slot counter of ``CYCLES_P
 
 The pool of a step with ``K`` multiplies has ``ceil(K / C)`` multipliers: 7, 3, 1, 1 and 1 at C = 6. The noise loading is registered with each item in the link register and then moves with the bin's tags, so G and D of one bin always use the value in force when the bin was accepted, whatever the decoder changes meanwhile. The adjugate step forms D as DET\ :sub:`r`\ :sup:`2` + DET\ :sub:`i`\ :sup:`2` + S (A11 + A22 + S), which is exactly the D above with one product fewer. The chain stops only at slot 0, and only while the output buffer cannot take the two items that the coming period will push, so backpressure never stops a step inside a period. The output buffer holds four items, the first in the port register.
 
-The slot counter itself turns in every cycle, because A bins enter at its slot C - 1 too. Its copies, which select the multipliers' operands, wait at slot C - 1 while no equalized bin is in the entry register or a tag stage and none is offered. The operand selects of every pool then hold, and so do the operand registers, so the pools do not keep multiplying stale operands during pilots and A blocks. Before this change the pools worked on stale operands for the 53% of the workload in which no B bin was in flight. When an equalized bin enters at slot C - 1, the copies leave C - 1 with the counter, so they are in step whenever a B bin uses them. Bins enter at the same slots as before, so latency and throughput do not change.
+The slot counter itself turns in every cycle, because A bins enter at its slot C - 1 too. Its copies, which select the multipliers' operands, wait at slot C - 1 while no equalized bin is in the entry register or a tag stage and none is offered. The operand selects of every pool then hold, and so do the operand registers, so the pools do not keep multiplying stale operands during pilots and A blocks. In the workload no B bin is in flight for about 53% of the cycles. When an equalized bin enters at slot C - 1, the copies leave C - 1 with the counter, so they are in step whenever a B bin uses them. Bins enter at the same slots as before, so latency and throughput do not change.
 
 Latency
 ~~~~~~~
@@ -362,7 +362,7 @@ Scan chains are stitched by location after detailed placement, in a serpentine o
 Clock gating
 ~~~~~~~~~~~~
 
-Every group of registers that does not load in most cycles sits behind a clock gate, whose enable is exactly the group's load condition. A gate is open in a cycle only when that condition holds, and during reset, when every gate is open so that the registers behind it take their reset. ``scan_en`` opens every gate during shift. Only item data sits behind the new gates. Valid flags, pointers and counts stay on the free clock, because they must also clear when their group empties, in a cycle in which no new item is loaded. Slots are numbered as at C = 6 and taken modulo C, so slot 4 is slot 0 at C = 4.
+Every wide group of registers that loads in few cycles sits behind a clock gate, whose enable is exactly the group's load condition. Small control registers, such as counters and flags, keep an enable on the free clock. A gate is open in a cycle only when that condition holds, and during reset, when every gate is open so that the registers behind it take their reset. ``scan_en`` opens every gate during shift. Only item data sits behind the new gates. Valid flags, pointers and counts stay on the free clock, because they must also clear when their group empties, in a cycle in which no new item is loaded. Slots are numbered as at C = 6 and taken modulo C, so slot 4 is slot 0 at C = 4.
 
 .. list-table::
    :header-rows: 1

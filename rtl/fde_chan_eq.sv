@@ -50,14 +50,15 @@ module fde_chan_eq
   localparam int ADJUGATE_TERMS = 15;
   localparam int ADJUGATE_MULTS = (ADJUGATE_TERMS + C - 1) / C;
 
-  // Copies of the slot counter: one per multiplier, then the Gram sums, the U sums, and the
-  // reciprocal and scale steps
+  // Copies of the slot counter: one per multiplier, then the Gram sums, the U sums, the
+  // reciprocal and scale steps, and the copies' own wait
   localparam int COPY_GRAM = 0;
   localparam int COPY_ADJUGATE = GRAM_MULTS;
   localparam int COPY_GRAM_SUM = GRAM_MULTS + ADJUGATE_MULTS;
   localparam int COPY_U_SUM = COPY_GRAM_SUM + 1;
   localparam int COPY_RECIPROCAL = COPY_U_SUM + 1;
-  localparam int COPIES = COPY_RECIPROCAL + 1;
+  localparam int COPY_WAIT = COPY_RECIPROCAL + 1;
+  localparam int COPIES = COPY_WAIT + 1;
 
   // Tag stage n is loaded at t = 3 + nC and holds the bin from t = 4 + nC to 3 + (n + 1)C
   localparam int TAG_X1 = (C + 14) / C;
@@ -259,16 +260,31 @@ module fde_chan_eq
   // One counter driving every operand select needed a 2 ns buffer tree ahead of the multipliers,
   // so the datapath steps count with copies of their own. They carry keep, because synthesis
   // would otherwise merge them back into one register.
+  // The copies wait at the entry slot while no B bin is in flight and none is offered, so that
+  // the pools' operand selects hold through pilots and A blocks. A B bin enters only at the
+  // counter's slot C - 1, where the waiting copies stand, so both leave it together.
   logic [C-1:0] slot_copy [COPIES];
   logic [C-1:0] reciprocal_slot;
+  logic         copy_wait;
+  logic         copy_clk;
+
+  assign copy_wait = slot_copy[COPY_WAIT][C-1] && !busy && !(slot[C-1] && bin_valid && bin_equalize);
+
+  fde_clock_gate u_gate_slot (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .enable   (run && !copy_wait),
+    .scan_en  (scan_en),
+    .gated_clk(copy_clk)
+  );
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_slot_copy
     (* keep *) logic [C-1:0] ring;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge copy_clk or negedge rst_n) begin
       if (!rst_n) begin
         ring <= C'(1);
-      end else if (run) begin
+      end else begin
         ring <= {ring[C-2:0], ring[C-1]};
       end
     end
@@ -277,7 +293,7 @@ module fde_chan_eq
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (ring == slot);
+        assert (ring == slot || (ring == C'(1) << (C - 1) && !busy));
       end
     end
   end

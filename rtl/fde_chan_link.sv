@@ -312,10 +312,23 @@ module fde_chan_link
   assign incoming.noise = (link_noise == 16'd0) ? 16'd1 : link_noise;
   assign incoming.enable = link_enable;
 
-  always_ff @(posedge clk) begin
-    if (buffer_write) begin
-      entry[write_ptr] <= incoming;
+  for (genvar n = 0; n < 2; n++) begin : g_entry
+    item_t item;
+    logic  entry_clk;
+
+    fde_clock_gate u_gate_entry (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .enable   (buffer_write && write_ptr == 1'(n)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      item <= incoming;
     end
+
+    assign entry[n] = item;
   end
 
   // Head of the buffer, or the link register while the buffer is empty
@@ -428,6 +441,7 @@ module fde_chan_link
   logic [1:0]  spare_kind;
   logic        spare_last;
   logic        fwd_clk;
+  logic        spare_clk;
 
   assign fwd_room = !spare_valid;
   assign fwd_advance = !fwd_valid || fwd_ready;
@@ -468,12 +482,18 @@ module fde_chan_link
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      spare_data <= push_data;
-      spare_kind <= push_kind;
-      spare_last <= push_last;
-    end
+  fde_clock_gate u_gate_spare (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .enable   (push),
+    .scan_en  (scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= push_data;
+    spare_kind <= push_kind;
+    spare_last <= push_last;
   end
 
   always_ff @(posedge clk) begin

@@ -76,10 +76,23 @@ module fde_chan_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_index] <= incoming;
+  for (genvar n = 0; n < 3; n++) begin : g_queue
+    item_t item;
+    logic  queue_clk;
+
+    fde_clock_gate u_gate_queue (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .enable   (push && write_index == 2'(n)),
+      .scan_en  (scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      item <= incoming;
     end
+
+    assign queue[n] = item;
   end
 
   // Port register

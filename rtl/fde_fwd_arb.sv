@@ -9,6 +9,7 @@ module fde_fwd_arb
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic [CHANNELS-1:0]       fwd_valid,
   output logic [CHANNELS-1:0]       fwd_ready,
@@ -72,15 +73,38 @@ module fde_fwd_arb
   end
 
   // Entries load straight from the top wires
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (push[c] & ~write_slot_q[c]) begin
-        slot0_q[c] <= {fwd_kind[c], fwd_last[c], fwd_data[c]};
-      end
-      if (push[c] & write_slot_q[c]) begin
-        slot1_q[c] <= {fwd_kind[c], fwd_last[c], fwd_data[c]};
-      end
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_slot
+    item_t slot0;
+    item_t slot1;
+    logic  slot0_clk;
+    logic  slot1_clk;
+
+    fde_clock_gate u_gate_slot0 (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .enable   (push[c] & ~write_slot_q[c]),
+      .scan_en  (scan_en),
+      .gated_clk(slot0_clk)
+    );
+
+    fde_clock_gate u_gate_slot1 (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .enable   (push[c] & write_slot_q[c]),
+      .scan_en  (scan_en),
+      .gated_clk(slot1_clk)
+    );
+
+    always_ff @(posedge slot0_clk) begin
+      slot0 <= {fwd_kind[c], fwd_last[c], fwd_data[c]};
     end
+
+    always_ff @(posedge slot1_clk) begin
+      slot1 <= {fwd_kind[c], fwd_last[c], fwd_data[c]};
+    end
+
+    assign slot0_q[c] = slot0;
+    assign slot1_q[c] = slot1;
   end
 
   // Ready is taken away while the next cycle could bring a third item

@@ -284,6 +284,7 @@ module fde_top
   fde_fwd_arb u_fwd_arb (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .fwd_valid     (fwd_valid),
     .fwd_ready     (fwd_ready),
     .fwd_data      (fwd_data),
