@@ -24,9 +24,12 @@ Generation
    * - ``layer_rc_chan.tcl``, ``layer_rc_top.tcl``
      - the technology LEF and the kit's OpenRCX rules (``IHP_rcx_patterns.rules``)
      - ``set_layer_rc`` and ``set_wire_rc`` of each level, nominal and for the slow and fast corners
+   * - ``layer_rc_chan_grt.tcl``, ``layer_rc_top_grt.tcl``
+     - the same, and ``flow/setup/wires.py``
+     - the same commands with the wire values scaled by the level's length fit, for the global-route stage
    * - ``margins.mk``
      - ``flow/setup/wires.py``
-     - ``SETUP_MARGIN_SYNTH`` to ``SETUP_MARGIN_GRT``
+     - ``SETUP_MARGIN_SYNTH`` to ``SETUP_MARGIN_CTS``, and ``SETUP_MARGIN_GRT_CHAN`` and ``SETUP_MARGIN_GRT_TOP``
 
 Each output begins with a line that names its generator and its sources, and the RC files carry the checksums of the rules and the technology LEF.
 
@@ -161,7 +164,7 @@ No routed block has the full planes and half-used tracks of step 3, and against 
 
 Vias take the LEF's cut resistance: 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. Nets that no layer has been assigned to yet take the mean of the level's signal layers (``set_wire_rc``). Note that the top's TopMetal1 tracks stand 3.28 um apart (``flow/fde_top/make_tracks.tcl``) while the generator spaces that layer by the LEF's 2.28 um pitch, so the top's TopMetal1 fit stands for the wider spacing too.
 
-Global route takes every net through the centres of its GCells, so a short net is longer there than it is once routed. Run 029's partition had 2.74 m of global route for 1.98 m of routed wire, and on its critical paths, which are chains of short nets in the equalizer's multipliers, each gate's load came out 15 to 30% above extraction. Run 031 timed the partition's global route with its wire RC scaled by 0.82 (``ff0c913``), the same as scaling every length. The 500 worst endpoints came within 150 ps of sign-off on all but 73 (mean +15 ps, worst 367 ps, against 264 over at 1.0), but the stage repaired far less, and after its ECO the partition missed setup at sign-off by 0.040 ns. The set-up therefore times global route on the values above, unscaled, and the correlation target stays open (run 031).
+Global route takes every net through the centres of its GCells, so a short net is longer there than it is once routed. Run 029's partition had 2.74 m of global route for 1.98 m of routed wire, and on its critical paths, which are chains of short nets in the equalizer's multipliers, each gate's load came out 15 to 30% above extraction. The global-route stage therefore reads a second RC file of its level (``layer_rc_chan_grt.tcl`` or ``layer_rc_top_grt.tcl``), whose wire resistance and capacitance are the values above times the level's length fit (``GRT_LENGTH_FIT``). That is the same as scaling every length. Vias keep their values. ``scripts/check_targets.py grt`` and ``margins`` read the same file, so the stage and its checks see one estimate. The partition's fit is 0.82 and the top's is 1.0, so the top's file holds the values of its own RC file. Both fits are derived in the correlation record below. Run 031 already timed the partition at 0.82 but kept the repair's margin of 0.15 ns, and after its ECO the partition missed setup at sign-off by 0.040 ns. The margin that the fit needs is derived under Stage margins.
 
 Sign-off's slow corner takes the extraction with 1.12 times its capacitance and its fast corner with 0.88 times, while the typical corner stays nominal. The set-up uses the same factors (``CORNER_CAPACITANCE``) wherever the flow times one of those corners. The RC files set each layer's capacitance times the factor in any session that defines the ``slow`` or ``fast`` corner, ``flow/common/corner_spef.py`` writes the partition's timing views and the hand-off SPEF from the extraction scaled the same way, and the top's ECO reads its extraction scaled by them (``ECO_CAPACITANCE_SCALE``). Before the flow did this, run 016's partition lost 0.3 to 0.5 ns on long select nets between global route and sign-off.
 
@@ -190,10 +193,14 @@ Each stage keeps a setup margin, so that what the later stages lose against it s
      - 0.75
      - The repair after the tree keeps it (``SETUP_SLACK_MARGIN``), once the port budgets have been read again against the built tree.
    * - global route
-     - 0.15
-     - The repair at global route keeps it. It is the specification's 150 ps bound between global-route and signed-off slack.
+     - 0.25 (``chan``), 0.15 (``top``)
+     - The repair at global route keeps it, on the level's length fit. It covers the largest optimistic difference between that estimate and sign-off.
 
-The specification asks of the final run that no endpoint which met its global-route margin misses sign-off. ``scripts/check_targets.py margins`` checks it, and also prints the worst slack that the flow's metrics record for each stage.
+The specification asks of the final run that no endpoint which met its global-route margin misses sign-off. ``scripts/check_targets.py margins`` checks it with the level's own margin, and also prints the worst slack that the flow's metrics record for each stage.
+
+The global-route margin follows from the spread of the fitted estimate, not from its mean. The repair lifts an endpoint to the margin, and sign-off then finds it at the margin less the endpoint's own difference, so the margin must cover the optimistic tail of global-route less signed-off slack. We timed release 1.0's partition at its fit of 0.82. Its 500 worst endpoints differ from sign-off by -316 to +238 ps around a mean of +8 ps (standard deviation 86 ps, 95th percentile +139 ps). Among all 824 endpoints under 1 ns at global route the largest optimistic difference is the same +238 ps, on ``u_eq.gram_product[2][14]``. The 13 endpoints above +150 ps are 6 Gram products, 4 link data registers, 2 response write addresses and one adjugate product. A margin of 0.15 ns leaves such an endpoint 88 ps short at sign-off. Run 031 did exactly that and missed on ``u_eq.gram_product[1][26]``. The partition's margin is the largest difference rounded up, 0.25 ns.
+
+The top keeps its estimate at 1.0 (see the correlation record). Among its 142 endpoints under 1 ns at global route the largest optimistic difference is +54 ps, so it keeps the 0.15 ns that release 1.0 signed off with. No level takes less than that. The global-route margins stand in ``GRT_MARGIN_NS`` in ``flow/setup/wires.py``. The specification's 150 ps bound between global-route and signed-off slack is then a correlation target only, and no longer the repair's margin.
 
 A new block
 -----------
@@ -363,6 +370,159 @@ Global-route slack against sign-off
      - not printed
 
 The partition's global route errs slightly on the safe side on average, and its largest differences are pessimistic ones on the equalizer's product registers. The top's global route is that of run 021. Runs 023 and 026 then repaired the routed database in two stages, so the top's sign-off times a design that its global route never saw. Its 92 port endpoints among the 500 carry most of the optimism (89 over the bound, mean +684 ps), and its 408 inner endpoints err the other way (mean -129 ps). Both runs timed the global route on the set-up that they were built with, not on the refitted one. In run 028 the partition's global route is pessimistic by 0.22 ns on average, most on the equalizer's product registers, and the top's worst endpoints are partition inputs that its ECO gave delay cells after global route. Release 1.0 (run 030) gives the partition 264 of 500 over (worst 640 ps, mean -228 ps) and the top 414 (worst 1,903 ps on ``u_chan3/scan_in[0]``, mean -371 ps), both pessimistic on the whole. The partition's excess is the length that global route gives short nets (see Per-layer RC). Timed at 0.82 of the wire RC, run 031's partition came to 73 over (mean +15 ps), but the stage then repaired too little and sign-off missed by 0.040 ns after the ECO. Run 032 (``026f7a5``, the same partition as run 030) gives the top 411 over (mean -236 ps), worst 2,813 ps on ``u_chan3/scan_in[0]``: its global route ends with hold repair, whose delay cells on that scan input into P3 it times at -0.828 ns, where sign-off gives +1.985 ns. The estimator's ``estimate_q`` registers follow, about 1.2 ns pessimistic. The target stays open after three attempts.
+
+Fourth attempt (planned)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The fourth attempt brings back the partition's length fit and repairs on it to a margin derived from its spread (see Stage margins). We derived the fit again on release 1.0's partition, timing its global-route database with the wire RC scaled and comparing the 500 worst endpoints with release 1.0's sign-off. A difference above zero is optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 16 22 26
+
+   * - Fit
+     - Over 150 ps
+     - Mean
+     - Standard deviation
+     - 5th to 95th percentile
+     - Largest difference each way
+   * - 1.00
+     - 264
+     - -228 ps
+     - 201 ps
+     - -531 to +43 ps
+     - -640, +114 ps
+   * - 0.86
+     - 67
+     - -43 ps
+     - 96 ps
+     - -247 to +94 ps
+     - -388, +177 ps
+   * - 0.84
+     - 54
+     - -17 ps
+     - 89 ps
+     - -213 to +106 ps
+     - -352, +200 ps
+   * - 0.83
+     - 50
+     - -4 ps
+     - 87 ps
+     - -195 to +121 ps
+     - -334, +219 ps
+   * - 0.82
+     - 42
+     - +8 ps
+     - 86 ps
+     - -176 to +139 ps
+     - -316, +238 ps
+   * - 0.81
+     - 51
+     - +21 ps
+     - 86 ps
+     - -158 to +148 ps
+     - -298, +257 ps
+   * - 0.80
+     - 59
+     - +34 ps
+     - 87 ps
+     - -139 to +170 ps
+     - -280, +276 ps
+   * - 0.78
+     - 86
+     - +59 ps
+     - 91 ps
+     - -98 to +211 ps
+     - -244, +314 ps
+
+The fit of 0.82 leaves the fewest endpoints over the bound, and near it the spread barely changes while the whole distribution slides. Its pessimistic tail is the Newton and scale products (``u_eq.newton2_product[28]``, -316 ps), chains of short nets that global route still makes too long, and its optimistic tail the Gram products. With a standard deviation of 86 ps no single factor brings all 500 within 150 ps, so the fit lowers the count but cannot meet the bound alone.
+
+The top's spread is four times wider and does not narrow with the factor. Its register groups err on opposite sides at every factor, the estimator's ``estimate_q`` by 0.3 to 1.0 ns pessimistic and the forward arbiter's slots by 0.3 to 0.8 ns optimistic, so a factor that brings one group in sends the other out. The top therefore keeps 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 18 44
+
+   * - Top fit
+     - Over 150 ps
+     - Mean
+     - Standard deviation
+     - Group means (``estimate_q``, ``fwd_arb.slot0_q``)
+   * - 1.00
+     - 411
+     - -236 ps
+     - 410 ps
+     - -1,022 ps, +337 ps
+   * - 0.95
+     - 347
+     - -107 ps
+     - 385 ps
+     - -825 ps, +470 ps
+   * - 0.90
+     - 382
+     - +21 ps
+     - 370 ps
+     - -629 ps, +600 ps
+   * - 0.82
+     - 375
+     - +225 ps
+     - 366 ps
+     - -322 ps, +811 ps
+
+We ran the partition's global-route stage alone on release 1.0's clock-tree database, on 8 threads, once with the fourth attempt's set-up and once with the fit at run 031's margin of 0.15 ns. The second run's setup repair matches run 031's (210 buffers, 169 resized cells), so the stage alone reproduces the flow. Until a full route and sign-off exist, we judge the new databases by two proxies. One times each at the fit against release 1.0's sign-off. The other predicts each endpoint's sign-off slack as its new fitted slack less the difference that the same endpoint had in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0 (1.0, 0.15 ns)
+     - Fit 0.82, 0.15 ns (as run 031)
+     - Fit 0.82, 0.25 ns
+   * - setup repair: buffers, resized cells, swapped pins
+     - 1,022, 869, 1,006
+     - 210, 169, 163
+     - 335, 249, 250
+   * - slew and capacitance repair: buffers
+     - 37
+     - 13
+     - 13
+   * - hold buffers
+     - 216
+     - 214
+     - 213
+   * - endpoints under the margin when the setup repair stops
+     - 24
+     - 1
+     - 3
+   * - stage's end slack, on its own estimate
+     - -0.044 ns
+     - +0.123 ns
+     - +0.118 ns
+   * - end slack at the fit of 0.82
+     - +0.181 ns
+     - +0.123 ns
+     - +0.118 ns
+   * - endpoints under 0.25 ns at the fit
+     - 2
+     - 100
+     - 21
+   * - 500 worst against release 1.0's sign-off: over 150 ps, mean
+     - 42, +8 ps
+     - 258, -143 ps
+     - 230, -108 ps
+   * - predicted sign-off: worst, endpoints under 0.05 ns
+     - +0.082 ns, 0 (measured)
+     - -0.015 ns, 4
+     - +0.068 ns, 0
+   * - cells after the stage, area
+     - 55,329, 1,087,004 um2
+     - 54,494, 1,076,032 um2
+     - 54,617, 1,077,464 um2
+
+The comparison with release 1.0's sign-off mixes two things, since release 1.0 repaired the partition harder. On the 500 worst endpoints the new database's fitted slack lies 116 ps below release 1.0's at the same fit. Those rows therefore do not show the new correlation, which only the new design's own sign-off gives. The predicted sign-off shows the margin's effect. At 0.15 ns it puts ``u_eq.gram_product[5][27]`` at -0.015 ns, and run 031 missed on a Gram product at -0.040 ns after its ECO. At 0.25 ns the worst prediction is +0.068 ns on the same endpoint, against release 1.0's measured +0.082 ns.
+
+Only a full route, ECO and sign-off give the real correlation and final slack. The prediction assumes that each endpoint keeps its release 1.0 difference, while the repair changes the paths. The margins check on the new database against release 1.0's sign-off (0 of 5,859 endpoints that met 0.25 ns miss) says nothing, because release 1.0 passes everywhere. The slew and capacitance repair also runs on the shorter estimate and found 5 slew and 5 capacitance violations where release 1.0 found 20 and 19. The ECO repairs whatever is left of these on extracted parasitics. If the endpoints keep their differences, the correlation count will lie near the 42 to 73 of the fit's earlier timings rather than at zero, so the target is likely to stay open on its count while the stage margins hold.
 
 Stage margins on the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -438,7 +438,8 @@ def selftest_rc(args):
 # Global-route slack against sign-off slack
 
 # The slow corner is defined by name, so that the set-up's RC file scales its
-# capacitance as the flow's repair at global route did
+# capacitance as the flow's repair at global route did. The RC file is the level's
+# global-route one, with the same length fit as that repair.
 GRT_TCL = """
 define_corners slow
 foreach lib {{{libs}}} {{
@@ -484,7 +485,9 @@ def grt_slacks(args):
             if not lib.exists():
                 raise Miss(f"no Liberty file at {lib}")
         sdc = args.sdc or [str(ROOT / f"constraints/fde_{args.level}.func.sdc")]
-        rc_file = args.rc or str(ROOT / f"build/setup/layer_rc_{args.level}.tcl")
+        rc_file = args.rc or str(ROOT / f"build/setup/layer_rc_{args.level}_grt.tcl")
+        if not Path(rc_file).exists():
+            raise Miss(f"no global-route RC file at {rc_file}")
         script = work / f"grt_{args.level}.tcl"
         script.write_text(GRT_TCL.format(libs=" ".join(map(str, libs)), odb=odb, sdc=" ".join(sdc),
                                          rc=rc_file, table=table))
@@ -603,12 +606,19 @@ def selftest_grt(args):
 
 # Stage margins
 
-def read_margins(path):
+def read_margins(path, level):
+    """Each stage's margin; global route's is the level's own, on its length fit."""
+    if not Path(path).exists():
+        raise Miss(f"no margins file at {path}")
     margins = {}
     for line in Path(path).read_text().splitlines():
         found = re.match(r"SETUP_MARGIN_(\w+)\s*:?=\s*(-?[\d.]+)\s*$", line)
         if found:
             margins[found[1].lower()] = float(found[2])
+    # A shared global-route margin predates the length fit and is not taken
+    margins.pop("grt", None)
+    if f"grt_{level}" in margins:
+        margins["grt"] = margins[f"grt_{level}"]
     missing = [stage for stage in STAGES if stage not in margins]
     if missing:
         raise Miss(f"{path} gives no margin for {', '.join(missing)}")
@@ -616,7 +626,7 @@ def read_margins(path):
 
 
 def margins(args):
-    margin = read_margins(args.margins)
+    margin = read_margins(args.margins, args.level)
     signed, facts = signoff_slacks(args.signoff)
     estimated = grt_slacks(args)
     misses = 0

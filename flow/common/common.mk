@@ -31,12 +31,13 @@ SRAM_FAST := fast_1p32V_m55C
 # Generated kit set-up
 SETUP_DIR := $(ROOT)/build/setup
 SETUP_OUTPUTS := $(SETUP_DIR)/cells.mk $(SETUP_DIR)/layers.mk $(SETUP_DIR)/margins.mk \
-  $(SETUP_DIR)/layer_rc_chan.tcl $(SETUP_DIR)/layer_rc_top.tcl
+  $(SETUP_DIR)/layer_rc_chan.tcl $(SETUP_DIR)/layer_rc_top.tcl \
+  $(SETUP_DIR)/layer_rc_chan_grt.tcl $(SETUP_DIR)/layer_rc_top_grt.tcl
 # What each level's stages read of it: a refit of one level's RC reruns only that level
 # (the top follows the partition's views in any case)
 SETUP_SHARED := $(SETUP_DIR)/cells.mk $(SETUP_DIR)/layers.mk $(SETUP_DIR)/margins.mk
-SETUP_CHAN := $(SETUP_SHARED) $(SETUP_DIR)/layer_rc_chan.tcl
-SETUP_TOP := $(SETUP_SHARED) $(SETUP_DIR)/layer_rc_top.tcl
+SETUP_CHAN := $(SETUP_SHARED) $(SETUP_DIR)/layer_rc_chan.tcl $(SETUP_DIR)/layer_rc_chan_grt.tcl
+SETUP_TOP := $(SETUP_SHARED) $(SETUP_DIR)/layer_rc_top.tcl $(SETUP_DIR)/layer_rc_top_grt.tcl
 
 # A level's ORFS make, from the project's root
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \

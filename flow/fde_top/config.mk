@@ -73,8 +73,10 @@ export SCAN_SYNC_STAGES = *.stage1*
 ifneq ($(filter do-4_1_cts,$(MAKECMDGOALS)),)
   export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_CTS)
 endif
+# Global route is timed and repaired on the level's length fit (flow/setup/wires.py)
 ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
-  export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_GRT)
+  export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_GRT_TOP)
+  export LAYER_PARASITICS_FILE = $(SETUP_DIR)/layer_rc_top_grt.tcl
 endif
 
 # Later stages

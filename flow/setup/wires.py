@@ -21,16 +21,34 @@ LEVELS = {
 # long select nets without it)
 CORNER_CAPACITANCE = {"slow": 1.12, "fast": 0.88}
 
-# Setup slack each stage must keep so that sign-off still passes. Global route
-# gets the specification's 150 ps correlation bound. The earlier stages add what
-# global routing is expected to lose against them.
+# Setup slack each stage must keep so that sign-off still passes. The earlier
+# stages add what global routing is expected to lose against them.
 MARGINS_NS = {
     "synth": 2.00,
     "floorplan": 1.00,
     "place": 0.85,
     "cts": 0.75,
-    "grt": 0.15,
 }
+
+# Wire length at global route over the routed length, for each level
+# Global route takes every net through the centres of its GCells, so a short net is
+# longer there than once routed (run 029's partition: 2.74 m of global route for
+# 1.98 m of wire). The estimate at global route scales resistance and capacitance per
+# um by this factor, which is the same as scaling every length. Timed on release 1.0's
+# partition at factors from 0.76 to 1.0, 0.82 leaves the fewest of the 500 worst
+# endpoints over 150 ps from sign-off (42, mean +8 ps, against 264 and -228 ps at 1.0).
+# The top keeps 1.0: from 0.82 to 1.0 its differences spread with a standard deviation
+# of 365 to 410 ps, and its register groups err on opposite sides at every factor.
+GRT_LENGTH_FIT = {"chan": 0.82, "top": 1.0}
+
+# Setup margin of the repair at global route, for each level, on the level's fit
+# The margin covers the optimistic tail of global-route less signed-off slack, so that
+# an endpoint repaired to it still passes sign-off. On release 1.0 the largest such
+# difference among endpoints under 1 ns at global route was +238 ps at the partition's
+# fit (u_eq.gram_product[2][14]) and +54 ps at the top's. Run 031 repaired the
+# partition to 0.15 ns on the fit and missed sign-off by 40 ps on a Gram product.
+# No level goes below the 0.15 ns that release 1.0 signed off with.
+GRT_MARGIN_NS = {"chan": 0.25, "top": 0.15}
 
 # Capacitance fitted to extraction, for each level
 # The tables' context puts full planes on both neighbouring layers and every second
@@ -144,22 +162,26 @@ def layer_rc(layers, tables, tracks, fits):
     return values
 
 
-def rc_lines(banner, names, cuts, rc, signal):
-    """set_layer_rc and set_wire_rc commands of one level."""
+def rc_lines(banner, names, cuts, rc, signal, length=1.0):
+    """set_layer_rc and set_wire_rc commands of one level, wires scaled by a length fit."""
     low, high = signal
     used = names[names.index(low):names.index(high) + 1]
     lines = [banner,
              "# Minimum-width wire with every second track used, between the layers next to it.",
              "# Resistance in kOhm/um, capacitance in pF/um, via resistance in kOhm per cut."]
+    if length != 1.0:
+        lines.append(f"# Global-route estimate: wire values scaled by the length fit x{length:.3f}")
+    wire = {name: (length * rc[name][0], length * rc[name][1]) for name in names}
     for name in names:
-        resistance, capacitance, context, spacing = rc[name]
+        resistance, capacitance = wire[name]
+        context, spacing = rc[name][2], rc[name][3]
         lines.append(f"set_layer_rc -layer {name} -resistance {resistance:.5e} "
                      f"-capacitance {capacitance:.5e}    ;# {context}, spacing {spacing:.2f}")
     for via, ohms in cuts.items():
         if via != "Cont":
             lines.append(f"set_layer_rc -via {via} -resistance {ohms / 1000:.5e}")
-    mean_r = sum(rc[name][0] for name in used) / len(used)
-    mean_c = sum(rc[name][1] for name in used) / len(used)
+    mean_r = sum(wire[name][0] for name in used) / len(used)
+    mean_c = sum(wire[name][1] for name in used) / len(used)
     lines.append(f"# Mean of {low} to {high}, for nets not yet assigned to a layer")
     lines.append(f"set_wire_rc -signal -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
     lines.append(f"set_wire_rc -clock -resistance {mean_r:.5e} -capacitance {mean_c:.5e}")
@@ -167,7 +189,7 @@ def rc_lines(banner, names, cuts, rc, signal):
     for corner, scale in CORNER_CAPACITANCE.items():
         lines.append(f"if {{[sta::find_scene {corner}] ne \"NULL\"}} {{")
         for name in names:
-            resistance, capacitance = rc[name][0], rc[name][1]
+            resistance, capacitance = wire[name]
             lines.append(f"  set_layer_rc -corner {corner} -layer {name} -resistance {resistance:.5e} "
                          f"-capacitance {scale * capacitance:.5e}")
         lines.append(f"  set_wire_rc -corner {corner} -signal -resistance {mean_r:.5e} -capacitance {scale * mean_c:.5e}")
@@ -215,15 +237,19 @@ def main():
                   f"SETUP_{key}_SUPPLY_LAYER := {limits['supply']}"]
     (args.out / "layers.mk").write_text("\n".join(lines) + "\n")
 
-    # Per-layer RC, one file for each level
+    # Per-layer RC, one file for each level, and one for its global route
     for level, limits in LEVELS.items():
         rc = layer_rc(layers, tables, tracks, CAPACITANCE_FIT[level])
         (args.out / f"layer_rc_{level}.tcl").write_text(rc_lines(banner, names, cuts, rc, limits["signal"]))
+        (args.out / f"layer_rc_{level}_grt.tcl").write_text(
+            rc_lines(banner, names, cuts, rc, limits["signal"], GRT_LENGTH_FIT[level]))
 
     # Stage margins
     lines = ["# Generated by flow/setup/wires.py; do not edit",
              "# Setup slack in ns that each stage must keep for sign-off to pass"]
     lines += [f"SETUP_MARGIN_{stage.upper()} := {value:.2f}" for stage, value in MARGINS_NS.items()]
+    lines.append("# Global route, on each level's own length fit")
+    lines += [f"SETUP_MARGIN_GRT_{level.upper()} := {GRT_MARGIN_NS[level]:.2f}" for level in LEVELS]
     (args.out / "margins.mk").write_text("\n".join(lines) + "\n")
 
 
