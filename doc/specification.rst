@@ -391,13 +391,13 @@ Every wide group of registers that loads in few cycles sits behind a clock gate,
      - slot 3, not stalled, and a bin in tag stage 0
    * - ``u_eq.u_gate_adjugate``
      - adjugate products and U sums
-     - not stalled, and a bin in the entry register or a tag stage
+     - not stalled, and an equalized bin in the entry register or a tag stage
    * - ``u_eq.u_gate_adjugate_out``
      - U values
      - slot 4, not stalled, and a bin in tag stage 2
    * - ``u_eq.u_gate_reciprocal``, ``u_eq.u_gate_scale``
      - reciprocal and scale steps
-     - not stalled, and a bin in the entry register or a tag stage
+     - not stalled, and an equalized bin in the entry register or a tag stage
    * - ``u_link.g_entry[n].u_gate_entry``
      - link buffer entry n
      - the buffer is written at entry n

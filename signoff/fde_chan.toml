@@ -75,3 +75,15 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode passes rst_n straight to every register so that scan can load them"
+
+# Clock-gate checks from the specification's table, on four of the partition's own runs
+[[extra_bench]]
+top = "fde_chan_tb"
+files = ["tb/fde_chan_tb.sv", "tests/gates/fde_gate_pins.sv", "tests/gates/fde_chan_gate_ports.sv",
+         "tests/gates/fde_chan_gates.sv"]
+plusargs = [
+  "+test=chan_workload +pressure=0",
+  "+test=chan_workload,chan_extreme +pressure=2 +seed=3",
+  "+test=chan_config,chan_frames,chan_malformed +pressure=2 +seed=5",
+  "+test=chan_reset_pilot,chan_after,chan_reset_block,chan_after,chan_reset_packet,chan_after,chan_reset_discard,chan_after_pilot"
+]

@@ -106,3 +106,10 @@ scheme = "other"
 from = ["rst_n", "fe_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the raw resets straight to every register so that scan can load them"
+
+# Clock-gate checks from the specification's table, on four of the top's own runs
+[[extra_bench]]
+top = "fde_top_tb"
+files = ["tb/fde_top_tb.sv", "tests/gates/fde_gate_pins.sv", "tests/gates/fde_chan_gate_ports.sv",
+         "tests/gates/fde_top_gates.sv"]
+plusargs = ["+test=workload", "+test=backpressure", "+test=pilots4,pilot_queue", "+test=rst_core"]
