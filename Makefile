@@ -103,7 +103,7 @@ $(CHAN_STAMPS)/place.done: $(CHAN_STAMPS)/place.sha
 
 $(CHAN_STAMPS)/dplace.sha: $(CHAN_STAMPS)/place.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/3_3_place_gp.odb $(CHAN_SETTINGS) flow/common/supply.tcl \
-	  flow/common/place_repair.tcl flow/common/detail_place.tcl flow/common/scan_stitch.tcl flow/fde_chan/report_place.tcl)
+	  flow/common/spares.tcl flow/common/place_repair.tcl flow/common/detail_place.tcl flow/common/scan_stitch.tcl flow/fde_chan/report_place.tcl)
 
 $(CHAN_STAMPS)/dplace.done: $(CHAN_STAMPS)/dplace.sha
 	$(CHAN_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

@@ -357,7 +357,9 @@ Delay cells (about 1 ns each at the slow corner) and then buffers go in ahead of
 
 The tree builder places clock gates near the root, so a gate's clock arrives well ahead of the registers. For the output ports' gates, whose enables come from ``eq_ready`` and ``fwd_ready`` through a few gates, the gating check would then keep only about 0.7 ns of the 1.5 ns input budget. Buffers ahead of those two gates' clock pins move them, with their registers, later in the tree.
 
-Scan chains are stitched by location after detailed placement, in a serpentine over horizontal bands, with a buffer at each scan port. The partition has two chains of ``clk`` registers. The top's chains 8 and 9 hold its ``clk`` registers and chain 10 its ``fe_clk`` registers, and chains 0 to 7 pass through the partitions. No chain ends on a synchronizer's first stage.
+Scan chains are stitched by location after detailed placement, in a serpentine over horizontal bands, with a buffer at each scan port. The partition has two chains of ``clk`` registers. The top's chains 8 and 9 hold its ``clk`` registers and chain 10 its ``fe_clk`` registers, and chains 0 to 7 pass through the partitions. No chain ends on a synchronizer's first stage. Where both L-shaped wires between a top scan port and a partition's scan pin would cross another partition, the stitcher leads the wire through the channels instead, with a buffer at each turn, so that no chain runs over a partition to reach the next (chains 6 and 7 reach P3 through the channel between P2 and P0 and the one between P2 and P3).
+
+Each level carries spare cells for metal-only fixes, about 1% of its cells, placed after global placement in groups spread evenly over the free standard-cell area (``flow/common/spares.tcl``). A group holds two inverters, a buffer, two NAND2, two NOR2, a MUX2, an AOI21, an OAI21 and a scan flop. Every input is tied low through tie cells, and the outputs are left unconnected. The gates and tie cells are ``dont_touch`` and placed ``FIRM``, so repair, sizing and legalization leave them alone. The flops are clocked from the tree, so that a fix finds a balanced clock, and stay out of the scan chains, and a group far outside the level's registers gets no flop, because it would stretch the tree.
 
 Clock gating
 ~~~~~~~~~~~~

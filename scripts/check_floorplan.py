@@ -347,7 +347,8 @@ class Checker:
     def check_scan(self, allowed):
         flops = [inst for inst in self.block.getInsts()
                  if inst.getMaster().getName().startswith(("sg13g2_dfr", "sg13g2_sdf"))]
-        scan = [inst for inst in flops if inst.findITerm("SCD") is not None]
+        # Spare flops stay out of the chains
+        scan = [inst for inst in flops if inst.findITerm("SCD") is not None and not inst.getName().startswith("spare_")]
         plain = [inst.getName() for inst in flops
                  if inst.findITerm("SCD") is None and not any(matches(inst.getName(), pattern) for pattern in allowed)]
         self.info(f"{len(scan)} scan flops of {len(flops)} flops")

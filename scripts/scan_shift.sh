@@ -47,7 +47,7 @@ for index in "${!databases[@]}"; do
   if [ $selftest -eq 1 ] && [ "$index" -eq 0 ]; then
     damage='
       set flops [lsort [lmap inst [[ord::get_db_block] getInsts] {
-        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
         $inst getName
       }]]
       set victim [[ord::get_db_block] findInst [lindex $flops [expr {[llength $flops] / 2}]]]
@@ -62,8 +62,9 @@ for index in "${!databases[@]}"; do
 done
 
 # Scan flops, counting each partition copy at the top
+# Spare flops stay out of the chains.
 count_flops() {
-  grep -cE '^\s*sg13g2_sdf[a-z0-9_]*\s' "$1" || true
+  grep -E '^\s*sg13g2_sdf[a-z0-9_]*\s' "$1" | grep -cvE '^\s*\S+\s+spare_' || true
 }
 flops=$(count_flops "${netlists[0]}")
 defines=()

@@ -177,6 +177,7 @@ foreach {name block_chain chain} [scan_setting SCAN_BLOCK_CHAINS] {
   dict set block_chains $name $block_chain $chain
 }
 set table {}
+set block_routes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -191,7 +192,7 @@ foreach inst [$block getInsts] {
     if {$source ne "scan_in\[$chain\]" || $sink ne "scan_out\[$chain\]"} {
       error "$name chain $block_chain runs from '$source' to '$sink', not on chain $chain"
     }
-    lappend table [list $chain block - - "through $name chain $block_chain" ""]
+    lappend block_routes [list $chain $inst $block_chain]
     dict unset block_chains $name $block_chain
   }
 }
@@ -201,6 +202,297 @@ dict for {name rest} $block_chains {
   }
 }
 
+# Block chains through the channels
+# A wire between a scan port and a hardened block that would cross another hardened
+# block runs around it through the channels. The turns come from the shortest path
+# over the grid that the macros' and blockages' edges cut the core into, where a grid
+# cell is free if rows cover its middle. Each turn gets a buffer, and so does the
+# port, in place of the buffers that the flow put on the wire.
+proc scan_inside {point box} {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  return [expr {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1}]
+}
+
+proc scan_grid_cell {grid point} {
+  lassign $grid columns rows
+  lassign $point x y
+  set column [expr {max(0, min([llength $columns] - 2, [lsearch -integer -sorted -bisect $columns $x]))}]
+  set row [expr {max(0, min([llength $rows] - 2, [lsearch -integer -sorted -bisect $rows $y]))}]
+  return [list $column $row]
+}
+
+proc scan_grid_middle {grid cell} {
+  lassign $grid columns rows
+  lassign $cell column row
+  return [list [expr {([lindex $columns $column] + [lindex $columns $column+1]) / 2}] \
+    [expr {([lindex $rows $row] + [lindex $rows $row+1]) / 2}]]
+}
+
+# Turn points of the shortest path from one point to another over the free cells,
+# fewest turns among equal lengths
+proc scan_turns {grid free from to} {
+  set start [scan_grid_cell $grid $from]
+  set goal [scan_grid_cell $grid $to]
+  if {![dict exists $free $start] || ![dict exists $free $goal]} {
+    error "scan route from ($from) to ($to) starts or ends off the rows"
+  }
+  set steps {{1 0} {0 1} {-1 0} {0 -1}}
+  set cost [dict create [list {*}$start -1] 0]
+  set previous [dict create]
+  set queue [list [list 0 {*}$start -1]]
+  set done [dict create]
+  set last {}
+  while {[llength $queue]} {
+    set queue [lsort -integer -index 0 $queue]
+    lassign [lindex $queue 0] distance column row heading
+    set queue [lrange $queue 1 end]
+    set state [list $column $row $heading]
+    if {[dict exists $done $state]} continue
+    dict set done $state 1
+    if {[list $column $row] eq $goal} {
+      set last $state
+      break
+    }
+    lassign [scan_grid_middle $grid [list $column $row]] x y
+    foreach step $steps direction {0 1 2 3} {
+      lassign $step dx dy
+      set next [list [expr {$column + $dx}] [expr {$row + $dy}]]
+      if {![dict exists $free $next]} continue
+      lassign [scan_grid_middle $grid $next] next_x next_y
+      # Lengths in database units, and one unit more for a turn
+      set total [expr {$distance + abs($next_x - $x) + abs($next_y - $y) + ($heading >= 0 && $heading != $direction)}]
+      set next_state [list {*}$next $direction]
+      if {[dict exists $cost $next_state] && [dict get $cost $next_state] <= $total} continue
+      dict set cost $next_state $total
+      dict set previous $next_state $state
+      lappend queue [list $total {*}$next_state]
+    }
+  }
+  if {![llength $last]} {
+    error "no scan route from ($from) to ($to) through the channels"
+  }
+  set states [list $last]
+  while {[dict exists $previous [lindex $states 0]]} {
+    set states [linsert $states 0 [dict get $previous [lindex $states 0]]]
+  }
+  set turns {}
+  foreach state [lrange $states 0 end-1] next [lrange $states 1 end] {
+    if {[lindex $state 2] >= 0 && [lindex $state 2] != [lindex $next 2]} {
+      lappend turns [scan_grid_middle $grid [lrange $state 0 1]]
+    }
+  }
+  return $turns
+}
+
+# A point just outside the block beside one of its pins
+proc scan_pin_outside {iterm} {
+  lassign [scan_center $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  set step [[[[$iterm getInst] getBlock] getTech] getDbUnitsPerMicron]
+  return [lindex [list [list [expr {[$box xMin] - $step}] $y] [list [expr {[$box xMax] + $step}] $y] \
+    [list $x [expr {[$box yMin] - $step}]] [list $x [expr {[$box yMax] + $step}]]] $side]
+}
+
+# Buffers between a block pin and its port go, so that the pin shares the port's net
+proc scan_unbuffer {pin port} {
+  set block [$port getBlock]
+  while {[$pin getNet] ne [$port getNet]} {
+    if {[$port getIoType] eq "INPUT"} {
+      set net [$pin getNet]
+      set driver [scan_driver $net]
+      set load $pin
+    } else {
+      set net [$port getNet]
+      set driver [scan_driver $net]
+      set load $port
+    }
+    if {$driver eq "NULL" || [string match *dbBTerm $driver] || ![scan_passes [$driver getInst]] ||
+        [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      error "[$net getName] between [$port getName] and its block is not a plain buffer's"
+    }
+    set inst [$driver getInst]
+    set upstream [[scan_input_of $inst] getNet]
+    $load disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $load connect $upstream
+  }
+}
+
+# Whether a straight wire runs through the inside of a box
+proc scan_segment_crosses {from to box} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  lassign $box left bottom right top
+  return [expr {min($x0, $x1) < $right && $left < max($x0, $x1) && min($y0, $y1) < $top && $bottom < max($y0, $y1)}]
+}
+
+# Whether both L-shaped wires between two points cross one of the boxes
+proc scan_blocked {from to boxes} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    set crossed 0
+    foreach box $boxes {
+      if {[scan_segment_crosses $from $corner $box] || [scan_segment_crosses $corner $to $box]} {
+        set crossed 1
+        break
+      }
+    }
+    if {!$crossed} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc scan_clamp {point core} {
+  lassign $point x y
+  return [list [expr {max([$core xMin], min([$core xMax], $x))}] [expr {max([$core yMin], min([$core yMax], $y))}]]
+}
+
+proc scan_wire {points} {
+  set wire 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set wire [expr {$wire + [scan_distance $from $to]}]
+  }
+  return $wire
+}
+
+if {[llength $block_routes]} {
+  set obstacles {}
+  set block_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst findITerm scan_in\[0\]] ne "NULL"} {
+      lappend block_boxes [list [$inst getName] {*}[lindex $obstacles end]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set core [$block getCoreArea]
+  set columns [list [$core xMin] [$core xMax]]
+  set grid_rows [list [$core yMin] [$core yMax]]
+  foreach obstacle $obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    lappend columns [expr {max([$core xMin], min([$core xMax], $x0))}] [expr {max([$core xMin], min([$core xMax], $x1))}]
+    lappend grid_rows [expr {max([$core yMin], min([$core yMax], $y0))}] [expr {max([$core yMin], min([$core yMax], $y1))}]
+  }
+  set grid [list [lsort -integer -unique $columns] [lsort -integer -unique $grid_rows]]
+  set row_boxes [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set free [dict create]
+  for {set column 0} {$column < [llength [lindex $grid 0]] - 1} {incr column} {
+    for {set row 0} {$row < [llength [lindex $grid 1]] - 1} {incr row} {
+      set middle [scan_grid_middle $grid [list $column $row]]
+      set covered 0
+      foreach box $row_boxes {
+        lassign $box x0 y0 x1 y1
+        lassign $middle x y
+        if {$x0 <= $x && $x < $x1 && $y0 <= $y && $y < $y1} {
+          set covered 1
+          break
+        }
+      }
+      foreach obstacle $obstacles {
+        if {[scan_inside $middle $obstacle]} {
+          set covered 0
+        }
+      }
+      if {$covered} {
+        dict set free [list $column $row] 1
+      }
+    }
+  }
+}
+foreach route [lsort -integer -index 0 $block_routes] {
+  lassign $route chain inst block_chain
+  set wire 0
+  set turn_count 0
+  foreach side {in out} {
+    set pin [$inst findITerm scan_${side}\[$block_chain\]]
+    set port [$block findBTerm scan_${side}\[$chain\]]
+    set outside [scan_pin_outside $pin]
+    set port_point [scan_clamp [scan_center $port] $core]
+    set others [lmap box $block_boxes {
+      if {[lindex $box 0] eq [$inst getName]} continue
+      lrange $box 1 end
+    }]
+    set turns {}
+    if {[scan_blocked [scan_center $port] [scan_center $pin] $others]} {
+      if {$side eq "in"} {
+        set turns [scan_turns $grid $free $port_point $outside]
+      } else {
+        set turns [lreverse [scan_turns $grid $free $port_point $outside]]
+      }
+    }
+    if {$side eq "in"} {
+      set points [list [scan_center $port] {*}$turns [scan_center $pin]]
+    } else {
+      set points [list [scan_center $pin] {*}$turns [scan_center $port]]
+    }
+    set wire [expr {$wire + [scan_wire $points]}]
+    incr turn_count [llength $turns]
+    if {![llength $turns]} continue
+
+    scan_unbuffer $pin $port
+    set net [$port getNet]
+    if {$side eq "in"} {
+      $pin disconnect
+      set stops [list [scan_center $port] {*}$turns]
+      set names [list scan_in_buf_$chain]
+      for {set index 0} {$index < [llength $turns]} {incr index} {
+        lappend names scan_in_turn_${chain}_$index
+      }
+    } else {
+      $port disconnect
+      if {[llength [$net getITerms]] != 1} {
+        error "[$net getName] has other loads than scan_out\[$chain\]"
+      }
+      set stops [list {*}$turns [scan_center $port]]
+      set names {}
+      for {set index 0} {$index < [llength $turns]} {incr index} {
+        lappend names scan_out_turn_${chain}_$index
+      }
+      lappend names scan_out_buf_$chain
+    }
+    foreach stop $stops name $names {
+      lassign $stop x y
+      if {$name eq "scan_out_buf_$chain"} {
+        # The port's net is named after it
+        set named [$block findNet [$port getName]]
+        if {$named ne "NULL"} {
+          $named rename scan_out_block_$chain
+        }
+        set output [odb::dbNet_create $block [$port getName]]
+        $port connect $output
+      } else {
+        set output [odb::dbNet_create $block ${name}_net]
+      }
+      scan_buffer $block $name $x $y $net $output
+      set net $output
+      # Repair would take a turn's buffer out as a plain buffer
+      if {[string match *_turn_* $name]} {
+        [$block findInst $name] setDoNotTouch 1
+      }
+    }
+    if {$side eq "in"} {
+      $pin connect $net
+    }
+  }
+  lappend table [list $chain block - [expr {round(double($wire) / $dbu)}] \
+    "through [$inst getName] chain $block_chain, $turn_count turns" ""]
+}
+
 # Scan flops and their clocks
 set flops {}
 set flop_clock [dict create]
@@ -208,6 +500,8 @@ set untraced {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
+  # Spare flops (flow/common/spares.tcl) stay out of the chains
+  if {[string match spare_* [$inst getName]]} continue
   set clock [scan_source_port [$inst findITerm CLK] 1]
   if {![dict exists $clock_chains $clock]} {
     lappend untraced "[$inst getName] ($clock)"

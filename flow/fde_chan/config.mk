@@ -26,6 +26,8 @@ export SUPPLY_LAYER = $(SETUP_CHAN_SUPPLY_LAYER)
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(CHAN_FLOW)/place_release.tcl
+# Spare cells go in on the global placement, ahead of the first repair
+export PRE_RESIZE_TCL = $(ROOT)/flow/common/spares.tcl
 export POST_RESIZE_TCL = $(ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/detail_place.tcl
 

@@ -59,6 +59,8 @@ export PLACE_DENSITY = 0.60
 # sign-off, on the configuration wires into P3, so the top repairs hold to 0.1 ns.
 export HOLD_SLACK_MARGIN = 0.10
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
+# Spare cells go in on the global placement, ahead of the first repair
+export PRE_RESIZE_TCL = $(ROOT)/flow/common/spares.tcl
 export POST_RESIZE_TCL = $(ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/detail_place.tcl
 

@@ -60,7 +60,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha
 	touch $@
 
 $(TOP_STAMPS)/dplace.sha: $(TOP_STAMPS)/place.done FORCE
-	$(call checksum,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) flow/common/supply.tcl flow/common/place_repair.tcl \
+	$(call checksum,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) flow/common/supply.tcl flow/common/spares.tcl flow/common/place_repair.tcl \
 	  flow/common/detail_place.tcl flow/common/scan_stitch.tcl flow/fde_top/report_place.tcl)
 
 $(TOP_STAMPS)/dplace.done: $(TOP_STAMPS)/dplace.sha
