@@ -113,3 +113,9 @@ top = "fde_top_tb"
 files = ["tb/fde_top_tb.sv", "tests/gates/fde_gate_pins.sv", "tests/gates/fde_chan_gate_ports.sv",
          "tests/gates/fde_top_gates.sv"]
 plusargs = ["+test=workload", "+test=backpressure", "+test=pilots4,pilot_queue", "+test=rst_core"]
+
+# Core reset with the report FIFO's pointers off zero, whose old entries must not come out again
+[[extra_bench]]
+top = "fde_report_reset_tb"
+files = ["tests/reports/fde_report_reset_tb.sv"]
+plusargs = ["+reset_cycles=2"]
