@@ -139,8 +139,11 @@ eco_slew_drivers $block
 # Hold buffers that an input path got at the fast corner can cost it setup at the slow
 # one: run 028's partition missed by 0.074 ns from spec_data[20] behind three
 # sg13g2_buf_1 that the route stage's repair had put there.
+# No buffer is removed. Removing one joins two routed nets, whose wiring the incremental
+# global route cannot take over, and it stopped with GRT-0703 on the first such move
+# (run 038, a hold buffer on spec_data[16]); resizing mended the same paths.
 if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization 80
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -max_utilization 80
 }
 
 # Hold at every corner of the stage
