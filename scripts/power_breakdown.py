@@ -172,6 +172,7 @@ for name in pending:
 
 total = sum(dynamic + leakage for dynamic, leakage in power.values())
 by_group = collections.Counter()
+group_cells = collections.Counter()
 by_unit = collections.defaultdict(collections.Counter)
 cells = collections.Counter()
 leakage_total = 0.0
@@ -180,6 +181,7 @@ for name, (dynamic, leakage) in power.items():
         continue
     group = group_of(name)
     by_group[group] += dynamic
+    group_cells[group] += 1
     by_unit[unit[name]][group] += dynamic
     by_unit[unit[name]]["leakage"] += leakage
     cells[unit[name]] += 1
@@ -190,8 +192,10 @@ def mw(watts):
     return f"{watts * 1e3:.2f}"
 
 
-group_rows = [f"   {group}, {mw(by_group[group])}, {100 * by_group[group] / total:.1f}%" for group in GROUPS]
-group_rows += [f"   leakage, {mw(leakage_total)}, {100 * leakage_total / total:.2f}%", f"   total, {mw(total)}, 100%"]
+group_rows = [f"   {group}, {group_cells[group]}, {mw(by_group[group])}, {100 * by_group[group] / total:.1f}%"
+              for group in GROUPS]
+group_rows += [f"   leakage, , {mw(leakage_total)}, {100 * leakage_total / total:.2f}%",
+               f"   total, {sum(group_cells.values())}, {mw(total)}, 100%"]
 
 unit_rows = []
 for name in sorted(by_unit, key=lambda n: -sum(by_unit[n].values())):
@@ -218,7 +222,7 @@ for name in sorted(power):
         gate_rows.append(f"   {name.removesuffix('.u_cell')}, {unit[name]}, {100 * opened / activity['clk']:.1f}%")
 
 with open(env("BREAKDOWN_OUT"), "w") as out:
-    out.write(f".. csv-table:: {level} by group, mW\n   :header: Group, Power, Share\n\n")
+    out.write(f".. csv-table:: {level} by group, mW\n   :header: Group, Cells, Power, Share\n\n")
     out.write("\n".join(group_rows) + "\n\n")
     out.write(f".. csv-table:: {level} by unit, mW (the total includes leakage)\n")
     out.write("   :header: Unit, Cells, " + ", ".join(g.capitalize() for g in GROUPS) + ", Total\n\n")

@@ -151,6 +151,15 @@ proc scan_buffer {block name x y input output} {
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
+  # Supplies now, since a turn's buffer is dont_touch before the next global_connect,
+  # which then passes it by (run 038: eight turn buffers without VDD and VSS)
+  foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL"} {
+      error "scan stitch: no $supply net for $name"
+    }
+    [$inst findITerm $supply] connect $net
+  }
 }
 
 # SCAN_CHAINS lists clock:chain pairs, and chain k runs from scan_in[k] to scan_out[k].
