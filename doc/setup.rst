@@ -371,8 +371,8 @@ Global-route slack against sign-off
 
 The partition's global route errs slightly on the safe side on average, and its largest differences are pessimistic ones on the equalizer's product registers. The top's global route is that of run 021. Runs 023 and 026 then repaired the routed database in two stages, so the top's sign-off times a design that its global route never saw. Its 92 port endpoints among the 500 carry most of the optimism (89 over the bound, mean +684 ps), and its 408 inner endpoints err the other way (mean -129 ps). Both runs timed the global route on the set-up that they were built with, not on the refitted one. In run 028 the partition's global route is pessimistic by 0.22 ns on average, most on the equalizer's product registers, and the top's worst endpoints are partition inputs that its ECO gave delay cells after global route. Release 1.0 (run 030) gives the partition 264 of 500 over (worst 640 ps, mean -228 ps) and the top 414 (worst 1,903 ps on ``u_chan3/scan_in[0]``, mean -371 ps), both pessimistic on the whole. The partition's excess is the length that global route gives short nets (see Per-layer RC). Timed at 0.82 of the wire RC, run 031's partition came to 73 over (mean +15 ps), but the stage then repaired too little and sign-off missed by 0.040 ns after the ECO. Run 032 (``026f7a5``, the same partition as run 030) gives the top 411 over (mean -236 ps), worst 2,813 ps on ``u_chan3/scan_in[0]``: its global route ends with hold repair, whose delay cells on that scan input into P3 it times at -0.828 ns, where sign-off gives +1.985 ns. The estimator's ``estimate_q`` registers follow, about 1.2 ns pessimistic. The target stays open after three attempts.
 
-Fourth attempt (planned)
-^^^^^^^^^^^^^^^^^^^^^^^^
+Fourth attempt
+^^^^^^^^^^^^^^
 
 The fourth attempt brings back the partition's length fit and repairs on it to a margin derived from its spread (see Stage margins). We derived the fit again on release 1.0's partition, timing its global-route database with the wire RC scaled and comparing the 500 worst endpoints with release 1.0's sign-off. A difference above zero is optimistic.
 
@@ -523,6 +523,8 @@ We ran the partition's global-route stage alone on release 1.0's clock-tree data
 The comparison with release 1.0's sign-off mixes two things, since release 1.0 repaired the partition harder. On the 500 worst endpoints the new database's fitted slack lies 116 ps below release 1.0's at the same fit. Those rows therefore do not show the new correlation, which only the new design's own sign-off gives. The predicted sign-off shows the margin's effect. At 0.15 ns it puts ``u_eq.gram_product[5][27]`` at -0.015 ns, and run 031 missed on a Gram product at -0.040 ns after its ECO. At 0.25 ns the worst prediction is +0.068 ns on the same endpoint, against release 1.0's measured +0.082 ns.
 
 Only a full route, ECO and sign-off give the real correlation and final slack. The prediction assumes that each endpoint keeps its release 1.0 difference, while the repair changes the paths. The margins check on the new database against release 1.0's sign-off (0 of 5,859 endpoints that met 0.25 ns miss) says nothing, because release 1.0 passes everywhere. The slew and capacitance repair also runs on the shorter estimate and found 5 slew and 5 capacitance violations where release 1.0 found 20 and 19. The ECO repairs whatever is left of these on extracted parasitics. If the endpoints keep their differences, the correlation count will lie near the 42 to 73 of the fit's earlier timings rather than at zero, so the target is likely to stay open on its count while the stage margins hold.
+
+Run 038 built release 2.0's first base layout on this set-up. Its partition's global route ended at +0.090 ns on the fit, short of the 0.25 ns margin, and the 500 worst endpoints came to 144 over 150 ps, worst 331 ps, mean +68 ps, now optimistic: the fit was taken from release 1.0's layout, and the new RTL's routed partition sits further from its global route. Sign-off missed setup by 0.123 ns on a link input whose hold buffer the global route's repair had put 93 um from its pin. The top came to 331 over (worst 969 ps on ``u_est.product_rr_q[23]``, mean -323 ps), where the channel-routed scan chains took away run 032's 2,813 ps on ``u_chan3/scan_in[0]``. The stage margins held at both levels (0 misses). The target stays open after four attempts, with run 031's 73 of 500 as the partition's best count and run 038's 331 as the top's.
 
 Stage margins on the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -438,5 +438,25 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - 0
      - 0
      - the same databases as run 035
+   * - 037
+     - ``f46164d``
+     - both
+     - no build: release 1.1's workload power broken down by group and unit from run 036's sign-off
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - partition 38.68 mW, top 164.62 mW
+   * - 038
+     - ``5276fb8``
+     - both
+     - release 2.0's first base layout by ``make signoff`` on a clean clone with an empty build folder, restarted once after the partition ECO's GRT-0703; sign-off FAIL at both levels (partition setup, top supply of eight scan buffers, slew)
+     - -0.123 partition, +0.609 top (sign-off, slow)
+     - -0.14 partition
+     - +0.082 partition, +0.087 top, fast
+     - 0
+     - 0
+     - partition 709,249 um2 of cells, 52.68%; 27.03 mW a partition, 116.37 mW the top
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``, ``019-chan-rc-corners.rst``, ``020-top-eco-trials.rst``, ``021-top-on-run019.rst``, ``022-top-eco-locked.rst``, ``023-top-eco-patches.rst``, ``024-top-eco-rc-corners.rst``, ``025-top-patch-trial.rst``, ``026-top-patch-wide-nets.rst``, ``027-floorplan-from-data-flow.rst``, ``028-clean-make-signoff.rst``, ``029-chan-eco.rst``, ``030-release-run.rst``, ``031-third-attempts.rst``, ``032-ocv-views-top-rc.rst``, ``033-release-1.1-eco-first.rst``, ``034-release-1.1-eco.rst``, ``035-release-1.1-one-target.rst``, ``036-test-mode-runs.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 019) and ``fde_top_routed.png`` (run 032), written by ``make chan-picture`` and ``make top-picture``, and ``fde_chan_eco_window.png`` (run 034, the ECO's new cells and nets), written by ``make eco-picture``.
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``, ``019-chan-rc-corners.rst``, ``020-top-eco-trials.rst``, ``021-top-on-run019.rst``, ``022-top-eco-locked.rst``, ``023-top-eco-patches.rst``, ``024-top-eco-rc-corners.rst``, ``025-top-patch-trial.rst``, ``026-top-patch-wide-nets.rst``, ``027-floorplan-from-data-flow.rst``, ``028-clean-make-signoff.rst``, ``029-chan-eco.rst``, ``030-release-run.rst``, ``031-third-attempts.rst``, ``032-ocv-views-top-rc.rst``, ``033-release-1.1-eco-first.rst``, ``034-release-1.1-eco.rst``, ``035-release-1.1-one-target.rst``, ``036-test-mode-runs.rst``, ``037-power-breakdown.rst``, ``038-release-2.0-first-layout.rst``. Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 019) and ``fde_top_routed.png`` (run 032), written by ``make chan-picture`` and ``make top-picture``, and ``fde_chan_eco_window.png`` (run 034, the ECO's new cells and nets), written by ``make eco-picture``.

@@ -8,6 +8,22 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 **Release 1.1** (symmetric saturation of the equalized bins, `sat16s`) is a functional ECO on release 1.0's routed partition (run 034). Its RTL, model, cases and benches are patches in `eco/`, which `make` applies to a copy in `build/eco/src`, so that `make` still rebuilds release 1.0 unchanged. The ECO adds 21 cells and removes 15 on the routed partition, moves none, and routes 59 nets again in a scratch session with every other wire held; the partition's LEF is byte-equal to release 1.0's. Run 035 ran the one target, `make signoff`, on a clean clone of `07f618a` in 1 hour 19 minutes, on a build folder restored from run 034's session (release 1.0's and the ECO's stages reused by content; from an empty folder it has not been run for release 1.1). Both ECO configurations, `signoff/fde_chan_eco.toml` and `signoff/fde_top_eco.toml`, give **SIGNOFF PASS**, also with `--release`; run 036 signed both releases off again on `938d2f1`, whose benches add a run in test mode at each level. The top's `frozen` check reads release 1.0's final DEF as its start, since signoff refuses a start database byte-equal to the final one. `make signoff` still exits non-zero, on release 1.0's global-route slack target.
 
+**Release 2.0** (power recovery, a new base layout of both levels) is in progress and **not signed off**. Release 1.1's saturation change is folded into the sources (`1f4ad22`); releases 1.0 and 1.1 are rebuilt from their own commits (`doc/release.rst`). The changes, each chosen from release 1.1's power breakdown (run 037): the slot counter's copies wait at the entry slot while no B bin is in flight, so the multiplier pools stop switching on stale operands; clock gates on the link buffer, the spare forward item, the output queue and the top's forward buffer (design review R31 to R35); spare cells at both levels (`doc/spares.rst`); the top's scan wires led through the channels; and a fourth global-route correlation attempt. Run 038 (`5276fb8`, `make signoff` on a clean clone with an empty build folder, restarted once) meets both power goals and misses sign-off:
+
+| Target | Bound | Release 1.1 (run 036) | Release 2.0, first layout (run 038) |
+| --- | --- | --- | --- |
+| workload power | partition 32.8 mW, top 139.9 mW | 38.68 mW, 164.62 mW | 27.03 mW, 116.37 mW |
+| sign-off | SIGNOFF PASS at both levels | PASS at both | FAIL: partition setup; top grid, IR, slew and capacitance, levels |
+| partition setup / hold, slow corner | at least 0 | +0.081 / +0.249 ns | **-0.123** (link input `spec_data[16]`) / +0.284 ns |
+| partition hold, fast corner | at least 0 | +0.069 ns | +0.082 ns |
+| top setup / hold (slow, fast) | at least 0 | +0.279 / +0.041 ns | +0.609 / +0.087 ns |
+| spare cells | about 1% of cells | none | partition 517 and 141 tie cells, top 139 and 39 |
+| global-route slack, 500 worst | within 150 ps | 264 and 411 over (run 032) | partition 144 over (mean +68 ps), top 331 over (worst 969 ps): **missed**, fourth attempt |
+| mutants | 85% of 30, 70% of 20 | partition 30/30, 18/20; top 29/30, 19/20 | partition 30/30, 19/20; top 29/30, 19/20 (with the extra benches) |
+| coverage, scan shift, DRC, LVS, strict antennas | as below | pass | pass |
+
+The failures and their fixes are in the run 038 record: the scan turn buffers' supplies (fixed in the flow since run 038, not rebuilt), a link input's hold buffer placed 93 um from its pin, and two hold delay cells driving long wires into P3 that the ECO's slew step does not resize. The clock-gate checks (`tests/gates`) and the report-crossing reset bench (`tests/reports`) run as extra benches: they count for coverage and mutants in ordinary runs, not at a release. Sign-off's mutant runs flatten the design, so only the gate checks judged from ports and macro pins count there; the checks bound into the equalizer, link, queue and forward buffer run in ordinary runs only.
+
 The RTL was frozen at `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` (a bank select that Icarus elaborates) and `03e2498` (the front-end reset reaches the partitions' inputs only through a `clk` synchronizer, design review R21).
 
 ## Targets and measured results
