@@ -5,7 +5,8 @@
 // register when the buffer is empty. From the head, pilots go to the forward port padded or cut to
 // 512 bins, packets go there whole or closed by an abort item, data bins enter the equalizer once a
 // period and reserved items are dropped. spec_ready is held low for C - 1 cycles after a data item,
-// and from the end of a packet until its acknowledge.
+// from the end of a packet until its acknowledge, and while an item waits in the link or a short
+// pilot is padded, so that no item is taken that would wait behind forwarding work.
 module fde_chan_link
   import fde_pkg::*;
 (
@@ -148,9 +149,10 @@ module fde_chan_link
   logic       packet_open_next;
   logic       cut;
   logic       ready_idle;
-  logic       ready_after;
   logic       stop;
   logic       transfer;
+  logic       pilot_short_next;
+  logic       pilot_open_next;
   logic       ready_next;
   item_t      entry [2];
   item_t      incoming;
@@ -167,14 +169,17 @@ module fde_chan_link
   assign wait_ack_next = (wait_ack && !ack) || (accept_config && link_last) || cut;
   assign packet_open_next = accept_config ? !link_last : (accept ? 1'b0 : packet_open);
 
-  // An item that stops the link (data, the end of a packet, or an item that cuts one) is decoded a
-  // cycle after its transfer. So the transfer itself drops spec_ready for the next cycle, and the
-  // decoded item keeps it low from then on. The pins join only at the last gates before the register.
-  assign ready_idle = !wait_ack_next && gap_next == '0 && count_next != 2'd2;
-  assign ready_after = !wait_ack_next && gap_next == '0 && count_next == 2'd0;
-  assign stop = spec_kind == KIND_DATA || (spec_kind == KIND_CONFIG ? spec_last : packet_open_next);
+  // An item that stops the link (data, the end of a pilot or a packet, or an item that cuts one) is
+  // decoded a cycle after its transfer. So the transfer itself drops spec_ready for the next cycle,
+  // and the decoded item keeps it low from then on. An item taken behind one that cannot move, or
+  // behind a short pilot's padding, would wait there for the forward port or an acknowledge, so
+  // spec_ready also stays low while any item is left in the link and while a pilot is padded. The
+  // pins join only at the last gates before the register.
+  assign ready_idle = !wait_ack_next && gap_next == '0 && count_next == 2'd0 && !pilot_short_next;
+  assign stop = spec_kind == KIND_DATA || (spec_kind == KIND_PILOT ? spec_last : pilot_open_next)
+              || (spec_kind == KIND_CONFIG ? spec_last : packet_open_next);
   assign transfer = spec_valid && spec_ready;
-  assign ready_next = transfer ? ready_after && !stop : ready_idle;
+  assign ready_next = ready_idle && !(transfer && stop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,6 +395,14 @@ module fde_chan_link
     end
   end
 
+  // Pilot count and padding, as the link's ready sees them for the next cycle
+  logic push_pilot;
+
+  assign push_pilot = push && push_kind == KIND_PILOT;
+  assign pilot_open_next = push_pilot ? pilot_count != 9'd511 : pilot_count != 9'd0;
+  assign pilot_short_next = push_pilot ? pilot_count != 9'd511 && (pilot_short || (!pad && head.last))
+                                       : pilot_short;
+
   // A pilot of 512 bins is bad when its last bin is a pad or lacks last
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,13 +412,11 @@ module fde_chan_link
       abort_sent <= 1'b0;
       pilot_bad <= 1'b0;
     end else begin
-      if (push && push_kind == KIND_PILOT) begin
+      pilot_short <= pilot_short_next;
+      if (push_pilot) begin
         pilot_count <= pilot_count + 9'd1;
         if (pilot_count == 9'd511) begin
-          pilot_short <= 1'b0;
           pilot_bad <= pad || !head.last;
-        end else if (!pad && head.last) begin
-          pilot_short <= 1'b1;
         end
       end
       if (push && push_kind == KIND_PILOT && !pad && pilot_count == 9'd511) begin
