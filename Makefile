@@ -68,6 +68,10 @@ CHAN_SYNTH_SETTINGS := flow/common/common.mk flow/common/synth.mk flow/fde_chan/
 CHAN_SETTINGS := $(CHAN_SYNTH_SETTINGS) flow/fde_chan/config.mk $(SETUP_CHAN)
 CHAN_SLOW_LIBS := $(STDCELL_LIB_SLOW) $(call sram_libs,$(SRAM_STORE) $(SRAM_BANK),$(SRAM_SLOW))
 
+clock_cells_check = CHECK_ODB=$(1) CHECK_LIBERTY="$(2)" \
+  CHECK_CLOCK_BUFFERS="$$(sed -n 's/^SETUP_CLOCK_BUFFERS := //p' $(SETUP_DIR)/cells.mk)" \
+  openroad -no_init -exit flow/common/check_clock_cells.tcl
+
 chan_check = CHECK_STAGE=$(1) CHECK_ASYNC_PORTS=rst_n CHECK_ODB=$(CHAN_RESULTS)/$(2) CHECK_SDC=$(CHAN_SDC) \
   CHECK_LIBERTY="$(CHAN_SLOW_LIBS)" openroad -no_init -exit flow/common/check_stage.tcl \
   2>&1 | tee $(CHAN_LOGS)/check_$(1).log
@@ -114,11 +118,13 @@ $(CHAN_STAMPS)/dplace.done: $(CHAN_STAMPS)/dplace.sha
 	touch $@
 
 $(CHAN_STAMPS)/cts.sha: $(CHAN_STAMPS)/dplace.done FORCE
-	$(call checksum,$(CHAN_RESULTS)/3_place.odb $(CHAN_SETTINGS) flow/fde_chan/cts.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl)
+	$(call checksum,$(CHAN_RESULTS)/3_place.odb $(CHAN_SETTINGS) flow/fde_chan/cts.mk flow/common/clock.mk \
+	  flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/check_clock_cells.tcl)
 
 $(CHAN_STAMPS)/cts.done: $(CHAN_STAMPS)/cts.sha
 	$(CHAN_ORFS) do-4_1_cts do-4_cts
 	$(call chan_check,cts,4_cts.odb)
+	$(call clock_cells_check,$(CHAN_RESULTS)/4_cts.odb,$(CHAN_SLOW_LIBS)) 2>&1 | tee $(CHAN_LOGS)/check_clock_cells.log
 	touch $@
 
 $(CHAN_STAMPS)/grt.sha: $(CHAN_STAMPS)/cts.done FORCE

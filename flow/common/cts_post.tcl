@@ -4,7 +4,18 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_port [$block findBTerm $::env(CLOCK_PORT)]
 set clock_net [$clock_port getNet]
-set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Clock cells from the set-up's clock list only
+# CLOCK_BUFFERS is the set-up's list of buffers allowed on clock nets (no delay cells,
+# not the weakest), so every cell added below is checked against it.
+proc clock_master {name} {
+  if {$name ni $::env(CLOCK_BUFFERS)} {
+    utl::error FLW 720 "$name is not in the set-up's clock buffers: $::env(CLOCK_BUFFERS)"
+  }
+  return [[ord::get_db] findMaster $name]
+}
+set buffer [clock_master $::env(CLOCK_ROOT_BUFFER)]
+set delay_buffer [clock_master $::env(CLOCK_DELAY_BUFFER)]
 
 proc clock_cell {block master name x y input output} {
   set inst [odb::dbInst_create $block $master $name]
@@ -94,21 +105,15 @@ proc clock_shortfall {} {
 }
 
 # Root delay of the register tree
-# Delay cells of about 1 ns at the slow corner go in ahead of the tree's root while the
-# shortfall is larger than that, and buffers after them, until the registers run late
-# enough.
+# Small clock buffers go in ahead of the tree's root, one at a time, until the registers
+# run late enough.
 set stage 0
 set shortfall [clock_shortfall]
 while {$shortfall > 0} {
-  if {$stage >= 40} { error "root delay still [format %.3f $shortfall] ns short after $stage cells" }
-  if {$shortfall > 1.0} {
-    set master sg13g2_dlygate4sd3_1
-  } else {
-    set master sg13g2_buf_16
-  }
+  if {$stage >= 80} { error "root delay still [format %.3f $shortfall] ns short after $stage cells" }
   set output [odb::dbNet_create $block clk_root_delayed_$stage]
   $output setSigType CLOCK
-  clock_cell $block [[ord::get_db] findMaster $master] clk_root_delay_$stage \
+  clock_cell $block $delay_buffer clk_root_delay_$stage \
     [expr {$port_x + 8 * $dbu * ($stage % 10)}] [expr {$port_y + 10 * $dbu + 8 * $dbu * ($stage / 10)}] $root_net $output
   foreach iterm $root_loads { $iterm connect $output }
   set root_net $output
@@ -116,26 +121,25 @@ while {$shortfall > 0} {
   global_connect
   set shortfall [clock_shortfall]
 }
-puts "Root delay cells: $stage"
+puts "Root delay buffers: $stage"
 
 # Balanced branches
-# A branch that runs more than 0.3 ns further ahead than it must gets buffers at its
-# start, so that the registers on its far side (read data, a partition's ports) don't
-# need hold repair for the surplus.
+# A branch that runs more than 0.3 ns further ahead than it must gets small buffers at
+# its start, so that the registers on its far side (read data, a partition's ports)
+# don't need hold repair for the surplus.
 foreach head $branch_heads {
   lassign $head inst_name pin_name advance first_name
   set first [[$block findInst $first_name] findITerm A]
   lassign [[$first getInst] getLocation] first_x first_y
-  for {set count 0} {$count < 20} {incr count} {
+  for {set count 0} {$count < 60} {incr count} {
     estimate_parasitics -placement
     set surplus [expr {[mean_clock_arrival $::env(CLOCK_PORT) slow] - [pin_latency $inst_name/$pin_name] - $advance}]
     if {$surplus < 0.3} break
-    set master [expr {$surplus > 1.2 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_16"}]
     set input [$first getNet]
     set output [odb::dbNet_create $block clk_balanced_[string map {. _ / _} $inst_name]_$count]
     $output setSigType CLOCK
-    clock_cell $block [[ord::get_db] findMaster $master] clk_balance_[string map {. _ / _} $inst_name]_$count \
-      $first_x $first_y $input $output
+    clock_cell $block $delay_buffer clk_balance_[string map {. _ / _} $inst_name]_$count \
+      [expr {$first_x + 8 * $dbu * ($count % 10)}] [expr {$first_y + 8 * $dbu * ($count / 10)}] $input $output
     $first connect $output
     global_connect
   }
@@ -149,7 +153,7 @@ foreach head $branch_heads {
 # land on an early leaf. LATE_CLOCK_CELLS lists PATTERN/STAGES, each matching one instance: that many buffers go
 # ahead of the cell's clock pin, which moves the cell (and a gate's registers) later.
 if {[info exists ::env(LATE_CLOCK_CELLS)]} {
-  set small_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+  set small_buffer $delay_buffer
   foreach entry $::env(LATE_CLOCK_CELLS) {
     lassign [split $entry /] pattern stages
     set matches [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $pattern]
@@ -215,7 +219,7 @@ foreach net [$block getNets] {
   set count [llength $registers]
   set output [odb::dbNet_create $block clk_trunk_leaf_$trunk_leaves]
   $output setSigType CLOCK
-  clock_cell $block [$driver getMaster] clk_trunk_leaf_buf_$trunk_leaves \
+  clock_cell $block [clock_master [[$driver getMaster] getName]] clk_trunk_leaf_buf_$trunk_leaves \
     [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net $output
   foreach iterm $registers { $iterm connect $output }
   puts "Trunk net [$net getName]: $count registers behind clk_trunk_leaf_buf_$trunk_leaves"
@@ -258,7 +262,7 @@ foreach net [$block getNets] {
     }
     set output [odb::dbNet_create $block clk_split_$split_buffers]
     $output setSigType CLOCK
-    clock_cell $block [$driver getMaster] clk_split_buf_$split_buffers \
+    clock_cell $block [clock_master [[$driver getMaster] getName]] clk_split_buf_$split_buffers \
       [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $net $output
     foreach member $members { [lindex $member 2] connect $output }
     incr split_buffers

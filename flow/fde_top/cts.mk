@@ -5,13 +5,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 
-# Tree buffers
-# The tree builder characterizes wires with the largest buffer that it is given and
-# then uses only that one: sg13g2_buf_16 alone, from the inferred list and from the
-# set-up's whole clock list alike, 805 of them and 1.8 points of utilization in run
-# 019's partition. sg13g2_buf_8 drives a leaf of eight sinks and 100 um between
-# buffers well inside the clock slew limit.
-export CTS_BUF_LIST = sg13g2_buf_8
+# Tree, root and branch buffers from the set-up's clock list
+include $(ROOT)/flow/common/clock.mk
 
 # Early clock pins
 # The pilot-table SRAM runs 0.8 ns ahead of the registers, as in the partition, and

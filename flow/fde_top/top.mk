@@ -75,10 +75,11 @@ $(TOP_STAMPS)/dplace.done: $(TOP_STAMPS)/dplace.sha
 
 $(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/dplace.done $(CHAN_STAMPS)/views.done FORCE
 	$(call checksum,$(TOP_RESULTS)/3_place.odb $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) flow/fde_top/cts.mk \
-	  flow/common/cts_pre.tcl flow/common/cts_post.tcl)
+	  flow/common/clock.mk flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/check_clock_cells.tcl)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha
 	$(TOP_ORFS_ROUTED) do-4_1_cts do-4_cts
+	$(call clock_cells_check,$(TOP_RESULTS)/4_cts.odb,$(TOP_SLOW_LIBS)) 2>&1 | tee $(TOP_LOGS)/check_clock_cells.log
 	touch $@
 
 $(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.done FORCE
