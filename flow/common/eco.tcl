@@ -102,10 +102,14 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # of a long net over a partition, where no buffer can stand, kept 2.58 ns at the slow
 # corner against 2.507 ns (run 023: antenna_diode_958, 1.6 mm from its sg13g2_buf_4).
 # The driver of each pin still over its limit goes up one size at a time until the pin
-# meets it. A net whose driver changed reads the placement's estimate here, so the
-# route's extraction has the last word.
+# meets it. A hold repair's delay cell can't be resized, since that would change its
+# delay, so it gets a buffer beside it that drives the net: in run 038's top, two
+# sg13g2_dlygate4sd3_1 drove 446 fF into P3 with 2.93 ns of slew. A net whose driver
+# changed reads the placement's estimate here, so the route's extraction has the last
+# word.
 proc eco_slew_drivers {block} {
   set sizes {1 2 4 8 16}
+  set net_buffer [[ord::get_db] findMaster sg13g2_buf_8]
   for {set round 0} {$round < [llength $sizes]} {incr round} {
     set resized {}
     foreach pin [eco_slew_violators] {
@@ -117,6 +121,21 @@ proc eco_slew_drivers {block} {
         if {![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
         if {[lsearch -exact $resized [$driver getName]] >= 0} continue
+        if {[string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+          set name [$driver getName]_drive
+          set output [odb::dbNet_create $block ${name}_net]
+          set buffer [odb::dbInst_create $block $net_buffer $name]
+          lassign [$driver getLocation] x y
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          $iterm disconnect
+          $iterm connect $output
+          [$buffer findITerm A] connect $output
+          [$buffer findITerm X] connect $net
+          puts "ECO: $pin over its slew limit, delay cell [$driver getName] drives it through $name"
+          lappend resized [$driver getName]
+          continue
+        }
         if {![regexp {^(sg13g2_buf_)([0-9]+)$} [[$driver getMaster] getName] -> base size]} continue
         set index [lsearch -exact $sizes $size]
         if {$index < 0 || $index == [llength $sizes] - 1} continue
