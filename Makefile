@@ -10,12 +10,13 @@ include flow/common/common.mk
 # factor, for the ECO's extraction
 ECO_RC_SCALE := $(shell cd flow/setup && python3 -c 'import wires; print(" ".join(f"{c} {s}" for c, s in wires.CORNER_CAPACITANCE.items()))')
 
-.PHONY: help handoff signoff chan-signoff ci setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-eco chan-final chan-abstract-placed chan-views chan-abstract abstract-compare chan-trials chan-picture clean-chan FORCE
+.PHONY: help handoff signoff chan-signoff ci link-wait setup chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route chan-eco chan-final chan-abstract-placed chan-views chan-abstract abstract-compare chan-trials chan-picture clean-chan FORCE
 
 help:
 	@echo "make                  both levels to GDS, and the hand-off views in build/handoff"
 	@echo "make signoff          everything from a clean checkout, then signoff and the project's own target scripts"
 	@echo "make ci               checks of every landing (function, partition placement, early sign-off)"
+	@echo "make link-wait        B bin latency behind a short pilot, at C = 6 and 4"
 	@echo "make setup            kit set-up in build/setup"
 	@echo "make chan-synth       synthesis of fde_chan"
 	@echo "make chan-floorplan   floorplan, pins, macros and power grid of fde_chan"
@@ -32,6 +33,10 @@ help:
 # Checks of every landing, as .ci/run calls them
 ci:
 	bash scripts/ci.sh
+
+# B bin latency behind a short pilot, at C = 6 and 4
+link-wait:
+	bash scripts/link_wait.sh
 
 # Kit set-up
 

@@ -33,6 +33,7 @@ check setup make setup
   check est_latency python3 scripts/est_latency.py
   check model_self_check python3 model/fde_model.py --self-check
   check report_crossing_slip bash tests/sync_slip.sh
+  check link_wait bash scripts/link_wait.sh --build build/link_wait
   check est_latency_bad_input check_fails python3 scripts/est_latency.py --spacing 2 --build build/est_latency_bad
 ) &
 function_job=$!

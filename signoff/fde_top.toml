@@ -119,3 +119,10 @@ plusargs = ["+test=workload", "+test=backpressure", "+test=pilots4,pilot_queue",
 top = "fde_report_reset_tb"
 files = ["tests/reports/fde_report_reset_tb.sv"]
 plusargs = ["+reset_cycles=2"]
+
+# B bin latency behind a short pilot's padding and behind another link's pilot (C = 6;
+# scripts/link_wait.sh runs the same cases at C = 4 as well)
+[[extra_bench]]
+top = "fde_link_wait_tb"
+files = ["tests/latency/fde_link_wait_tb.sv"]
+plusargs = ["+case=padding", "+case=back_to_back", "+case=forward_wait"]

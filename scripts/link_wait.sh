@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# B bin latency behind a short pilot's padding, at the package's CYCLES_PER_BIN and at 4
+#   scripts/link_wait.sh [--build DIR] [--link FILE]
+# --link FILE builds with FILE in place of rtl/fde_chan_link.sv.
+set -euo pipefail
+
+build=build/link_wait
+link=rtl/fde_chan_link.sv
+while [ $# -gt 0 ]; do
+  case $1 in
+    --build) build=$(realpath -m "$2"); shift 2 ;;
+    --link) link=$(realpath -m "$2"); shift 2 ;;
+    *) echo "unknown argument $1"; exit 2 ;;
+  esac
+done
+cd "$(dirname "$0")/.."
+
+if [ ! -f "$link" ]; then
+  echo "FAIL: no link source at $link"
+  exit 1
+fi
+
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+bench=tests/latency/fde_link_wait_tb.sv
+top=fde_link_wait_tb
+cases=(padding back_to_back forward_wait)
+
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ ${#rtl[@]} -eq 0 ]; then
+  echo "FAIL: design.json lists no RTL files"
+  exit 1
+fi
+package_cycles=$(sed -nE 's/.*CYCLES_PER_BIN = ([0-9]+);.*/\1/p' rtl/fde_pkg.sv)
+if [ -z "$package_cycles" ]; then
+  echo "FAIL: no CYCLES_PER_BIN in rtl/fde_pkg.sv"
+  exit 1
+fi
+
+values=("$package_cycles")
+if [ "$package_cycles" != 4 ]; then
+  values+=(4)
+fi
+
+passed=0
+failed=0
+for cycles in "${values[@]}"; do
+  out=$build/c$cycles
+  mkdir -p "$out"
+
+  # Package copy for a C other than the package's own
+  package=rtl/fde_pkg.sv
+  if [ "$cycles" != "$package_cycles" ]; then
+    package=$out/fde_pkg.sv
+    sed -E "s/(CYCLES_PER_BIN = )[0-9]+;/\1$cycles;/" rtl/fde_pkg.sv > "$package"
+    if ! grep -q "CYCLES_PER_BIN = $cycles;" "$package"; then
+      echo "FAIL: CYCLES_PER_BIN not set to $cycles in $package"
+      exit 1
+    fi
+  fi
+
+  sources=()
+  for file in "${rtl[@]}"; do
+    case $file in
+      rtl/fde_pkg.sv) sources+=("$package") ;;
+      rtl/fde_chan_link.sv) sources+=("$link") ;;
+      *) sources+=("$file") ;;
+    esac
+  done
+
+  # Build
+  if ! verilator --binary --timing -Wno-fatal -j "${JOBS:-4}" -DFUNCTIONAL --top-module "$top" \
+      -Mdir "$out/obj" -o "$top" \
+      "${sources[@]}" \
+      "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+      "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+      "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+      "$cells/sg13g2_stdcell.v" \
+      "$cells/sg13g2_udp.v" \
+      "$bench" > "$out/build.log" 2>&1; then
+    grep -E '%Error' "$out/build.log" | head -20 || true
+    for name in "${cases[@]}"; do
+      printf '%-14s C=%-2s build failed, see %s\n' "$name" "$cycles" "$out/build.log"
+      failed=$((failed + 1))
+    done
+    continue
+  fi
+
+  # Runs
+  for name in "${cases[@]}"; do
+    log=$out/$name.log
+    status=0
+    timeout 600 "$out/obj/$top" "+case=$name" +period_ns=8.333 > "$log" 2>&1 || status=$?
+
+    # Verilator's closing report lines start with "- " and are not the bench's own
+    last=$(grep -v '^- ' "$log" | tail -n 1 || true)
+    latency=$(sed -n 's/^FIGURE x2_after_b_cycles //p' "$log")
+    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' "$log"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    printf '%-14s C=%-2s X2 %5s cycles after B, limit %2d  %s\n' "$name" "$cycles" "${latency:--}" \
+      $((2 * cycles + 22)) "$last"
+  done
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
