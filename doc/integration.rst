@@ -182,7 +182,7 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``fe_rst_n`` the ``fe_clk`` domain. Both are active low and assert asynchronously, and every domain that uses them releases them through its own synchronizer, the partitions included. The chip therefore needs no reset synchronizer of its own for this block. The wire from each reset pin is bounded to 8.0 ns, with no hold check.
 
-The two resets may be asserted and released in either order, and either may come alone. A reset of one domain leaves the other domain's ports working, and the partitions keep running through ``fe_rst_n``. After ``rst_n`` rises, every ``spec<c>_ready`` stays 0 until at least the second ``clk`` edge and is 1 by the fourth edge on an idle link. The partitions then get ``frm_resync`` on the fifth ``clk`` edge after the later of the two resets rises, and the frame numbering stays unknown until a pilot follows a frame-start report. The exact edges, and which front-end reports are kept around a reset, are given in the interface specification, Resets.
+The two resets may be asserted and released in either order, and either may come alone. A reset of one domain leaves the other domain's ports working, and the partitions keep running through ``fe_rst_n``. The ``clk`` edge at which every ``spec<c>_ready`` rises after ``rst_n``, the ``frm_resync`` pulse to the partitions and which front-end reports are kept around a reset are given in the interface specification, Resets, and the frame numbering after a reset under Pilots.
 
 Scan and test mode
 ------------------

@@ -116,7 +116,7 @@ Scan chains 0 to 7 are the partitions' (chain ``2c + k`` is chain ``k`` of parti
 Link items
 ----------
 
-The transform engine sends a frame on each link as a pilot block followed by four data blocks, labelled A1, B1, A2 and B2. A block is 512 items of one kind, with ``last`` on the 512th. A configuration packet may stand between blocks.
+The transform engine sends a frame on each link as a pilot block followed by four data blocks, labelled A1, B1, A2 and B2. A block is 512 items of one kind, with ``last`` on the 512th. A configuration packet may stand between blocks, or between two items of a block, which then goes on.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ The transform engine sends a frame on each link as a pilot block followed by fou
      - Handling
    * - 0
      - data
-     - stored (first block A) or equalized (second block B), at most one item every ``CYCLES_PER_BIN`` cycles
+     - stored (first block A) or equalized (second block B). The link takes at most one data item every ``CYCLES_PER_BIN`` cycles, so a sender may offer data back to back.
    * - 1
      - pilot
      - forwarded to the shared estimator, up to one item a cycle
@@ -138,16 +138,27 @@ The transform engine sends a frame on each link as a pilot block followed by fou
      - reserved
      - accepted and discarded
 
-The link labels data blocks in the order A1, B1, A2, B2 and then A1 again, and returns to A1 at every pilot. After reset the first data block is an A1. A data block ends at the item with ``last`` or at its 512th item, whichever comes first. It is malformed if ``last`` comes early or not on its 512th item. Reserved items do not count in blocks.
+The link labels data blocks in the order A1, B1, A2, B2 and then A1 again, and returns to A1 at every pilot. A pilot ends an open data block, without ``eq_last``, and the bins taken before it are equalized as usual. After reset the first data block is an A1. A data block ends at the item with ``last`` or at its 512th item, whichever comes first. It is malformed if ``last`` comes early or not on its 512th item. Reserved items do not count in blocks.
+
+The link takes no item that would wait behind another item, behind a pilot's padding or behind an acknowledge, so an item's latency counts from its acceptance. Only an item that ends a pilot early or cuts a configuration packet waits in the link, because the pilot or packet ends only with it (see Pilots and Configuration packets), and nothing is taken behind it. With C for ``CYCLES_PER_BIN``, ``spec<c>_ready`` is 0 in these cases:
+
+* for C - 1 cycles after a data item, and longer while that item waits for the equalizer's entry slot. The next item is taken C or C + 1 cycles after the data item at the earliest, and data offered back to back settles at one item every C cycles.
+* while an item is held in the link because the equalizer is stalled by ``eq<c>_ready`` or the forward port is not ready.
+* for one cycle after the last item of a pilot, and while a short pilot is padded (see Pilots).
+* from the final item of a configuration packet, or from an item that cuts one, until the packet is acknowledged (see Configuration packets).
 
 Pilots
 ~~~~~~
 
-A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (``last`` before bin 511, or a data, configuration or reserved item before 512 pilot bins) is padded with zero bins. A pilot whose 512th bin lacks ``last`` is cut there, and later pilot items up to and including the next ``last`` are accepted and discarded. In both cases the pilot is bad, and the estimate made from it is never swapped in. A pilot offered back to back while no other link has forwarded a pilot or configuration item for 600 cycles is taken within 520 cycles of its first item, one item a cycle with at most eight cycles lost while the forward path fills, because the estimator's latency bound depends on it. A pilot that its own link offers right behind an earlier pilot waits while the link forwards the earlier one as 512 bins, padding included. Its 520 cycles then count from the end of the earlier pilot's 520 cycles, or from its own first item if that comes later. For example, behind a pilot of 300 bins whose first item is taken in cycle 0, a full pilot offered at once has its last bin taken in cycle 1,030, which is 511 cycles after its count starts in cycle 520. Behind a full-length pilot, a pilot offered back to back is taken within 519 cycles of its own first item.
+A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (``last`` before bin 511, or a data, configuration or reserved item before 512 pilot bins) is padded with zero bins. A pilot whose 512th bin lacks ``last`` is cut there, and later pilot items up to and including the next ``last`` are accepted and discarded. An item of any other kind, a reserved one too, ends the discarding, and pilot items after it start a new pilot. A padded pilot and a cut one are both bad, and the estimate made from either is never swapped in.
 
-Each pilot starts a new frame, and the partition numbers frames modulo 16 from the front-end reports. A pilot takes the number of the latest frame-start report that took effect since the previous pilot. A pilot with no such report takes the previous number plus one. The front end reports the start of frame ``f`` at least 64 cycles before the first item of that frame's pilot is accepted, because a report takes up to 64 cycles to take effect. For example, with reports for frames 5 and 7 and the pilot of frame 6 lost on the link, the pilots are numbered 5 and 7, and without the report for frame 7 they would be numbered 5 and 6.
+The link pads a short pilot at one bin a cycle and takes nothing else until the pad is done. After a pilot offered back to back and ended by its ``last``, the next item is taken 513 cycles after the pilot's first item at the earliest, whatever the pilot's length. An item of another kind that ends a pilot early is itself taken, and it waits while the link pads. For example, at C = 6 a pilot of one bin taken in cycle 0, followed at once by an A1 and a B1 block of one bin each, has the A1 bin taken in cycle 513 and the B1 bin in cycle 519, and the B1 bin's X2 item is transferred 31 cycles after that.
 
-After ``rst_n``, and after ``fe_rst_n`` alone (the partitions see ``frm_resync``), the numbering is unknown, and every bin is flagged in ``eq_err`` until the first pilot that follows a frame-start report. From the fall of ``fe_rst_n`` until 64 cycles after it rises, it is unspecified whether a bin is flagged for this reason.
+A pilot offered back to back while no other link has forwarded a pilot or configuration item for 600 cycles is taken within 520 cycles, counted from the cycle in which its first item is taken, so its last item is taken at most 519 cycles after its first. It goes one item a cycle with at most eight cycles lost while the forward path fills, because the estimator's latency bound depends on it. A pilot that its own link offers right behind an earlier pilot is not taken until the link has forwarded the earlier one as 512 bins, padding included. Its 520 cycles then count from the end of the earlier pilot's 520 cycles, or from the cycle its own first item is taken if that comes later. For example, behind a pilot of 300 bins whose first item is taken in cycle 0, a full pilot offered at once has its first bin taken in cycle 513 and its last in cycle 1,031, which is 511 cycles after its count starts in cycle 520. Behind a full-length pilot, a pilot offered back to back is taken in the same cycles.
+
+Each pilot starts a new frame, and the partition numbers frames modulo 16 from the front-end reports. A pilot takes its number when its first item is accepted. It takes the number of the latest frame-start report that took effect since the previous pilot's first item, so a report that takes effect during a pilot names the next one. A pilot with no such report takes the previous number plus one. The front end reports the start of frame ``f`` at least 64 cycles before the first item of that frame's pilot is accepted, because a report takes up to 64 cycles to take effect. For example, with reports for frames 5 and 7 and the pilot of frame 6 lost on the link, the pilots are numbered 5 and 7, and without the report for frame 7 they would be numbered 5 and 6.
+
+After ``rst_n``, and after ``fe_rst_n`` alone (the partitions see ``frm_resync``), the numbering is unknown, and every bin is flagged in ``eq_err`` until the first pilot that follows a frame-start report. A report that took effect before the reset no longer counts. From the fall of ``fe_rst_n`` until 64 cycles after it rises, it is unspecified whether a bin is flagged for this reason.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -174,14 +185,14 @@ A configuration packet is one header word followed by payload words, all of kind
      - any other
      - ignored
 
-Noise loading and enable apply to the channel whose link carried the packet, and take effect when the packet's final word is accepted by the decoder. Payload words beyond what a packet needs are ignored. A cut noise-loading or enable packet has no effect. A table load completes at its 512th payload word. The pilot table is invalid from the moment a table-load header is accepted until a load completes, so a table load that is cut, or ends with ``last`` before 512 payload words, leaves the table invalid. A table load holds back pilots only until its 512th payload word, its ``last`` or its abort item, whichever comes first. After reset the table is invalid, the noise loading of every channel is 1 and every channel is enabled.
+Noise loading and enable apply to the channel whose link carried the packet, and take effect when the packet's final word is accepted by the decoder. Payload words beyond what a packet needs are ignored. A cut noise-loading or enable packet has no effect. A table load completes at its 512th payload word, and a load cut after that word stays complete. The pilot table is invalid from the moment a table-load header is accepted until a load completes, so a table load that is cut, or ends with ``last`` before 512 payload words, leaves the table invalid. A table load holds back pilots only until its 512th payload word, its ``last`` or its abort item, whichever comes first. After reset the table is invalid, the noise loading of every channel is 1, every channel is enabled and every dropped flag (see Front-end reports) is clear.
 
-Every packet that ends is acknowledged to its channel once it has taken effect, a failed table load included (for a table load, once its last payload word is written; for any packet that is cut or ignored, once its end is accepted). After forwarding a packet's final item, the link accepts nothing until that acknowledge arrives, so a configuration always applies from the next data item on.
+Every packet that ends is acknowledged to its channel once it has taken effect, a failed table load included (for a table load, once its last payload word is written; for any packet that is cut or ignored, once its end is accepted). After forwarding a packet's final item, the link accepts nothing until that acknowledge arrives, so a configuration always applies from the next data item on. An item that cuts a packet is accepted first, and it then waits in the link for the abort's acknowledge while the link accepts nothing more. When the decoder is not busy with another link's packet, a B bin that cuts a packet has its X2 item transferred C + 30 to 2C + 29 cycles after its acceptance (36 to 41 at C = 6, 34 to 37 at C = 4), seven cycles later than a bin that cuts nothing.
 
 Equalized output
 ----------------
 
-For every bin ``j`` of a B block, the partition sends two items on ``eq<c>``: first X1(i) with ``eq_sel`` 0 and ``eq_bin`` = i = (512 - j) mod 512, then X2(j) with ``eq_sel`` 1 and ``eq_bin`` = j. Here ``j`` is the bin's position in its block. Items leave in the order the bins arrived. While the channel is disabled, data bins are accepted and dropped, and nothing is sent for them. A blocks produce no output.
+For every bin ``j`` of a B block, the partition sends two items on ``eq<c>``: first X1(i) with ``eq_sel`` 0 and ``eq_bin`` = i = (512 - j) mod 512, then X2(j) with ``eq_sel`` 1 and ``eq_bin`` = j. Here ``j`` is the bin's position in its block. Items leave in the order the bins arrived. While the channel is disabled, A bins are stored as usual, and nothing is sent for B bins. A blocks produce no output.
 
 ``eq_err`` is 1 on both items of a bin when any of these hold:
 
@@ -231,7 +242,7 @@ Requests that meet
    * - Requests
      - Outcome
    * - table load against estimate
-     - whichever starts first (header accepted by the decoder, or first pilot bin accepted by the estimator) finishes, and the other waits
+     - whichever starts first (header accepted by the decoder, or first pilot bin accepted by the estimator) finishes, and the other waits. When both wait for a running estimate, the table load goes first, so a pilot waits as long as table loads follow each other.
    * - pilots of several channels
      - round robin over channels, each pilot granted whole; the order between channels is otherwise free
    * - configuration packets of several channels
@@ -241,7 +252,7 @@ Requests that meet
    * - bank swap against response write
      - the swap is made first (see Response banks)
    * - configuration acknowledge against data
-     - the data item is accepted no earlier than the cycle after the acknowledge
+     - a data item after a packet's final item is accepted no earlier than the cycle after the acknowledge. A data item that cuts a packet is accepted first and then waits for the abort's acknowledge (see Configuration packets).
    * - lock lost and frame start for one frame number
      - applied in the order the front end sent them
    * - ``frm_resync`` and frame events after a reset
@@ -254,7 +265,7 @@ Resets
 
 On the ``clk`` side ``fe_rst_n`` acts only on ``clk`` edges, because the frame-event registers (``frm_valid``, ``frm_drop``, ``frm_number`` and ``frm_resync``) drive inputs of the running partitions. It clears the read side, with those registers, on the third ``clk`` edge after it falls. When the fall comes within a flop's setup or hold window of a ``clk`` edge, that edge counts as the first, and the clearing may come one edge later. A report whose frame event is registered on an edge before the clearing still takes effect, at most one on each edge. Every other report held in the FIFO is lost, and so are reports that arrive while either reset is in effect in the write domain. After ``rst_n`` every report held in the FIFO is lost.
 
-While ``rst_n`` is 0, every ``spec<c>_ready``, ``eq<c>_valid`` and forward, response and acknowledge signal is 0. After ``rst_n`` rises, ``spec<c>_ready`` stays 0 at least until the second ``clk`` edge and is 1 by the fourth edge on an idle link. A sender may hold ``valid`` at 1 from the first cycle after the release, and the item is taken once ``ready`` rises.
+While ``rst_n`` is 0, every ``spec<c>_ready``, ``eq<c>_valid`` and forward, response and acknowledge signal is 0. After ``rst_n`` rises, ``spec<c>_ready`` is 0 at the first three ``clk`` edges and 1 at the fourth on an idle link, so an item held from the first cycle is taken at the fourth edge (one edge later when the rise falls in a flop's setup or hold window).
 
 Reports at the first two ``fe_clk`` edges after ``fe_rst_n`` rises are lost, the third is unspecified, and from the fourth edge on they are kept. After ``rst_n`` rises, reports are kept from the fourth ``fe_clk`` edge that follows the fourth ``clk`` edge. A reset of one domain alone leaves the other domain's ports working, and the FIFO comes out of it empty.
 

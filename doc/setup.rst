@@ -55,9 +55,9 @@ The generator sorts the slow Liberty's cells by function. Buffers whose name hol
      - synthesis and repair
      - Kept from the platform's own list, which gives no reason. The set-up only adds to it.
 
-A bar stops synthesis and repair from choosing a cell, not a script or an RTL wrapper from placing it by name. The design's clock-gate wrapper instantiates ``sg13g2_slgcp_1``, and the clock scripts place ``sg13g2_dlygate4sd3_1`` ahead of the tree's root where the registers must run late against the early clock pins (the specification, Clocking and power).
+A bar stops synthesis and repair from choosing a cell, not a script or an RTL wrapper from placing it by name. The design's clock-gate wrapper instantiates ``sg13g2_slgcp_1``, which is barred from synthesis for that reason.
 
-On clock nets the bar holds through the choice of cells rather than through a list. The tree builder gets ``sg13g2_buf_8`` alone (``CTS_BUF_LIST`` in each level's ``cts.mk``), and the clock scripts place ``sg13g2_buf_16``, ``sg13g2_buf_2`` and the delay cell by name. ``SETUP_CLOCK_DONT_USE`` and ``SETUP_CLOCK_BUFFERS`` are written for a block whose tree is built from a list, and no script of this design reads them.
+On clock nets the bar is read from ``SETUP_CLOCK_BUFFERS`` by ``flow/common/clock.mk``, which both levels' ``cts.mk`` include. It names the tree builder's buffer (``sg13g2_buf_8``, ``CTS_BUF_LIST``), the root buffer (``sg13g2_buf_16``) and the small buffer of which root and branch delays are built (``sg13g2_buf_2``), and make stops if any of them is off the list. ``flow/common/cts_post.tcl`` checks every cell that it places against the same list, and after each level's tree ``flow/common/check_clock_cells.tcl`` fails the stage if a buffer or inverter off the list drives a clock net. So no delay cell and neither of the weakest cells stands on a clock tree. A block that leaves ``CTS_BUF_LIST`` to the tree builder should set it from ``SETUP_CLOCK_BUFFERS`` in the same way.
 
 Layer limits
 ------------
@@ -243,7 +243,7 @@ The shared scripts in ``flow/common`` find a design's objects by query. These ar
    * - ``scan_stitch.tcl``
      - expects ports ``scan_in[k]``, ``scan_out[k]`` and ``scan_en``, and buffers each with ``sg13g2_buf_4``
    * - ``cts_post.tcl``
-     - places ``sg13g2_buf_16``, ``sg13g2_buf_2`` and ``sg13g2_dlygate4sd3_1`` by name, and finds the tree's trunk by the tree builder's ``clkbuf_*`` names
+     - takes its root and delay buffers from ``flow/common/clock.mk``, and finds the tree's trunk by the tree builder's ``clkbuf_*`` names
    * - ``fastroute.tcl``
      - written for a partition on Metal2 to Metal4, where Metal3 is the only horizontal signal layer; the top has its own
    * - ``eco.tcl``, ``eco_lib.tcl``, ``place_repair.tcl``, ``cts_post.tcl``

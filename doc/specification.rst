@@ -115,7 +115,28 @@ so that ``W`` is ``U / D`` in Q1.15. The limit on V only acts where the output s
 
 The equalized bins saturate symmetrically from release 1.1 on. The detector forms ``conj(X)`` and ``-X`` of every bin in 16 bits, and -32768 has no positive counterpart there, so its negation wraps back to -32768. Release 1.0 used ``sat16`` for X1 and X2 and can still put out -32768 on any of the four parts (W1r, W1i, W2r and -W2i). Only X1 and X2 changed: Q(k) keeps ``sat16``, and V keeps ``sat22``.
 
-The bit-exact model in ``model/fde_model.py`` follows this section line by line, and the test vectors in ``tests/cases`` are written by it. Its self-test (``--self-check``) also compares the outputs with a floating-point inverse of G on random pairs and on flat channels. G^-1 magnifies the Q1.15 rounding of the Gram and matched-filter terms by up to 1/lambda, lambda being the smallest eigenvalue of G, so the test holds the error times lambda within 3 LSB rather than the error itself. The model measures at most 2.1 LSB, against 1,930 LSB when D is formed from G11 and G22.
+The bit-exact model in ``model/fde_model.py`` follows this section line by line, and the test vectors in ``tests/cases`` are written by it. Its self-test (``--self-check``) also compares the outputs with a floating-point inverse of G on random pairs and on flat channels. G^-1 magnifies the Q1.15 rounding of the Gram and matched-filter terms by up to 1/lambda, lambda being the smallest eigenvalue of G on the Q1.15 scale (1.0 is 2^15), so the test holds the error times lambda within 3 LSB rather than the error itself. Its random pairs have s2 from 1 to 2^13 and responses of power 0.01 to 0.5, and its flat channels have s2 from 2^11 to 2^14. There the model measures at most 2.1 LSB, against 1,930 LSB when D is formed from G11 and G22. The 3 LSB bound on the error times lambda is claimed for those ranges only. For larger s2 the floor of V and the final rounding, which G^-1 does not magnify, are no longer small beside 3 LSB / lambda. ``model/accuracy_sweep.py`` (4,000 random pairs in each of 15 ranges of s2, the first 1 to 8,192, the others 4,096 wide) gives these worst cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response power
+     - Error times lambda, s2 up to 24,576
+     - Error times lambda, any s2
+     - Error times the smaller of lambda and 1, any s2
+     - Error, s2 above 2^15
+   * - 0.01 to 0.5
+     - 2.92 LSB
+     - 4.90 LSB
+     - 2.69 LSB
+     - 2.62 LSB
+   * - 0.01 to 1
+     - 4.92 LSB
+     - 6.93 LSB
+     - 2.77 LSB
+     - 2.72 LSB
+
+So for every s2 from 1 to 65,535 the error times the smaller of lambda and 1 stays within 3 LSB, and because lambda is at least s2 / 2^15, the error itself stays within 3 LSB from s2 = 2^15 up.
 
 Value ranges
 ~~~~~~~~~~~~
@@ -195,7 +216,9 @@ The slot counter itself turns in every cycle, because A bins enter at its slot C
 Latency
 ~~~~~~~
 
-The X1 item of a bin is pushed into the output buffer C + 18 cycles after the bin enters the equalizer and the X2 item two cycles later. With the link's input register and the wait for the next period's entry slot, a B bin accepted at ``spec_data`` has its X2 item transferred at ``eq_data`` 30 to 34 cycles later at C = 4 to 6, against the bound of 64. The testbench measures it and prints ``FIGURE eq_latency_cycles`` (34 at C = 6).
+The X1 item of a bin is pushed into the output buffer C + 18 cycles after the bin enters the equalizer and the X2 item two cycles later. With the link's input register and the wait for the next period's entry slot, a B bin accepted at ``spec_data`` has its X2 item transferred at ``eq_data`` C + 23 to 2C + 22 cycles later (29 to 34 at C = 6, 27 to 30 at C = 4), against the bound of 64. The testbench measures it on its workload and prints ``FIGURE eq_latency_cycles`` (33 at C = 6).
+
+That range holds while ``eq_ready`` stays 1 from the ``clk`` edge before the bin's acceptance until its X2 item is transferred. Every edge in that time at which ``eq_ready`` is 0 adds at most one cycle. The link takes no bin while another waits in it (interface, Link items), so no backlog builds up in the link during a stall, and bins accepted after the stall are back within the range even while the sender offers data back to back. A bin that cuts a configuration packet also waits for the abort's acknowledge (interface, Configuration packets).
 
 Top level
 ---------
@@ -237,7 +260,7 @@ Word ``k`` of the response needs Q(k+1), so the estimator writes words 1 to 510 
    * - total
      - 15
 
-The estimator as built takes 6 cycles from its input register to its output register: the arbiter's select into the first sample register (with the pilot-table address), the SRAM read, the capture of ``A_DOUT``, the four products, the rounding of Q(k) and the response register. The partition's link register adds one cycle ahead of the forward register. ``scripts/est_latency.py`` measures 523 cycles on every channel against 530. For a pilot queued behind its own link's earlier pilot, the 530 cycles count from the same cycle as its 520 (interface, Pilots), and the last word comes 522 cycles after that cycle. Counted from its own first bin instead, a full pilot right behind another full one reaches exactly 530.
+The estimator as built takes 6 cycles from its input register to its output register: the arbiter's select into the first sample register (with the pilot-table address), the SRAM read, the capture of ``A_DOUT``, the four products, the rounding of Q(k) and the response register. The partition's link register adds one cycle ahead of the forward register. ``scripts/est_latency.py`` measures 523 cycles on every channel against 530. A pilot queued behind its own link's earlier pilot is taken only once the link has forwarded the earlier one (interface, Pilots), and the arbiter then holds it for seven cycles until the estimator has written the earlier estimate's last word. Its own last word comes 530 cycles after its first bin is accepted, exactly the bound, whatever the earlier pilot's length. That is 523 cycles after the cycle from which its 520 cycles count (interface, Pilots).
 
 Memories
 --------
@@ -353,7 +376,7 @@ Both levels build their clock trees the same way. The tree builder makes the reg
      - the partition's own mean register latency
      - registers on both sides of a partition port then see the clock together
 
-Delay cells (about 1 ns each at the slow corner) and then buffers go in ahead of the register tree's root until every branch is far enough ahead. Setup repair then runs against port budgets read again from the built tree.
+Small clock buffers (``sg13g2_buf_2``) go in ahead of the register tree's root, one at a time, until every branch is far enough ahead. No delay cell is used on a clock net. Setup repair then runs against port budgets read again from the built tree.
 
 The tree builder places clock gates near the root, so a gate's clock arrives well ahead of the registers. For the output ports' gates, whose enables come from ``eq_ready`` and ``fwd_ready`` through a few gates, the gating check would then keep only about 0.7 ns of the 1.5 ns input budget. Buffers ahead of those two gates' clock pins move them, with their registers, later in the tree.
 
