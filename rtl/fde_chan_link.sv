@@ -152,7 +152,8 @@ module fde_chan_link
   logic       stop;
   logic       transfer;
   logic       pilot_short_next;
-  logic       pilot_open_next;
+  logic       pilot_open;
+  logic [8:0] pilot_count;
   logic       ready_next;
   item_t      entry [2];
   item_t      incoming;
@@ -174,9 +175,11 @@ module fde_chan_link
   // and the decoded item keeps it low from then on. An item taken behind one that cannot move, or
   // behind a short pilot's padding, would wait there for the forward port or an acknowledge, so
   // spec_ready also stays low while any item is left in the link and while a pilot is padded. The
-  // pins join only at the last gates before the register.
+  // pins join only at the last gates before the register, so the pilot term beside them comes
+  // from registers: a pilot is open, or the link register holds a pilot item.
   assign ready_idle = !wait_ack_next && gap_next == '0 && count_next == 2'd0 && !pilot_short_next;
-  assign stop = spec_kind == KIND_DATA || (spec_kind == KIND_PILOT ? spec_last : pilot_open_next)
+  assign pilot_open = pilot_count != 9'd0 || (link_valid && link_kind == KIND_PILOT);
+  assign stop = spec_kind == KIND_DATA || (spec_kind == KIND_PILOT ? spec_last : pilot_open)
               || (spec_kind == KIND_CONFIG ? spec_last : packet_open_next);
   assign transfer = spec_valid && spec_ready;
   assign ready_next = ready_idle && !(transfer && stop);
@@ -340,7 +343,6 @@ module fde_chan_link
 
   item_t       head;
   logic        head_valid;
-  logic [8:0]  pilot_count;
   logic        pilot_short;
   logic        discard;
   logic        abort_sent;
@@ -399,7 +401,6 @@ module fde_chan_link
   logic push_pilot;
 
   assign push_pilot = push && push_kind == KIND_PILOT;
-  assign pilot_open_next = push_pilot ? pilot_count != 9'd511 : pilot_count != 9'd0;
   assign pilot_short_next = push_pilot ? pilot_count != 9'd511 && (pilot_short || (!pad && head.last))
                                        : pilot_short;
 
