@@ -149,7 +149,10 @@ module fde_chan_link
   logic       packet_open_next;
   logic       cut;
   logic       ready_idle;
-  logic       stop;
+  logic       ready_pilot;
+  logic       ready_config;
+  logic       ready_reserved;
+  logic       ready_taken;
   logic       transfer;
   logic       pilot_short_next;
   logic       pilot_open;
@@ -174,15 +177,27 @@ module fde_chan_link
   // decoded a cycle after its transfer. So the transfer itself drops spec_ready for the next cycle,
   // and the decoded item keeps it low from then on. An item taken behind one that cannot move, or
   // behind a short pilot's padding, would wait there for the forward port or an acknowledge, so
-  // spec_ready also stays low while any item is left in the link and while a pilot is padded. The
-  // pins join only at the last gates before the register, so the pilot term beside them comes
-  // from registers: a pilot is open, or the link register holds a pilot item.
+  // spec_ready also stays low while any item is left in the link and while a pilot is padded.
+  // The pins have 1.5 ns to the register, so they only select among next states made ready
+  // beforehand, one for each kind of item taken now. The pilot term there comes from registers:
+  // a pilot is open, or the link register holds a pilot item.
   assign ready_idle = !wait_ack_next && gap_next == '0 && count_next == 2'd0 && !pilot_short_next;
   assign pilot_open = pilot_count != 9'd0 || (link_valid && link_kind == KIND_PILOT);
-  assign stop = spec_kind == KIND_DATA || (spec_kind == KIND_PILOT ? spec_last : pilot_open)
-              || (spec_kind == KIND_CONFIG ? spec_last : packet_open_next);
+  assign ready_pilot = ready_idle && !packet_open_next;
+  assign ready_config = ready_idle && !pilot_open;
+  assign ready_reserved = ready_config && !packet_open_next;
+
+  always_comb begin
+    case (spec_kind)
+      KIND_DATA:   ready_taken = 1'b0;
+      KIND_PILOT:  ready_taken = ready_pilot && !spec_last;
+      KIND_CONFIG: ready_taken = ready_config && !spec_last;
+      default:     ready_taken = ready_reserved;
+    endcase
+  end
+
   assign transfer = spec_valid && spec_ready;
-  assign ready_next = ready_idle && !(transfer && stop);
+  assign ready_next = transfer ? ready_taken : ready_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
