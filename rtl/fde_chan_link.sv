@@ -187,17 +187,32 @@ module fde_chan_link
   assign ready_config = ready_idle && !pilot_open;
   assign ready_reserved = ready_config && !packet_open_next;
 
+  // ABC maps for the deepest path and sees the pins as early as any register, so it merged the
+  // select into the deep next-state logic and put the pins six gates from the register. A buffer
+  // instance on each next state is a boundary that it cannot map across.
+  logic [3:0] ready_states;
+  logic [3:0] ready_held;
+
+  assign ready_states = {ready_reserved, ready_config, ready_pilot, ready_idle};
+
+  for (genvar n = 0; n < 4; n++) begin : g_ready_state
+    sg13g2_buf_2 u_hold (
+      .A(ready_states[n]),
+      .X(ready_held[n])
+    );
+  end
+
   always_comb begin
     case (spec_kind)
       KIND_DATA:   ready_taken = 1'b0;
-      KIND_PILOT:  ready_taken = ready_pilot && !spec_last;
-      KIND_CONFIG: ready_taken = ready_config && !spec_last;
-      default:     ready_taken = ready_reserved;
+      KIND_PILOT:  ready_taken = ready_held[1] && !spec_last;
+      KIND_CONFIG: ready_taken = ready_held[2] && !spec_last;
+      default:     ready_taken = ready_held[3];
     endcase
   end
 
   assign transfer = spec_valid && spec_ready;
-  assign ready_next = transfer ? ready_taken : ready_idle;
+  assign ready_next = transfer ? ready_taken : ready_held[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
