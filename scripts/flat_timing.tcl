@@ -27,31 +27,16 @@ if {$step eq "parasitics"} {
   }
   write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
 
+  # Placement estimate
+  # The layer RC carries no corner, so every corner gets the same estimate. The routed
+  # levels are extracted by scripts/flat_parasitics.py, each with the other's wiring.
   if {$::env(FLAT_ESTIMATE)} {
-    # Placement estimate
-    # The layer RC carries no corner, so both corners get the same estimate.
     read_liberty $::env(FLAT_UNITS_LIBERTY)
     source $::env(FLAT_RC)
-    foreach corner {slow fast} {
+    foreach corner $::env(FLAT_CORNERS) {
       estimate_parasitics -placement -spef_file $folder/$level.$corner.spef.part
       file rename -force $folder/$level.$corner.spef.part $folder/$level.$corner.spef
     }
-    exit
-  }
-
-  # Extraction
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLAT_RCX_RULES)
-
-  # Corner RC
-  # The platform's rules hold one nominal model. The kit's minimum and maximum rule
-  # sets for Magic lie 10 to 15% either side of it in capacitance, and sign-off scales
-  # only the capacitance of these rules, by 12%. We do the same so that the two agree.
-  # adjust_rc scales the extracted values each time, not the last adjusted ones.
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-    write_spef $folder/$level.$corner.spef.part
-    file rename -force $folder/$level.$corner.spef.part $folder/$level.$corner.spef
   }
   exit
 }
@@ -78,12 +63,13 @@ foreach copy $copies {
 }
 
 # Parasitics
-# The top's SPEF must be read first. Each copy's SPEF then joins its side of every
+# Each copy has its own extraction, with the top's wiring over it. The top's SPEF
+# must be read first. Each copy's SPEF then joins its side of every
 # boundary net to the top's network at the partition pin. Read the other way round,
 # the top's SPEF replaces those networks and the partition side of each is lost.
 read_spef $::env(FLAT_TOP_SPEF)
 foreach copy $copies {
-  read_spef -path [get_full_name $copy] $::env(FLAT_CHAN_SPEF)
+  read_spef -path [get_full_name $copy] $::env(FLAT_CHAN_SPEF_STEM).[get_full_name $copy].$corner.spef
 }
 
 # Annotation
@@ -164,6 +150,25 @@ foreach {side kind} {max setup min hold} {
     set start [get_property $worst startpoint]
     report_checks -path_delay $side -from $start -to $pin -format full_clock_expanded \
       -fields {slew cap fanout} -digits 3
+  }
+}
+
+# Worst slack inside each copy
+# The copies differ only in the top's wiring over them, so the spread between them
+# shows what that wiring costs.
+foreach {side kind} {max setup min hold} {
+  foreach copy $copies {
+    set name [get_full_name $copy]
+    set worst INF
+    foreach pin $endpoints {
+      if {![string match $name/* [get_full_name $pin]]} continue
+      set slack [get_property $pin slack_$side]
+      if {$slack in {INF -INF}} continue
+      if {$worst eq "INF" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts [format "FLAT COPY %s %s %s %s %s" $mode $corner $name $kind $worst]
   }
 }
 
