@@ -35,19 +35,24 @@ MARGINS_NS = {
 # longer there than once routed (run 029's partition: 2.74 m of global route for
 # 1.98 m of wire). The estimate at global route scales resistance and capacitance per
 # um by this factor, which is the same as scaling every length. Timed on release 1.0's
-# partition at factors from 0.76 to 1.0, 0.82 leaves the fewest of the 500 worst
-# endpoints over 150 ps from sign-off (42, mean +8 ps, against 264 and -228 ps at 1.0).
-# The top keeps 1.0: from 0.82 to 1.0 its differences spread with a standard deviation
-# of 365 to 410 ps, and its register groups err on opposite sides at every factor.
-GRT_LENGTH_FIT = {"chan": 0.82, "top": 1.0}
+# partition, 0.82 left the fewest of the 500 worst endpoints over 150 ps from sign-off
+# (42, mean +8 ps, against 264 and -228 ps at 1.0). But every partition repaired on it
+# missed setup once routed (run 031 by 0.040 ns, run 038 by 0.123, run 042 by 0.70 ns
+# before its ECO, on a slot copy's select into the adjugate products, which global
+# route read at -0.128 ns), so both levels keep 1.0, on which release 1.0 signed off.
+# At the top, from 0.82 to 1.0 the differences spread with a standard deviation of 365
+# to 410 ps, and its register groups err on opposite sides at every factor.
+GRT_LENGTH_FIT = {"chan": 1.0, "top": 1.0}
 
 # Setup margin of the repair at global route, for each level, on the level's fit
 # The margin covers the optimistic tail of global-route less signed-off slack, so that
 # an endpoint repaired to it still passes sign-off. On release 1.0 the largest such
 # difference among endpoints under 1 ns at global route was +238 ps at the partition's
-# fit (u_eq.gram_product[2][14]) and +54 ps at the top's. Run 031 repaired the
-# partition to 0.15 ns on the fit and missed sign-off by 40 ps on a Gram product.
-# No level goes below the 0.15 ns that release 1.0 signed off with.
+# fit of 0.82 (u_eq.gram_product[2][14]) and +54 ps at the top's. Run 031 repaired
+# the partition to 0.15 ns on that fit and missed sign-off by 40 ps on a Gram product.
+# No level goes below the 0.15 ns that release 1.0 signed off with, and the partition,
+# whose select paths into the multiplier pools lost 0.57 ns from global route to
+# extraction in run 042, keeps 0.25 ns.
 GRT_MARGIN_NS = {"chan": 0.25, "top": 0.15}
 
 # Capacitance fitted to extraction, for each level
