@@ -40,6 +40,14 @@ proc eco_slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# Slew limit of the ECO's own checks
+# The ECO reads its own extraction, which differs a little from sign-off's. An antenna
+# diode at the far end of a 1.7 mm net into P3 kept 2.574 ns of slew against the
+# Liberty's 2.507 ns in sign-off (run 039), where the ECO had seen it under the limit.
+# ECO_SLEW_LIMIT_NS, below the Liberty's, holds every pin of the ECO's repairs to it.
+if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT_NS]} {
+  set_max_transition $::env(ECO_SLEW_LIMIT_NS) [current_design]
+}
 set slew_pins [eco_slew_violators]
 
 remove_fillers
