@@ -34,3 +34,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 25
+
+# The routed-database ECO holds its repairs to 2.38 ns of slew, 95% of the Liberty's
+# 2.507 ns, for the difference between its extraction and sign-off's on long nets
+# into the partitions (run 039: an antenna diode 1.7 mm into P3 at 2.574 ns)
+export ECO_SLEW_LIMIT_NS = 2.38

@@ -101,11 +101,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 # extraction with each corner's capacitance scaled by the set-up's RC corners
 # (flow/setup/wires.py), as sign-off's corners scale theirs, and with every unchanged
 # cell locked. The hold margin covers the difference between the repair's estimate and
-# the routed result, and the slew limit of 2.38 ns (95% of the Liberty's 2.507 ns) the
-# difference between its extraction and sign-off's on long nets into the partitions;
-# the stage's report runs in a session of its own.
-TOP_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=250 ECO_SLEW_LIMIT_NS=2.38 \
-  ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" \
+# the routed result; the stage's report runs in a session of its own.
+TOP_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=250 ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" \
   ECO_POST_REPAIR_TCL=$(ROOT)/flow/fde_top/eco_repair.tcl
 
 # The settings' paths are keyed from the checkout's root, as the files' are, so that a
