@@ -164,7 +164,7 @@ No routed block has the full planes and half-used tracks of step 3, and against 
 
 Vias take the LEF's cut resistance: 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. Nets that no layer has been assigned to yet take the mean of the level's signal layers (``set_wire_rc``). Note that the top's TopMetal1 tracks stand 3.28 um apart (``flow/fde_top/make_tracks.tcl``) while the generator spaces that layer by the LEF's 2.28 um pitch, so the top's TopMetal1 fit stands for the wider spacing too.
 
-Global route takes every net through the centres of its GCells, so a short net is longer there than it is once routed. Run 029's partition had 2.74 m of global route for 1.98 m of routed wire, and on its critical paths, which are chains of short nets in the equalizer's multipliers, each gate's load came out 15 to 30% above extraction. The global-route stage therefore reads a second RC file of its level (``layer_rc_chan_grt.tcl`` or ``layer_rc_top_grt.tcl``), whose wire resistance and capacitance are the values above times the level's length fit (``GRT_LENGTH_FIT``). That is the same as scaling every length. Vias keep their values. ``scripts/check_targets.py grt`` and ``margins`` read the same file, so the stage and its checks see one estimate. The partition's fit is 0.82 and the top's is 1.0, so the top's file holds the values of its own RC file. Both fits are derived in the correlation record below. Run 031 already timed the partition at 0.82 but kept the repair's margin of 0.15 ns, and after its ECO the partition missed setup at sign-off by 0.040 ns. The margin that the fit needs is derived under Stage margins.
+Global route takes every net through the centres of its GCells, so a short net is longer there than it is once routed. Run 029's partition had 2.74 m of global route for 1.98 m of routed wire, and on its critical paths, which are chains of short nets in the equalizer's multipliers, each gate's load came out 15 to 30% above extraction. The global-route stage therefore reads a second RC file of its level (``layer_rc_chan_grt.tcl`` or ``layer_rc_top_grt.tcl``), whose wire resistance and capacitance are the values above times the level's length fit (``GRT_LENGTH_FIT``). That is the same as scaling every length. Vias keep their values. ``scripts/check_targets.py grt`` and ``margins`` read the same file, so the stage and its checks see one estimate. Both levels' fits are 1.0, so each level's second file holds the values of its own RC file. The correlation record below derives a partition fit of 0.82, which brings global route closest to sign-off on average. Every partition repaired on it missed setup once routed, though (runs 031, 038 and 042), so the partition's global route is timed at the full length again, as in release 1.0. The margin is derived under Stage margins.
 
 Sign-off's slow corner takes the extraction with 1.12 times its capacitance and its fast corner with 0.88 times, while the typical corner stays nominal. The set-up uses the same factors (``CORNER_CAPACITANCE``) wherever the flow times one of those corners. The RC files set each layer's capacitance times the factor in any session that defines the ``slow`` or ``fast`` corner, ``flow/common/corner_spef.py`` writes the partition's timing views and the hand-off SPEF from the extraction scaled the same way, and the top's ECO reads its extraction scaled by them (``ECO_CAPACITANCE_SCALE``). Before the flow did this, run 016's partition lost 0.3 to 0.5 ns on long select nets between global route and sign-off.
 
@@ -198,7 +198,7 @@ Each stage keeps a setup margin, so that what the later stages lose against it s
 
 The specification asks of the final run that no endpoint which met its global-route margin misses sign-off. ``scripts/check_targets.py margins`` checks it with the level's own margin, and also prints the worst slack that the flow's metrics record for each stage.
 
-The global-route margin follows from the spread of the fitted estimate, not from its mean. The repair lifts an endpoint to the margin, and sign-off then finds it at the margin less the endpoint's own difference, so the margin must cover the optimistic tail of global-route less signed-off slack. We timed release 1.0's partition at its fit of 0.82. Its 500 worst endpoints differ from sign-off by -316 to +238 ps around a mean of +8 ps (standard deviation 86 ps, 95th percentile +139 ps). Among all 824 endpoints under 1 ns at global route the largest optimistic difference is the same +238 ps, on ``u_eq.gram_product[2][14]``. The 13 endpoints above +150 ps are 6 Gram products, 4 link data registers, 2 response write addresses and one adjugate product. A margin of 0.15 ns leaves such an endpoint 88 ps short at sign-off. Run 031 did exactly that and missed on ``u_eq.gram_product[1][26]``. The partition's margin is the largest difference rounded up, 0.25 ns.
+The global-route margin follows from the spread of the fitted estimate, not from its mean. The repair lifts an endpoint to the margin, and sign-off then finds it at the margin less the endpoint's own difference, so the margin must cover the optimistic tail of global-route less signed-off slack. We timed release 1.0's partition at its fit of 0.82. Its 500 worst endpoints differ from sign-off by -316 to +238 ps around a mean of +8 ps (standard deviation 86 ps, 95th percentile +139 ps). Among all 824 endpoints under 1 ns at global route the largest optimistic difference is the same +238 ps, on ``u_eq.gram_product[2][14]``. The 13 endpoints above +150 ps are 6 Gram products, 4 link data registers, 2 response write addresses and one adjugate product. A margin of 0.15 ns leaves such an endpoint 88 ps short at sign-off. Run 031 did exactly that and missed on ``u_eq.gram_product[1][26]``. The partition's margin is the largest difference rounded up, 0.25 ns. Run 042 showed that a routed partition of new RTL can sit much further from its fitted global route than that: its slot copy's select into the adjugate products read -0.128 ns at global route and -0.70 ns on the routed extraction. The partition therefore keeps 0.25 ns on the full-length estimate, which is pessimistic on the whole (release 1.0: mean -228 ps on the 500 worst endpoints).
 
 The top keeps its estimate at 1.0 (see the correlation record). Among its 142 endpoints under 1 ns at global route the largest optimistic difference is +54 ps, so it keeps the 0.15 ns that release 1.0 signed off with. No level takes less than that. The global-route margins stand in ``GRT_MARGIN_NS`` in ``flow/setup/wires.py``. The specification's 150 ps bound between global-route and signed-off slack is then a correlation target only, and no longer the repair's margin.
 
@@ -524,7 +524,7 @@ The comparison with release 1.0's sign-off mixes two things, since release 1.0 r
 
 Only a full route, ECO and sign-off give the real correlation and final slack. The prediction assumes that each endpoint keeps its release 1.0 difference, while the repair changes the paths. The margins check on the new database against release 1.0's sign-off (0 of 5,859 endpoints that met 0.25 ns miss) says nothing, because release 1.0 passes everywhere. The slew and capacitance repair also runs on the shorter estimate and found 5 slew and 5 capacitance violations where release 1.0 found 20 and 19. The ECO repairs whatever is left of these on extracted parasitics. If the endpoints keep their differences, the correlation count will lie near the 42 to 73 of the fit's earlier timings rather than at zero, so the target is likely to stay open on its count while the stage margins hold.
 
-Run 038 built release 2.0's first base layout on this set-up. Its partition's global route ended at +0.090 ns on the fit, short of the 0.25 ns margin, and the 500 worst endpoints came to 144 over 150 ps, worst 331 ps, mean +68 ps, now optimistic: the fit was taken from release 1.0's layout, and the new RTL's routed partition sits further from its global route. Sign-off missed setup by 0.123 ns on a link input whose hold buffer the global route's repair had put 93 um from its pin. The top came to 331 over (worst 969 ps on ``u_est.product_rr_q[23]``, mean -323 ps), where the channel-routed scan chains took away run 032's 2,813 ps on ``u_chan3/scan_in[0]``. The stage margins held at both levels (0 misses). The target stays open after four attempts, with run 031's 73 of 500 as the partition's best count and run 038's 331 as the top's.
+Run 038 built release 2.0's first base layout on this set-up. Its partition's global route ended at +0.090 ns on the fit, short of the 0.25 ns margin, and the 500 worst endpoints came to 144 over 150 ps, worst 331 ps, mean +68 ps, now optimistic: the fit was taken from release 1.0's layout, and the new RTL's routed partition sits further from its global route. Sign-off missed setup by 0.123 ns on a link input whose hold buffer the global route's repair had put 93 um from its pin. The top came to 331 over (worst 969 ps on ``u_est.product_rr_q[23]``, mean -323 ps), where the channel-routed scan chains took away run 032's 2,813 ps on ``u_chan3/scan_in[0]``. The stage margins held at both levels (0 misses). The target stays open after four attempts, with run 031's 73 of 500 as the partition's best count and run 038's 331 as the top's. Since run 043 the partition's global route is timed at the full length again (see Per-layer RC), which gives up the fourth attempt's correlation for a routed partition that meets setup.
 
 Stage margins on the final run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -28,4 +28,10 @@ export HOLD_CELLS = $(SETUP_HOLD_CELLS)
 # four gates, sat on a leaf 0.2 to 0.25 ns ahead of the mean and missed setup by
 # 0.074 ns in sign-off (run 012); two buffers bring it to the mean, and its output
 # path to the port keeps about 0.5 ns of its budget.
-export LATE_CLOCK_CELLS = u_out.u_gate_port.u_cell/3 u_link.u_gate_forward.u_cell/2 u_link.spec_ready*/2
+#
+# The adjugate products' gate takes four more: the slot copies' select into the
+# adjugate multipliers was the partition's one outlier (+0.23 ns on the placement
+# estimate where every other product had +0.78 or more, and -0.70 ns once routed in
+# run 042), while every path out of the adjugate registers kept 1.17 ns or more.
+export LATE_CLOCK_CELLS = u_out.u_gate_port.u_cell/3 u_link.u_gate_forward.u_cell/2 u_link.spec_ready*/2 \
+  u_eq.u_gate_adjugate.u_cell/4
