@@ -24,7 +24,7 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 bench=tests/latency/fde_link_wait_tb.sv
 top=fde_link_wait_tb
-cases=(padding back_to_back forward_wait)
+cases=(padding back_to_back forward_wait pilot_cut)
 
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 if [ ${#rtl[@]} -eq 0 ]; then

@@ -125,4 +125,4 @@ plusargs = ["+reset_cycles=2"]
 [[extra_bench]]
 top = "fde_link_wait_tb"
 files = ["tests/latency/fde_link_wait_tb.sv"]
-plusargs = ["+case=padding", "+case=back_to_back", "+case=forward_wait"]
+plusargs = ["+case=padding", "+case=back_to_back", "+case=forward_wait", "+case=pilot_cut"]

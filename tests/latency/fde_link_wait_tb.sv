@@ -11,6 +11,7 @@ module fde_link_wait_tb;
   localparam int LATENCY_BOUND = 64;
   localparam int PILOT_WINDOW = 520;
   localparam int LEAD_CYCLES = 16;
+  localparam int PAD_CYCLES = 500;
   localparam int TABLE_WAIT = 50;
   localparam int REPORT_WAIT = 200;
   localparam int FRAME_WAIT = 2000;
@@ -255,6 +256,12 @@ module fde_link_wait_tb;
   bit late = 0;
   int worst_wait = 0;
 
+  // An item of another kind that ends a pilot early is taken, and nothing after it until the
+  // pilot has been padded to 512 bins, which takes at least PAD_CYCLES from its first item
+  int pilot_first_at = NEVER;
+  int pilot_items = 0;
+  int cut_at = NEVER;
+
   function automatic int later(int a, int b);
     return a > b ? a : b;
   endfunction
@@ -281,6 +288,18 @@ module fde_link_wait_tb;
         waiting = 0;
         worst_wait = later(worst_wait, cycle - offered_at);
         $display("[%0d] spec0 kind %0d taken, offered at %0d", cycle - origin, spec_kind[0], offered_at - origin);
+        if (cut_at != NEVER && cycle < pilot_first_at + PAD_CYCLES)
+          fail($sformatf("kind %0d item taken at edge %0d behind the item that ended a pilot at edge %0d, while it is padded",
+                         spec_kind[0], cycle - origin, cut_at - origin));
+        if (spec_kind[0] == KIND_PILOT) begin
+          if (pilot_items == 0)
+            pilot_first_at = cycle;
+          pilot_items = spec_last[0] ? 0 : pilot_items + 1;
+          cut_at = NEVER;
+        end else if (pilot_items != 0) begin
+          cut_at = cycle;
+          pilot_items = 0;
+        end
         if (spec_kind[0] == KIND_PILOT) begin
           pilot_at = cycle;
           hold_end = later(pilot_at, hold_end) + PILOT_WINDOW;
@@ -336,8 +355,22 @@ module fde_link_wait_tb;
     offer(0, KIND_DATA, 1, 32'h0300_0400, back_to_back ? cycle : origin + 2 * CYCLES);
   endtask
 
+  // In pilot_cut the pilot has four bins and no last, and two reserved items end it, offered back
+  // to back, ahead of the A1 and B1 bins
+  task automatic play_cut();
+    for (int k = 0; k < 4; k++)
+      offer(0, KIND_PILOT, 0, 32'h0400_0000 + k, origin);
+    offer(0, 2'd3, 0, 32'h0, cycle);
+    offer(0, 2'd3, 0, 32'h0, cycle);
+    offer(0, KIND_DATA, 1, 32'h0100_0200, cycle);
+    offer(0, KIND_DATA, 1, 32'h0300_0400, cycle);
+  endtask
+
   task automatic play_case();
-    if (case_name == "padding") begin
+    if (case_name == "pilot_cut") begin
+      origin = cycle;
+      play_cut();
+    end else if (case_name == "padding") begin
       origin = cycle;
       play_items(0);
     end else if (case_name == "back_to_back") begin
@@ -367,8 +400,9 @@ module fde_link_wait_tb;
   initial begin
     void'($value$plusargs("case=%s", case_name));
     $display("case %s, CYCLES_PER_BIN %0d, X2 limit %0d cycles", case_name, CYCLES, LATENCY_LIMIT);
-    if (case_name != "padding" && case_name != "back_to_back" && case_name != "forward_wait") begin
-      fail("no such case, expected +case=padding, back_to_back or forward_wait");
+    if (case_name != "padding" && case_name != "back_to_back" && case_name != "forward_wait"
+        && case_name != "pilot_cut") begin
+      fail("no such case, expected +case=padding, back_to_back, forward_wait or pilot_cut");
       finish_run();
     end
     if (LATENCY_LIMIT > LATENCY_BOUND)
