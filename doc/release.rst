@@ -223,3 +223,38 @@ What stays open
 * Global-route slack has no new global route to judge in an ECO; release 1.0's miss stands.
 * The mutant draw has no mutant on the changed saturators.
 * Surviving mutants are listed in the README, each with its reason.
+
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 recovers power and lays both levels out again. It is not released: no run
+has given SIGNOFF PASS at both levels. Its changes and their runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Commit
+     - Change
+   * - ``1f4ad22``
+     - Release 1.1's saturation folded into the sources, the model, the cases and the benches.
+   * - ``6827d27``
+     - Slot-counter copies that wait while no B bin is in flight, and four more clock gates (design review R31 to R35).
+   * - ``3dff17c``, ``547ded5``
+     - Spare cells at both levels, and the top's scan wires led through the channels.
+   * - ``94cb826`` to ``e8e068a``
+     - The spectrum link takes no item that would wait behind forwarding work (interface, Link items), with the link-wait bench (``194b9e3``).
+   * - ``113c470``
+     - Clock trees from the set-up's clock list only, with no delay cell on a clock net.
+   * - ``5d4b80b``, ``5491b74``
+     - The ECO's slew step buffers a delay cell's long net, and the top's ECO holds slew to 2.38 ns.
+   * - ``64404e3``
+     - Flat timing with each partition copy extracted with the top's wiring over it.
+   * - ``e5fe6c3``, ``e31c5d5``
+     - The partition's global route timed at the full wire length again, and useful skew on the adjugate products' gate.
+
+Run 043 (``runs/043-release-2.0-second-layout.rst``) is the latest layout. Both power goals
+are met, and the partition misses setup by 36 ps at the slow corner, so the top's
+``levels`` check fails with it. Release 2.0's one-target run (``make signoff`` of one commit
+from an empty folder), its ``--release`` runs and the read-back of its hand-off views are
+still to be made.

@@ -24,7 +24,8 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 bench=tests/latency/fde_link_wait_tb.sv
 top=fde_link_wait_tb
-cases=(padding back_to_back forward_wait pilot_cut)
+# Each run is a case and its plusargs; pilot_cut runs on every link
+cases=(padding back_to_back forward_wait "pilot_cut +link=0" "pilot_cut +link=1" "pilot_cut +link=2" "pilot_cut +link=3")
 
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 if [ ${#rtl[@]} -eq 0 ]; then
@@ -87,10 +88,12 @@ for cycles in "${values[@]}"; do
   fi
 
   # Runs
-  for name in "${cases[@]}"; do
-    log=$out/$name.log
+  for run in "${cases[@]}"; do
+    read -r name extra <<< "$run"
+    label=$name${extra:+ ${extra#+}}
+    log=$out/${label// /_}.log
     status=0
-    timeout 600 "$out/obj/$top" "+case=$name" +period_ns=8.333 > "$log" 2>&1 || status=$?
+    timeout 600 "$out/obj/$top" "+case=$name" $extra +period_ns=8.333 > "$log" 2>&1 || status=$?
 
     # Verilator's closing report lines start with "- " and are not the bench's own
     last=$(grep -v '^- ' "$log" | tail -n 1 || true)
@@ -100,7 +103,7 @@ for cycles in "${values[@]}"; do
     else
       failed=$((failed + 1))
     fi
-    printf '%-14s C=%-2s X2 %5s cycles after B, limit %2d  %s\n' "$name" "$cycles" "${latency:--}" \
+    printf '%-20s C=%-2s X2 %5s cycles after B, limit %2d  %s\n' "$label" "$cycles" "${latency:--}" \
       $((2 * cycles + 22)) "$last"
   done
 done

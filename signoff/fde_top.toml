@@ -125,4 +125,5 @@ plusargs = ["+reset_cycles=2"]
 [[extra_bench]]
 top = "fde_link_wait_tb"
 files = ["tests/latency/fde_link_wait_tb.sv"]
-plusargs = ["+case=padding", "+case=back_to_back", "+case=forward_wait", "+case=pilot_cut"]
+plusargs = ["+case=padding", "+case=back_to_back", "+case=forward_wait", "+case=pilot_cut +link=0",
+            "+case=pilot_cut +link=1", "+case=pilot_cut +link=2", "+case=pilot_cut +link=3"]

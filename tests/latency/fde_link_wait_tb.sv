@@ -12,6 +12,9 @@ module fde_link_wait_tb;
   localparam int PILOT_WINDOW = 520;
   localparam int LEAD_CYCLES = 16;
   localparam int PAD_CYCLES = 500;
+
+  // Link under test, 0 unless +link=N (pilot_cut only)
+  int link = 0;
   localparam int TABLE_WAIT = 50;
   localparam int REPORT_WAIT = 200;
   localparam int FRAME_WAIT = 2000;
@@ -239,7 +242,7 @@ module fde_link_wait_tb;
                      frame_items, frame_flagged, frame_last, 2 * BLOCK));
   endtask
 
-  // Hold-off bound on link 0
+  // Hold-off bound on the link under test
   // A pilot is forwarded as 512 bins, padding included, within 520 cycles of its first item, or of
   // the end of another link's pilot that was granted ahead of it. The link may hold data off until
   // then. After that it must take a data item within one bin period of the latest of that end, the
@@ -272,38 +275,38 @@ module fde_link_wait_tb;
       hold_end = later(hold_end, other_pilot_at + PILOT_WINDOW);
     end
 
-    if (measuring && spec_valid[0]) begin
+    if (measuring && spec_valid[link]) begin
       if (!waiting) begin
         waiting = 1;
         late = 0;
         offered_at = cycle;
         deadline = later(later(offered_at, hold_end), data_at + CYCLES) + CYCLES;
       end
-      if (!late && !spec_ready[0] && cycle >= deadline) begin
+      if (!late && !spec_ready[link] && cycle >= deadline) begin
         late = 1;
-        fail($sformatf("kind %0d item offered at edge %0d still untaken at edge %0d", spec_kind[0],
+        fail($sformatf("kind %0d item offered at edge %0d still untaken at edge %0d", spec_kind[link],
                        offered_at - origin, cycle - origin));
       end
-      if (spec_ready[0]) begin
+      if (spec_ready[link]) begin
         waiting = 0;
         worst_wait = later(worst_wait, cycle - offered_at);
-        $display("[%0d] spec0 kind %0d taken, offered at %0d", cycle - origin, spec_kind[0], offered_at - origin);
+        $display("[%0d] spec0 kind %0d taken, offered at %0d", cycle - origin, spec_kind[link], offered_at - origin);
         if (cut_at != NEVER && cycle < pilot_first_at + PAD_CYCLES)
           fail($sformatf("kind %0d item taken at edge %0d behind the item that ended a pilot at edge %0d, while it is padded",
-                         spec_kind[0], cycle - origin, cut_at - origin));
-        if (spec_kind[0] == KIND_PILOT) begin
+                         spec_kind[link], cycle - origin, cut_at - origin));
+        if (spec_kind[link] == KIND_PILOT) begin
           if (pilot_items == 0)
             pilot_first_at = cycle;
-          pilot_items = spec_last[0] ? 0 : pilot_items + 1;
+          pilot_items = spec_last[link] ? 0 : pilot_items + 1;
           cut_at = NEVER;
         end else if (pilot_items != 0) begin
           cut_at = cycle;
           pilot_items = 0;
         end
-        if (spec_kind[0] == KIND_PILOT) begin
+        if (spec_kind[link] == KIND_PILOT) begin
           pilot_at = cycle;
           hold_end = later(pilot_at, hold_end) + PILOT_WINDOW;
-        end else if (spec_kind[0] == KIND_DATA) begin
+        end else if (spec_kind[link] == KIND_DATA) begin
           data_at = cycle;
           data_items++;
           if (data_items == 2)
@@ -319,22 +322,22 @@ module fde_link_wait_tb;
   int latency = -1;
 
   always @(posedge clk) begin
-    for (int c = 1; c < CHANNELS; c++)
-      if (measuring && eq_valid[c])
+    for (int c = 0; c < CHANNELS; c++)
+      if (measuring && c != link && eq_valid[c])
         fail($sformatf("unexpected item on eq%0d, bin %03h sel %0d", c, eq_bin[c], eq_sel[c]));
 
-    if (measuring && eq_valid[0]) begin
+    if (measuring && eq_valid[link]) begin
       string item;
-      item = $sformatf("bin %03h sel %0d last %0d err %0d", eq_bin[0], eq_sel[0], eq_last[0], eq_err[0]);
-      $display("[%0d] eq0 %s", cycle - origin, item);
+      item = $sformatf("bin %03h sel %0d last %0d err %0d", eq_bin[link], eq_sel[link], eq_last[link], eq_err[link]);
+      $display("[%0d] eq%0d %s", cycle - origin, link, item);
       if (b_at == NEVER)
         fail({"eq0 item before the B bin was taken: ", item});
-      else if (!eq_sel[0]) begin
-        if (first_at != NEVER || eq_bin[0] != 9'd0 || eq_last[0] || !eq_err[0])
+      else if (!eq_sel[link]) begin
+        if (first_at != NEVER || eq_bin[link] != 9'd0 || eq_last[link] || !eq_err[link])
           fail({"X1 expected once, as bin 000 last 0 err 1, got ", item});
         first_at = cycle;
       end else begin
-        if (second_at != NEVER || eq_bin[0] != 9'd0 || !eq_last[0] || !eq_err[0])
+        if (second_at != NEVER || eq_bin[link] != 9'd0 || !eq_last[link] || !eq_err[link])
           fail({"X2 expected once, as bin 000 last 1 err 1, got ", item});
         if (first_at == NEVER)
           fail("X2 came before X1");
@@ -350,20 +353,20 @@ module fde_link_wait_tb;
   // The short pilot and its A1 and B1 bins go on link 0 from edge 0 on. In forward_wait link 1
   // starts a full pilot first, so the short pilot waits for the forward port.
   task automatic play_items(bit back_to_back);
-    offer(0, KIND_PILOT, 1, 32'h0400_0000, origin);
-    offer(0, KIND_DATA, 1, 32'h0100_0200, back_to_back ? cycle : origin + CYCLES);
-    offer(0, KIND_DATA, 1, 32'h0300_0400, back_to_back ? cycle : origin + 2 * CYCLES);
+    offer(link, KIND_PILOT, 1, 32'h0400_0000, origin);
+    offer(link, KIND_DATA, 1, 32'h0100_0200, back_to_back ? cycle : origin + CYCLES);
+    offer(link, KIND_DATA, 1, 32'h0300_0400, back_to_back ? cycle : origin + 2 * CYCLES);
   endtask
 
   // In pilot_cut the pilot has four bins and no last, and two reserved items end it, offered back
   // to back, ahead of the A1 and B1 bins
   task automatic play_cut();
     for (int k = 0; k < 4; k++)
-      offer(0, KIND_PILOT, 0, 32'h0400_0000 + k, origin);
-    offer(0, 2'd3, 0, 32'h0, cycle);
-    offer(0, 2'd3, 0, 32'h0, cycle);
-    offer(0, KIND_DATA, 1, 32'h0100_0200, cycle);
-    offer(0, KIND_DATA, 1, 32'h0300_0400, cycle);
+      offer(link, KIND_PILOT, 0, 32'h0400_0000 + k, origin);
+    offer(link, 2'd3, 0, 32'h0, cycle);
+    offer(link, 2'd3, 0, 32'h0, cycle);
+    offer(link, KIND_DATA, 1, 32'h0100_0200, cycle);
+    offer(link, KIND_DATA, 1, 32'h0300_0400, cycle);
   endtask
 
   task automatic play_case();
@@ -399,6 +402,11 @@ module fde_link_wait_tb;
   // Run sequence
   initial begin
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("link=%d", link));
+    if (link != 0 && case_name != "pilot_cut") begin
+      fail("+link applies to pilot_cut only");
+      finish_run();
+    end
     $display("case %s, CYCLES_PER_BIN %0d, X2 limit %0d cycles", case_name, CYCLES, LATENCY_LIMIT);
     if (case_name != "padding" && case_name != "back_to_back" && case_name != "forward_wait"
         && case_name != "pilot_cut") begin

@@ -8,21 +8,29 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 **Release 1.1** (symmetric saturation of the equalized bins, `sat16s`) is a functional ECO on release 1.0's routed partition (run 034). Its RTL, model, cases and benches are patches in `eco/`, which `make` applies to a copy in `build/eco/src`, so that `make` still rebuilds release 1.0 unchanged. The ECO adds 21 cells and removes 15 on the routed partition, moves none, and routes 59 nets again in a scratch session with every other wire held; the partition's LEF is byte-equal to release 1.0's. Run 035 ran the one target, `make signoff`, on a clean clone of `07f618a` in 1 hour 19 minutes, on a build folder restored from run 034's session (release 1.0's and the ECO's stages reused by content; from an empty folder it has not been run for release 1.1). Both ECO configurations, `signoff/fde_chan_eco.toml` and `signoff/fde_top_eco.toml`, give **SIGNOFF PASS**, also with `--release`; run 036 signed both releases off again on `938d2f1`, whose benches add a run in test mode at each level. The top's `frozen` check reads release 1.0's final DEF as its start, since signoff refuses a start database byte-equal to the final one. `make signoff` still exits non-zero, on release 1.0's global-route slack target.
 
-**Release 2.0** (power recovery, a new base layout of both levels) is in progress and **not signed off**. Release 1.1's saturation change is folded into the sources (`1f4ad22`); releases 1.0 and 1.1 are rebuilt from their own commits (`doc/release.rst`). The changes, each chosen from release 1.1's power breakdown (run 037): the slot counter's copies wait at the entry slot while no B bin is in flight, so the multiplier pools stop switching on stale operands; clock gates on the link buffer, the spare forward item, the output queue and the top's forward buffer (design review R31 to R35); spare cells at both levels (`doc/spares.rst`); the top's scan wires led through the channels; and a fourth global-route correlation attempt. Run 038 (`5276fb8`, `make signoff` on a clean clone with an empty build folder, restarted once) meets both power goals and misses sign-off:
+**Release 2.0** (power recovery, a new base layout of both levels) is in progress and **not signed off**. Release 1.1's saturation change is folded into the sources (`1f4ad22`); releases 1.0 and 1.1 are rebuilt from their own commits (`doc/release.rst`). The power changes, each chosen from release 1.1's power breakdown (run 037): the slot counter's copies wait at the entry slot while no B bin is in flight; clock gates on the link buffer, the spare forward item, the output queue and the top's forward buffer (design review R31 to R35); spare cells at both levels (`doc/spares.rst`); and the top's scan wires led through the channels. Three faults found on run 038's commit are mended as well:
 
-| Target | Bound | Release 1.1 (run 036) | Release 2.0, first layout (run 038) |
-| --- | --- | --- | --- |
-| workload power | partition 32.8 mW, top 139.9 mW | 38.68 mW, 164.62 mW | 27.03 mW, 116.37 mW |
-| sign-off | SIGNOFF PASS at both levels | PASS at both | FAIL: partition setup; top grid, IR, slew and capacitance, levels |
-| partition setup / hold, slow corner | at least 0 | +0.081 / +0.249 ns | **-0.123** (link input `spec_data[16]`) / +0.284 ns |
-| partition hold, fast corner | at least 0 | +0.069 ns | +0.082 ns |
-| top setup / hold (slow, fast) | at least 0 | +0.279 / +0.041 ns | +0.609 / +0.087 ns |
-| spare cells | about 1% of cells | none | partition 517 and 141 tie cells, top 139 and 39 |
-| global-route slack, 500 worst | within 150 ps | 264 and 411 over (run 032) | partition 144 over (mean +68 ps), top 331 over (worst 969 ps): **missed**, fourth attempt |
-| mutants | 85% of 30, 70% of 20 | partition 30/30, 18/20; top 29/30, 19/20 | partition 30/30, 19/20; top 29/30, 19/20 (with the extra benches) |
-| coverage, scan shift, DRC, LVS, strict antennas | as below | pass | pass |
+* The spectrum link takes no item that would wait behind forwarding work. `spec_ready` stays low while an item is left in the link, while a short pilot is padded and for a cycle after a pilot's last item (interface, Link items). A B bin behind a one-bin pilot used to leave 538 cycles after its acceptance. The extra bench `tests/latency` holds it to 2C + 22 cycles at C = 6 in sign-off, and `make link-wait` (in CI) at C = 6 and 4.
+* Clock trees take only the set-up's clock buffers (`flow/common/clock.mk`). Root and branch delays are strings of `sg13g2_buf_2` where delay cells stood, and a stage check after each tree fails on any other buffer or inverter on a clock net.
+* Flat timing extracts each partition copy with the top's wires over it, and the top with the copies' upper wires under its own (`scripts/flat_parasitics.py`). Sign-off times each copy at the top by its Liberty view, which is extracted without the top's wiring, so only flat timing includes it. On run 039's databases the top's wiring over P2 cost 4 ps on P2's worst internal path, and 20 ps on the top's worst shift path.
 
-The failures and their fixes are in the run 038 record: the scan turn buffers' supplies (fixed in the flow since run 038, not rebuilt), a link input's hold buffer placed 93 um from its pin, and two hold delay cells driving long wires into P3 that the ECO's slew step does not resize. The clock-gate checks (`tests/gates`) and the report-crossing reset bench (`tests/reports`) run as extra benches: they count for coverage and mutants in ordinary runs, not at a release. Sign-off's mutant runs flatten the design, so only the gate checks judged from ports and macro pins count there; the checks bound into the equalizer, link, queue and forward buffer run in ordinary runs only.
+Run 043 (`make signoff` from a clean clone with an empty build folder, restarted once from the partition's tree on `e31c5d5` and pulled to `43c62a4` before later stages; see its record) meets both power goals and misses sign-off by 36 ps of partition setup:
+
+| Target | Bound | Release 1.1 (run 036) | Release 2.0, first layout (run 038) | Release 2.0, second layout (run 043) |
+| --- | --- | --- | --- | --- |
+| workload power | partition 32.8 mW, top 139.9 mW | 38.68 mW, 164.62 mW | 27.03 mW, 116.37 mW | 27.32 mW, 116.87 mW |
+| sign-off | SIGNOFF PASS at both levels | PASS at both | FAIL: partition setup; top grid, IR, slew and capacitance, levels | FAIL at the partition (setup); the top OPEN, 28 checks passed and only `levels` open |
+| partition setup, slow corner, func / shift | at least 0 | +0.081 / +0.081 ns | **-0.123** / -0.123 ns (link input `spec_data[16]`) | **-0.036** (a slot copy into `u_eq.adjugate_product[0][112]`) / **-0.014** ns (`eq_ready` into the output port's gate) |
+| partition hold, slow / fast | at least 0 | +0.249 / +0.069 ns | +0.284 / +0.082 ns | +0.236 / +0.048 ns |
+| top setup / hold (slow, fast) | at least 0 | +0.279 / +0.041 ns | +0.609 / +0.087 ns | +0.653 / +0.052 ns |
+| flat timing, each copy with the top's wiring | at least 0 at every corner, both modes | the same as release 1.0 (one partition SPEF) | -0.016 ns (one partition SPEF) | **-0.043** ns in `func` at the slow corner (P2 -0.043, P3 -0.038, P0 and P1 -0.037, the partition's adjugate path), everything else met (hold +0.048 ns fast) |
+| delay cells on clock nets | none (set-up's clock list) | one at the top's root since run 011 | one at the top's root | none at either level |
+| spare cells | about 1% of cells | none | partition 517 and 141 tie cells, top 139 and 39 | partition 506 and 138 tie cells, top 139 and 39 |
+| global-route slack, 500 worst | within 150 ps | 264 and 411 over (run 032) | partition 144 over (mean +68 ps), top 331 over (worst 969 ps): **missed**, fourth attempt | GRT_SLACK |
+| mutants | 85% of 30, 70% of 20 | partition 30/30, 18/20; top 29/30, 19/20 | partition 30/30, 19/20; top 29/30, 19/20 | partition 29/30, 19/20; TOP_MUTANTS |
+| coverage, scan shift, DRC, LVS, strict antennas | as below | pass | pass | OTHER_CHECKS |
+
+The clock-gate checks (`tests/gates`), the report-crossing reset bench (`tests/reports`) and the link-wait bench (`tests/latency`) run as extra benches: they count for coverage and mutants in ordinary runs, not at a release. Sign-off's mutant runs flatten the design, so only the gate checks judged from ports and macro pins count there; the checks bound into the equalizer, link, queue and forward buffer run in ordinary runs only.
 
 The RTL was frozen at `cbdffbc`. Two changes have landed since, each with its reason: `84661b4` (a bank select that Icarus elaborates) and `03e2498` (the front-end reset reaches the partitions' inputs only through a `clk` synchronizer, design review R21).
 
@@ -71,9 +79,16 @@ The block has three times the estimated cells because the partition's datapath s
 * The mutant draw of release 1.1 has no mutant on the changed saturators, nor had two more draws of the partition (seeds 2 and 3, run 035); five hand mutants were caught by `chan_saturation` (run 033), which is not a sign-off figure.
 * Those two draws passed the bars. Of the five survivors that run 035 listed, the test-mode reset bypass now fails a test-mode run of each bench, and on a machine with nothing else running a clock-gate enable was proved equivalent and the store's read during a write set aside (run 036): signoff gives each proof about a minute, so its verdicts depend on the load. Two stay: a clock-gate enable (`busy`), with no test, and bit 9 of the second Newton step's product, which changes no output (the register is read only as (p + 2^15) >> 16 and (p + 2^17) >> 18, where bits 0 to 14 never count; run 036 record) but which signoff cannot prove and counts.
 
+Release 2.0's open items:
+
+* Partition setup in run 043: -0.036 ns in `func` (a slot copy's select into the adjugate products, 5 endpoints) and -0.014 ns in `shift` (`eq_ready` into the output port's clock gate, 3 endpoints), so neither level signs off (`fde_chan:slack`, `fde_top:levels`). The adjugate path is the partition's outlier in every layout of release 2.0's RTL (-0.70 ns routed in run 042 before four late clock buffers on its gate). A second ECO round would change the partition's views and with them the top's tree and routes, and was not run.
+* Release 2.0 has not had its one-target run: run 043 was restarted once from the partition's tree and its clone pulled forward twice, so it is not one `make signoff` of one commit from an empty folder. No `--release` run and no hand-off read-back of release 2.0 has been made.
+* A pilot whose first item cuts its own link's configuration packet waits 8 cycles for the abort's acknowledge, and its last response word is written 531 cycles after its first bin is accepted, one over the 530 that the requirements give without contention (a scratch bench on the RTL at C = 6 and 4; the RTL before release 2.0 waits in the same way, read but not simulated). No project test covers the case.
+* Sign-off times each partition copy at the top by the partition's Liberty views, which are extracted from the partition alone. The top's wiring over the copies counts only in the project's flat timing (`scripts/flat_timing.sh`), which extracts each copy with it.
+
 The project's own rows stand in `tb/pending`, each with its attempts.
 
-* Global-route slack: partition 264 of 500 endpoints over 150 ps (mean -228 ps, worst 640 ps), top 411 (mean -236 ps, worst 2,813 ps on `u_chan3/scan_in[0]`) in run 032. Global route takes each net through GCell centres, so short nets look longer than routed, most on the multipliers' paths; at the top, the hold repair's delay cells on the scan input into P3 sit on a net that global route times far more slowly than sign-off. Three attempts, the last (run 031) a global route timed at 0.82 of the wire RC, which cost the partition its setup and was taken out again (`1ac43f9`). The stage margins hold at both levels all the same.
+* Global-route slack: partition 264 of 500 endpoints over 150 ps (mean -228 ps, worst 640 ps), top 411 (mean -236 ps, worst 2,813 ps on `u_chan3/scan_in[0]`) in run 032. Global route takes each net through GCell centres, so short nets look longer than routed, most on the multipliers' paths. Four attempts, the third and fourth (runs 031 and 038) a partition global route timed at 0.82 of the wire RC, which cost the partition its setup each time and is taken out again (`e5fe6c3`). Run 043's figures are in its record.
 * The partition's views now carry on-chip variation, but they take every input at a sharp edge, so for hold they are pessimistic where the top's edge is slow. The top's ECO in run 032 added 61 hold buffers against run 030's 34, its worst miss a partition input (`u_chan3/cfg_noise[0]`). The comparison script shares its timing method with the views' correction; the independent check is the top's sign-off against flat timing, which agree on both worst paths.
 * The top's global-route stage printed -0.75 ns setup at its end in run 032 (+0.10 in run 030); most likely the scan input into P3 after hold repair, not confirmed (see the run 032 record).
 * The kit's extra DRC rules are left out at both levels (`[decks] extra_rules = false`), as a release run of over 10,000 cells does; on the partition they had not finished after almost two hours (run 010).
@@ -86,7 +101,8 @@ The project's own rows stand in `tb/pending`, each with its attempts.
 | --- | --- |
 | `make` | both levels from synthesis to GDS, and the hand-off views in `build/handoff` (GDS, netlists with and without supply pins, SPEF at each corner and stand-alone SDC of each mode for each level, the partition's LEF and Liberty at each corner), each read back by OpenROAD or KLayout |
 | `make signoff` | the above, then `signoff run --record` on both levels and the project's own scripts (`scripts/signoff_all.sh`), listed in `build/signoff/summary.txt`; fails if the list has a failure; run 032 took 4 hours 26 minutes, run 030 (release 1.0) 4 hours 56 |
-| `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only design,bench,coverage,mutants` on the partition, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
+| `make link-wait` | the link-wait bench at C = 6 and 4 (`scripts/link_wait.sh`) |
+| `make ci` | the checks of every landing: `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only design,bench,coverage,mutants` on the partition, the estimator-latency script and its failing input, the model's self-check, the report-crossing run with slipping synchronizers, the link-wait bench at C = 6 and 4, the partition through global placement with the flow's checks, `signoff run --early` on both levels, and the floorplan check with its failing input |
 | `make chan-cts`, `chan-grt`, `chan-route`, `chan-eco`, `chan-final`, `chan-views` | the partition by stage, and its routed views |
 | `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | the top by stage; `top-eco` (`flow/common/eco.tcl`) repairs the last slew, capacitance, setup and hold misses on the routed database |
 | `make eco`, `eco-handoff`, `eco-picture` | an ECO from the patches in `eco/` on the routed partition (`flow/eco/`: edits, pin access, scratch route, finish) and the top's GDS merged again; its hand-off views in `build/eco/handoff`; the picture of its window (`ECO_PICTURE_AREA`); each stops when `eco/` holds no patch |
