@@ -74,7 +74,7 @@ Top
 
 Every check of the top passes but ``levels``, which follows the partition. The three misses of run 038 are gone: the scan turn buffers have their supplies (grid, and IR 0.688% on VSS), and no pin is over its slew or capacitance limit (the worst slew is an SRAM input, 0.382 ns against 0.595). Setup is +0.653 ns at the slow corner and hold +0.052 ns at the fast one, and workload power is 116.87 mW against the goal of 139.9. The top's tree has 18 ``sg13g2_buf_2`` ahead of its root and no delay cell; 319 ``sg13g2_buf_8``, 56 ``sg13g2_buf_2`` and 34 ``sg13g2_buf_16`` drive its clock nets, and its register latency is 4.066 ns (run 038: 3.599 with a delay cell at the root), skew 0.211 ns. The hand-off views were written and read back (20 passed, 0 failed).
 
-Mutants at the top came to 29 of 30 and 18 of 20. The new survivor 92 holds the pilot term of a packet or reserved item's next state at 1, so the link takes a second item behind the one that ended a pilot early. The link-wait bench has a case for it since ``05c580c`` (a four-bin pilot without last, ended by two reserved items back to back), which fails on that mutant at C = 6 and 4.
+Mutants at the top came to 29 of 30 and 18 of 20. The new survivor 92 holds the pilot term of a packet or reserved item's next state at 1, so the link takes a second item behind the one that ended a pilot early. The link-wait bench has a case for it since ``05c580c`` (a four-bin pilot without last, ended by two reserved items back to back), which fails on that mutant at C = 6 and 4. It runs on every link, since sign-off's draw mutates one copy's link (here ``u_chan1``). A mutant run of the top on ``7cd8399`` (``signoff run --only design,bench,mutants``) then gives 29 of 30 and 19 of 20, with survivors 28 (the abort item's push) and 106 (a clock gate's ``busy`` term), and 17 of 20 (85%) by the design's own bench alone.
 
 Flat timing
 -----------
@@ -95,3 +95,24 @@ Each copy extracted with the top's wiring over it, one session for each mode and
    func   slow  u_chan3  setup worst slack -0.038369
 
 All eight misses are the partition's own adjugate path. P2, under the TopMetal1 band to P3, reads 5.5 ps worse than P0 and P1, and P3 1.2 ps worse. Hold is met everywhere, and the top's own paths keep 1.2 ns in shift mode. The check fails on the partition's miss and is listed in ``tb/pending``.
+
+Own scripts
+-----------
+
+.. code-block:: text
+
+   PASS scan_shift_chan, utilization, rc_chan, abstract_compare, scan_shift_top, xstate_rtl, xstate_gates,
+        estimator_latency, channels, rc_top, ir_split, margins_chan, margins_top
+   FAIL flat_timing     -0.043 ns, the partition's adjugate path (above)
+   FAIL antenna_strict  2 gates flagged: ANTENNA FAIL: worst 255.0 (Ant.b_Metal3) at (890.53, 536.16)
+   FAIL grt_slack_chan  264 endpoints over the limit, worst 692 ps, mean -213 ps
+   FAIL grt_slack_top   453 endpoints over the limit, worst 1,102 ps, mean -390 ps
+
+The strict antenna deck flags two gates inside P2, at (890.5, 534.4) and (890.5, 536.2) um of the top's GDS, at a ratio of 255 on Metal3, where run 038 had none. They lie on nets that reach P2 from the top, which the top's edge diodes are meant to cover. They were not traced to their net in this session. Global-route slack is pessimistic at both levels now that the partition's global route is timed at the full length again. The stage margins hold at both (0 misses), and the timing views match the partition's own timing within 0.01 ns at every corner, so run 038's ``rst_n`` recovery difference is gone.
+
+Not done
+--------
+
+* The partition's setup miss was not repaired by a second ECO round, since the top's tree, routes and ECO would have had to follow.
+* Release 2.0's one-target run and its ``--release`` runs.
+* The top's power breakdown by unit.

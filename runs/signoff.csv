@@ -1,19 +1,19 @@
 name,figure,value
 fde_chan,bench_bin_cycles,6
-fde_chan,bench_eq_latency_cycles,34
-fde_chan,cell_area_um2,707308
+fde_chan,bench_eq_latency_cycles,32
+fde_chan,cell_area_um2,712615
 fde_chan,core_area_um2,2.06762e+06
 fde_chan,die_area_um2,2.10432e+06
-fde_chan,excepted_endpoints,650
+fde_chan,excepted_endpoints,672
 fde_chan,exceptions,8
-fde_chan,hold_slack_ns,0.069038
+fde_chan,hold_slack_ns,0.047753
 fde_chan,max_delays_ns,8.333
 fde_chan,period_ns,8.333
-fde_chan,power_mw,38.6746
-fde_chan,setup_slack_ns,0.081503
-fde_chan,synth_cells,89074
-fde_chan,timed_endpoints,12364
-fde_chan,wire_length_um,1.97783e+06
+fde_chan,power_mw,27.3218
+fde_chan,setup_slack_ns,-0.036406
+fde_chan,synth_cells,86599
+fde_chan,timed_endpoints,12412
+fde_chan,wire_length_um,1.98333e+06
 fde_chan_eco,bench_bin_cycles,6
 fde_chan_eco,bench_eq_latency_cycles,34
 fde_chan_eco,cell_area_um2,707342
@@ -30,21 +30,21 @@ fde_chan_eco,synth_cells,89732
 fde_chan_eco,timed_endpoints,12364
 fde_chan_eco,wire_length_um,1.97855e+06
 fde_top,bench_bin_cycles,6
-fde_top,bench_eq_latency_cycles,34
-fde_top,bench_queued_pilot_cycles,511
-fde_top,cell_area_um2,220600
+fde_top,bench_eq_latency_cycles,33
+fde_top,bench_queued_pilot_cycles,512
+fde_top,cell_area_um2,221721
 fde_top,core_area_um2,1.50663e+07
 fde_top,die_area_um2,1.50852e+07
-fde_top,excepted_endpoints,872
+fde_top,excepted_endpoints,884
 fde_top,exceptions,16
-fde_top,hold_slack_ns,0.038595
+fde_top,hold_slack_ns,0.052264
 fde_top,max_delays_ns,8
 fde_top,period_ns,8.333
-fde_top,power_mw,164.599
-fde_top,setup_slack_ns,0.278924
-fde_top,synth_cells,13235
-fde_top,timed_endpoints,7017
-fde_top,wire_length_um,1.35259e+06
+fde_top,power_mw,116.87
+fde_top,setup_slack_ns,0.653111
+fde_top,synth_cells,13170
+fde_top,timed_endpoints,7031
+fde_top,wire_length_um,1.33527e+06
 fde_top_eco,bench_bin_cycles,6
 fde_top_eco,bench_eq_latency_cycles,34
 fde_top_eco,bench_queued_pilot_cycles,511

@@ -26,9 +26,9 @@ Run 043 (`make signoff` from a clean clone with an empty build folder, restarted
 | flat timing, each copy with the top's wiring | at least 0 at every corner, both modes | the same as release 1.0 (one partition SPEF) | -0.016 ns (one partition SPEF) | **-0.043** ns in `func` at the slow corner (P2 -0.043, P3 -0.038, P0 and P1 -0.037, the partition's adjugate path), everything else met (hold +0.048 ns fast) |
 | delay cells on clock nets | none (set-up's clock list) | one at the top's root since run 011 | one at the top's root | none at either level |
 | spare cells | about 1% of cells | none | partition 517 and 141 tie cells, top 139 and 39 | partition 506 and 138 tie cells, top 139 and 39 |
-| global-route slack, 500 worst | within 150 ps | 264 and 411 over (run 032) | partition 144 over (mean +68 ps), top 331 over (worst 969 ps): **missed**, fourth attempt | GRT_SLACK |
-| mutants | 85% of 30, 70% of 20 | partition 30/30, 18/20; top 29/30, 19/20 | partition 30/30, 19/20; top 29/30, 19/20 | partition 29/30, 19/20; TOP_MUTANTS |
-| coverage, scan shift, DRC, LVS, strict antennas | as below | pass | pass | OTHER_CHECKS |
+| global-route slack, 500 worst | within 150 ps | 264 and 411 over (run 032) | partition 144 over (mean +68 ps), top 331 over (worst 969 ps): **missed**, fourth attempt | partition 264 over (worst 692 ps, mean -213 ps), top 453 over (worst 1,102 ps, mean -390 ps), both pessimistic: **missed**; stage margins hold |
+| mutants | 85% of 30, 70% of 20 | partition 30/30, 18/20; top 29/30, 19/20 | partition 30/30, 19/20; top 29/30, 19/20 | partition 29/30, 19/20; top 29/30, 18/20 in run 043, and 29/30, 19/20 in a mutant run on `7cd8399` whose link-wait bench catches survivor 92 |
+| coverage, scan shift, DRC, LVS, strict antennas | as below | pass | pass | pass, except the strict antenna deck: 2 gates inside P2 at ratio 255 against 220 |
 
 The clock-gate checks (`tests/gates`), the report-crossing reset bench (`tests/reports`) and the link-wait bench (`tests/latency`) run as extra benches: they count for coverage and mutants in ordinary runs, not at a release. Sign-off's mutant runs flatten the design, so only the gate checks judged from ports and macro pins count there; the checks bound into the equalizer, link, queue and forward buffer run in ordinary runs only.
 
