@@ -255,6 +255,6 @@ has given SIGNOFF PASS at both levels. Its changes and their runs:
 
 Run 043 (``runs/043-release-2.0-second-layout.rst``) is the latest layout. Both power goals
 are met, and the partition misses setup by 36 ps at the slow corner, so the top's
-``levels`` check fails with it. Release 2.0's one-target run (``make signoff`` of one commit
-from an empty folder), its ``--release`` runs and the read-back of its hand-off views are
-still to be made.
+``levels`` check fails with it. Run 043's hand-off views were written and read back (20 of
+20). Release 2.0's one-target run (``make signoff`` of one commit from an empty folder) and
+its ``--release`` runs are still to be made.

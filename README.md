@@ -2,7 +2,7 @@
 
 Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channel SOQPSK-TG telemetry receiver, built for IHP SG13G2 at 120 MHz. Each channel's transform engine link brings pilot and data spectra. A shared channel estimator in the top level turns each pilot spectrum into both antennas' responses, and four identical hardened channel partitions solve the 2x2 MMSE problem for every bin pair of an Alamouti-type coded block pair and return the equalized bins. The design has two levels: `fde_chan`, the channel partition with three SRAMs, placed four times from one master, and `fde_top`, with the estimator, the pilot-table SRAM, the configuration decoder and the front-end report crossing.
 
-![Routed top level, run 032](runs/fde_top_routed.png)
+![Routed top level, run 043](runs/fde_top_routed.png)
 
 **Release 1.0** is commit `0d858e0` (run 030, `make signoff` from a clean checkout in 4 hours 56 minutes, SIGNOFF PASS at both levels, also with `signoff run --release`; see the release notes in `doc/`). Run 032 built `026f7a5`, whose partition views carry on-chip variation and whose top RC is refitted, with `make signoff` from a clean checkout in 4 hours 26 minutes: both levels give **SIGNOFF PASS**, and every project target script passes except global-route slack against sign-off at both levels, which has had three attempts and stays open. `signoff run --release` on the same build passes at both levels too. **Hornpipe-FDE is therefore not signed off**: its own global-route target still misses.
 
@@ -82,7 +82,7 @@ The block has three times the estimated cells because the partition's datapath s
 Release 2.0's open items:
 
 * Partition setup in run 043: -0.036 ns in `func` (a slot copy's select into the adjugate products, 5 endpoints) and -0.014 ns in `shift` (`eq_ready` into the output port's clock gate, 3 endpoints), so neither level signs off (`fde_chan:slack`, `fde_top:levels`). The adjugate path is the partition's outlier in every layout of release 2.0's RTL (-0.70 ns routed in run 042 before four late clock buffers on its gate). A second ECO round would change the partition's views and with them the top's tree and routes, and was not run.
-* Release 2.0 has not had its one-target run: run 043 was restarted once from the partition's tree and its clone pulled forward twice, so it is not one `make signoff` of one commit from an empty folder. No `--release` run and no hand-off read-back of release 2.0 has been made.
+* Release 2.0 has not had its one-target run: run 043 was restarted once from the partition's tree and its clone pulled forward twice, so it is not one `make signoff` of one commit from an empty folder. No `--release` run of release 2.0 has been made. Run 043's hand-off views were written and read back (20 of 20).
 * A pilot whose first item cuts its own link's configuration packet waits 8 cycles for the abort's acknowledge, and its last response word is written 531 cycles after its first bin is accepted, one over the 530 that the requirements give without contention (a scratch bench on the RTL at C = 6 and 4; the RTL before release 2.0 waits in the same way, read but not simulated). No project test covers the case.
 * Sign-off times each partition copy at the top by the partition's Liberty views, which are extracted from the partition alone. The top's wiring over the copies counts only in the project's flat timing (`scripts/flat_timing.sh`), which extracts each copy with it.
 
