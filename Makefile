@@ -6,6 +6,13 @@ SHELL := /bin/bash
 
 include flow/common/common.mk
 
+# ECO rounds on each level's routed database (flow/common/eco_rounds.sh): another round
+# follows while the worst setup or hold slack on the round's own extraction is under the
+# target, which leaves room for the difference to sign-off's extraction (4 ps on run 043's
+# partition) and for the top's wiring over a copy (5.5 ps on P2 in run 043's flat timing)
+ECO_ROUNDS := 3
+ECO_ROUND_TARGET_NS := 0.01
+
 # RC corners of the set-up (flow/setup/wires.py), as pairs of corner and capacitance
 # factor, for the ECO's extraction
 ECO_RC_SCALE := $(shell cd flow/setup && python3 -c 'import wires; print(" ".join(f"{c} {s}" for c, s in wires.CORNER_CAPACITANCE.items()))')
@@ -154,13 +161,11 @@ CHAN_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 EC
 
 $(CHAN_STAMPS)/eco.sha: $(CHAN_STAMPS)/route.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/5_3_fillcell.odb $(CHAN_RESULTS)/5_1_grt.sdc $(CHAN_SETTINGS) flow/fde_chan/route.mk \
-	  flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl,$(CHAN_ECO))
+	  flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl flow/common/eco_rounds.sh,$(CHAN_ECO) $(ECO_ROUNDS) $(ECO_ROUND_TARGET_NS))
 
 $(CHAN_STAMPS)/eco.done: $(CHAN_STAMPS)/eco.sha
 	@test -n "$(ECO_RC_SCALE)" || { echo "no RC corners from flow/setup/wires.py"; exit 1; }
-	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(CHAN_ECO)
-	$(CHAN_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
-	  ECO_ODB=5_route.odb ECO_STEM=5_4_eco $(CHAN_ECO)
+	bash flow/common/eco_rounds.sh $(CHAN_RESULTS) $(ECO_ROUNDS) $(ECO_ROUND_TARGET_NS) $(CHAN_ORFS) $(CHAN_ECO)
 	touch $@
 
 $(CHAN_STAMPS)/final.sha: $(CHAN_STAMPS)/eco.done FORCE

@@ -46,6 +46,10 @@ module fde_chan_out (
 
   // eq_ready arrives late in the cycle, at 6.58 ns of input delay, so it only opens the port's
   // clock gate and steps eq_valid. The read side of the queue counts on the gated clock.
+  // The gate's enable is an AND-OR cell whose AND term takes eq_ready, with the rest of the
+  // enable and the reset term made ahead of it: mapped freely, eq_ready passed three gates
+  // and the gate's own reset OR to the cell's GATE pin, 14 ps short of the gate's setup
+  // time at the slow corner (run 043's partition).
   assign incoming = {push_data, push_bin, push_sel, push_last, push_err};
   assign queued = write_count - read_count;
   assign pending = queued != 2'd0;
@@ -105,10 +109,27 @@ module fde_chan_out (
     end
   end
 
-  fde_clock_gate u_gate_port (
+  logic demand;
+  logic port_open_early;
+  logic port_open;
+
+  assign demand = pending || push;
+  assign port_open_early = (!eq_valid && demand) || !rst_n;
+
+  // port_open = load || !rst_n
+  sg13g2_a21o_2 u_port_open (
+    .A1(eq_ready),
+    .A2(demand),
+    .B1(port_open_early),
+    .X (port_open)
+  );
+
+  fde_clock_gate #(
+    .RESET_IN_ENABLE(1'b1)
+  ) u_gate_port (
     .clk      (clk),
     .rst_n    (rst_n),
-    .enable   (load),
+    .enable   (port_open),
     .scan_en  (scan_en),
     .gated_clk(port_clk)
   );

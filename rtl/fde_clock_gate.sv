@@ -1,5 +1,10 @@
 // Integrated clock gate; scan_en forces the clock on during shift
-module fde_clock_gate (
+//
+// RESET_IN_ENABLE: the caller's enable already holds the reset term (open while rst_n is
+// low), so that it reaches the cell's GATE pin without another gate behind it.
+module fde_clock_gate #(
+  parameter bit RESET_IN_ENABLE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic enable,
@@ -11,7 +16,11 @@ module fde_clock_gate (
   // takes its reset at a clock edge even in a simulation whose reset never fell.
   logic open;
 
-  assign open = enable | ~rst_n;
+  if (RESET_IN_ENABLE) begin : g_open_given
+    assign open = enable;
+  end else begin : g_open_reset
+    assign open = enable | ~rst_n;
+  end
 
   sg13g2_slgcp_1 u_cell (
     .CLK (clk),

@@ -1,11 +1,20 @@
 # ECO on the routed database: the last slew, setup and hold misses, every unchanged cell locked
 
+# A round reads ECO_INPUT_ODB (the route stage's 5_3_fillcell.odb in the first round,
+# the last round's database after it) and names its files by ECO_STEM (5_4_eco,
+# 5_4_eco2, ...); every round writes 5_route.odb. flow/common/eco_rounds.sh runs the
+# rounds.
+foreach setting {ECO_INPUT_ODB ECO_STEM} {
+  if {![info exists ::env($setting)] || $::env($setting) eq ""} {
+    error "ECO: $setting is not set"
+  }
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT_ODB) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [file normalize [info script]]] eco_lib.tcl]
-set ::eco_stem 5_4_eco
+set ::eco_stem $::env(ECO_STEM)
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)

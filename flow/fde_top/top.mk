@@ -110,13 +110,11 @@ TOP_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.done FORCE
 	$(call checksum,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) \
 	  flow/fde_top/route.mk flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl \
-	  flow/fde_top/eco_repair.tcl flow/fde_top/edge_diodes.tcl,$(subst $(ROOT)/,,$(TOP_ECO)))
+	  flow/fde_top/eco_repair.tcl flow/fde_top/edge_diodes.tcl flow/common/eco_rounds.sh,$(subst $(ROOT)/,,$(TOP_ECO)) $(ECO_ROUNDS) $(ECO_ROUND_TARGET_NS))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
 	@test -n "$(ECO_RC_SCALE)" || { echo "no RC corners from flow/setup/wires.py"; exit 1; }
-	$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO)
-	$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(ROOT)/flow/common/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report \
-	  ECO_ODB=5_route.odb ECO_STEM=5_4_eco $(TOP_ECO)
+	bash flow/common/eco_rounds.sh $(TOP_RESULTS) $(ECO_ROUNDS) $(ECO_ROUND_TARGET_NS) $(TOP_ORFS_ROUTED) $(TOP_ECO)
 	touch $@
 
 # The partitions' GDS comes in at the merge
