@@ -171,6 +171,25 @@ proc eco_slew_drivers {block} {
 }
 eco_slew_drivers $block
 
+# Weak drivers on long nets (ECO_TIMING_SLEW_NS)
+# repair_timing resizes a path's cells, and a cell with no larger size on a long net is
+# left as it is: in run 043's partition an sg13g2_o21ai_1, the kit's only size, drove
+# 97 fF with 1.47 ns of slew and 1.18 ns of delay in the worst setup path, and two ECO
+# rounds resized around it. repair_design buffers every net over ECO_TIMING_SLEW_NS,
+# far below the Liberty's limit, ahead of the setup repair; the slew limit then returns
+# to ECO_SLEW_LIMIT_NS or, without it, to the Liberty's own, under a design limit of
+# 1,000 ns (on run 043's partition: 183 pins over 1.0 ns, none over the Liberty's
+# limits with either no design limit or 1,000 ns).
+if {[env_var_exists_and_non_empty ECO_TIMING_SLEW_NS]} {
+  set_max_transition $::env(ECO_TIMING_SLEW_NS) [current_design]
+  repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN)
+  if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT_NS]} {
+    set_max_transition $::env(ECO_SLEW_LIMIT_NS) [current_design]
+  } else {
+    set_max_transition 1000 [current_design]
+  }
+}
+
 # Setup at every corner of the stage
 # Hold buffers that an input path got at the fast corner can cost it setup at the slow
 # one: run 028's partition missed by 0.074 ns from spec_data[20] behind three

@@ -11,10 +11,12 @@
 # Another round follows while the round's worst setup or hold slack, on its own
 # extraction at every corner, is under TARGET_NS. A round routes every signal net again
 # from its guide, so the routed result differs from the repair's estimate: in run 043
-# the partition's repair reached -0.004 ns and its route -0.04 ns, on a driver whose
-# net the new route made longer. A round that starts from the routed result sees that
-# net as routed. After ROUNDS rounds the stage ends with what it has, and says so;
-# sign-off judges the result.
+# the partition's repair reached -0.004 ns and its route -0.04 ns. A round that starts
+# from the routed result sees every net as routed, but its own route moves other paths
+# again: a second round on run 043's partition ended at -0.13 ns. So each round's
+# database is kept as 5_4_eco.odb, 5_4_eco2.odb, ..., and after the last round the
+# best of them (the largest of the smaller of setup and hold slack) becomes 5_route.odb,
+# with its slack file as 5_4_eco_best_slack.txt. Sign-off judges the result.
 set -euo pipefail
 
 if (( $# < 4 )); then
@@ -28,6 +30,8 @@ shift 3
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 
 input=5_3_fillcell.odb
+best=
+best_score=
 for (( round = 1; round <= rounds; round++ )); do
   stem=5_4_eco
   (( round > 1 )) && stem=5_4_eco$round
@@ -43,13 +47,22 @@ for (( round = 1; round <= rounds; round++ )); do
     exit 1
   fi
   echo "ECO round $round ($stem): worst setup $setup ns, hold $hold ns, target $target ns"
+  cp "$results/5_route.odb" "$results/$stem.odb"
+  score=$(awk -v s="$setup" -v h="$hold" 'BEGIN { print (s < h ? s : h) }')
+  if [[ -z $best ]] || awk -v a="$score" -v b="$best_score" 'BEGIN { exit !(a > b) }'; then
+    best=$stem
+    best_score=$score
+  fi
   if awk -v s="$setup" -v h="$hold" -v t="$target" 'BEGIN { exit !(s >= t && h >= t) }'; then
     echo "ECO: target met after round $round"
-    exit 0
+    break
   fi
-  if (( round < rounds )); then
-    cp "$results/5_route.odb" "$results/$stem.odb"
-    input=$stem.odb
-  fi
+  input=$stem.odb
 done
-echo "ECO: after $rounds rounds the worst setup slack is $setup ns and hold $hold ns, under the target of $target ns; sign-off judges the result"
+cp "$results/$best.odb" "$results/5_route.odb"
+cp "$results/${best}_slack.txt" "$results/5_4_eco_best_slack.txt"
+if awk -v b="$best_score" -v t="$target" 'BEGIN { exit !(b >= t) }'; then
+  echo "ECO: 5_route.odb is round $best's database, worst slack $best_score ns"
+else
+  echo "ECO: after $rounds rounds the best round is $best, worst slack $best_score ns, under the target of $target ns; 5_route.odb is its database and sign-off judges it"
+fi
