@@ -23,7 +23,7 @@ help:
 	@echo "make                  both levels to GDS, and the hand-off views in build/handoff"
 	@echo "make signoff          everything from a clean checkout, then signoff and the project's own target scripts"
 	@echo "make ci               checks of every landing (function, partition placement, early sign-off)"
-	@echo "make link-wait        B bin latency behind a short pilot, at C = 6 and 4"
+	@echo "make link-wait        B bin latency behind a short pilot and after a cut packet, at C = 6 and 4"
 	@echo "make setup            kit set-up in build/setup"
 	@echo "make chan-synth       synthesis of fde_chan"
 	@echo "make chan-floorplan   floorplan, pins, macros and power grid of fde_chan"
@@ -41,7 +41,7 @@ help:
 ci:
 	bash scripts/ci.sh
 
-# B bin latency behind a short pilot, at C = 6 and 4
+# B bin latency behind a short pilot and after a cut packet, at C = 6 and 4
 link-wait:
 	bash scripts/link_wait.sh
 

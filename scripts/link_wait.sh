@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# B bin latency behind a short pilot's padding, at the package's CYCLES_PER_BIN and at 4
+# B bin latency behind a short pilot's padding or a cut packet, at the package's CYCLES_PER_BIN and at 4
 #   scripts/link_wait.sh [--build DIR] [--link FILE]
 # --link FILE builds with FILE in place of rtl/fde_chan_link.sv.
 set -euo pipefail
@@ -24,8 +24,9 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 bench=tests/latency/fde_link_wait_tb.sv
 top=fde_link_wait_tb
-# Each run is a case and its plusargs; pilot_cut runs on every link
-cases=(padding back_to_back forward_wait "pilot_cut +link=0" "pilot_cut +link=1" "pilot_cut +link=2" "pilot_cut +link=3")
+# Each run is a case and its plusargs; pilot_cut and packet_cut run on every link
+cases=(padding back_to_back forward_wait "pilot_cut +link=0" "pilot_cut +link=1" "pilot_cut +link=2" "pilot_cut +link=3"
+       "packet_cut +link=0" "packet_cut +link=1" "packet_cut +link=2" "packet_cut +link=3")
 
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 if [ ${#rtl[@]} -eq 0 ]; then
@@ -103,8 +104,13 @@ for cycles in "${values[@]}"; do
     else
       failed=$((failed + 1))
     fi
-    printf '%-20s C=%-2s X2 %5s cycles after B, limit %2d  %s\n' "$label" "$cycles" "${latency:--}" \
-      $((2 * cycles + 22)) "$last"
+    # A B bin that cuts a packet also waits for the abort's acknowledge
+    if [ "$name" = packet_cut ]; then
+      window="$((cycles + 30)) to $((2 * cycles + 29))"
+    else
+      window="limit $((2 * cycles + 22))"
+    fi
+    printf '%-20s C=%-2s X2 %5s cycles after B, %-8s  %s\n' "$label" "$cycles" "${latency:--}" "$window" "$last"
   done
 done
 

@@ -1,4 +1,4 @@
-// B bin latency behind a short pilot's padding, judged at the ports of fde_top
+// B bin latency behind a short pilot's padding or a cut packet, judged at the ports of fde_top
 
 `timescale 1ns / 1ps
 
@@ -9,11 +9,13 @@ module fde_link_wait_tb;
   localparam int BLOCK = 512;
   localparam int LATENCY_LIMIT = 2 * CYCLES + 22;
   localparam int LATENCY_BOUND = 64;
+  localparam int CUT_EARLIEST = CYCLES + 30;
+  localparam int CUT_LATEST = 2 * CYCLES + 29;
   localparam int PILOT_WINDOW = 520;
   localparam int LEAD_CYCLES = 16;
   localparam int PAD_CYCLES = 500;
 
-  // Link under test, 0 unless +link=N (pilot_cut only)
+  // Link under test, 0 unless +link=N (pilot_cut and packet_cut only)
   int link = 0;
   localparam int TABLE_WAIT = 50;
   localparam int REPORT_WAIT = 200;
@@ -28,6 +30,7 @@ module fde_link_wait_tb;
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_PILOT = 2'd1;
   localparam logic [1:0] KIND_CONFIG = 2'd2;
+  localparam logic [31:0] NOISE_HEADER = 32'h0200_0100;
 
   // Clocks and resets
   real period_ns = 8.333;
@@ -290,7 +293,8 @@ module fde_link_wait_tb;
       if (spec_ready[link]) begin
         waiting = 0;
         worst_wait = later(worst_wait, cycle - offered_at);
-        $display("[%0d] spec0 kind %0d taken, offered at %0d", cycle - origin, spec_kind[link], offered_at - origin);
+        $display("[%0d] spec%0d kind %0d taken, offered at %0d", cycle - origin, link, spec_kind[link],
+                 offered_at - origin);
         if (cut_at != NEVER && cycle < pilot_first_at + PAD_CYCLES)
           fail($sformatf("kind %0d item taken at edge %0d behind the item that ended a pilot at edge %0d, while it is padded",
                          spec_kind[link], cycle - origin, cut_at - origin));
@@ -331,7 +335,7 @@ module fde_link_wait_tb;
       item = $sformatf("bin %03h sel %0d last %0d err %0d", eq_bin[link], eq_sel[link], eq_last[link], eq_err[link]);
       $display("[%0d] eq%0d %s", cycle - origin, link, item);
       if (b_at == NEVER)
-        fail({"eq0 item before the B bin was taken: ", item});
+        fail($sformatf("eq%0d item before the B bin was taken: %s", link, item));
       else if (!eq_sel[link]) begin
         if (first_at != NEVER || eq_bin[link] != 9'd0 || eq_last[link] || !eq_err[link])
           fail({"X1 expected once, as bin 000 last 0 err 1, got ", item});
@@ -369,10 +373,37 @@ module fde_link_wait_tb;
     offer(link, KIND_DATA, 1, 32'h0300_0400, cycle);
   endtask
 
+  // In packet_cut a noise-loading header for the link's own channel follows an A bin, and the B bin
+  // right behind it cuts the packet. The B bin has left the link long before its X2 item, so one
+  // more A bin offered then must be taken within a bin period, as any other. A link still waiting
+  // for the abort's acknowledge fails here instead of hanging the run.
+  task automatic play_packet_cut();
+    int offered;
+
+    offer(link, KIND_DATA, 1, 32'h0100_0200, origin);
+    offer(link, KIND_CONFIG, 0, NOISE_HEADER, cycle);
+    offer(link, KIND_DATA, 1, 32'h0300_0400, cycle);
+    while (second_at == NEVER && cycle - b_at < OUTPUT_WAIT)
+      idle(1);
+
+    offered = cycle;
+    fork
+      offer(link, KIND_DATA, 1, 32'h0500_0600, offered);
+    join_none
+    while (data_items < 3 && cycle - offered <= CYCLES)
+      idle(1);
+    if (data_items < 3)
+      fail($sformatf("A bin offered at edge %0d after the cutting B bin still untaken at edge %0d",
+                     offered - origin, cycle - origin));
+  endtask
+
   task automatic play_case();
     if (case_name == "pilot_cut") begin
       origin = cycle;
       play_cut();
+    end else if (case_name == "packet_cut") begin
+      origin = cycle;
+      play_packet_cut();
     end else if (case_name == "padding") begin
       origin = cycle;
       play_items(0);
@@ -403,14 +434,22 @@ module fde_link_wait_tb;
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("link=%d", link));
-    if (link != 0 && case_name != "pilot_cut") begin
-      fail("+link applies to pilot_cut only");
+    if (link != 0 && case_name != "pilot_cut" && case_name != "packet_cut") begin
+      fail("+link applies to pilot_cut and packet_cut only");
       finish_run();
     end
-    $display("case %s, CYCLES_PER_BIN %0d, X2 limit %0d cycles", case_name, CYCLES, LATENCY_LIMIT);
+    if (link < 0 || link >= CHANNELS) begin
+      fail($sformatf("no link %0d", link));
+      finish_run();
+    end
+    if (case_name == "packet_cut")
+      $display("case %s, CYCLES_PER_BIN %0d, X2 window %0d to %0d cycles", case_name, CYCLES, CUT_EARLIEST,
+               CUT_LATEST);
+    else
+      $display("case %s, CYCLES_PER_BIN %0d, X2 limit %0d cycles", case_name, CYCLES, LATENCY_LIMIT);
     if (case_name != "padding" && case_name != "back_to_back" && case_name != "forward_wait"
-        && case_name != "pilot_cut") begin
-      fail("no such case, expected +case=padding, back_to_back, forward_wait or pilot_cut");
+        && case_name != "pilot_cut" && case_name != "packet_cut") begin
+      fail("no such case, expected +case=padding, back_to_back, forward_wait, pilot_cut or packet_cut");
       finish_run();
     end
     if (LATENCY_LIMIT > LATENCY_BOUND)
@@ -446,7 +485,11 @@ module fde_link_wait_tb;
     else begin
       $display("FIGURE x2_after_b_cycles %0d", latency);
       $display("FIGURE longest_hold_cycles %0d", worst_wait);
-      if (latency > LATENCY_LIMIT || latency > LATENCY_BOUND)
+      if (case_name == "packet_cut") begin
+        if (latency < CUT_EARLIEST || latency > CUT_LATEST || latency > LATENCY_BOUND)
+          fail($sformatf("X2 %0d cycles after the B bin that cut the packet, expected %0d to %0d", latency,
+                         CUT_EARLIEST, CUT_LATEST));
+      end else if (latency > LATENCY_LIMIT || latency > LATENCY_BOUND)
         fail($sformatf("X2 %0d cycles after its B bin, limit %0d", latency, LATENCY_LIMIT));
     end
     finish_run();
