@@ -76,12 +76,13 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode passes rst_n straight to every register so that scan can load them"
 
-# Clock-gate checks from the specification's table, and spec_ready after a configuration item
-# that is not a packet's final word (interface, Link items), on four of the partition's own runs
+# Clock-gate checks from the specification's table, the equalizer's gates shut while no B bin is
+# in flight, and spec_ready after a configuration item that is not a packet's final word
+# (interface, Link items), on four of the partition's own runs
 [[extra_bench]]
 top = "fde_chan_tb"
 files = ["tb/fde_chan_tb.sv", "tests/gates/fde_gate_pins.sv", "tests/gates/fde_chan_gate_ports.sv",
-         "tests/gates/fde_chan_gates.sv", "tests/link/fde_chan_link_ready.sv"]
+         "tests/gates/fde_chan_eq_idle.sv", "tests/gates/fde_chan_gates.sv", "tests/link/fde_chan_link_ready.sv"]
 plusargs = [
   "+test=chan_workload +pressure=0",
   "+test=chan_workload,chan_extreme +pressure=2 +seed=3",

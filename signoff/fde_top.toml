@@ -107,11 +107,12 @@ from = ["rst_n", "fe_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the raw resets straight to every register so that scan can load them"
 
-# Clock-gate checks from the specification's table, on four of the top's own runs
+# Clock-gate checks from the specification's table, with each partition's equalizer gates shut
+# while no B bin is in flight on its links, on four of the top's own runs
 [[extra_bench]]
 top = "fde_top_tb"
 files = ["tb/fde_top_tb.sv", "tests/gates/fde_gate_pins.sv", "tests/gates/fde_chan_gate_ports.sv",
-         "tests/gates/fde_top_gates.sv"]
+         "tests/gates/fde_chan_eq_idle.sv", "tests/gates/fde_top_gates.sv"]
 plusargs = ["+test=workload", "+test=backpressure", "+test=pilots4,pilot_queue", "+test=rst_core"]
 
 # Core reset with the report FIFO's pointers off zero, whose old entries must not come out again

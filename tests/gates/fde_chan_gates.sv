@@ -224,3 +224,14 @@ bind fde_chan fde_chan_gate_ports u_gate_check (
   .fwd_valid(fwd_valid),
   .fwd_ready(fwd_ready)
 );
+
+// Equalizer gates while no B bin is in flight, seen at the ports and gate cells
+bind fde_chan fde_chan_eq_idle u_idle_check (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .scan_en   (scan_en),
+  .spec_valid(spec_valid),
+  .spec_ready(spec_ready),
+  .spec_kind (spec_kind),
+  .eq_valid  (eq_valid)
+);

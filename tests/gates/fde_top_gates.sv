@@ -122,3 +122,44 @@ bind fde_top fde_chan_gate_ports #(.PARTITION("u_chan3"), .FORWARD(1'b0)) u_gate
   .fwd_valid(1'b0),
   .fwd_ready(1'b0)
 );
+
+// Equalizer gates of each partition while no B bin is in flight on its links
+bind fde_top fde_chan_eq_idle #(.PARTITION("u_chan0")) u_idle_check0 (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .scan_en   (scan_en),
+  .spec_valid(spec0_valid),
+  .spec_ready(spec0_ready),
+  .spec_kind (spec0_kind),
+  .eq_valid  (eq0_valid)
+);
+
+bind fde_top fde_chan_eq_idle #(.PARTITION("u_chan1")) u_idle_check1 (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .scan_en   (scan_en),
+  .spec_valid(spec1_valid),
+  .spec_ready(spec1_ready),
+  .spec_kind (spec1_kind),
+  .eq_valid  (eq1_valid)
+);
+
+bind fde_top fde_chan_eq_idle #(.PARTITION("u_chan2")) u_idle_check2 (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .scan_en   (scan_en),
+  .spec_valid(spec2_valid),
+  .spec_ready(spec2_ready),
+  .spec_kind (spec2_kind),
+  .eq_valid  (eq2_valid)
+);
+
+bind fde_top fde_chan_eq_idle #(.PARTITION("u_chan3")) u_idle_check3 (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .scan_en   (scan_en),
+  .spec_valid(spec3_valid),
+  .spec_ready(spec3_ready),
+  .spec_kind (spec3_kind),
+  .eq_valid  (eq3_valid)
+);
