@@ -115,6 +115,10 @@ foreach port [all_inputs] {
       foreach end $ends {
         set path [$end path]
         set endpoint [get_full_name [$path pin]]
+        # An antenna diode's pin has no timing check, but rst_n's path-delay bound ends a path
+        # there too (run 044: ANTENNA_12/A, 0.36 ns worse than any register or gate at the slow
+        # corner), and the view has no such arc
+        if {[string match sg13g2_antenna* [get_property [get_cells -of_objects [$path pin]] ref_name]]} continue
         if {[$end is_output_delay]} { error "$name reaches output $endpoint, which the view's arcs don't cover" }
         set data [expr {[$end data_arrival_time] - [[$path start_path] arrival]}]
         emit input $name $side $rf $endpoint [$end check_role] [ns $data] $driver \
