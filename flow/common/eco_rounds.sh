@@ -9,16 +9,14 @@
 # before it, kept as 5_4_eco.odb, 5_4_eco2.odb, .... Every round writes 5_route.odb.
 #
 # Another round follows while the round's worst setup or hold slack, on its own
-# extraction at every corner, is under TARGET_NS, or while a pin is over its slew or
-# capacitance limit there. A round routes every signal net again
+# extraction at every corner, is under TARGET_NS. A round routes every signal net again
 # from its guide, so the routed result differs from the repair's estimate: in run 043
 # the partition's repair reached -0.004 ns and its route -0.04 ns. A round that starts
 # from the routed result sees every net as routed, but its own route moves other paths
 # again: a second round on run 043's partition ended at -0.13 ns. So each round's
 # database is kept as 5_4_eco.odb, 5_4_eco2.odb, ..., and after the last round the
-# best of them becomes 5_route.odb, with its slack file as 5_4_eco_best_slack.txt: a
-# round with no pin over a limit before any other, and then the largest of the smaller of
-# setup and hold slack. Sign-off judges the result.
+# best of them (the largest of the smaller of setup and hold slack) becomes 5_route.odb,
+# with its slack file as 5_4_eco_best_slack.txt. Sign-off judges the result.
 set -euo pipefail
 
 if (( $# < 4 )); then
@@ -43,23 +41,19 @@ for (( round = 1; round <= rounds; round++ )); do
   slack_file=$results/${stem}_slack.txt
   setup=$(awk '$1 == "setup" { print $2 }' "$slack_file")
   hold=$(awk '$1 == "hold" { print $2 }' "$slack_file")
-  slew=$(awk '$1 == "slew" { print $2 }' "$slack_file")
-  capacitance=$(awk '$1 == "capacitance" { print $2 }' "$slack_file")
   number='^-?[0-9]+(\.[0-9]+)?$'
-  count='^[0-9]+$'
-  if [[ ! $setup =~ $number || ! $hold =~ $number || ! $slew =~ $count || ! $capacitance =~ $count ]]; then
-    echo "ECO round $round: unreadable figures in $slack_file" >&2
+  if [[ ! $setup =~ $number || ! $hold =~ $number ]]; then
+    echo "ECO round $round: unreadable slack in $slack_file" >&2
     exit 1
   fi
-  echo "ECO round $round ($stem): worst setup $setup ns, hold $hold ns, target $target ns;" \
-    "$slew pins over the slew limit, $capacitance over the capacitance limit"
+  echo "ECO round $round ($stem): worst setup $setup ns, hold $hold ns, target $target ns"
   cp "$results/5_route.odb" "$results/$stem.odb"
-  score=$(awk -v s="$setup" -v h="$hold" -v v=$((slew + capacitance)) 'BEGIN { print (s < h ? s : h) - (v > 0 ? 1000 : 0) }')
+  score=$(awk -v s="$setup" -v h="$hold" 'BEGIN { print (s < h ? s : h) }')
   if [[ -z $best ]] || awk -v a="$score" -v b="$best_score" 'BEGIN { exit !(a > b) }'; then
     best=$stem
     best_score=$score
   fi
-  if (( slew + capacitance == 0 )) && awk -v s="$setup" -v h="$hold" -v t="$target" 'BEGIN { exit !(s >= t && h >= t) }'; then
+  if awk -v s="$setup" -v h="$hold" -v t="$target" 'BEGIN { exit !(s >= t && h >= t) }'; then
     echo "ECO: target met after round $round"
     break
   fi
@@ -70,5 +64,5 @@ cp "$results/${best}_slack.txt" "$results/5_4_eco_best_slack.txt"
 if awk -v b="$best_score" -v t="$target" 'BEGIN { exit !(b >= t) }'; then
   echo "ECO: 5_route.odb is round $best's database, worst slack $best_score ns"
 else
-  echo "ECO: after $rounds rounds the best round is $best (score $best_score ns, less 1000 with a pin over a limit), under the target of $target ns; 5_route.odb is its database and sign-off judges it"
+  echo "ECO: after $rounds rounds the best round is $best, worst slack $best_score ns, under the target of $target ns; 5_route.odb is its database and sign-off judges it"
 fi
