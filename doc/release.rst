@@ -253,8 +253,10 @@ has given SIGNOFF PASS at both levels. Its changes and their runs:
    * - ``e5fe6c3``, ``e31c5d5``
      - The partition's global route timed at the full wire length again, and useful skew on the adjugate products' gate.
 
-Run 043 (``runs/043-release-2.0-second-layout.rst``) is the latest layout. Both power goals
-are met, and the partition misses setup by 36 ps at the slow corner, so the top's
-``levels`` check fails with it. Run 043's hand-off views were written and read back (20 of
-20). Release 2.0's one-target run (``make signoff`` of one commit from an empty folder) and
-its ``--release`` runs are still to be made.
+   * - ``1e6b647``, ``1d48eea``
+     - The output port gate's enable as one AND-OR cell behind ``eq_ready``, and the routed ECO in rounds with the partition's long nets buffered first.
+
+Run 044 (``runs/044-release-2.0-third-layout.rst``) is the latest layout. The partition gives
+SIGNOFF PASS and meets its power goal (27.88 mW). The top misses its slew limit on three pins
+and was not signed off, and the partition's utilization is 53.55% against 53%. Release 2.0's
+one-target run and its ``--release`` runs are still to be made.

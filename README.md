@@ -2,7 +2,7 @@
 
 Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channel SOQPSK-TG telemetry receiver, built for IHP SG13G2 at 120 MHz. Each channel's transform engine link brings pilot and data spectra. A shared channel estimator in the top level turns each pilot spectrum into both antennas' responses, and four identical hardened channel partitions solve the 2x2 MMSE problem for every bin pair of an Alamouti-type coded block pair and return the equalized bins. The design has two levels: `fde_chan`, the channel partition with three SRAMs, placed four times from one master, and `fde_top`, with the estimator, the pilot-table SRAM, the configuration decoder and the front-end report crossing.
 
-![Routed top level, run 043](runs/fde_top_routed.png)
+![Routed top level, run 044](runs/fde_top_routed.png)
 
 **Release 1.0** is commit `0d858e0` (run 030, `make signoff` from a clean checkout in 4 hours 56 minutes, SIGNOFF PASS at both levels, also with `signoff run --release`; see the release notes in `doc/`). Run 032 built `026f7a5`, whose partition views carry on-chip variation and whose top RC is refitted, with `make signoff` from a clean checkout in 4 hours 26 minutes: both levels give **SIGNOFF PASS**, and every project target script passes except global-route slack against sign-off at both levels, which has had three attempts and stays open. `signoff run --release` on the same build passes at both levels too. **Hornpipe-FDE is therefore not signed off**: its own global-route target still misses.
 
@@ -14,7 +14,7 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 * Clock trees take only the set-up's clock buffers (`flow/common/clock.mk`). Root and branch delays are strings of `sg13g2_buf_2` where delay cells stood, and a stage check after each tree fails on any other buffer or inverter on a clock net.
 * Flat timing extracts each partition copy with the top's wires over it, and the top with the copies' upper wires under its own (`scripts/flat_parasitics.py`). Sign-off times each copy at the top by its Liberty view, which is extracted without the top's wiring, so only flat timing includes it. On run 039's databases the top's wiring over P2 cost 4 ps on P2's worst internal path, and 20 ps on the top's worst shift path.
 
-Run 043 (`make signoff` from a clean clone with an empty build folder, restarted once from the partition's tree on `e31c5d5` and pulled to `43c62a4` before later stages; see its record) meets both power goals and misses sign-off by 36 ps of partition setup:
+Run 044 (`make signoff` on a clean clone of `1d48eea` with an empty build folder; see its record) is the latest layout. The output port gate's enable is now one AND-OR cell behind `eq_ready`, and the routed ECO buffers the partition's nets over 1.0 ns of slew and runs in rounds (`flow/common/eco_rounds.sh`). **The partition gives SIGNOFF PASS** (28 checks, on `c497d9a`, the same build with the pending list corrected and three new bench checks; setup +0.030 ns, hold +0.052 ns, 27.88 mW, mutants 30 of 30 and 20 of 20). **The top is not signed off**: its sign-off failed `electrical` on three pins over the slew limit (2.582 ns against 2.507 ns) and was stopped before its DRC, LVS, IR and antenna checks ended. Release 2.0 is therefore still not signed off. Run 043's figures, against which the table below compares, were:
 
 | Target | Bound | Release 1.1 (run 036) | Release 2.0, first layout (run 038) | Release 2.0, second layout (run 043) |
 | --- | --- | --- | --- | --- |
@@ -81,8 +81,9 @@ The block has three times the estimated cells because the partition's datapath s
 
 Release 2.0's open items:
 
-* Partition setup in run 043: -0.036 ns in `func` (a slot copy's select into the adjugate products, 5 endpoints) and -0.014 ns in `shift` (`eq_ready` into the output port's clock gate, 3 endpoints), so neither level signs off (`fde_chan:slack`, `fde_top:levels`). The adjugate path is the partition's outlier in every layout of release 2.0's RTL (-0.70 ns routed in run 042 before four late clock buffers on its gate). A second ECO round would change the partition's views and with them the top's tree and routes, and was not run.
-* Release 2.0 has not had its one-target run: run 043 was restarted once from the partition's tree and its clone pulled forward twice, so it is not one `make signoff` of one commit from an empty folder. No `--release` run of release 2.0 has been made. Run 043's hand-off views were written and read back (20 of 20).
+* The top's slew: run 044's top ECO split `net7156` on the placement's estimate, and the route left two antenna diodes and a fanout buffer at 2.582 ns against 2.507 ns (`fde_top:electrical`). An ECO round judged on slew made another such net 3.01 ns (run 045) and was reverted.
+* Partition utilization 53.55% against 53% in run 044: synthesis of the changed RTL gave 1.9% more cell area. The views' `rst_n` setup value lies 0.131 ns below the partition's own check (`abstract_compare`), on a path with more than 3 ns of slack. Flat timing, the strict antenna deck and global-route slack were not finished on run 044's databases.
+* Release 2.0 has not had a one-target run that signs off both levels, nor `--release` runs. Run 044's partition sign-off passed only after the pending list was corrected and the clone pulled forward (tests and sign-off configurations only, no stage redone).
 * A pilot whose first item cuts its own link's configuration packet waits 8 cycles for the abort's acknowledge, and its last response word is written 531 cycles after its first bin is accepted, one over the 530 that the requirements give without contention (a scratch bench on the RTL at C = 6 and 4; the RTL before release 2.0 waits in the same way, read but not simulated). No project test covers the case.
 * Sign-off times each partition copy at the top by the partition's Liberty views, which are extracted from the partition alone. The top's wiring over the copies counts only in the project's flat timing (`scripts/flat_timing.sh`), which extracts each copy with it.
 
