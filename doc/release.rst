@@ -252,7 +252,6 @@ has given SIGNOFF PASS at both levels. Its changes and their runs:
      - Flat timing with each partition copy extracted with the top's wiring over it.
    * - ``e5fe6c3``, ``e31c5d5``
      - The partition's global route timed at the full wire length again, and useful skew on the adjugate products' gate.
-
    * - ``1e6b647``, ``1d48eea``
      - The output port gate's enable as one AND-OR cell behind ``eq_ready``, and the routed ECO in rounds with the partition's long nets buffered first.
 
