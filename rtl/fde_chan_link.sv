@@ -401,7 +401,8 @@ module fde_chan_link
       push = fwd_room;
       push_kind = FWD_KIND_ABORT;
       push_last = 1'b1;
-    end else if (head_valid && !(head.cut && wait_ack)) begin
+    end else if (head_valid && !(head.cut && wait_ack && !ack)) begin
+      // An item that cut a packet moves in the cycle that its abort's acknowledge arrives
       case (head.kind)
         KIND_PILOT: begin
           push = fwd_room && !discard;
