@@ -154,7 +154,7 @@ A pilot block is always forwarded as exactly 512 bins. A pilot that ends early (
 
 The link pads a short pilot at one bin a cycle and takes nothing else until the pad is done. After a pilot offered back to back and ended by its ``last``, the next item is taken 513 cycles after the pilot's first item at the earliest, whatever the pilot's length. An item of another kind that ends a pilot early is itself taken, and it waits while the link pads. For example, at C = 6 a pilot of one bin taken in cycle 0, followed at once by an A1 and a B1 block of one bin each, has the A1 bin taken in cycle 513 and the B1 bin in cycle 519, and the B1 bin's X2 item is transferred 31 cycles after that.
 
-A pilot offered back to back while no other link has forwarded a pilot or configuration item for 600 cycles is taken within 520 cycles, counted from the cycle in which its first item is taken, so its last item is taken at most 519 cycles after its first. It goes one item a cycle with at most eight cycles lost while the forward path fills, because the estimator's latency bound depends on it. A pilot that its own link offers right behind an earlier pilot is not taken until the link has forwarded the earlier one as 512 bins, padding included. Its 520 cycles then count from the end of the earlier pilot's 520 cycles, or from the cycle its own first item is taken if that comes later. For example, behind a pilot of 300 bins whose first item is taken in cycle 0, a full pilot offered at once has its first bin taken in cycle 513 and its last in cycle 1,031, which is 511 cycles after its count starts in cycle 520. Behind a full-length pilot, a pilot offered back to back is taken in the same cycles.
+A pilot offered back to back while no other link has forwarded a pilot or configuration item for 600 cycles is taken within 520 cycles, counted from the cycle in which its first item is taken, so its last item is taken at most 519 cycles after its first. It goes one item a cycle with at most eight cycles lost while the forward path fills, because the estimator's latency bound depends on it. A pilot whose first item cuts its own link's configuration packet loses seven of them to the abort's acknowledge, so its last item is taken 518 cycles after its first and its estimate still ends within the bound. A pilot that its own link offers right behind an earlier pilot is not taken until the link has forwarded the earlier one as 512 bins, padding included. Its 520 cycles then count from the end of the earlier pilot's 520 cycles, or from the cycle its own first item is taken if that comes later. For example, behind a pilot of 300 bins whose first item is taken in cycle 0, a full pilot offered at once has its first bin taken in cycle 513 and its last in cycle 1,031, which is 511 cycles after its count starts in cycle 520. Behind a full-length pilot, a pilot offered back to back is taken in the same cycles.
 
 Each pilot starts a new frame, and the partition numbers frames modulo 16 from the front-end reports. A pilot takes its number when its first item is accepted. It takes the number of the latest frame-start report that took effect since the previous pilot's first item, so a report that takes effect during a pilot names the next one. A pilot with no such report takes the previous number plus one. The front end reports the start of frame ``f`` at least 64 cycles before the first item of that frame's pilot is accepted, because a report takes up to 64 cycles to take effect. For example, with reports for frames 5 and 7 and the pilot of frame 6 lost on the link, the pilots are numbered 5 and 7, and without the report for frame 7 they would be numbered 5 and 6.
 
@@ -187,7 +187,7 @@ A configuration packet is one header word followed by payload words, all of kind
 
 Noise loading and enable apply to the channel whose link carried the packet, and take effect when the packet's final word is accepted by the decoder. Payload words beyond what a packet needs are ignored. A cut noise-loading or enable packet has no effect. A table load completes at its 512th payload word, and a load cut after that word stays complete. The pilot table is invalid from the moment a table-load header is accepted until a load completes, so a table load that is cut, or ends with ``last`` before 512 payload words, leaves the table invalid. A table load holds back pilots only until its 512th payload word, its ``last`` or its abort item, whichever comes first. After reset the table is invalid, the noise loading of every channel is 1, every channel is enabled and every dropped flag (see Front-end reports) is clear.
 
-Every packet that ends is acknowledged to its channel once it has taken effect, a failed table load included (for a table load, once its last payload word is written; for any packet that is cut or ignored, once its end is accepted). After forwarding a packet's final item, the link accepts nothing until that acknowledge arrives, so a configuration always applies from the next data item on. An item that cuts a packet is accepted first, and it then waits in the link for the abort's acknowledge while the link accepts nothing more. When the decoder is not busy with another link's packet, a B bin that cuts a packet has its X2 item transferred C + 30 to 2C + 29 cycles after its acceptance (36 to 41 at C = 6, 34 to 37 at C = 4), seven cycles later than a bin that cuts nothing.
+Every packet that ends is acknowledged to its channel once it has taken effect, a failed table load included (for a table load, once its last payload word is written; for any packet that is cut or ignored, once its end is accepted). After forwarding a packet's final item, the link accepts nothing until that acknowledge arrives, so a configuration always applies from the next data item on. An item that cuts a packet is accepted first, and it then waits in the link for the abort's acknowledge while the link accepts nothing more. It leaves the link in the cycle that the acknowledge arrives. When the decoder is not busy with another link's packet, and the cut packet is not a table load waiting for a running estimate (its abort then waits with it), a B bin that cuts a packet has its X2 item transferred C + 29 to 2C + 28 cycles after its acceptance (35 to 40 at C = 6, 33 to 36 at C = 4), six cycles later than a bin that cuts nothing.
 
 Equalized output
 ----------------

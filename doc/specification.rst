@@ -260,7 +260,7 @@ Word ``k`` of the response needs Q(k+1), so the estimator writes words 1 to 510 
    * - total
      - 15
 
-The estimator as built takes 6 cycles from its input register to its output register: the arbiter's select into the first sample register (with the pilot-table address), the SRAM read, the capture of ``A_DOUT``, the four products, the rounding of Q(k) and the response register. The partition's link register adds one cycle ahead of the forward register. ``scripts/est_latency.py`` measures 523 cycles on every channel against 530. A pilot queued behind its own link's earlier pilot is taken only once the link has forwarded the earlier one (interface, Pilots), and the arbiter then holds it for seven cycles until the estimator has written the earlier estimate's last word. Its own last word comes 530 cycles after its first bin is accepted, exactly the bound, whatever the earlier pilot's length. That is 523 cycles after the cycle from which its 520 cycles count (interface, Pilots).
+The estimator as built takes 6 cycles from its input register to its output register: the arbiter's select into the first sample register (with the pilot-table address), the SRAM read, the capture of ``A_DOUT``, the four products, the rounding of Q(k) and the response register. The partition's link register adds one cycle ahead of the forward register. ``scripts/est_latency.py`` measures 523 cycles on every channel against 530. A pilot queued behind its own link's earlier pilot is taken only once the link has forwarded the earlier one (interface, Pilots), and the arbiter then holds it for seven cycles until the estimator has written the earlier estimate's last word. Its own last word comes 530 cycles after its first bin is accepted, exactly the bound, whatever the earlier pilot's length. That is 523 cycles after the cycle from which its 520 cycles count (interface, Pilots). A pilot whose first bin cuts its own link's configuration packet waits in the link for the abort's acknowledge and leaves in the cycle that it arrives, seven cycles after a lone pilot's first bin would. Its last word also comes 530 cycles after its first bin is accepted, at C = 6 and at C = 4, so a B bin taken 530 cycles after that first bin is equalized with the new response. ``scripts/link_wait.sh`` holds that case (``pilot_estimate``) to the bound on every link.
 
 Memories
 --------

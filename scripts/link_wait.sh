@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# B bin latency behind a short pilot's padding or a cut packet, at the package's CYCLES_PER_BIN and at 4
+# B bin latency behind a short pilot's padding or a cut packet, and the estimator latency of a pilot that
+# cuts its own link's packet, at the package's CYCLES_PER_BIN and at 4
 #   scripts/link_wait.sh [--build DIR] [--link FILE]
 # --link FILE builds with FILE in place of rtl/fde_chan_link.sv.
 set -euo pipefail
@@ -24,9 +25,14 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 bench=tests/latency/fde_link_wait_tb.sv
 top=fde_link_wait_tb
-# Each run is a case and its plusargs; pilot_cut and packet_cut run on every link
+# Each run is a case and its plusargs; pilot_cut, packet_cut and pilot_estimate run on every link, and
+# packet_cut on link 0 also with the B bin offered 1 to 5 cycles after the header, so that it meets
+# every phase of the bin period at C = 6 and at 4
 cases=(padding back_to_back forward_wait "pilot_cut +link=0" "pilot_cut +link=1" "pilot_cut +link=2" "pilot_cut +link=3"
-       "packet_cut +link=0" "packet_cut +link=1" "packet_cut +link=2" "packet_cut +link=3")
+       "packet_cut +link=0" "packet_cut +link=1" "packet_cut +link=2" "packet_cut +link=3"
+       "packet_cut +link=0 +cut_delay=1" "packet_cut +link=0 +cut_delay=2" "packet_cut +link=0 +cut_delay=3"
+       "packet_cut +link=0 +cut_delay=4" "packet_cut +link=0 +cut_delay=5"
+       "pilot_estimate +link=0" "pilot_estimate +link=1" "pilot_estimate +link=2" "pilot_estimate +link=3")
 
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 if [ ${#rtl[@]} -eq 0 ]; then
@@ -71,7 +77,7 @@ for cycles in "${values[@]}"; do
   done
 
   # Build
-  if ! verilator --binary --timing -Wno-fatal -j "${JOBS:-4}" -DFUNCTIONAL --top-module "$top" \
+  if ! verilator --binary --timing -Wno-fatal -j "${JOBS:-4}" -DFUNCTIONAL -DBANK_PROBE --top-module "$top" \
       -Mdir "$out/obj" -o "$top" \
       "${sources[@]}" \
       "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
@@ -106,11 +112,16 @@ for cycles in "${values[@]}"; do
     fi
     # A B bin that cuts a packet also waits for the abort's acknowledge
     if [ "$name" = packet_cut ]; then
-      window="$((cycles + 30)) to $((2 * cycles + 29))"
+      window="$((cycles + 29)) to $((2 * cycles + 28))"
     else
       window="limit $((2 * cycles + 22))"
     fi
-    printf '%-20s C=%-2s X2 %5s cycles after B, %-8s  %s\n' "$label" "$cycles" "${latency:--}" "$window" "$last"
+    printf '%-32s C=%-2s X2 %5s cycles after B, %-8s  %s\n' "$label" "$cycles" "${latency:--}" "$window" "$last"
+    # The pilot's last response word, counted from its first bin
+    if [ "$name" = pilot_estimate ]; then
+      estimate=$(sed -n 's/^FIGURE estimate_cycles //p' "$log")
+      printf '%-32s C=%-2s last response word %5s cycles after the first pilot bin, limit 530\n' "$label" "$cycles" "${estimate:--}"
+    fi
   done
 done
 

@@ -122,11 +122,13 @@ files = ["tests/reports/fde_report_reset_tb.sv"]
 plusargs = ["+reset_cycles=2"]
 
 # B bin latency behind a short pilot's padding, behind another link's pilot and after cutting a
-# configuration packet (C = 6; scripts/link_wait.sh runs the same cases at C = 4 as well)
+# configuration packet, the last at the bin period's latest phase as well (C = 6;
+# scripts/link_wait.sh runs these at C = 4 as well, with every phase, and the estimator latency
+# of a pilot that cuts its own link's packet, which needs a probe inside the design)
 [[extra_bench]]
 top = "fde_link_wait_tb"
 files = ["tests/latency/fde_link_wait_tb.sv"]
 plusargs = ["+case=padding", "+case=back_to_back", "+case=forward_wait", "+case=pilot_cut +link=0",
             "+case=pilot_cut +link=1", "+case=pilot_cut +link=2", "+case=pilot_cut +link=3",
             "+case=packet_cut +link=0", "+case=packet_cut +link=1", "+case=packet_cut +link=2",
-            "+case=packet_cut +link=3"]
+            "+case=packet_cut +link=3", "+case=packet_cut +link=0 +cut_delay=3"]

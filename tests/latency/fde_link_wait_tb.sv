@@ -1,4 +1,5 @@
-// B bin latency behind a short pilot's padding or a cut packet, judged at the ports of fde_top
+// B bin latency behind a short pilot's padding or a cut packet, judged at the ports of fde_top, and the
+// estimator latency of a pilot that cuts its own link's packet, judged at the response banks' macro pins
 
 `timescale 1ns / 1ps
 
@@ -9,14 +10,19 @@ module fde_link_wait_tb;
   localparam int BLOCK = 512;
   localparam int LATENCY_LIMIT = 2 * CYCLES + 22;
   localparam int LATENCY_BOUND = 64;
-  localparam int CUT_EARLIEST = CYCLES + 30;
-  localparam int CUT_LATEST = 2 * CYCLES + 29;
+  localparam int CUT_EARLIEST = CYCLES + 29;
+  localparam int CUT_LATEST = 2 * CYCLES + 28;
   localparam int PILOT_WINDOW = 520;
   localparam int LEAD_CYCLES = 16;
   localparam int PAD_CYCLES = 500;
+  localparam int ESTIMATE_BOUND = 530;
+  localparam int QUIET_CYCLES = 700;
+  localparam logic [31:0] OPEN_NOISE_HEADER = 32'h0200_0001;
 
-  // Link under test, 0 unless +link=N (pilot_cut and packet_cut only)
+  // Link under test, 0 unless +link=N (pilot_cut, packet_cut and pilot_estimate only)
   int link = 0;
+  // Cycles between the header's acceptance and the cutting B bin's offer in packet_cut (+cut_delay=N)
+  int cut_delay = 0;
   localparam int TABLE_WAIT = 50;
   localparam int REPORT_WAIT = 200;
   localparam int FRAME_WAIT = 2000;
@@ -320,6 +326,33 @@ module fde_link_wait_tb;
     end
   end
 
+  // Response bank writes, seen at the macro pins of each partition's two banks
+  // The probe reaches inside the design, so it is built only with BANK_PROBE defined
+  // (scripts/link_wait.sh); without it the pilot_estimate case fails.
+  int bank_writes = 0;
+  int last_bank_write = NEVER;
+`ifdef BANK_PROBE
+  localparam bit BANK_PROBED = 1;
+  logic [CHANNELS-1:0] bank_write;
+  assign bank_write[0] = dut.u_chan0.u_resp.u_bank0.u_macro.A_MEN & dut.u_chan0.u_resp.u_bank0.u_macro.A_WEN
+                       | dut.u_chan0.u_resp.u_bank1.u_macro.A_MEN & dut.u_chan0.u_resp.u_bank1.u_macro.A_WEN;
+  assign bank_write[1] = dut.u_chan1.u_resp.u_bank0.u_macro.A_MEN & dut.u_chan1.u_resp.u_bank0.u_macro.A_WEN
+                       | dut.u_chan1.u_resp.u_bank1.u_macro.A_MEN & dut.u_chan1.u_resp.u_bank1.u_macro.A_WEN;
+  assign bank_write[2] = dut.u_chan2.u_resp.u_bank0.u_macro.A_MEN & dut.u_chan2.u_resp.u_bank0.u_macro.A_WEN
+                       | dut.u_chan2.u_resp.u_bank1.u_macro.A_MEN & dut.u_chan2.u_resp.u_bank1.u_macro.A_WEN;
+  assign bank_write[3] = dut.u_chan3.u_resp.u_bank0.u_macro.A_MEN & dut.u_chan3.u_resp.u_bank0.u_macro.A_WEN
+                       | dut.u_chan3.u_resp.u_bank1.u_macro.A_MEN & dut.u_chan3.u_resp.u_bank1.u_macro.A_WEN;
+
+  always @(posedge clk) begin
+    if (measuring && pilot_first_at != NEVER && bank_write[link]) begin
+      bank_writes++;
+      last_bank_write = cycle;
+    end
+  end
+`else
+  localparam bit BANK_PROBED = 0;
+`endif
+
   // Equalized items of the B bin
   int first_at = NEVER;
   int second_at = NEVER;
@@ -382,7 +415,7 @@ module fde_link_wait_tb;
 
     offer(link, KIND_DATA, 1, 32'h0100_0200, origin);
     offer(link, KIND_CONFIG, 0, NOISE_HEADER, cycle);
-    offer(link, KIND_DATA, 1, 32'h0300_0400, cycle);
+    offer(link, KIND_DATA, 1, 32'h0300_0400, cycle + cut_delay);
     while (second_at == NEVER && cycle - b_at < OUTPUT_WAIT)
       idle(1);
 
@@ -397,8 +430,39 @@ module fde_link_wait_tb;
                      offered - origin, cycle - origin));
   endtask
 
+  // In pilot_estimate a noise-loading header leaves the link's own packet open, and a full pilot,
+  // offered item by item as soon as the link takes them, cuts it with its first bin. An A1 bin of
+  // one item follows at once, and the B1 bin is held back until ESTIMATE_BOUND cycles after the
+  // pilot's first bin. The pilot's last response word must be written by then (requirements:
+  // 530 cycles from a pilot's first bin to its last response word, without contention).
+  task automatic play_pilot_estimate();
+    if (!BANK_PROBED) begin
+      fail("pilot_estimate needs the bank probe: build with BANK_PROBE defined");
+      return;
+    end
+    idle(QUIET_CYCLES);
+    origin = cycle;
+    offer(link, KIND_CONFIG, 0, OPEN_NOISE_HEADER, cycle);
+    for (int k = 0; k < BLOCK; k++)
+      offer(link, KIND_PILOT, k == BLOCK - 1, {16'(2000 + k), 16'(k)}, cycle);
+    offer(link, KIND_DATA, 1, 32'h0100_0200, cycle);
+    offer(link, KIND_DATA, 1, 32'h0300_0400, pilot_first_at + ESTIMATE_BOUND);
+    while (cycle < pilot_first_at + 2 * ESTIMATE_BOUND)
+      idle(1);
+    if (bank_writes != BLOCK)
+      fail($sformatf("%0d response words written after the pilot's first bin, expected %0d", bank_writes, BLOCK));
+    else begin
+      $display("FIGURE estimate_cycles %0d", last_bank_write - pilot_first_at);
+      if (last_bank_write - pilot_first_at > ESTIMATE_BOUND)
+        fail($sformatf("last response word written %0d cycles after the pilot's first bin, bound %0d",
+                       last_bank_write - pilot_first_at, ESTIMATE_BOUND));
+    end
+  endtask
+
   task automatic play_case();
-    if (case_name == "pilot_cut") begin
+    if (case_name == "pilot_estimate") begin
+      play_pilot_estimate();
+    end else if (case_name == "pilot_cut") begin
       origin = cycle;
       play_cut();
     end else if (case_name == "packet_cut") begin
@@ -434,8 +498,9 @@ module fde_link_wait_tb;
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("link=%d", link));
-    if (link != 0 && case_name != "pilot_cut" && case_name != "packet_cut") begin
-      fail("+link applies to pilot_cut and packet_cut only");
+    void'($value$plusargs("cut_delay=%d", cut_delay));
+    if (link != 0 && case_name != "pilot_cut" && case_name != "packet_cut" && case_name != "pilot_estimate") begin
+      fail("+link applies to pilot_cut, packet_cut and pilot_estimate only");
       finish_run();
     end
     if (link < 0 || link >= CHANNELS) begin
@@ -448,8 +513,8 @@ module fde_link_wait_tb;
     else
       $display("case %s, CYCLES_PER_BIN %0d, X2 limit %0d cycles", case_name, CYCLES, LATENCY_LIMIT);
     if (case_name != "padding" && case_name != "back_to_back" && case_name != "forward_wait"
-        && case_name != "pilot_cut" && case_name != "packet_cut") begin
-      fail("no such case, expected +case=padding, back_to_back, forward_wait, pilot_cut or packet_cut");
+        && case_name != "pilot_cut" && case_name != "packet_cut" && case_name != "pilot_estimate") begin
+      fail("no such case, expected +case=padding, back_to_back, forward_wait, pilot_cut, packet_cut or pilot_estimate");
       finish_run();
     end
     if (LATENCY_LIMIT > LATENCY_BOUND)

@@ -84,7 +84,6 @@ Release 2.0's open items:
 * The top's slew: run 044's top ECO split `net7156` on the placement's estimate, and the route left two antenna diodes and a fanout buffer at 2.582 ns against 2.507 ns (`fde_top:electrical`). An ECO round judged on slew made another such net 3.01 ns (run 045) and was reverted.
 * Partition utilization 53.55% against 53% in run 044: synthesis of the changed RTL gave 1.9% more cell area. The views' `rst_n` setup value lies 0.131 ns below the partition's own check (`abstract_compare`), on a path with more than 3 ns of slack. Flat timing, the strict antenna deck and global-route slack were not finished on run 044's databases.
 * Release 2.0 has not had a one-target run that signs off both levels, nor `--release` runs. Run 044's partition sign-off passed only after the pending list was corrected and the clone pulled forward (tests and sign-off configurations only, no stage redone).
-* A pilot whose first item cuts its own link's configuration packet waits 8 cycles for the abort's acknowledge, and its last response word is written 531 cycles after its first bin is accepted, one over the 530 that the requirements give without contention (a scratch bench on the RTL at C = 6 and 4; the RTL before release 2.0 waits in the same way, read but not simulated). No project test covers the case.
 * Sign-off times each partition copy at the top by the partition's Liberty views, which are extracted from the partition alone. The top's wiring over the copies counts only in the project's flat timing (`scripts/flat_timing.sh`), which extracts each copy with it.
 
 The project's own rows stand in `tb/pending`, each with its attempts.
