@@ -164,7 +164,7 @@ CHAN_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.06 ECO
 
 $(CHAN_STAMPS)/eco.sha: $(CHAN_STAMPS)/route.done FORCE
 	$(call checksum,$(CHAN_RESULTS)/5_3_fillcell.odb $(CHAN_RESULTS)/5_1_grt.sdc $(CHAN_SETTINGS) flow/fde_chan/route.mk \
-	  flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl flow/common/eco_rounds.sh,$(CHAN_ECO) $(ECO_ROUNDS) $(ECO_ROUND_TARGET_NS))
+	  flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl flow/common/eco_slew.tcl flow/common/eco_rounds.sh,$(CHAN_ECO) $(ECO_ROUNDS) $(ECO_ROUND_TARGET_NS))
 
 $(CHAN_STAMPS)/eco.done: $(CHAN_STAMPS)/eco.sha
 	@test -n "$(ECO_RC_SCALE)" || { echo "no RC corners from flow/setup/wires.py"; exit 1; }

@@ -18,7 +18,6 @@ set ::eco_stem $::env(ECO_STEM)
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
-set dbu [$block getDbUnitsPerMicron]
 foreach setting {ECO_HOLD_MARGIN ECO_MAX_MOVE} {
   if {![env_var_exists_and_non_empty $setting]} {
     error "ECO: $setting is not set"
@@ -35,20 +34,6 @@ eco_report "before the repair, on extracted parasitics"
 set before [eco_net_signatures $block]
 set cells_before [eco_cell_places $block]
 
-# Pins over their slew limit, from the slew report
-proc eco_slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -no_line_splits
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 # Slew limit of the ECO's own checks
 # The ECO reads its own extraction, which differs a little from sign-off's. An antenna
 # diode at the far end of a 1.7 mm net into P3 kept 2.574 ns of slew against the
@@ -62,48 +47,7 @@ set slew_pins [eco_slew_violators]
 remove_fillers
 global_route -start_incremental
 
-# Wide wires for nets whose own wire sets their slew
-# A net that crossed a partition found no TopMetal1 track free and wandered on Metal5
-# instead: in run 025 net9555 took 3.1 mm of Metal5 for 1.7 mm of distance, and its far
-# end kept 2.57 ns of slew against 2.507 ns behind an sg13g2_buf_8. Each net with a pin
-# over its slew limit gets double width and spacing on Metal2 to Metal5, which halves
-# the resistance of such a route. Its driver is disconnected and connected again, so
-# that the incremental global route routes it afresh under that rule.
-proc eco_wide_nets {block pins} {
-  set nets {}
-  foreach pin $pins {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} {
-      error "ECO: unreadable pin name $pin"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "ECO: no cell $inst_name for pin $pin"
-    }
-    set net [[$inst findITerm $mterm] getNet]
-    if {[lsearch -exact $nets $net] < 0} {
-      lappend nets $net
-    }
-  }
-  if {![llength $nets]} return
-  if {[$block findNonDefaultRule ECO_WIDE] eq "NULL"} {
-    create_ndr -name ECO_WIDE -width {Metal2:Metal5 *2 TopMetal1 *1} -spacing {Metal2:Metal5 *2 TopMetal1 *1}
-  }
-  foreach net $nets {
-    assign_ndr -ndr ECO_WIDE -net [$net getName]
-    set drivers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-        incr drivers
-      }
-    }
-    if {$drivers != 1} {
-      error "ECO: net [$net getName] has $drivers drivers"
-    }
-    puts "ECO: [$net getName] routed again with double width and spacing on Metal2 to Metal5"
-  }
-}
+# Nets with a pin over the limit get wide wires (eco_wide_nets in eco_lib.tcl)
 eco_wide_nets $block $slew_pins
 
 # Unchanged nets keep their extracted values, and the nets that the repair makes get
@@ -114,61 +58,8 @@ read_extracted before
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
-# Slew that repair_design leaves
-# repair_design judges a net by the pins that it times. An antenna diode at the far end
-# of a long net over a partition, where no buffer can stand, kept 2.58 ns at the slow
-# corner against 2.507 ns (run 023: antenna_diode_958, 1.6 mm from its sg13g2_buf_4).
-# The driver of each pin still over its limit goes up one size at a time until the pin
-# meets it. A hold repair's delay cell can't be resized, since that would change its
-# delay, so it gets a buffer beside it that drives the net: in run 038's top, two
-# sg13g2_dlygate4sd3_1 drove 446 fF into P3 with 2.93 ns of slew. A net whose driver
-# changed reads the placement's estimate here, so the route's extraction has the last
-# word.
-proc eco_slew_drivers {block} {
-  set sizes {1 2 4 8 16}
-  set net_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-  for {set round 0} {$round < [llength $sizes]} {incr round} {
-    set resized {}
-    foreach pin [eco_slew_violators] {
-      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} continue
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} continue
-      set net [[$inst findITerm $mterm] getNet]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[lsearch -exact $resized [$driver getName]] >= 0} continue
-        if {[string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
-          set name [$driver getName]_drive
-          set output [odb::dbNet_create $block ${name}_net]
-          set buffer [odb::dbInst_create $block $net_buffer $name]
-          lassign [$driver getLocation] x y
-          $buffer setLocation $x $y
-          $buffer setPlacementStatus PLACED
-          $iterm disconnect
-          $iterm connect $output
-          [$buffer findITerm A] connect $output
-          [$buffer findITerm X] connect $net
-          puts "ECO: $pin over its slew limit, delay cell [$driver getName] drives it through $name"
-          lappend resized [$driver getName]
-          continue
-        }
-        if {![regexp {^(sg13g2_buf_)([0-9]+)$} [[$driver getMaster] getName] -> base size]} continue
-        set index [lsearch -exact $sizes $size]
-        if {$index < 0 || $index == [llength $sizes] - 1} continue
-        set bigger $base[lindex $sizes [expr {$index + 1}]]
-        puts "ECO: $pin over its slew limit, driver [$driver getName] from $base$size to $bigger"
-        replace_cell [$driver getName] $bigger
-        lappend resized [$driver getName]
-      }
-    }
-    if {![llength $resized]} break
-  }
-  set left [eco_slew_violators]
-  if {[llength $left]} {
-    puts "ECO: slew still over the limit at [llength $left] pins: $left"
-  }
-}
+# Drivers of the pins that repair_design leaves over the limit go up in size
+# (eco_slew_drivers in eco_lib.tcl)
 eco_slew_drivers $block
 
 # Weak drivers on long nets (ECO_TIMING_SLEW_NS)
@@ -233,52 +124,8 @@ if {[env_var_exists_and_non_empty ECO_POST_REPAIR_TCL]} {
 }
 eco_report "after the repair, before legalization (new nets on placement estimates)"
 
-# Legalization of the changed cells
-# Every unchanged placed cell is locked, so that no net moves that the repair did not
-# change. When neighbours were free to move (run 021), a P3 input net lost a 0.3 pF
-# detour and its hold went from +0.147 ns at the repair to -0.117 ns after the route.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-set wanted [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] ||
-      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    dict set wanted $name [$inst getLocation]
-  }
-}
-puts "ECO: [dict size $wanted] cells added, resized or moved by the repair, [llength $locked] locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# A buffer that the repair puts over a partition or an SRAM goes to the nearest free
-# site in a channel. Run 022 moved cells up to 484 um, and its global route then
-# finished with congestion, so every move over ECO_MAX_MOVE is listed here, and the
-# route below, which allows no congestion, judges it.
-set far {}
-dict for {name location} $wanted {
-  set inst [$block findInst $name]
-  lassign $location x0 y0
-  lassign [$inst getLocation] x1 y1
-  set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  puts [format "ECO: %-40s %-28s moved %8.1f um" $name [[$inst getMaster] getName] $move]
-  if {$move > $::env(ECO_MAX_MOVE)} {
-    lappend far $name
-  }
-}
-if {[llength $far]} {
-  utl::warn FLW 712 "ECO: [llength $far] cells moved more than $::env(ECO_MAX_MOVE) um in legalization: $far"
-}
-check_placement -verbose
+# Legalization of the changed cells, every unchanged cell locked
+eco_legalize $block $cells_before $::env(ECO_MAX_MOVE)
 eco_count_changes $block $before $cells_before
 
 # Route

@@ -17,8 +17,10 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay min -group_path_count 10 -format end -scenes $corner
 }
 
-# The round's worst setup and hold slack over every corner, in ns at four digits, for
-# flow/common/eco_rounds.sh, which runs another round while either is under its target
+# The round's worst setup and hold slack over every corner, in ns at four digits, and
+# its count of pins over the slew limit, for flow/common/eco_rounds.sh, which runs
+# another round while either slack is under its target and a slew round while any pin
+# is over the limit
 proc eco_worst {kind} {
   sta::redirect_string_begin
   report_worst_slack -$kind -digits 4
@@ -28,9 +30,18 @@ proc eco_worst {kind} {
   }
   return $value
 }
+# Pins over the slew limit: ECO_SLEW_LIMIT_NS where the level sets it, below the
+# Liberty's, else the Liberty's own
+if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT_NS]} {
+  set_max_transition $::env(ECO_SLEW_LIMIT_NS) [current_design]
+}
+set slew_pins [eco_slew_violators]
+puts "ECO $::eco_stem: [llength $slew_pins] pins over the slew limit: $slew_pins"
+
 set slack_file $::env(RESULTS_DIR)/${::eco_stem}_slack.txt
 set stream [open $slack_file w]
 puts $stream "setup [eco_worst max]"
 puts $stream "hold [eco_worst min]"
+puts $stream "slew_pins [llength $slew_pins]"
 close $stream
 puts "ECO $::eco_stem: worst slack written to $slack_file"

@@ -109,7 +109,7 @@ TOP_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO
 # checkout laid anew at another path keeps the stage (run 035 found them absolute)
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.done FORCE
 	$(call checksum,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS) $(TOP_CHAN_TIMING_FILES) \
-	  flow/fde_top/route.mk flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl \
+	  flow/fde_top/route.mk flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_report.tcl flow/common/eco_slew.tcl \
 	  flow/fde_top/eco_repair.tcl flow/fde_top/edge_diodes.tcl flow/common/eco_rounds.sh,$(subst $(ROOT)/,,$(TOP_ECO)) $(ECO_ROUNDS) $(ECO_ROUND_TARGET_NS))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha
