@@ -197,7 +197,7 @@ Each stage keeps a setup margin, so that what the later stages lose against it s
      - The repair at global route keeps it, on the level's length fit. It covers the largest optimistic difference between that estimate and sign-off.
    * - routed ECO
      - 0.10 (``chan``), 0.05 (``top``)
-     - The ECO on the routed database (``flow/common/eco.tcl``) repairs setup to it on its own extraction. At the partition it first buffers every net over 1.0 ns of slew (``ECO_TIMING_SLEW_NS``), because repair never buffered a one-size cell that drove 97 fF in run 043's worst path. A round routes every net again from its guide, which moved that path by 0.09 ns between two rounds. ``flow/common/eco_rounds.sh`` therefore runs another round while the routed result is under 0.01 ns at any corner, at most three, and keeps the best round. These settings stand with the ECO's (``CHAN_ECO`` in the Makefile, ``TOP_ECO`` in ``flow/fde_top/top.mk``).
+     - The ECO on the routed database (``flow/common/eco.tcl``) repairs setup to it on its own extraction. At the partition it first buffers every net over 1.0 ns of slew (``ECO_TIMING_SLEW_NS``), because repair never buffered a one-size cell that drove 97 fF in run 043's worst path. A round routes every net again from its guide, which moved that path by 0.09 ns between two rounds. ``flow/common/eco_rounds.sh`` therefore runs another round while the routed result is under 0.01 ns at any corner, at most three, and keeps the best round. While the kept round has a pin over the slew limit (2.38 ns at the top, the Liberty's at the partition), up to two slew rounds (``flow/common/eco_slew.tcl``) step up only those pins' drivers on the routed extraction and route again; one is kept if it has fewer such pins and no negative slack of its own. These settings stand with the ECO's (``CHAN_ECO`` in the Makefile, ``TOP_ECO`` in ``flow/fde_top/top.mk``).
 
 The specification asks of the final run that no endpoint which met its global-route margin misses sign-off. ``scripts/check_targets.py margins`` checks it with the level's own margin, and also prints the worst slack that the flow's metrics record for each stage.
 
