@@ -158,8 +158,9 @@ $(CHAN_STAMPS)/route.done: $(CHAN_STAMPS)/route.sha
 # and hold misses on the extraction scaled for each corner, every unchanged cell locked.
 # Each round routes every net again, and two rounds on run 043's partition moved its
 # worst path by 0.09 ns, so the setup repair aims at 0.1 ns; nets over 1.0 ns of slew
-# are buffered ahead of it (a one-size cell drove 97 fF in that path).
-CHAN_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=100 \
+# are buffered ahead of it (a one-size cell drove 97 fF in that path). Register clock
+# pins are held to 145 ps at the typical corner, under sign-off's 150 ps, in the slew rounds.
+CHAN_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=100 ECO_CLOCK_SLEW_NS=0.145 ECO_CLOCK_SLEW_SCENE=typ \
   ECO_TIMING_SLEW_NS=1.0 ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)"
 
 $(CHAN_STAMPS)/eco.sha: $(CHAN_STAMPS)/route.done FORCE

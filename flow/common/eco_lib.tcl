@@ -214,6 +214,38 @@ proc eco_slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# Register clock pins over the clock slew limit at one corner
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. In
+# run 046's partition one leaf of the link entry's gated tree, an sg13g2_buf_8 on a long
+# net, gave u_link.entry[19]$_DFF_P_/CLK 151.3 ps. ECO_CLOCK_SLEW_NS, a little under
+# that bound, is the limit here, read at the scene ECO_CLOCK_SLEW_SCENE; without both
+# settings no clock pin is checked.
+proc eco_clock_slew_violators {} {
+  if {![env_var_exists_and_non_empty ECO_CLOCK_SLEW_NS] || ![env_var_exists_and_non_empty ECO_CLOCK_SLEW_SCENE]} {
+    return {}
+  }
+  set keys(-scenes) $::env(ECO_CLOCK_SLEW_SCENE)
+  set scenes [sta::parse_scenes_or_all keys]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scenes max 0 6]
+        if {![string is double -strict $slew]} {
+          error "ECO: unreadable slew '$slew' at [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    # slew_scenes_string gives ns in the report's units
+    if {$worst > $::env(ECO_CLOCK_SLEW_NS)} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # Wide wires for nets whose own wire sets their slew
 # A net that crossed a partition found no TopMetal1 track free and wandered on Metal5
 # instead: in run 025 net9555 took 3.1 mm of Metal5 for 1.7 mm of distance, and its far
@@ -260,12 +292,15 @@ proc eco_wide_nets {block pins} {
 # sg13g2_dlygate4sd3_1 drove 446 fF into P3 with 2.93 ns of slew. A net whose driver
 # changed reads the placement's estimate here, so the route's extraction has the last
 # word.
-proc eco_slew_drivers {block} {
+# The pins come from the procedure named by finder (eco_slew_violators for data pins,
+# eco_clock_slew_violators for register clock pins, whose drivers are the tree's
+# sg13g2_buf cells of the set-up's clock list).
+proc eco_slew_drivers {block {finder eco_slew_violators}} {
   set sizes {1 2 4 8 16}
   set net_buffer [[ord::get_db] findMaster sg13g2_buf_8]
   for {set round 0} {$round < [llength $sizes]} {incr round} {
     set resized {}
-    foreach pin [eco_slew_violators] {
+    foreach pin [$finder] {
       set net [[eco_find_iterm $block $pin] getNet]
       foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -297,7 +332,7 @@ proc eco_slew_drivers {block} {
     }
     if {![llength $resized]} break
   }
-  set left [eco_slew_violators]
+  set left [$finder]
   if {[llength $left]} {
     puts "ECO: slew still over the limit at [llength $left] pins: $left"
   }

@@ -103,6 +103,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha
 # cell locked. The hold margin covers the difference between the repair's estimate and
 # the routed result; the stage's report runs in a session of its own.
 TOP_ECO = CORNERS="slow typ fast" ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO_MAX_MOVE=250 ECO_CAPACITANCE_SCALE="$(ECO_RC_SCALE)" \
+  ECO_CLOCK_SLEW_NS=0.145 ECO_CLOCK_SLEW_SCENE=typ \
   ECO_POST_REPAIR_TCL=$(ROOT)/flow/fde_top/eco_repair.tcl
 
 # The settings' paths are keyed from the checkout's root, as the files' are, so that a
