@@ -214,6 +214,27 @@ proc eco_slew_violators {} {
   return [lsort -unique $pins]
 }
 
+# Driver pins over their capacitance limit, from the capacitance report
+proc eco_capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Pins over their slew or capacitance limit
+# In run 046's top, legalization moved the hold repair's hold7943 (sg13g2_dlygate4sd3_1)
+# 391.5 um, and the routed net behind it loaded it with 308.7 fF against 300 fF.
+proc eco_electrical_violators {} {
+  return [lsort -unique [concat [eco_slew_violators] [eco_capacitance_violators]]]
+}
+
 # Register clock pins over the clock slew limit at one corner
 # Sign-off holds every register's clock pin to 150 ps of slew at the typical corner. In
 # run 046's partition one leaf of the link entry's gated tree, an sg13g2_buf_8 on a long

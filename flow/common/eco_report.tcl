@@ -31,12 +31,13 @@ proc eco_worst {kind} {
   return $value
 }
 # Pins over the slew limit: ECO_SLEW_LIMIT_NS where the level sets it, below the
-# Liberty's, else the Liberty's own; and register clock pins over ECO_CLOCK_SLEW_NS
+# Liberty's, else the Liberty's own; pins over the Liberty's capacitance limit; and
+# register clock pins over ECO_CLOCK_SLEW_NS
 if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT_NS]} {
   set_max_transition $::env(ECO_SLEW_LIMIT_NS) [current_design]
 }
-set slew_pins [concat [eco_slew_violators] [eco_clock_slew_violators]]
-puts "ECO $::eco_stem: [llength $slew_pins] pins over the slew limit (clock pins at the clock limit): $slew_pins"
+set slew_pins [concat [eco_electrical_violators] [eco_clock_slew_violators]]
+puts "ECO $::eco_stem: [llength $slew_pins] pins over the slew or capacitance limit (clock pins at the clock limit): $slew_pins"
 
 set slack_file $::env(RESULTS_DIR)/${::eco_stem}_slack.txt
 set stream [open $slack_file w]

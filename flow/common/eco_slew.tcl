@@ -10,7 +10,9 @@
 # (ECO_INPUT_ODB), times it on its own extraction, and steps each violating pin's driver
 # up one size at a time (eco_slew_drivers) with the routed wires still in the timing,
 # then legalizes the resized cells, every other cell locked, and routes. It writes
-# 5_route.odb; flow/common/eco_rounds.sh keeps it only if its report is better. Register
+# 5_route.odb; flow/common/eco_rounds.sh keeps it only if its report is better. Pins
+# over the Liberty's capacitance limit (run 046's top: hold7943, a delay cell that
+# legalization had moved 391.5 um, at 308.7 fF against 300 fF) are handled alike. Register
 # clock pins over ECO_CLOCK_SLEW_NS at ECO_CLOCK_SLEW_SCENE count as well, and their tree
 # buffers grow the same way.
 foreach setting {ECO_INPUT_ODB ECO_STEM ECO_MAX_MOVE} {
@@ -36,7 +38,7 @@ eco_report "slew round, before, on extracted parasitics"
 if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT_NS]} {
   set_max_transition $::env(ECO_SLEW_LIMIT_NS) [current_design]
 }
-set pins [concat [eco_slew_violators] [eco_clock_slew_violators]]
+set pins [concat [eco_electrical_violators] [eco_clock_slew_violators]]
 if {![llength $pins]} {
   error "ECO slew round: no pin over the slew limit on $::env(ECO_INPUT_ODB)"
 }
@@ -50,7 +52,7 @@ global_route -start_incremental
 
 # Every net keeps its extracted wire while its driver grows: data pins first, then
 # register clock pins at the clock limit
-eco_slew_drivers $block eco_slew_violators
+eco_slew_drivers $block eco_electrical_violators
 eco_slew_drivers $block eco_clock_slew_violators
 eco_report "slew round, after resizing (extracted wires, new drivers)"
 
