@@ -6,7 +6,13 @@
 # the procedure can run again after a repair has split nets: in run 026 a hold buffer
 # put ahead of a partition input left the diode on the buffer's input, and the input
 # reached an antenna ratio of 1,533 in the strict deck.
-proc edge_diodes {} {
+#
+# With each_gate set (the routed ECO's step), a gate that a partition output drives gets
+# a diode unless one on its net stands within 20 um of it, whether or not the net has
+# one elsewhere: in run 046 the ECO's hold cell hold7806, on fwd_data[83] a few um from
+# the net's diodes but joined to them only through upper metal, reached a ratio of 490.9
+# on Metal2 in the strict deck.
+proc edge_diodes {{each_gate 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -22,7 +28,8 @@ proc edge_diodes {} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
-      if {$net eq "NULL" || [net_has_diode $net $diode]} continue
+      if {$net eq "NULL"} continue
+      if {(!$each_gate || [$iterm isInputSignal]) && [net_has_diode $net $diode]} continue
       if {[$iterm isInputSignal]} {
         lassign [edge_place $box [$iterm getBBox] $dbu [$diode getWidth]] x y
         add_edge_diode $block $diode $diode_pin $net $x $y
@@ -34,6 +41,7 @@ proc edge_diodes {} {
         set gate [$load getInst]
         if {[[$gate getMaster] isBlock]} continue
         lassign [$gate getLocation] gate_x gate_y
+        if {$each_gate && [diode_near $net $diode $gate_x $gate_y [expr {20 * $dbu}]]} continue
         add_edge_diode $block $diode $diode_pin $net $gate_x $gate_y
         incr added
       }
@@ -46,6 +54,19 @@ proc edge_diodes {} {
 proc net_has_diode {net diode} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getInst] getMaster] eq $diode} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A diode on the net within distance (database units, on both axes) of a point
+proc diode_near {net diode x y distance} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getMaster] ne $diode} continue
+    lassign [$inst getLocation] dx dy
+    if {abs($dx - $x) <= $distance && abs($dy - $y) <= $distance} {
       return 1
     }
   }
