@@ -215,7 +215,7 @@ Chains are stitched by location after detailed placement, with a buffer at each 
 Spare cells
 -----------
 
-Both levels carry spare cells for a metal-only fix, about 1% of their cells, in groups spread evenly over the standard-cell area. A group holds two ``sg13g2_inv_2``, one ``sg13g2_buf_4``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one ``sg13g2_mux2_2``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1`` and one ``sg13g2_sdfrbpq_1``, with three ``sg13g2_tielo`` that hold every input low. Outputs are unconnected. The spare flops are clocked from the level's tree and stay out of the scan chains, so a fix that uses one must also take its reset and scan inputs off the tie. Every spare's name starts with ``spare_``, and ``doc/spares.rst`` lists each one with its cell and position, as the last build placed it (run 044: 517 cells and 141 tie cells in a partition, 139 cells, 9 of them flops, and 39 tie cells at the top). The listing is written again from each release's final databases.
+Both levels carry spare cells for a metal-only fix, about 1% of their cells, in groups spread evenly over the standard-cell area. A group holds two ``sg13g2_inv_2``, one ``sg13g2_buf_4``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one ``sg13g2_mux2_2``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1`` and one ``sg13g2_sdfrbpq_1``, with three ``sg13g2_tielo`` that hold every input low. Outputs are unconnected. The spare flops are clocked from the level's tree and stay out of the scan chains, so a fix that uses one must also take its reset and scan inputs off the tie. Every spare's name starts with ``spare_``, and ``doc/spares.rst`` lists each one with its cell and position, as the last build placed it (run 047: 517 cells and 141 tie cells in a partition, 139 cells, 9 of them flops, and 39 tie cells at the top). The listing is written again from each release's final databases.
 
 Port budgets
 ------------

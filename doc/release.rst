@@ -254,8 +254,12 @@ has given SIGNOFF PASS at both levels. Its changes and their runs:
      - The partition's global route timed at the full wire length again, and useful skew on the adjugate products' gate.
    * - ``1e6b647``, ``1d48eea``
      - The output port gate's enable as one AND-OR cell behind ``eq_ready``, and the routed ECO in rounds with the partition's long nets buffered first.
+   * - ``fa78bae``, ``a2dafc9``
+     - An item that cuts a packet leaves the link in the acknowledge's own cycle, so a pilot that cuts its own link's packet ends its estimate within 530 cycles; the link-wait bench holds it.
+   * - ``f7efb7f`` to ``c20d3ff``
+     - ECO slew rounds for pins over a slew or capacitance limit and register clock pins over 145 ps, and an edge diode beside every gate that a partition output drives after the ECO.
 
-Run 044 (``runs/044-release-2.0-third-layout.rst``) is the latest layout. The partition gives
-SIGNOFF PASS and meets its power goal (27.88 mW). The top misses its slew limit on three pins
-and was not signed off, and the partition's utilization is 53.55% against 53%. Release 2.0's
-one-target run and its ``--release`` runs are still to be made.
+Run 047 (``runs/046-release-2.0-fourth-layout.rst``) is the latest layout. Both levels give
+SIGNOFF PASS, and both meet their power goals (26.90 mW a partition, 115.5 mW at the top).
+Global-route slack, the view comparison and the strict antenna deck still miss (README, open
+items), so release 2.0 is not signed off as a project.

@@ -519,6 +519,26 @@ Every run that decided something, with its record. Slack is at the slow corner w
      - 0
      - 0
      - partition 727,357 um2 of cells, 53.55%; 27.88 mW a partition
+   * - 046
+     - ``fa78bae``, ``3691fcb``
+     - both
+     - release 2.0's fourth base layout (the link's acknowledge mended, ECO slew rounds); partition FAIL on ``clocks`` (one clock pin at 151.34 ps against 150), top FAIL on ``electrical`` (``hold7943/X`` at 308.7 fF against 300) and ``levels``; strict antenna deck 2 gates at 490.9
+     - +0.044 partition, +0.753 top (sign-off, slow)
+     - 0
+     - +0.044 partition (fast), +0.058 top (fast)
+     - 0
+     - 0
+     - partition 703,210 um2 of cells, 52.39%; 26.90 mW a partition, 115.48 mW the top
+   * - 047
+     - ``bbba18e``, ``c20d3ff``
+     - both
+     - the same layout with clock-pin and capacitance slew rounds and an edge diode beside each gate that a partition output drives; **SIGNOFF PASS at both levels**; global-route slack and the view comparison miss
+     - +0.030 partition, +0.742 top (sign-off, slow)
+     - 0
+     - +0.046 partition (fast), +0.064 top (fast, shift)
+     - 0
+     - 0
+     - partition 703,240 um2 of cells, 52.39%; 26.90 mW a partition, 115.5 mW the top
 
 
-Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``, ``019-chan-rc-corners.rst``, ``020-top-eco-trials.rst``, ``021-top-on-run019.rst``, ``022-top-eco-locked.rst``, ``023-top-eco-patches.rst``, ``024-top-eco-rc-corners.rst``, ``025-top-patch-trial.rst``, ``026-top-patch-wide-nets.rst``, ``027-floorplan-from-data-flow.rst``, ``028-clean-make-signoff.rst``, ``029-chan-eco.rst``, ``030-release-run.rst``, ``031-third-attempts.rst``, ``032-ocv-views-top-rc.rst``, ``033-release-1.1-eco-first.rst``, ``034-release-1.1-eco.rst``, ``035-release-1.1-one-target.rst``, ``036-test-mode-runs.rst``, ``037-power-breakdown.rst``, ``038-release-2.0-first-layout.rst``, ``039-link-hold-off-trials.rst`` (runs 039 to 042), ``043-release-2.0-second-layout.rst``, ``044-release-2.0-third-layout.rst`` (runs 044 and 045). Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 019) and ``fde_top_routed.png`` (run 044), written by ``make chan-picture`` and ``make top-picture``, and ``fde_chan_eco_window.png`` (run 034, the ECO's new cells and nets), written by ``make eco-picture``.
+Records: ``001-chan-first-synthesis.rst``, ``002-chan-placed-outline.rst``, ``003-chan-port-paths.rst``, ``004-cycles-per-bin.rst``, ``005-chan-place-repair.rst``, ``006-top-placed.rst``, ``007-chan-clock-tree.rst``, ``008-chan-route-trial.rst``, ``009-top-global-route.rst``, ``010-chan-signoff.rst``, ``011-top-gds.rst``, ``012-chan-fitted-rc.rst``, ``013-top-congestion-probes.rst``, ``014-top-full-signoff.rst``, ``015-top-grt-repair.rst``, ``016-chan-metal4.rst``, ``017-top-metal5-jogs.rst``, ``018-top-edge-diodes.rst``, ``019-chan-rc-corners.rst``, ``020-top-eco-trials.rst``, ``021-top-on-run019.rst``, ``022-top-eco-locked.rst``, ``023-top-eco-patches.rst``, ``024-top-eco-rc-corners.rst``, ``025-top-patch-trial.rst``, ``026-top-patch-wide-nets.rst``, ``027-floorplan-from-data-flow.rst``, ``028-clean-make-signoff.rst``, ``029-chan-eco.rst``, ``030-release-run.rst``, ``031-third-attempts.rst``, ``032-ocv-views-top-rc.rst``, ``033-release-1.1-eco-first.rst``, ``034-release-1.1-eco.rst``, ``035-release-1.1-one-target.rst``, ``036-test-mode-runs.rst``, ``037-power-breakdown.rst``, ``038-release-2.0-first-layout.rst``, ``039-link-hold-off-trials.rst`` (runs 039 to 042), ``043-release-2.0-second-layout.rst``, ``044-release-2.0-third-layout.rst`` (runs 044 and 045), ``046-release-2.0-fourth-layout.rst`` (runs 046 and 047). Pictures: ``fde_chan_placed.png`` (run 005), ``fde_top_placed.png`` (run 006) ``fde_chan_routed.png`` (run 019) and ``fde_top_routed.png`` (run 047), written by ``make chan-picture`` and ``make top-picture``, and ``fde_chan_eco_window.png`` (run 034, the ECO's new cells and nets), written by ``make eco-picture``.

@@ -2,7 +2,7 @@
 
 Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channel SOQPSK-TG telemetry receiver, built for IHP SG13G2 at 120 MHz. Each channel's transform engine link brings pilot and data spectra. A shared channel estimator in the top level turns each pilot spectrum into both antennas' responses, and four identical hardened channel partitions solve the 2x2 MMSE problem for every bin pair of an Alamouti-type coded block pair and return the equalized bins. The design has two levels: `fde_chan`, the channel partition with three SRAMs, placed four times from one master, and `fde_top`, with the estimator, the pilot-table SRAM, the configuration decoder and the front-end report crossing.
 
-![Routed top level, run 044](runs/fde_top_routed.png)
+![Routed top level, run 047](runs/fde_top_routed.png)
 
 **Release 1.0** is commit `0d858e0` (run 030, `make signoff` from a clean checkout in 4 hours 56 minutes, SIGNOFF PASS at both levels, also with `signoff run --release`; see the release notes in `doc/`). Run 032 built `026f7a5`, whose partition views carry on-chip variation and whose top RC is refitted, with `make signoff` from a clean checkout in 4 hours 26 minutes: both levels give **SIGNOFF PASS**, and every project target script passes except global-route slack against sign-off at both levels, which has had three attempts and stays open. `signoff run --release` on the same build passes at both levels too. **Hornpipe-FDE is therefore not signed off**: its own global-route target still misses.
 
@@ -14,21 +14,24 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 * Clock trees take only the set-up's clock buffers (`flow/common/clock.mk`). Root and branch delays are strings of `sg13g2_buf_2` where delay cells stood, and a stage check after each tree fails on any other buffer or inverter on a clock net.
 * Flat timing extracts each partition copy with the top's wires over it, and the top with the copies' upper wires under its own (`scripts/flat_parasitics.py`). Sign-off times each copy at the top by its Liberty view, which is extracted without the top's wiring, so only flat timing includes it. On run 039's databases the top's wiring over P2 cost 4 ps on P2's worst internal path, and 20 ps on the top's worst shift path.
 
-Run 044 (`make signoff` on a clean clone of `1d48eea` with an empty build folder; see its record) is the latest layout. The output port gate's enable is now one AND-OR cell behind `eq_ready`, and the routed ECO buffers the partition's nets over 1.0 ns of slew and runs in rounds (`flow/common/eco_rounds.sh`). **The partition gives SIGNOFF PASS** (28 checks, on `c497d9a`, the same build with the pending list corrected and three new bench checks; setup +0.030 ns, hold +0.052 ns, 27.88 mW, mutants 30 of 30 and 20 of 20). **The top is not signed off**: its sign-off failed `electrical` on three pins over the slew limit (2.582 ns against 2.507 ns) and was stopped before its DRC, LVS, IR and antenna checks ended. Release 2.0 is therefore still not signed off. Run 043's figures, against which the table below compares, were:
+Two more faults are mended in the same layout. A B bin behind a one-bin pilot no longer waits for the padding (above), and an item that cuts a configuration packet now leaves the link in the cycle that the abort's acknowledge arrives (`fa78bae`). A pilot that cuts its own link's packet then writes its last response word 530 cycles after its first bin, against 531 before. The top ECO's slew rounds (`flow/common/eco_slew.tcl`) resize only the drivers of pins over a slew or capacitance limit, register clock pins included, after the timing rounds.
 
-| Target | Bound | Release 1.1 (run 036) | Release 2.0, first layout (run 038) | Release 2.0, second layout (run 043) |
+Run 047 (`make signoff` on `bbba18e`, pulled to `c20d3ff` before the top's tree stage, with the partition's stages up to the route reused by content from run 046; see the record `runs/046-release-2.0-fourth-layout.rst`) is the latest layout. **Both levels give SIGNOFF PASS** (partition 28 checks, top 29). The partition has setup +0.030 ns, hold +0.046 ns and 26.90 mW. The top has setup +0.742 ns, hold +0.064 ns and 115.5 mW. Mutants are 30 of 30 and 20 of 20 at the partition, and 29 of 30 and 20 of 20 at the top. Release 2.0 is still **not signed off as a project**: global-route slack, the view comparison and the strict antenna deck miss (open items below), and `make signoff` exits non-zero on them. The table gives release 1.1's figures and those of runs 043 and 047:
+
+| Target | Bound | Release 1.1 (run 036) | Release 2.0, second layout (run 043) | Release 2.0, fourth layout (run 047, `bbba18e` to `c20d3ff`) |
 | --- | --- | --- | --- | --- |
-| workload power | partition 32.8 mW, top 139.9 mW | 38.68 mW, 164.62 mW | 27.03 mW, 116.37 mW | 27.32 mW, 116.87 mW |
-| sign-off | SIGNOFF PASS at both levels | PASS at both | FAIL: partition setup; top grid, IR, slew and capacitance, levels | FAIL at the partition (setup); the top OPEN, 28 checks passed and only `levels` open |
-| partition setup, slow corner, func / shift | at least 0 | +0.081 / +0.081 ns | **-0.123** / -0.123 ns (link input `spec_data[16]`) | **-0.036** (a slot copy into `u_eq.adjugate_product[0][112]`) / **-0.014** ns (`eq_ready` into the output port's gate) |
-| partition hold, slow / fast | at least 0 | +0.249 / +0.069 ns | +0.284 / +0.082 ns | +0.236 / +0.048 ns |
-| top setup / hold (slow, fast) | at least 0 | +0.279 / +0.041 ns | +0.609 / +0.087 ns | +0.653 / +0.052 ns |
-| flat timing, each copy with the top's wiring | at least 0 at every corner, both modes | the same as release 1.0 (one partition SPEF) | -0.016 ns (one partition SPEF) | **-0.043** ns in `func` at the slow corner (P2 -0.043, P3 -0.038, P0 and P1 -0.037, the partition's adjugate path), everything else met (hold +0.048 ns fast) |
-| delay cells on clock nets | none (set-up's clock list) | one at the top's root since run 011 | one at the top's root | none at either level |
-| spare cells | about 1% of cells | none | partition 517 and 141 tie cells, top 139 and 39 | partition 506 and 138 tie cells, top 139 and 39 |
-| global-route slack, 500 worst | within 150 ps | 264 and 411 over (run 032) | partition 144 over (mean +68 ps), top 331 over (worst 969 ps): **missed**, fourth attempt | partition 264 over (worst 692 ps, mean -213 ps), top 453 over (worst 1,102 ps, mean -390 ps), both pessimistic: **missed**; stage margins hold |
-| mutants | 85% of 30, 70% of 20 | partition 30/30, 18/20; top 29/30, 19/20 | partition 30/30, 19/20; top 29/30, 19/20 | partition 29/30, 19/20; top 29/30, 18/20 in run 043, and 29/30, 19/20 in a mutant run on `7cd8399` whose link-wait bench catches survivor 92 |
-| coverage, scan shift, DRC, LVS, strict antennas | as below | pass | pass | pass, except the strict antenna deck: 2 gates inside P2 at ratio 255 against 220 |
+| workload power | partition 32.8 mW, top 139.9 mW | 38.68 mW, 164.62 mW | 27.32 mW, 116.87 mW | 26.90 mW, 115.5 mW |
+| sign-off | SIGNOFF PASS at both levels | PASS at both | FAIL at the partition (setup); the top OPEN, 28 checks passed and only `levels` open | **PASS at both levels** (partition 28 checks, top 29) |
+| partition setup, slow corner, func / shift | at least 0 | +0.081 / +0.081 ns | **-0.036** (a slot copy into `u_eq.adjugate_product[0][112]`) / **-0.014** ns (`eq_ready` into the output port's gate) | +0.030 / +0.030 ns (`spec_data[18]` into the link register) |
+| partition hold, slow / fast | at least 0 | +0.249 / +0.069 ns | +0.236 / +0.048 ns | +0.203 / +0.046 ns |
+| top setup / hold (slow, fast) | at least 0 | +0.279 / +0.041 ns | +0.653 / +0.052 ns | +0.742 / +0.064 ns |
+| flat timing, each copy with the top's wiring | at least 0 at every corner, both modes | the same as release 1.0 (one partition SPEF) | **-0.043** ns in `func` at the slow corner (P2 -0.043, P3 -0.038, P0 and P1 -0.037, the partition's adjugate path), everything else met (hold +0.048 ns fast) | met at every corner in both modes: `func` setup +0.260 ns slow, hold +0.065 ns fast; `shift` hold +0.064 ns fast |
+| delay cells on clock nets | none (set-up's clock list) | one at the top's root since run 011 | none at either level | none at either level |
+| spare cells | about 1% of cells | none | partition 506 and 138 tie cells, top 139 and 39 | partition 517 and 141 tie cells, top 139 and 39 |
+| global-route slack, 500 worst | within 150 ps | 264 and 411 over (run 032) | partition 264 over (worst 692 ps, mean -213 ps), top 453 over (worst 1,102 ps, mean -390 ps), both pessimistic: **missed**; stage margins hold | partition 251 over (worst 590 ps, mean -143 ps), top 432 over (worst 972 ps, mean -350 ps), both pessimistic: **missed**; stage margins hold |
+| mutants | 85% of 30, 70% of 20 | partition 30/30, 18/20; top 29/30, 19/20 | partition 29/30, 19/20; top 29/30, 18/20 in run 043, and 29/30, 19/20 in a mutant run on `7cd8399` whose link-wait bench catches survivor 92 | partition 30/30, 20/20; top 29/30, 20/20 (survivor 28, the abort item's `last` bit, which the top never reads) |
+| estimator latency of a pilot that cuts its own link's packet | at most 530 cycles | not measured | 531 at C = 6 and 4 (a scratch bench on run 044's RTL) | 530 at C = 6 and 4 on every link (`scripts/link_wait.sh`, case `pilot_estimate`, on `a2dafc9`) |
+| coverage, scan shift, DRC, LVS, strict antennas | as below | pass | pass, except the strict antenna deck: 2 gates inside P2 at ratio 255 against 220 | pass (coverage 100% at both levels; strict deck: 2 gates at ratio 209, which may stand) |
 
 The clock-gate checks (`tests/gates`), the report-crossing reset bench (`tests/reports`) and the link-wait bench (`tests/latency`) run as extra benches: they count for coverage and mutants in ordinary runs, not at a release. Sign-off's mutant runs flatten the design, so only the gate checks judged from ports and macro pins count there; the checks bound into the equalizer, link, queue and forward buffer run in ordinary runs only.
 
@@ -81,10 +84,11 @@ The block has three times the estimated cells because the partition's datapath s
 
 Release 2.0's open items:
 
-* The top's slew: run 044's top ECO split `net7156` on the placement's estimate, and the route left two antenna diodes and a fanout buffer at 2.582 ns against 2.507 ns (`fde_top:electrical`). An ECO round judged on slew made another such net 3.01 ns (run 045) and was reverted.
-* Partition utilization 53.55% against 53% in run 044: synthesis of the changed RTL gave 1.9% more cell area. The views' `rst_n` setup value lies 0.131 ns below the partition's own check (`abstract_compare`), on a path with more than 3 ns of slack. Flat timing, the strict antenna deck and global-route slack were not finished on run 044's databases.
-* Release 2.0 has not had a one-target run that signs off both levels, nor `--release` runs. Run 044's partition sign-off passed only after the pending list was corrected and the clone pulled forward (tests and sign-off configurations only, no stage redone).
-* Sign-off times each partition copy at the top by the partition's Liberty views, which are extracted from the partition alone. The top's wiring over the copies counts only in the project's flat timing (`scripts/flat_timing.sh`), which extracts each copy with it.
+* Global-route slack misses at both levels in run 047 (partition 251 of 500 endpoints over 150 ps, top 432), as in every run since release 1.0 (below). `make signoff` therefore exits non-zero.
+* The views' `rst_n` setup value lies 0.142 ns below the partition's own check at the slow corner (`abstract_compare`, run 047), at the link entry's clock gate, on a path with more than 3 ns of slack. It has not been traced.
+* Run 047 is not a single `make signoff` from an empty folder: the partition's stages up to its route came from run 046's folder by content, and the clone was pulled from `bbba18e` to `c20d3ff` (the top ECO's edge-diode step) before the top's tree stage. `--release` runs on run 047's databases are in its record.
+* Sign-off times each partition copy at the top by the partition's Liberty views, which are extracted from the partition alone. The top's wiring over the copies counts only in the project's flat timing (`scripts/flat_timing.sh`), which extracts each copy with it and passes in run 047.
+* The partition meets setup by 0.030 ns and hold by 0.046 ns at sign-off, and its first ECO round missed setup by 0.006 ns; the margins are thin.
 
 The project's own rows stand in `tb/pending`, each with its attempts.
 
