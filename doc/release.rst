@@ -261,5 +261,5 @@ has given SIGNOFF PASS at both levels. Its changes and their runs:
 
 Run 047 (``runs/046-release-2.0-fourth-layout.rst``) is the latest layout. Both levels give
 SIGNOFF PASS, and both meet their power goals (26.90 mW a partition, 115.5 mW at the top).
-Global-route slack, the view comparison and the strict antenna deck still miss (README, open
-items), so release 2.0 is not signed off as a project.
+Global-route slack and the view comparison still miss (README, open items), so release 2.0 is
+not signed off as a project.

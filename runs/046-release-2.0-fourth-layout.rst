@@ -128,4 +128,10 @@ The top's ECO ended at 14:43 and its final stage at 14:45. **The top gives SIGNO
 
 The spare-cell listing (``doc/spares.rst``) and the routed top picture come from run 047's databases; the spares' counts and places are those of run 044.
 
-RELEASE_RESULTS
+``--release`` runs on run 047's databases
+-----------------------------------------
+
+``signoff run --release`` ran from the checkout, so that it compared the lock, with run 047's folders named by ``-D``:
+
+* ``fde_chan``: **SIGNOFF PASS**, 30 checks, ``lock`` among them (0 of 228 locked files missing or changed). At a release only the design's own bench counts, so mutants were 29 of 30 and 19 of 20 (survivors 10, ``spec_last`` into the link's ready, and 92, the equalizer's idle gate enable, which the extra benches catch in ordinary runs).
+TOPRELEASE

@@ -16,7 +16,7 @@ Hornpipe-FDE is the space-time coded frequency-domain equalizer of a four-channe
 
 Two more faults are mended in the same layout. A B bin behind a one-bin pilot no longer waits for the padding (above), and an item that cuts a configuration packet now leaves the link in the cycle that the abort's acknowledge arrives (`fa78bae`). A pilot that cuts its own link's packet then writes its last response word 530 cycles after its first bin, against 531 before. The top ECO's slew rounds (`flow/common/eco_slew.tcl`) resize only the drivers of pins over a slew or capacitance limit, register clock pins included, after the timing rounds.
 
-Run 047 (`make signoff` on `bbba18e`, pulled to `c20d3ff` before the top's tree stage, with the partition's stages up to the route reused by content from run 046; see the record `runs/046-release-2.0-fourth-layout.rst`) is the latest layout. **Both levels give SIGNOFF PASS** (partition 28 checks, top 29). The partition has setup +0.030 ns, hold +0.046 ns and 26.90 mW. The top has setup +0.742 ns, hold +0.064 ns and 115.5 mW. Mutants are 30 of 30 and 20 of 20 at the partition, and 29 of 30 and 20 of 20 at the top. Release 2.0 is still **not signed off as a project**: global-route slack, the view comparison and the strict antenna deck miss (open items below), and `make signoff` exits non-zero on them. The table gives release 1.1's figures and those of runs 043 and 047:
+Run 047 (`make signoff` on `bbba18e`, pulled to `c20d3ff` before the top's tree stage, with the partition's stages up to the route reused by content from run 046; see the record `runs/046-release-2.0-fourth-layout.rst`) is the latest layout. **Both levels give SIGNOFF PASS** (partition 28 checks, top 29). The partition has setup +0.030 ns, hold +0.046 ns and 26.90 mW. The top has setup +0.742 ns, hold +0.064 ns and 115.5 mW. Mutants are 30 of 30 and 20 of 20 at the partition, and 29 of 30 and 20 of 20 at the top. Release 2.0 is still **not signed off as a project**: its own global-route slack target and the view comparison miss (open items below), and `make signoff` exits non-zero on them. The table gives release 1.1's figures and those of runs 043 and 047:
 
 | Target | Bound | Release 1.1 (run 036) | Release 2.0, second layout (run 043) | Release 2.0, fourth layout (run 047, `bbba18e` to `c20d3ff`) |
 | --- | --- | --- | --- | --- |
