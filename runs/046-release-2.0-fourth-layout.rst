@@ -134,4 +134,11 @@ The spare-cell listing (``doc/spares.rst``) and the routed top picture come from
 ``signoff run --release`` ran from the checkout, so that it compared the lock, with run 047's folders named by ``-D``:
 
 * ``fde_chan``: **SIGNOFF PASS**, 30 checks, ``lock`` among them (0 of 228 locked files missing or changed). At a release only the design's own bench counts, so mutants were 29 of 30 and 19 of 20 (survivors 10, ``spec_last`` into the link's ready, and 92, the equalizer's idle gate enable, which the extra benches catch in ordinary runs).
-TOPRELEASE
+* ``fde_top``: not signed off at a release. The run passed ``lock`` and every check that ended before ``lvs``, ``mutants`` included (28 of 30 and 16 of 20 by the design's own bench: survivors 10 and 28, and 90, 91, 93 and 107 in control logic, which the extra benches catch in ordinary runs, save 28, but which count only in ordinary runs; 91 is the new ``!ack`` term of the link's head, which ``packet_cut`` with ``+cut_delay=3`` catches). ``lvs`` stopped with an error on the partition:
+
+  .. code-block:: text
+
+     ERROR lvs          11 of 12 items passed, 566 s
+             error inside/fde_chan: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+  The partition's ``--release`` report (PASS) stood under ``build/signoff/fde_chan`` of the checkout, first through a link and then as a copy; in the ordinary run 047, where the partition's report lies in the same place, the top's ``lvs`` passed. The cause was not found. RELEASE3

@@ -86,7 +86,7 @@ Release 2.0's open items:
 
 * Global-route slack misses at both levels in run 047 (partition 251 of 500 endpoints over 150 ps, top 432), as in every run since release 1.0 (below). `make signoff` therefore exits non-zero.
 * The views' `rst_n` setup value lies 0.142 ns below the partition's own check at the slow corner (`abstract_compare`, run 047), at the link entry's clock gate, on a path with more than 3 ns of slack. It has not been traced.
-* Run 047 is not a single `make signoff` from an empty folder: the partition's stages up to its route came from run 046's folder by content, and the clone was pulled from `bbba18e` to `c20d3ff` (the top ECO's edge-diode step) before the top's tree stage. `--release` runs on run 047's databases are in its record.
+* Run 047 is not a single `make signoff` from an empty folder: the partition's stages up to its route came from run 046's folder by content, and the clone was pulled from `bbba18e` to `c20d3ff` (the top ECO's edge-diode step) before the top's tree stage. On run 047's databases the partition's `--release` run gives SIGNOFF PASS (30 checks, lock compared); the top's stops with an error in `lvs` ("nothing shows that this macro is clean" for `fde_chan`, whose release report stood under `build/signoff`), cause not found (see the record).
 * Sign-off times each partition copy at the top by the partition's Liberty views, which are extracted from the partition alone. The top's wiring over the copies counts only in the project's flat timing (`scripts/flat_timing.sh`), which extracts each copy with it and passes in run 047.
 * The partition meets setup by 0.030 ns and hold by 0.046 ns at sign-off, and its first ECO round missed setup by 0.006 ns; the margins are thin.
 
