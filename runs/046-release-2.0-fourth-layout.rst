@@ -141,4 +141,4 @@ The spare-cell listing (``doc/spares.rst``) and the routed top picture come from
      ERROR lvs          11 of 12 items passed, 566 s
              error inside/fde_chan: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
-  The partition's ``--release`` report (PASS) stood under ``build/signoff/fde_chan`` of the checkout, first through a link and then as a copy; in the ordinary run 047, where the partition's report lies in the same place, the top's ``lvs`` passed. The cause was not found. RELEASE3
+  The partition's ``--release`` report (PASS) stood under ``build/signoff/fde_chan`` of the checkout, first through a link and then as a copy; in the ordinary run 047, where the partition's report lies in the same place, the top's ``lvs`` passed. The cause was not found.
