@@ -134,7 +134,7 @@ The spare-cell listing (``doc/spares.rst``) and the routed top picture come from
 ``signoff run --release`` ran from the checkout, so that it compared the lock, with run 047's folders named by ``-D``:
 
 * ``fde_chan``: **SIGNOFF PASS**, 30 checks, ``lock`` among them (0 of 228 locked files missing or changed). At a release only the design's own bench counts, so mutants were 29 of 30 and 19 of 20 (survivors 10, ``spec_last`` into the link's ready, and 92, the equalizer's idle gate enable, which the extra benches catch in ordinary runs).
-* ``fde_top``: not signed off at a release. The run passed ``lock`` and every check that ended before ``lvs``, ``mutants`` included (28 of 30 and 16 of 20 by the design's own bench: survivors 10 and 28, and 90, 91, 93 and 107 in control logic, which the extra benches catch in ordinary runs, save 28, but which count only in ordinary runs; 91 is the new ``!ack`` term of the link's head, which ``packet_cut`` with ``+cut_delay=3`` catches). ``lvs`` stopped with an error on the partition:
+* ``fde_top``: not signed off at a release. The run passed ``lock`` and every check that ended before ``lvs``, ``mutants`` included (28 of 30 and 16 of 20 by the design's own bench: survivors 10 and 28, and 90, 91, 93 and 107 in control logic. The extra benches, which count only in ordinary runs, caught all of them but 28 in run 047's ordinary run. Survivor 91 is the new ``!ack`` term of the link's head). ``lvs`` stopped with an error on the partition:
 
   .. code-block:: text
 
